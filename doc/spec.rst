@@ -1,0 +1,367 @@
+Torugart-PSB specification
+==========================
+
+Torugart-PSB is the plane credit and health scoreboard of an eight-plane NIC
+transmit scheduler. The NIC sprays the packets of each connection over eight
+200 Gb/s network planes. For every descriptor that the queue manager offers, the
+block weighs the eight planes of its connection, drops those that are ineligible
+or unhealthy, picks the one of lowest cost, debits its credit and hands the
+descriptor to that plane's MAC. Feedback from the network returns credit, updates
+scores and drives each plane through the states up, suspect, draining and down.
+A plane that fails is drained and its packets are reissued on the other planes.
+
+The block is one flat level, ``torugart_psb``, in ASAP7 at 900 MHz. It holds 512
+connections of eight planes in sixteen two-port 128x64 macros, and each plane's
+in-flight packets in one 256x64 macro. A 576-bit through-bus of a neighbouring
+block crosses it from west to east. Ports, formats and registers are given in
+``doc/interface.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.111 ns (900 MHz); AHB clock 2.0 ns; 10 ns in scan shift
+   * - Selection rate
+     - one descriptor a cycle (900 Mpps) on the sustained workload
+   * - Feedback rate
+     - one event every two cycles
+   * - Descriptor latency
+     - at most 9 cycles from acceptance to the plane port, without contention
+   * - Through-bus latency
+     - exactly 2 cycles
+   * - Setup
+     - SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+   * - Vt
+     - SLVT at most 25% of cells
+   * - Static IR drop
+     - 3% on VDD and VSS
+   * - Outline
+     - 1.8:1, long edges north and south, 52% starting utilization
+
+Starting utilization is the area of the synthesized standard cells and the macros
+over the core area, measured on the floorplan before placement adds buffers,
+taps or fill.
+
+Selection pipeline
+------------------
+
+Cycle 0 is the edge that accepts a descriptor into the intake register. No stage
+ever holds. A descriptor that finds no eligible plane is parked and enters the
+pipeline again later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - I
+     - Intake register, fed by reissued, then parked, then new descriptors. Park entry reserved.
+   * - 1
+     - R
+     - Read address to the selected macro of all eight planes, and to the feedback lane's macro.
+   * - 2
+     - D
+     - Macro data, half select, gather station beside each bank.
+   * - 3
+     - G
+     - 256-bit gather into the selector. Merge of the writes registered at edges 2, 3 and 4.
+   * - 4
+     - S
+     - Merge of the write registered at edge 5. Cost, pairwise cost order, and eligibility terms
+       with and without the debit of the descriptor now in X.
+   * - 5
+     - X
+     - Late eligibility from the previous cycle's selection, argmax, debit, tag.
+   * - 6
+     - W
+     - Bank write (sampled at edge 7), tracker write, dispatch station.
+   * - 7
+     - Q
+     - Skid buffer entry, which is the port register when the buffer is empty.
+
+An uncontended descriptor is on its plane port after 7 edges, against the limit of 9.
+
+State banks
+-----------
+
+Connection c of plane p lives in macro ``c[0]^c[1]^...^c[8]`` (the parity of c) of
+that plane, row ``c[7:1]``, half ``c[0]``. Parity spreads every range of connection
+numbers evenly over both macros, so traffic on connections 0 to 255 alone does not
+load one macro. The mapping is one to one, because row and half give ``c[7:0]``
+and the parity then gives ``c[8]``.
+
+A record is 32 bits: [31:16] credit, [15:8] RTT score, [7:4] ECN score, [3:0] loss
+count. Half 0 is row bits [31:0] and half 1 is [63:32]. Writes go through the
+macro's bit mask, and each writer writes only the fields it changes: a debit the
+credit field, a feedback event the fields of its type.
+
+Every read is written back exactly five edges after the edge that samples it (read
+sampled at edge E, write at edge E+5), both for the selection and for the feedback
+lane. Each macro is read at most once a cycle, so it is written at most once a
+cycle. Every write registered at edges E to E+4 on the same record is merged into
+the record in flight exactly once: at G the writes of edges E, E+1 and E+2, at S the
+write of edge E+3, and at X the write of edge E+4, which is the previous cycle's X
+decision. Merging replaces the written fields with the written values, so a merge
+is idempotent and the newest write wins.
+
+The bank macros never read and write one address at the same edge usefully: a read
+at edge E of a row written at edge E returns either value, and the merge at G
+covers it.
+
+Each macro is written with ``wmask_in`` covering only the written fields, so two
+writers of one row (a debit on half 0 and a feedback event on half 1) merge into
+one masked write.
+
+Selection
+---------
+
+The cost of plane p for connection c is ``rtt + (ecn << shift)`` from the merged
+record, plus 1024 when the plane is suspect. Suspect planes therefore win only
+when no up plane is eligible. Ties are broken by rotation: with r the low 3 bits of
+a 7-bit LFSR of x^7 + x^4 + 1 stepped three bits a cycle (never all zero after
+reset), the key of plane p is ``{cost, (p - r) mod 8}`` and the lowest key wins.
+S registers the 28 pairwise key comparisons, so X only combines them with the
+eligibility bits (flat argmax).
+
+A plane is eligible when all of these hold:
+
+* its state is up or suspect;
+* the descriptor's reissue mask does not name it;
+* its credit covers the debit: ``credit >= debit``;
+* its ring has a free slot, counting reservations (256 minus slots in use minus
+  selections not yet in the ring);
+* its skid buffer has a free entry, counting reservations.
+
+S computes the credit, ring and skid terms twice, as they stand and after one more
+debit or reservation by the descriptor now in X on the same plane (for credit, on
+the same record). X takes the second set for the plane that the previous cycle
+selected, and the first set otherwise. The one-cycle loop is that match, the mux,
+the argmax and the debit.
+
+A descriptor is dispatched at X if some plane is eligible and no older descriptor
+of its connection is parked or re-entering behind it (order rule). Otherwise it is
+parked. On dispatch, X debits the credit, takes the plane's tail as the tag,
+advances the tail, and reserves a ring slot and a skid entry.
+
+The credit written at W is the merged credit minus the debit. When the previous
+cycle's feedback-lane write (edge E+4) was on the same record, the written credit
+starts from that write's value instead; eligibility keeps the S value, which is
+never higher.
+
+Intake and park queue
+---------------------
+
+A two-entry skid register takes descriptors from the port, so ``desc_ready`` is a
+register: it is 1 when the skid register has a free entry after this cycle.
+
+The park queue has 16 entries, the 8 of the plan plus the 8 stages from I to W that
+a descriptor occupies before its outcome is known. Every descriptor holds an entry
+from the cycle it enters the intake register until it is dispatched, so the queue
+cannot overflow. A new or reissued descriptor enters the intake register only when
+an entry is free. A parked descriptor keeps its entry when it re-enters.
+``desc_ready`` falls when the skid register is full, which happens when no entry is
+free or the intake is taken by reissued or parked descriptors.
+
+One descriptor enters the intake register a cycle: a reissued one if any tracker
+offers one (round robin over planes), else the oldest woken parked one whose
+older descriptors of the same connection are all dispatched, else the head of the
+skid register. The intake also skips a cycle (enters nothing) when the oldest
+feedback event has waited 16 cycles.
+
+An entry parked at X records why. It is woken by a credit return on its
+connection, by a plane coming up (which also clears that plane from every
+entry's reissue mask), and, if some plane failed only on ring or skid space, by a
+slot or entry freed on any plane.
+
+The order rule: when an entry is allocated, the valid entries of the same
+connection are its blockers. A blocker bit clears when that entry is dispatched.
+At X a descriptor is held back while any blocker is parked or has re-entered the
+pipeline.
+
+Feedback
+--------
+
+The feedback front decodes one event a cycle. ACK and LOSS mark the tracker of their
+plane in the cycle after acceptance. PLANE_DOWN goes to the health unit, and LOSS
+also counts there. Events that change a record (ACK, LOSS with credit allowed, ECN,
+RTT) and AHB record commands enter an 8-entry queue. ``fb_ready`` is 1 when the queue
+has two free entries.
+
+Each cycle the queue issues its oldest entry that can go:
+
+* into the selection's read (row sharing) if the descriptor now in R reads the
+  entry's plane's macro at the entry's row; its update is applied at X with the
+  debit and written in the same masked write;
+* into the feedback lane if the descriptor in R reads the other macro of the
+  entry's plane, or no descriptor is in R.
+
+An entry that has waited 16 cycles makes the intake skip one cycle, which empties R
+one cycle later, so the wait is bounded by about 18 cycles. Entries for a plane that
+is restoring stay in the queue until the restore ends.
+
+Worst-case selection rate. When every feedback event names an idle row in the
+macro that every selection reads, no event can issue without a skipped cycle. At
+one event every two cycles, one cycle in two is skipped, so the selection rate
+falls to 0.5 a cycle (450 Mpps). Uniform traffic over any range of connections, and
+one busy connection, run at one selection a cycle.
+
+Tracker
+-------
+
+Each plane's tracker is a ring of 256 slots in its 256x64 macro, with head and tail
+(9 bits: lap and slot) and count in registers, and three bits a slot: in flight, lap,
+and acknowledged. At W the selected plane's word is written at its tag, and the slot
+is marked in flight with the tag's lap. An ACK sets the acknowledged bit of each slot
+of its map that is in flight with the matching lap. The head advances over
+acknowledged slots one a cycle, clearing them, and each advance frees a ring slot
+(a retire).
+
+Drain. When a plane enters draining, its drain engine walks the ring from head to
+tail through the macro's single port, in cycles without a tracker write. An
+acknowledged slot is skipped. Any other word is offered to the intake as a
+reissued descriptor, with its tag cleared and the plane in its mask, and the slot is
+marked acknowledged when the intake takes it. Inserts selected before the state
+change still land and are drained too. The plane reaches down when its ring is
+empty and nothing is in flight to it.
+
+When a plane is commanded up while draining, the drain goes on until the tail as it
+stood at the command, and words reissued after the plane is up carry no mask. The
+ring pointers are never reset except by the core reset, so the lap rule holds
+across a drain and a restore.
+
+Credit floor. At a restore the tracker records its tail as the floor. For one lap
+after that, the credit of an ACK or LOSS is allowed only if its tag lies between the
+floor and the tail; credit for packets sent before the failure is therefore never
+returned on top of the restored credit.
+
+Double delivery. A packet is delivered twice when it was taken by its plane's MAC
+(or stood in the port register when draining began) and its slot had not been
+acknowledged when the drain engine reached it. Its ACK then arrives for a retired
+slot and is ignored.
+
+Health
+------
+
+Each plane has a state machine and a loss counter that is cleared at the end of
+every window of ``2^window`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - up
+     - suspect
+     - the loss counter reaches the suspect threshold
+   * - up, suspect
+     - draining
+     - the loss counter reaches the draining threshold, a PLANE_DOWN event, or a drain command
+   * - suspect
+     - up
+     - a window ends with the counter below the suspect threshold
+   * - draining
+     - down
+     - the ring is empty and no selection is in flight to the plane
+   * - draining, down
+     - restoring
+     - an up command
+   * - restoring
+     - up
+     - every record of the plane has been written with the initial credit
+
+A restore waits 8 cycles, so that feedback writes issued before draining have
+landed, then writes all 128 rows of both macros of the plane with the initial
+credit and zero scores, one row a cycle. Feedback for the plane is not written to
+the banks from the start of draining until the restore ends. When the plane comes up,
+its bit is cleared from every parked entry's mask and every parked entry is woken.
+
+Dispatch
+--------
+
+Each plane port has a skid buffer of ``SKID_DEPTH`` words (2 to 6, default 4) whose
+head is the port register. A word written at W is in the port register at the next
+edge if the buffer is empty. When the plane enters draining, the port register keeps
+its word until taken and the words behind it are dropped; words that arrive at W
+while the plane is not up or suspect are dropped. Every word taken or dropped frees
+a skid entry for the selection's count.
+
+Through-bus
+-----------
+
+``thru_in`` passes two plain registers, with no reset and no enable, to ``thru_out``,
+exactly two cycles later. Station 1 stands at the west end of the macro rows and
+station 2 at the east end.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` clocks everything but the AHB slave, its register file and the AHB side
+of the crossing. Configuration crosses to the core by a toggle handshake with held
+data, and so do commands. Status and command results cross back the same way.
+
+Each reset is synchronized in its own domain by ``psb_reset_sync`` and clears that
+domain's logic with a synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. Either reset also clears both sides of every crossing, so no
+handshake is left half done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - All core state is cleared: pipeline, park queue, trackers, skid buffers, plane
+       states (down is not used: every plane starts up), crossings. ``desc_ready`` and
+       ``fb_ready`` are 0. After the reset ends, the core waits for the configuration
+       copy, writes every row of all 16 banks with the initial credit (128 cycles),
+       then quiesces for ``QUIESCE`` cycles with ``fb_ready`` at 1, discarding every
+       event, and ``desc_ready`` at 0. Feedback from before the reset can therefore
+       not act on packets sent after it. AHB registers keep their values. Core
+       registers answer with ERROR until the core is ready.
+   * - ``ahb_rst_n`` alone
+     - The AHB register file returns to its reset values and the crossings are
+       cleared. A command in flight is lost. The core keeps its state, but drops
+       ``desc_ready`` and ``fb_ready`` until the configuration copy of the reset values
+       arrives, and then runs with it.
+   * - Both
+     - As ``core_rst_n`` alone, with the AHB registers at their reset values.
+
+Minimum reset length. The synchronizers take two cycles of their own clock and the
+other domain's copy of the reset takes two more of the other clock. A reset held
+for 16 ns (at least four cycles of either clock, with margin for the synchronizer
+stages and the crossing's clear) clears every register, pipeline and handshake of
+both domains. Both resets must be at least 16 ns long.
+
+``test_mode`` bypasses the reset synchronizers (the reset pin drives the
+synchronized reset directly) and enables every clock gate. Registers with an enable
+are clock gated by gates with a test enable. Full scan uses 16 chains, the AHB domain
+on chains of its own, stitched after placement.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``psb_sram_2p_128x64``
+     - ``fakeregfile_128x64``: one read port, one masked write port
+   * - ``psb_sram_1p_256x64``
+     - ``fakeram_256x64``: one read or write port
+   * - ``psb_clock_gate``
+     - latch-based clock gate with test enable
+   * - ``psb_sync``
+     - two-stage synchronizer
+   * - ``psb_reset_sync``
+     - reset synchronizer with test bypass
