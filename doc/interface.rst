@@ -294,7 +294,7 @@ Outcomes where requests meet
    * - A selection and a feedback event on one record
      - Both take effect. The record's final value is as if they were applied in
        the order in which they reached the bank pipeline, and each is applied once.
-   * - A selection and a feedback event on one row (the two connections c and c^1)
+   * - A selection and a feedback event on one row (connections c and c^0x101, which share a row)
      - Both take effect, in one masked write when they share the read.
    * - Two feedback events on one record
      - Applied in arrival order, each exactly once.

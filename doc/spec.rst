@@ -97,7 +97,8 @@ Connection c of plane p lives in macro ``c[0]^c[1]^...^c[8]`` (the parity of c) 
 that plane, row ``c[7:1]``, half ``c[0]``. Parity spreads every range of connection
 numbers evenly over both macros, so traffic on connections 0 to 255 alone does not
 load one macro. The mapping is one to one, because row and half give ``c[7:0]``
-and the parity then gives ``c[8]``.
+and the parity then gives ``c[8]``. The two records of a row belong to connections
+c and c^0x101.
 
 A record is 32 bits: [31:16] credit, [15:8] RTT score, [7:4] ECN score, [3:0] loss
 count. Half 0 is row bits [31:0] and half 1 is [63:32]. Writes go through the
@@ -209,17 +210,22 @@ one cycle later, so the wait is bounded by about 18 cycles. Entries for a plane 
 is restoring stay in the queue until the restore ends.
 
 Worst-case selection rate. When every feedback event names an idle row in the
-macro that every selection reads, no event can issue without a skipped cycle. At
-one event every two cycles, one cycle in two is skipped, so the selection rate
-falls to 0.5 a cycle (450 Mpps). Uniform traffic over any range of connections, and
-one busy connection, run at one selection a cycle.
+macro that every selection reads, no event can issue without a skipped cycle. Each
+event then waits 16 cycles and costs one skipped cycle, and skips are never back
+to back. With 6 of the 8 queue entries usable while ``fb_ready`` is high, about 6
+events are served every 17 cycles, so ``fb_ready`` throttles the feedback link to
+about 0.35 events a cycle and the selection rate falls to about 0.65 a cycle
+(585 Mpps). Uniform traffic over any range of connections, and one busy
+connection, run at one selection a cycle.
 
 Tracker
 -------
 
 Each plane's tracker is a ring of 256 slots in its 256x64 macro, with head and tail
-(9 bits: lap and slot) and count in registers, and three bits a slot: in flight, lap,
-and acknowledged. At W the selected plane's word is written at its tag, and the slot
+(9 bits: lap and slot) and count in registers, and an acknowledged bit for each
+slot. Tags enter the ring strictly in order and the ring never holds more than 256,
+so a slot is in flight with a given lap exactly when its tag lies between head and
+tail, and neither fact needs a stored bit. At W the selected plane's word is written at its tag, and the slot
 is marked in flight with the tag's lap. An ACK sets the acknowledged bit of each slot
 of its map that is in flight with the matching lap. The head advances over
 acknowledged slots one a cycle, clearing them, and each advance frees a ring slot
@@ -234,7 +240,8 @@ change still land and are drained too. The plane reaches down when its ring is
 empty and nothing is in flight to it.
 
 When a plane is commanded up while draining, the drain goes on until the tail as it
-stood at the command, and words reissued after the plane is up carry no mask. The
+stood when the plane came up, so words selected before the failure that land during
+the restore are reissued too. Words reissued after the plane is up carry no mask. The
 ring pointers are never reset except by the core reset, so the lap rule holds
 across a drain and a restore.
 

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan of Torugart-PSB was reviewed against the statement of work before any
+design work, by working concrete cases through it. Each fault below was shown with
+a failing case, and the plan was fixed. A second reading of the plan and the
+requirements added the cases P1 to P6. The last column names the test or run that
+covers each fault. A test that has not yet run, or does not yet pass, says so.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - For descriptor m, a merge at G of the writes up to m-3 and at X of m-1 loses the
+       debit of m-2. One connection with 10 credits on its best plane then sends 15.
+     - Every write between a record's read and its own write is merged exactly once
+       (G, S, X). A debit writes only the credit field through the bit mask.
+     - bank-pipeline model; bench run ``test=r1``
+   * - R2
+     - serious
+     - One connection sprayed at line rate reads its macro in every plane each cycle.
+       Feedback for it can never issue, so ``fb_ready`` falls and the rate is bounded by 2/3.
+     - An event on the row being read takes that read and merges its write with the
+       debit. Other events wait at most 16 cycles, then the intake skips a cycle. The
+       worst-case rate is 0.5 selections a cycle.
+     - bench runs ``test=workload`` and ``test=r2``
+   * - R3
+     - serious
+     - Holding the pipeline for a connection out of credit blocks all others, loses a
+       write, or deadlocks.
+     - No stage holds. A descriptor with no eligible plane is parked and re-enters
+       through the intake. Each connection keeps its order.
+     - bank-pipeline model; bench run ``test=r3``
+   * - R4
+     - serious
+     - Two back-to-back selections of different connections both see the last ring slot
+       of plane 3, and the ring holds 257.
+     - The late term in X covers ring and skid space as well as credit.
+     - bench run ``test=r4`` with its ring assertion
+   * - R5
+     - serious
+     - A cumulative ACK of slot 11 frees slot 10, which is not acknowledged. A drain then
+       skips it and the packet is lost.
+     - An ACK carries a base tag and a bit map of slots. Each plane keeps a vector of
+       acknowledged slots; the head advances over it and the drain skips it.
+     - plane-protocol model; bench run ``test=r5``
+   * - R6
+     - serious
+     - Without a lap bit, a late ACK of a drained packet retires a new packet in the same slot.
+     - The tag is 9 bits, slot and lap. An ACK must arrive within one lap.
+     - plane-protocol model; bench run ``test=r5``
+   * - R7
+     - serious
+     - A reset of one domain leaves a crossing half done, and the other side takes a stale
+       toggle as a new transfer. A core reset alone loses the configuration.
+     - Either reset clears both sides of every crossing. After either reset the whole
+       configuration is copied to the core before it accepts traffic.
+     - bench run ``test=r7``
+   * - R8
+     - minor
+     - Emptying the skid buffer at draining drops ``plane<p>_valid`` without a handshake.
+     - The port register keeps its word until it is taken.
+     - bench run ``test=r8``
+   * - R9
+     - minor
+     - Station slabs of 576 flops do not fit into one-eighth columns.
+     - Columns of about 29.4 um and station slabs of about 4.5 um at the two ends.
+     - placement run and ``scripts/check_floorplan``
+   * - R10
+     - minor
+     - A three-level comparator tree for the argmax takes about 1,170 ps at the slow corner.
+     - Flat argmax with all pairs compared in S.
+     - placed timing of the X stage
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - A lost packet is never acknowledged, so its slot blocks the head and the ring of
+       its plane fills for good.
+     - A LOSS event carries the lost packet's tag and credit. The slot is retired and
+       the credit returned.
+     - bench run ``test=p1``
+   * - P2
+     - serious
+     - Descriptors accepted while the last park entries fill are still in the pipeline
+       and find no free entry at X.
+     - Every descriptor reserves a park entry when it enters the intake register. The
+       queue has 16 entries.
+     - bench run ``test=r3``
+   * - P3
+     - serious
+     - Traffic on connections 0 to 255 reads macro 0 of every plane, so feedback needs a
+       skipped cycle almost every time and the rate halves.
+     - The macro is chosen by the parity of the connection number.
+     - bench run ``test=r2``
+   * - P4
+     - serious
+     - Credit spent on a failed plane never returns, so a restored plane keeps zero credit.
+     - An up command rewrites every record of the plane with the initial credit.
+       Credit of packets sent before the restore is discarded.
+     - bench run ``test=r5``
+   * - P5
+     - serious
+     - With all planes draining, reissued words have nowhere to go and no plane reaches
+       down, so none can come up again.
+     - The up command is accepted in draining. The plane's mask bit is cleared in every
+       parked entry when it comes up.
+     - bench run ``test=r5``
+   * - P6
+     - serious
+     - After a core reset alone, ACKs from before the reset match the new packets' slots
+       and laps.
+     - After a core reset the core accepts and discards feedback for a configured
+       quiesce time before it accepts descriptors.
+     - bench run ``test=r7``

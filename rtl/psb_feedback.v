@@ -1,0 +1,335 @@
+module psb_feedback (
+  input clk,
+  input rst,
+  input accept,
+  input discard,
+  input issue_enable,
+  input fb_valid,
+  input [63:0] fb_data,
+  output reg fb_ready,
+  output reg mark_valid,
+  output reg [2:0] mark_plane,
+  output reg [8:0] mark_tag,
+  output reg [23:0] mark_map,
+  output reg [7:0] loss,
+  output reg [7:0] down_notice,
+  input [71:0] tr_tail,
+  input [71:0] tr_floor,
+  input [7:0] tr_floor_active,
+  input [23:0] plane_state,
+  input [7:0] restoring,
+  output reg skip,
+  input cmd_valid,
+  input cmd_write,
+  input [2:0] cmd_plane,
+  input [8:0] cmd_conn,
+  input [31:0] cmd_wdata,
+  output reg cmd_done,
+  output reg [31:0] cmd_rdata,
+  input i_valid,
+  input i_macro,
+  input [6:0] i_row,
+  output reg lane_valid,
+  output reg [2:0] lane_kind,
+  output reg [2:0] lane_plane,
+  output reg [8:0] lane_conn,
+  output reg lane_macro,
+  output reg lane_shared,
+  output reg [31:0] lane_data,
+  input result_valid,
+  input [31:0] result
+);
+
+  localparam KIND_ACK = 3'd0;
+  localparam KIND_LOSS = 3'd3;
+  localparam KIND_READ = 3'd4;
+  localparam KIND_WRITE = 3'd5;
+
+  integer e;
+  integer j;
+
+  // acceptance, marks and health pulses
+  wire take = fb_valid & fb_ready & ~discard;
+  wire [2:0] fb_type = fb_data[63:61];
+  wire [2:0] fb_plane = fb_data[60:58];
+  wire [7:0] fb_plane_bit = 8'd1 << fb_plane;
+
+  reg event_valid;
+  reg [1:0] event_type;
+  reg [2:0] event_plane;
+  reg [8:0] event_conn;
+  reg [8:0] event_tag;
+  reg [15:0] event_credit;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= 1'b0;
+      loss <= 8'd0;
+      down_notice <= 8'd0;
+      event_valid <= 1'b0;
+    end else begin
+      mark_valid <= take & ((fb_type == KIND_ACK) | (fb_type == KIND_LOSS));
+      loss <= (take & (fb_type == KIND_LOSS)) ? fb_plane_bit : 8'd0;
+      down_notice <= (take & (fb_type == 3'd4)) ? fb_plane_bit : 8'd0;
+      event_valid <= take & ~fb_type[2];
+    end
+  end
+
+  always @(posedge clk) begin
+    mark_plane <= fb_plane;
+    mark_tag <= fb_data[48:40];
+    mark_map <= (fb_type == KIND_LOSS) ? 24'd1 : fb_data[39:16];
+    event_type <= fb_type[1:0];
+    event_plane <= fb_plane;
+    event_conn <= fb_data[57:49];
+    event_tag <= fb_data[48:40];
+    event_credit <= fb_data[15:0];
+  end
+
+  // credit rule
+  wire event_plane_live = plane_state[3*event_plane + 1 +: 2] == 2'd0;
+  wire [8:0] floor = tr_floor[9*event_plane +: 9];
+  wire [8:0] tail = tr_tail[9*event_plane +: 9];
+  wire [8:0] tag_offset = event_tag - floor;
+  wire [8:0] tail_offset = tail - floor;
+  wire credit_allowed = event_plane_live & (~tr_floor_active[event_plane] | (tag_offset < tail_offset));
+  wire [15:0] event_return = credit_allowed ? event_credit : 16'd0;
+  wire event_is_ack = event_type == KIND_ACK[1:0];
+  wire event_is_loss = event_type == KIND_LOSS[1:0];
+  wire event_enqueue = event_valid & event_plane_live & (~event_is_ack | (event_return != 16'd0));
+  wire [31:0] event_data = {16'd0, (event_is_ack | event_is_loss) ? event_return : event_credit};
+
+  // record command capture
+  reg cmd_seen;
+  reg cmd_pending;
+  reg cmd_pending_write;
+  reg [2:0] cmd_pending_plane;
+  reg [8:0] cmd_pending_conn;
+  reg [31:0] cmd_pending_wdata;
+
+  // queue state
+  reg [7:0] valid;
+  reg [2:0] kind [0:7];
+  reg [2:0] plane [0:7];
+  reg [8:0] conn [0:7];
+  reg [7:0] macro;
+  reg [31:0] data [0:7];
+  reg [4:0] waited [0:7];
+  reg [63:0] older;
+
+  // issue, oldest entry that can go
+  reg [7:0] go;
+  reg [7:0] drop;
+  reg [7:0] blocked;
+  reg [7:0] shares;
+
+  always @(*) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      drop[e] = ~kind[e][2] & (plane_state[3*plane[e] + 1 +: 2] != 2'd0);
+      blocked[e] = kind[e][2] & restoring[plane[e]];
+      shares[e] = i_valid & (macro[e] == i_macro) & (conn[e][7:1] == i_row);
+      go[e] = valid[e] & issue_enable & (drop[e] | (~blocked[e] & (~i_valid | (macro[e] != i_macro) | shares[e])));
+    end
+  end
+
+  reg [7:0] pick;
+
+  always @(*) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      pick[e] = go[e];
+      for (j = 0; j < 8; j = j + 1) begin
+        if (go[j] & older[8*j + e])
+          pick[e] = 1'b0;
+      end
+    end
+  end
+
+  reg [2:0] pick_kind;
+  reg [2:0] pick_plane;
+  reg [8:0] pick_conn;
+  reg pick_macro;
+  reg [31:0] pick_data;
+  reg pick_drop;
+  reg pick_shares;
+
+  always @(*) begin
+    pick_kind = 3'd0;
+    pick_plane = 3'd0;
+    pick_conn = 9'd0;
+    pick_macro = 1'b0;
+    pick_data = 32'd0;
+    pick_drop = 1'b0;
+    pick_shares = 1'b0;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (pick[e]) begin
+        pick_kind = pick_kind | kind[e];
+        pick_plane = pick_plane | plane[e];
+        pick_conn = pick_conn | conn[e];
+        pick_macro = pick_macro | macro[e];
+        pick_data = pick_data | data[e];
+        pick_drop = pick_drop | drop[e];
+        pick_shares = pick_shares | shares[e];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      lane_valid <= 1'b0;
+    else
+      lane_valid <= (pick != 8'd0) & ~pick_drop;
+  end
+
+  always @(posedge clk) begin
+    lane_kind <= pick_kind;
+    lane_plane <= pick_plane;
+    lane_conn <= pick_conn;
+    lane_macro <= pick_macro;
+    lane_shared <= pick_shares;
+    lane_data <= pick_data;
+  end
+
+  // allocation of up to two free slots
+  reg [7:0] free_first;
+  reg [7:0] free_second;
+  reg found_first;
+  reg found_second;
+
+  always @(*) begin
+    free_first = 8'd0;
+    free_second = 8'd0;
+    found_first = 1'b0;
+    found_second = 1'b0;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (~valid[e] & found_first & ~found_second) begin
+        free_second[e] = 1'b1;
+        found_second = 1'b1;
+      end
+      if (~valid[e] & ~found_first) begin
+        free_first[e] = 1'b1;
+        found_first = 1'b1;
+      end
+    end
+  end
+
+  wire cmd_enqueue = cmd_pending & (event_enqueue ? found_second : found_first);
+  wire [7:0] event_slot = event_enqueue ? free_first : 8'd0;
+  wire [7:0] cmd_slot = cmd_enqueue ? (event_enqueue ? free_second : free_first) : 8'd0;
+  wire [7:0] valid_next = (valid & ~pick) | event_slot | cmd_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      valid <= 8'd0;
+      older <= 64'd0;
+    end else begin
+      valid <= valid_next;
+      for (e = 0; e < 8; e = e + 1) begin
+        for (j = 0; j < 8; j = j + 1) begin
+          if (event_slot[e] | cmd_slot[e])
+            older[8*e + j] <= event_slot[e] & cmd_slot[j];
+          else if (event_slot[j] | cmd_slot[j])
+            older[8*e + j] <= valid[e];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      if (event_slot[e]) begin
+        kind[e] <= {1'b0, event_type};
+        plane[e] <= event_plane;
+        conn[e] <= event_conn;
+        macro[e] <= ^event_conn;
+        data[e] <= event_data;
+      end else if (cmd_slot[e]) begin
+        kind[e] <= cmd_pending_write ? KIND_WRITE : KIND_READ;
+        plane[e] <= cmd_pending_plane;
+        conn[e] <= cmd_pending_conn;
+        macro[e] <= ^cmd_pending_conn;
+        data[e] <= cmd_pending_wdata;
+      end
+    end
+  end
+
+  // wait bound and intake skip
+  reg [7:0] overdue;
+
+  always @(*) begin
+    for (e = 0; e < 8; e = e + 1)
+      overdue[e] = valid[e] & waited[e][4] & ~blocked[e] & ~pick[e];
+  end
+
+  always @(posedge clk) begin
+    for (e = 0; e < 8; e = e + 1) begin
+      if (event_slot[e] | cmd_slot[e])
+        waited[e] <= 5'd0;
+      else if (valid[e] & ~blocked[e] & ~waited[e][4])
+        waited[e] <= waited[e] + 5'd1;
+    end
+  end
+
+  // no back-to-back skips, the entry behind the first one issues in the cycle
+  // that it empties
+  always @(posedge clk) begin
+    if (rst)
+      skip <= 1'b0;
+    else
+      skip <= ~skip & (overdue != 8'd0);
+  end
+
+  // a command is taken on the rising edge of cmd_valid, so a request held
+  // until cmd_done is queued once
+  always @(posedge clk) begin
+    if (rst) begin
+      cmd_seen <= 1'b0;
+      cmd_pending <= 1'b0;
+    end else begin
+      cmd_seen <= cmd_valid;
+      if (cmd_valid & ~cmd_seen)
+        cmd_pending <= 1'b1;
+      else if (cmd_enqueue)
+        cmd_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmd_valid & ~cmd_seen) begin
+      cmd_pending_write <= cmd_write;
+      cmd_pending_plane <= cmd_plane;
+      cmd_pending_conn <= cmd_conn;
+      cmd_pending_wdata <= cmd_wdata;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      cmd_done <= 1'b0;
+    else
+      cmd_done <= result_valid;
+  end
+
+  always @(posedge clk) begin
+    if (result_valid)
+      cmd_rdata <= result;
+  end
+
+  // ready keeps two slots free for the next event and a command
+  reg [3:0] occupancy;
+  wire event_next = take & ~fb_type[2];
+  wire cmd_pending_next = (cmd_pending & ~cmd_enqueue) | (cmd_valid & ~cmd_seen);
+
+  always @(*) begin
+    occupancy = {3'd0, event_next} + {3'd0, cmd_pending_next};
+    for (e = 0; e < 8; e = e + 1)
+      occupancy = occupancy + {3'd0, valid_next[e]};
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      fb_ready <= 1'b0;
+    else
+      fb_ready <= accept & (discard | (occupancy <= 4'd6));
+  end
+
+endmodule

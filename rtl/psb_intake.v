@@ -1,0 +1,334 @@
+module psb_intake (
+  input clk,
+  input rst,
+  input run,
+  input desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input [63:0] desc_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output reg desc_ready,
+  input skip,
+  input [7:0] rq_valid,
+  input [8*55-1:0] rq_word,
+  input [7:0] rq_mask_en,
+  output [7:0] rq_grant,
+  input [7:0] plane_up,
+  input credit_wake,
+  input [8:0] credit_wake_conn,
+  input space_wake,
+  output reg i_valid,
+  output reg [3:0] i_entry,
+  output reg [54:0] i_desc,
+  output reg [7:0] i_mask,
+  output reg i_macro,
+  output reg [6:0] i_row,
+  output reg i_half,
+  output reg [8:0] i_debit,
+  input s_valid,
+  input [3:0] s_entry,
+  input x_valid,
+  input [3:0] x_entry,
+  output reg x_block_base,
+  output reg x_block_if_prev_parked,
+  input w_valid,
+  input [3:0] w_entry,
+  input w_dispatched,
+  input w_space_wake
+);
+
+  // port skid register
+  reg [54:0] skid_head;
+  reg [54:0] skid_tail;
+  reg [1:0] skid_count;
+
+  wire accept = desc_valid & desc_ready;
+  wire skid_pop;
+  reg [1:0] skid_count_next;
+
+  always @* begin
+    skid_count_next = skid_count;
+    if (accept & ~skid_pop)
+      skid_count_next = skid_count + 2'd1;
+    if (skid_pop & ~accept)
+      skid_count_next = skid_count - 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      desc_ready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      desc_ready <= run & (skid_count_next != 2'd2);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (skid_pop) begin
+      if (skid_count == 2'd2)
+        skid_head <= skid_tail;
+      else if (accept)
+        skid_head <= desc_data[54:0];
+    end else if (accept & (skid_count == 2'd0)) begin
+      skid_head <= desc_data[54:0];
+    end
+    if (accept & (skid_count_next == 2'd2))
+      skid_tail <= desc_data[54:0];
+  end
+
+  // park table, flattened
+  reg [15:0] valid;
+  reg [15:0] parked;
+  reg [15:0] retrying;
+  reg [15:0] woken;
+  wire [16*55-1:0] table_desc;
+  wire [16*8-1:0] table_mask;
+  wire [16*16-1:0] table_blockers;
+  wire [16*16-1:0] older;
+  wire [15:0] candidate;
+  wire [15:0] retry_pick;
+  wire [15:0] conn_match;
+  wire [15:0] unblocked;
+
+  // reissue round robin
+  reg [2:0] rr_next;
+  reg [2:0] rq_plane;
+  reg [2:0] rq_offset;
+  integer step;
+
+  always @* begin
+    rq_plane = rr_next;
+    rq_offset = 3'd0;
+    for (step = 7; step >= 0; step = step - 1) begin
+      rq_offset = step[2:0];
+      if (rq_valid[rr_next + rq_offset])
+        rq_plane = rr_next + rq_offset;
+    end
+  end
+
+  // source select for the intake register
+  wire free_exists = ~&valid;
+  wire take_reissue = ~skip & free_exists & (|rq_valid);
+  wire take_retry = ~skip & ~take_reissue & (|candidate);
+  wire take_new = ~skip & ~take_reissue & ~(|candidate) & run & (skid_count != 2'd0) & free_exists;
+  wire take_alloc = take_reissue | take_new;
+
+  assign skid_pop = take_new;
+  assign rq_grant = {7'd0, take_reissue} << rq_plane;
+
+  wire [15:0] free_pick = ~valid & (valid + 16'd1);
+  wire [15:0] alloc_onehot = {16{take_alloc}} & free_pick;
+  wire [15:0] retry_onehot = {16{take_retry}} & retry_pick;
+
+  reg [3:0] free_index;
+  reg [3:0] retry_index;
+  reg [54:0] retry_desc;
+  reg [7:0] retry_mask;
+  integer slot;
+
+  always @* begin
+    free_index = 4'd0;
+    retry_index = 4'd0;
+    retry_desc = 55'd0;
+    retry_mask = 8'd0;
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      if (free_pick[slot])
+        free_index = slot[3:0];
+      if (retry_pick[slot])
+        retry_index = slot[3:0];
+      retry_desc = retry_desc | ({55{retry_pick[slot]}} & table_desc[slot*55 +: 55]);
+      retry_mask = retry_mask | ({8{retry_pick[slot]}} & table_mask[slot*8 +: 8]);
+    end
+  end
+
+  wire [54:0] reissue_desc = rq_word[rq_plane*55 +: 55];
+  wire [7:0] reissue_mask = {7'd0, rq_mask_en[rq_plane]} << rq_plane;
+  wire [54:0] alloc_desc = take_reissue ? reissue_desc : skid_head;
+  wire [7:0] alloc_mask = take_reissue ? reissue_mask : 8'd0;
+  wire [54:0] next_desc = take_retry ? retry_desc : alloc_desc;
+  wire [7:0] next_mask = (take_retry ? retry_mask : alloc_mask) & ~plane_up;
+
+  // intake register
+  reg i_alloc;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      i_valid <= 1'b0;
+      i_alloc <= 1'b0;
+      i_entry <= 4'd0;
+    end else begin
+      i_valid <= take_alloc | take_retry;
+      i_alloc <= take_alloc;
+      if (take_alloc)
+        i_entry <= free_index;
+      else if (take_retry)
+        i_entry <= retry_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_alloc | take_retry) begin
+      i_desc <= next_desc;
+      i_mask <= next_mask;
+      i_macro <= ^next_desc[54:46];
+      i_row <= next_desc[53:47];
+      i_half <= next_desc[46];
+      i_debit <= {1'b0, next_desc[45:38]} + {8'd0, |next_desc[37:32]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      rr_next <= 3'd0;
+    else if (take_reissue)
+      rr_next <= rq_plane + 3'd1;
+  end
+
+  // outcome and wake events
+  wire [15:0] w_onehot = {15'd0, w_valid} << w_entry;
+  wire [15:0] free_onehot = w_onehot & {16{w_dispatched}};
+  wire [15:0] park_onehot = w_onehot & {16{~w_dispatched}};
+  wire [15:0] blocker_load = {15'd0, i_valid & i_alloc} << i_entry;
+  wire any_plane_up = |plane_up;
+
+  // blockers are written the cycle after allocation, from registered
+  // state, so every other valid entry is older than the new one
+  wire [15:0] same_conn = conn_match & valid & ~blocker_load & ~free_onehot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      valid <= 16'd0;
+      parked <= 16'd0;
+      retrying <= 16'd0;
+    end else begin
+      valid <= (valid | alloc_onehot) & ~(free_onehot & ~alloc_onehot);
+      parked <= (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
+      retrying <= (retrying | retry_onehot) & ~alloc_onehot & ~free_onehot & ~park_onehot;
+    end
+  end
+
+  genvar g;
+  genvar h;
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : entry
+      reg [54:0] desc;
+      reg [7:0] mask;
+      reg [15:0] blockers;
+      reg wake_on_space;
+      reg space_seen;
+
+      wire credit_hit = credit_wake & (desc[54:46] == credit_wake_conn);
+      wire blocker_freed = |(blockers & free_onehot);
+      wire event_wake = credit_hit | any_plane_up | blocker_freed;
+
+      assign table_desc[g*55 +: 55] = desc;
+      assign table_mask[g*8 +: 8] = mask;
+      assign table_blockers[g*16 +: 16] = blockers;
+      assign conn_match[g] = desc[54:46] == i_desc[54:46];
+      assign unblocked[g] = ~|blockers;
+
+      always @(posedge clk) begin
+        if (alloc_onehot[g])
+          desc <= alloc_desc;
+      end
+
+      always @(posedge clk) begin
+        if (alloc_onehot[g])
+          mask <= alloc_mask & ~plane_up;
+        else
+          mask <= mask & ~plane_up;
+      end
+
+      always @(posedge clk) begin
+        if (blocker_load[g])
+          blockers <= same_conn;
+        else
+          blockers <= blockers & ~free_onehot;
+      end
+
+      // wake events seen while the entry is in flight are kept, because
+      // the decision at X may predate them and nothing would wake it later
+      always @(posedge clk) begin
+        if (rst) begin
+          woken[g] <= 1'b0;
+          space_seen <= 1'b0;
+          wake_on_space <= 1'b0;
+        end else if (alloc_onehot[g] | retry_onehot[g]) begin
+          woken[g] <= 1'b0;
+          space_seen <= 1'b0;
+        end else if (park_onehot[g]) begin
+          woken[g] <= woken[g] | event_wake | (w_space_wake & (space_seen | space_wake));
+          space_seen <= 1'b0;
+          wake_on_space <= w_space_wake;
+        end else if (valid[g]) begin
+          woken[g] <= woken[g] | event_wake | (space_wake & wake_on_space & parked[g]);
+          space_seen <= space_seen | (space_wake & ~parked[g]);
+        end
+      end
+    end
+  endgenerate
+
+  // age matrix: older[a*16+b] is set when entry a was allocated before b
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : age_row
+      assign older[g*16+g] = 1'b0;
+      for (h = g + 1; h < 16; h = h + 1) begin : age_pair
+        reg first;
+
+        always @(posedge clk) begin
+          if (alloc_onehot[g])
+            first <= 1'b0;
+          else if (alloc_onehot[h])
+            first <= 1'b1;
+        end
+
+        assign older[g*16+h] = first;
+        assign older[h*16+g] = ~first;
+      end
+    end
+  endgenerate
+
+  // oldest woken parked entry with no blocker left
+  assign candidate = valid & parked & woken & unblocked;
+
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : pick
+      wire [15:0] older_than_entry;
+
+      for (h = 0; h < 16; h = h + 1) begin : column
+        assign older_than_entry[h] = older[h*16+g];
+      end
+
+      assign retry_pick[g] = candidate[g] & ~|(candidate & older_than_entry);
+    end
+  endgenerate
+
+  // order rule terms for the descriptor now in S
+  reg [15:0] s_blockers;
+  integer row;
+
+  always @* begin
+    s_blockers = 16'd0;
+    for (row = 0; row < 16; row = row + 1) begin
+      if (s_entry == row[3:0])
+        s_blockers = table_blockers[row*16 +: 16];
+    end
+  end
+
+  // the W outcome lands in the table at the end of this cycle, so it is
+  // forwarded here, and the entry in X is left to x_block_if_prev_parked
+  wire [15:0] x_onehot = {15'd0, x_valid} << x_entry;
+  wire [15:0] held = ((parked | retrying) & ~w_onehot) | park_onehot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      x_block_base <= 1'b0;
+      x_block_if_prev_parked <= 1'b0;
+    end else begin
+      x_block_base <= s_valid & (|(s_blockers & held & ~x_onehot));
+      x_block_if_prev_parked <= s_valid & (|(s_blockers & x_onehot));
+    end
+  end
+
+endmodule

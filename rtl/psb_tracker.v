@@ -1,0 +1,229 @@
+/* verilator lint_off UNUSEDPARAM */
+module psb_tracker #(parameter PLANE = 0) (
+/* verilator lint_on UNUSEDPARAM */
+  input clk,
+  input rst,
+  input [2:0] state,
+  input drain_start,
+  input restore_start,
+  input insert,
+  input [63:0] word,
+  input mark_valid,
+  input [8:0] mark_tag,
+  input [23:0] mark_map,
+  output reg rq_valid,
+  output reg [54:0] rq_word,
+  output reg rq_mask_en,
+  input rq_grant,
+  output reg retire,
+  output empty,
+  output [8:0] tail,
+  output [8:0] floor,
+  output floor_active,
+  output [8:0] count_out
+);
+
+  localparam UP = 3'd0;
+  localparam SUSPECT = 3'd1;
+
+  reg [8:0] head;
+  reg [8:0] tail_q;
+  reg [8:0] count;
+  reg [8:0] floor_q;
+  reg floor_on;
+  reg [255:0] acked;
+
+  reg [8:0] drain_ptr;
+  reg [8:0] drain_end;
+  reg restore_drain;
+  reg reading;
+
+  wire plane_live = (state == UP) | (state == SUSPECT);
+  wire [8:0] insert_tag = word[63:55];
+  wire [8:0] tail_next = insert ? insert_tag + 9'd1 : tail_q;
+
+  // slots are inserted in tag order, so a tag is in flight with its lap exactly when it
+  // lies in [head, tail). the in-flight and lap bits of a slot are therefore not stored.
+  wire advance = acked[head[7:0]] & (count != 9'd0);
+
+  // drain walk
+  wire [7:0] drain_slot = drain_ptr[7:0];
+  wire [8:0] drain_depth = drain_ptr - head;
+  wire walk = ~plane_live | restore_drain;
+  wire [8:0] walk_end = plane_live ? drain_end : tail_q;
+  wire walk_more = walk & (drain_ptr != walk_end);
+  wire slot_live = (drain_depth < count) & ~acked[drain_slot];
+  wire seeking = ~rq_valid & ~reading;
+  wire drain_skip = seeking & walk_more & ~slot_live;
+  wire drain_read = seeking & walk_more & slot_live & ~insert;
+  wire granted = rq_valid & rq_grant;
+
+  // mark window
+  // the map is shifted by the low three tag bits into a 32-bit window that starts on a
+  // group of eight slots, and each group then takes one of four window bytes.
+  wire [31:0] window = {8'd0, mark_map} << mark_tag[2:0];
+  wire [31:0] group_first = {31'd0, mark_valid} << mark_tag[7:3];
+
+  // mark filter
+  // the window bits in flight form one interval [low, high). its ends are taken against
+  // the window base, so the subtractions are six bits wide and run beside the shift.
+  wire [8:0] window_lag = {head[8:3] - mark_tag[8:3], head[2:0]};
+  wire [8:0] window_room = {tail_q[8:3] - mark_tag[8:3], tail_q[2:0]};
+  wire behind = (window_lag != 9'd0) & (window_lag <= 9'd256);
+  wire beyond = ~behind & (window_room > 9'd256);
+  wire [5:0] lag_limit = (window_lag < 9'd32) ? window_lag[5:0] : 6'd32;
+  wire [5:0] room_limit = (window_room < 9'd32) ? window_room[5:0] : 6'd32;
+  wire [5:0] low = behind ? lag_limit : 6'd0;
+  wire [5:0] high = beyond ? 6'd0 : room_limit;
+  wire [31:0] live_window;
+
+  genvar i;
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : bit_check
+      localparam [5:0] OFFSET = i;
+      assign live_window[i] = window[i] & (OFFSET >= low) & (OFFSET < high);
+    end
+  endgenerate
+
+  wire [8:0] drain_offset = {drain_ptr[8:3] - mark_tag[8:3], drain_ptr[2:0]};
+  wire drain_marked = mark_valid & (drain_offset < 9'd32) & live_window[drain_offset[4:0]];
+
+  // insert and grant decode
+  wire [15:0] insert_high = {15'd0, insert} << insert_tag[7:4];
+  wire [15:0] insert_low = 16'd1 << insert_tag[3:0];
+  wire [15:0] grant_high = {15'd0, granted} << drain_slot[7:4];
+  wire [15:0] grant_low = 16'd1 << drain_slot[3:0];
+
+  wire [255:0] slot_insert;
+  wire [255:0] slot_ack;
+
+  genvar g;
+  genvar b;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : group
+      for (b = 0; b < 8; b = b + 1) begin : slot
+        localparam SLOT = 8 * g + b;
+        wire marked = (group_first[g] & live_window[b]) |
+                      (group_first[(g + 31) % 32] & live_window[8 + b]) |
+                      (group_first[(g + 30) % 32] & live_window[16 + b]) |
+                      (group_first[(g + 29) % 32] & live_window[24 + b]);
+        wire taken = grant_high[SLOT / 16] & grant_low[SLOT % 16];
+        assign slot_insert[SLOT] = insert_high[SLOT / 16] & insert_low[SLOT % 16];
+        assign slot_ack[SLOT] = marked | taken;
+      end
+    end
+  endgenerate
+
+  // acknowledged bits
+  // a retired slot keeps its bit. it is outside [head, tail) until its next insert clears it.
+  always @(posedge clk) begin
+    if (rst)
+      acked <= 256'd0;
+    else
+      acked <= ~slot_insert & (acked | slot_ack);
+  end
+
+  // ring pointers
+  always @(posedge clk) begin
+    if (rst) begin
+      head <= 9'd0;
+      tail_q <= 9'd0;
+      count <= 9'd0;
+      retire <= 1'b0;
+    end else begin
+      tail_q <= tail_next;
+      retire <= advance;
+      if (advance)
+        head <= head + 9'd1;
+      if (insert & ~advance)
+        count <= count + 9'd1;
+      if (~insert & advance)
+        count <= count - 9'd1;
+    end
+  end
+
+  // credit floor
+  always @(posedge clk) begin
+    if (rst) begin
+      floor_q <= 9'd0;
+      floor_on <= 1'b0;
+    end else if (restore_start) begin
+      floor_q <= tail_q;
+      floor_on <= 1'b1;
+    end else if (tail_q == {~floor_q[8], floor_q[7:0]}) begin
+      floor_on <= 1'b0;
+    end
+  end
+
+  // drain engine
+  // while the plane is not up the walk end follows the tail, so inserts selected before
+  // the failure that land during a restore are still reissued.
+  always @(posedge clk) begin
+    if (rst) begin
+      drain_end <= 9'd0;
+      restore_drain <= 1'b0;
+    end else begin
+      if (~plane_live)
+        drain_end <= tail_next;
+      if (restore_start)
+        restore_drain <= 1'b1;
+      else if (drain_start)
+        restore_drain <= 1'b0;
+      else if (plane_live & seeking & (drain_ptr == drain_end))
+        restore_drain <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      drain_ptr <= 9'd0;
+      reading <= 1'b0;
+      rq_valid <= 1'b0;
+      rq_mask_en <= 1'b0;
+    end else begin
+      rq_mask_en <= ~plane_live;
+      if (rq_valid) begin
+        if (granted) begin
+          rq_valid <= 1'b0;
+          drain_ptr <= drain_ptr + 9'd1;
+        end else if (~slot_live | drain_marked) begin
+          rq_valid <= 1'b0;
+        end
+      end else if (reading) begin
+        reading <= 1'b0;
+        rq_valid <= slot_live & ~drain_marked;
+      end else if (~walk) begin
+        drain_ptr <= head;
+      end else if (drain_skip) begin
+        drain_ptr <= drain_ptr + 9'd1;
+      end else if (drain_read) begin
+        reading <= 1'b1;
+      end
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [63:0] ring_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk) begin
+    if (reading)
+      rq_word <= ring_rdata[54:0];
+  end
+
+  psb_sram_1p_256x64 ring (
+    .clk(clk),
+    .ce(insert | drain_read),
+    .we(insert),
+    .addr(insert ? insert_tag[7:0] : drain_slot),
+    .wdata(word),
+    .rdata(ring_rdata)
+  );
+
+  assign empty = (count == 9'd0) & ~insert;
+  assign tail = tail_q;
+  assign floor = floor_q;
+  assign floor_active = floor_on;
+  assign count_out = count;
+
+endmodule
