@@ -52,9 +52,9 @@ taps or fill.
 Selection pipeline
 ------------------
 
-Cycle 0 is the edge that accepts a descriptor into the intake register. No stage
-ever holds. A descriptor that finds no eligible plane is parked and enters the
-pipeline again later.
+Cycle 0 is the edge that accepts a descriptor into the two-entry skid register at
+the port. No stage ever holds. A descriptor that finds no eligible plane is parked
+and enters the pipeline again later.
 
 .. list-table::
    :header-rows: 1
@@ -63,32 +63,37 @@ pipeline again later.
      - Stage
      - Work
    * - 0
+     - A
+     - Skid register at the port, which lets ``desc_ready`` be a register.
+   * - 1
      - I
      - Intake register, fed by reissued, then parked, then new descriptors. Park entry reserved.
-   * - 1
+   * - 2
      - R
      - Read address to the selected macro of all eight planes, and to the feedback lane's macro.
-   * - 2
+   * - 3
      - D
      - Macro data, half select, gather station beside each bank.
-   * - 3
-     - G
-     - 256-bit gather into the selector. Merge of the writes registered at edges 2, 3 and 4.
    * - 4
-     - S
-     - Merge of the write registered at edge 5. Cost, pairwise cost order, and eligibility terms
-       with and without the debit of the descriptor now in X.
+     - G
+     - 256-bit gather into the selector. Merge of the writes registered at edges E, E+1 and E+2.
    * - 5
+     - S
+     - Merge of the write registered at edge E+3. Cost, pairwise cost order, and eligibility terms
+       with and without the debit of the descriptor now in X.
+   * - 6
      - X
      - Late eligibility from the previous cycle's selection, argmax, debit, tag.
-   * - 6
-     - W
-     - Bank write (sampled at edge 7), tracker write, dispatch station.
    * - 7
+     - W
+     - Bank write (sampled at the next edge), tracker write, dispatch station.
+   * - 8
      - Q
      - Skid buffer entry, which is the port register when the buffer is empty.
 
-An uncontended descriptor is on its plane port after 7 edges, against the limit of 9.
+An uncontended descriptor is on its plane port 8 edges after the edge that accepts
+it, against the limit of 9. The skid register at the port costs one of the two
+spare cycles of the plan, so one cycle is left for a further station.
 
 State banks
 -----------
@@ -211,12 +216,14 @@ is restoring stay in the queue until the restore ends.
 
 Worst-case selection rate. When every feedback event names an idle row in the
 macro that every selection reads, no event can issue without a skipped cycle. Each
-event then waits 16 cycles and costs one skipped cycle, and skips are never back
-to back. With 6 of the 8 queue entries usable while ``fb_ready`` is high, about 6
-events are served every 17 cycles, so ``fb_ready`` throttles the feedback link to
-about 0.35 events a cycle and the selection rate falls to about 0.65 a cycle
-(585 Mpps). Uniform traffic over any range of connections, and one busy
-connection, run at one selection a cycle.
+event then costs one skipped cycle, and skips are never back to back. ``fb_ready``
+throttles the feedback link so that the block keeps at least 0.33 events a cycle
+and at least 0.66 selections a cycle (594 Mpps).
+
+Uniform traffic over any range of connections, and one busy connection, run at one
+selection a cycle, except that an event can find the other macro busy for 16
+cycles by chance. Such a skip is rare (about one in several thousand cycles at one
+event every two cycles) and costs one selection.
 
 Tracker
 -------
