@@ -188,11 +188,12 @@ Effects of each event:
 Credit rule. An event's credit is discarded when its plane is not up or suspect
 (draining, down or restoring), and while the core is quiescing after a core reset.
 After a plane is restored, credit of an ACK or LOSS whose tag was issued before the
-restore is discarded; this holds for one lap of the ring after the restore.
+restore is discarded; this holds until 512 tags have been issued after the restore.
 ECN and RTT events for a plane that is not up or suspect are discarded.
 
-An ACK must arrive within one lap of its packet (before the slot is reused twice).
-An older ACK can acknowledge a newer packet in the same slot.
+An ACK or LOSS must arrive before the slot of its packet has been reused twice,
+that is within 512 tags of its packet on its plane. One reuse is told apart by the
+lap bit. An event older than that can acknowledge a newer packet in the same slot.
 
 Registers
 ---------

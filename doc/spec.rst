@@ -159,9 +159,9 @@ parked. On dispatch, X debits the credit, takes the plane's tail as the tag,
 advances the tail, and reserves a ring slot and a skid entry.
 
 The credit written at W is the merged credit minus the debit. When the previous
-cycle's feedback-lane write (edge E+4) was on the same record, the written credit
-starts from that write's value instead; eligibility keeps the S value, which is
-never higher.
+cycle's feedback-lane write (edge E+4) was on the same record, both the written
+credit and the credit term of eligibility start from that write's value. This
+covers an AHB record write that lowers the credit as well as a credit return.
 
 Intake and park queue
 ---------------------
@@ -185,8 +185,11 @@ feedback event has waited 16 cycles.
 
 An entry parked at X records why. It is woken by a credit return on its
 connection, by a plane coming up (which also clears that plane from every
-entry's reissue mask), and, if some plane failed only on ring or skid space, by a
-slot or entry freed on any plane.
+entry's reissue mask), by the dispatch of an older descriptor of its connection,
+and, if some plane failed only on ring or skid space, by a slot or entry freed on
+any plane. Wake events that arrive while the descriptor is in the pipeline are
+kept, and the entry is woken as soon as it parks; otherwise a slot freed between S
+and X could leave a connection parked for good.
 
 The order rule: when an entry is allocated, the valid entries of the same
 connection are its blockers. A blocker bit clears when that entry is dispatched.
@@ -252,10 +255,16 @@ the restore are reissued too. Words reissued after the plane is up carry no mask
 ring pointers are never reset except by the core reset, so the lap rule holds
 across a drain and a restore.
 
-Credit floor. At a restore the tracker records its tail as the floor. For one lap
-after that, the credit of an ACK or LOSS is allowed only if its tag lies between the
-floor and the tail; credit for packets sent before the failure is therefore never
-returned on top of the restored credit.
+Credit floor. At a restore the tracker records its tail as the floor. Until 512
+tags have been issued after that, the credit of an ACK or LOSS is allowed only if
+its tag lies between the floor and the tail, so credit for packets sent before the
+failure is not returned on top of the restored credit. Two laps are needed because
+an event may arrive until its slot has been reused twice.
+
+One case is not covered. A word that stands in the port register through several
+drains and restores, while its MAC does not take it, can be sent after the floor
+has lapsed, and its ACK then returns credit once. The plane-protocol model shows
+this sequence.
 
 Double delivery. A packet is delivered twice when it was taken by its plane's MAC
 (or stood in the port register when draining began) and its slot had not been

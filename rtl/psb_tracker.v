@@ -31,6 +31,7 @@ module psb_tracker #(parameter PLANE = 0) (
   reg [8:0] count;
   reg [8:0] floor_q;
   reg floor_on;
+  reg floor_lap;
   reg [255:0] acked;
 
   reg [8:0] drain_ptr;
@@ -143,14 +144,19 @@ module psb_tracker #(parameter PLANE = 0) (
   end
 
   // credit floor
+  // an ack may arrive until its slot is reused twice, so the floor holds for two laps
   always @(posedge clk) begin
     if (rst) begin
       floor_q <= 9'd0;
       floor_on <= 1'b0;
+      floor_lap <= 1'b0;
     end else if (restore_start) begin
       floor_q <= tail_q;
       floor_on <= 1'b1;
+      floor_lap <= 1'b0;
     end else if (tail_q == {~floor_q[8], floor_q[7:0]}) begin
+      floor_lap <= 1'b1;
+    end else if (floor_lap & (tail_q == floor_q)) begin
       floor_on <= 1'b0;
     end
   end

@@ -28,3 +28,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after placement"
+
+# the uniform workload again from another seed; the limit is the locked one
+[[goal]]
+figure = "bench_reseeded_selections_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_reseeded_feedback_per_kcycle"
+min = 500
