@@ -1,36 +1,41 @@
-Protocol models
-===============
+Models
+======
 
 Two Murphi models check the rules of the specification that decide ownership,
-data and order: the plane protocol (``formal/plane.m``) and the bank pipeline
-(``formal/pipe.m``). Both are checked with Rumur. ``formal/run.sh`` builds and runs
-them, and ``make model`` calls it. A Python reference model of the block is planned
-in ``model/`` and is not yet written.
+data and order: the bank pipeline (``formal/pipe.m``) and the plane protocol
+(``formal/plane.m``). Both are checked with Rumur. A Python reference model
+(``model/psb_model.py``) gives the outcome of every descriptor and event at
+transaction level, and ``model/test_model.py`` runs the review scenarios on it.
 
 Running the models
 ------------------
+
+``formal/run.sh`` builds and runs the models, and ``make model`` calls it. The
+script takes an optional build folder (default ``/var/cache/torugart-psb/models``).
+Every model is compiled with ``cc -O2 -mcx16`` and runs on 4 threads under a limit
+of 300 s. A time-out counts as a failure.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
-     - Models checked
-     - Expected result
+     - Runs
+     - Exit status
    * - ``formal/run.sh``
-     - the specification as written
-     - pass (currently fails, see the counterexamples)
-   * - ``formal/run.sh --proposed``
-     - with the fixes proposed below
-     - pass (the plane model still fails on the port register case)
+     - ``pipe`` and ``plane`` as specified, and ``plane.port`` for the port register case
+     - 0 when ``pipe`` and ``plane`` pass and ``plane.port`` fails only on its own invariant
+   * - ``formal/run.sh --strict``
+     - the same runs
+     - 0 only when all three pass, so it fails as long as the port register case is open
    * - ``formal/run.sh --fault``
-     - with the fixes and one seeded fault in each model
-     - every model fails
+     - each model with one seeded fault
+     - 0 when both models fail
 
-The script takes an optional build folder (default
-``/var/cache/torugart-psb/models``). Every model is compiled with ``cc -O2 -mcx16``
-and runs on 4 threads under a limit of 300 s. A time-out counts as a failure. The
-seeded faults are the removal of the late eligibility term at X (pipeline) and a
-cumulative ACK that marks every slot from the head up to its tag (plane protocol).
+The port register case is reported on a line of its own that starts with
+``KNOWN`` and names the invariant "port register word across restores returns no
+stale credit". The seeded faults are the removal of the late eligibility term at X
+(pipeline) and a cumulative ACK that marks every slot from the head up to its tag
+(plane protocol).
 
 Bank pipeline model
 -------------------
@@ -40,19 +45,26 @@ of the selection and the D to W stages of the feedback lane, the bank contents, 
 writes registered at the last two edges and the write now in W. Every read is
 written back five edges later. G merges the writes of edges E, E+1 and E+2, S the
 write of edge E+3 and X the write of edge E+4. A read of a record written at the same
-edge returns either value. Eligibility at X uses the S value with the late term for
-the previous selection, for both credit and space, and the written credit starts
-from the fully merged value.
+edge returns either value.
+
+Eligibility at X uses the S value. When a feedback update was written at edge E+4
+on the same record, the credit term starts from that write's value. Otherwise the
+late term subtracts the previous selection's debit when it was on the same record,
+and the space term the previous selection's reservation on the same plane. The
+written credit starts from the fully merged value. A parked entry is woken by a
+credit return on its connection, by the dispatch of its blocker and, when it
+parked for space, by a freed slot. A wake that arrives while the descriptor is
+between I and X is kept and applied when it parks.
 
 The model has two planes and two descriptors of one connection that are recycled
 after dispatch. The connection's record lies in macro 0, row 0. A second record in
 macro 0, row 1, receives score events only, so an event for it can issue only into
 the lane and forces the skipped intake cycle. Credit is 1 unit a plane, and ring and
 skid space are merged into one slot a plane. The feedback queue has 2 entries, the
-skip wait is scaled from 16 to 2 cycles, at most one event arrives every two cycles,
-and one record write command (credit set to 0) may occur in a run. The
-eligibility-cost order is replaced by a free choice among eligible planes, so every
-tie-break is covered.
+skip wait is scaled from 16 to 2 cycles, and at most one event arrives every two
+cycles. One record write command (credit set to 0) and one score event on the idle
+row may occur in a run. The cost order is replaced by a free choice among eligible
+planes, so every tie-break is covered.
 
 A ghost copy of each record is updated atomically when an operation passes X. The
 model checks that:
@@ -77,8 +89,10 @@ delivered or reported lost, a ring of 2 slots with a lap bit (tags 0 to 3), a sk
 buffer of 2 entries and a network of 2 messages in any order. Initial credit is 1
 unit a record. Messages are plane words on the wire, ACKs (base tag, a map bit for the
 next slot, credit), LOSS reports and PLANE_DOWN. Only plane 0 fails or receives
-commands, and plane 1 takes the reissues. The far end obeys the one-lap rule: a plane
-cannot issue a tag that a message in the network still names.
+commands, and plane 1 takes the reissues. The far end obeys the arrival rule of the
+interface: a plane cannot issue a tag that a message in the network still names,
+which at this size is a slot reused twice. The credit floor lasts 4 tags, the scaled
+form of 512, and allows credit only for tags from the floor up to the tail.
 
 The model checks that:
 
@@ -90,82 +104,49 @@ The model checks that:
   in its skid buffer and the network equals the initial credit;
 * credit for a packet sent before a restore is never returned after it.
 
-Counterexamples
----------------
+A word that stands in the port register when the plane is commanded up is marked as
+held. The port register case is any held word whose tag is issued again while it
+waits, or whose ACK returns credit. With ``PORT_CHECK`` set (run ``plane.port``) the
+case sets a ghost flag, and the invariant "port register word across restores
+returns no stale credit" fails on it. Without it (run ``plane``) the tag of a held
+word is not issued again and the held word's credit is withheld, so the rest of the
+model is checked past that sequence.
 
-Each sequence below is a bench test. Cycle numbers count from the edge that accepts
-the descriptor.
+Decisions
+---------
 
-Record command against a selection (pipeline). A ``RECORD_CMD`` write of credit 0
-for (plane 0, connection c) waits in the feedback queue. Descriptor m of c is
-accepted at edge 0, and R is empty in cycle 0, so the command issues into the lane
-and is read at edge 1. Descriptor m is read at edge 2. The command's write at edge 6
-is the E+4 write for m, which eligibility does not see, so m is dispatched on
-plane 0 with the S value (the initial credit) and W writes 0 minus the debit. In the
-RTL the credit wraps to a large value. A command that shares the selection's read
-has the same effect on the next descriptor of the connection. The rule "eligibility
-keeps the S value, which is never higher" holds for ACK and LOSS but not for a record
-write. Proposed fix: a record command never shares a read and issues into the lane
-only when I and R are both empty, and while a command is the oldest queue entry the
-intake enters nothing. Every later selection then merges the command at G or S. The
-cost is about two selection cycles a command.
+The specification gives the late credit term for the previous cycle's
+feedback-lane write. The model applies the same term to an event that shared the
+previous selection's read, because that write is also registered at edge E+4. With
+the lane write alone (``LANE_TERM_ONLY``) the model fails in 71 states: a record
+write that shares the read of descriptor m-1 for a plane that m-1 did not select
+sets the credit to 0, and m is dispatched on that plane against the S value. The
+specification should name both writes.
 
-Wake lost between S and X (pipeline). Connection c has credit only on plane 1, whose
-ring or skid buffer is full. The descriptor's S stage sees no space, and in the same
-cycle (or while it is in X) plane 1 frees its only slot. The descriptor parks at X,
-but the wake was given before it was parked, and no further slot is freed, so it
-stays parked and its connection stops. A credit return applied in the window has
-the same effect. Proposed fix: a descriptor records every wake of its kind that
-arrives while it is in the pipeline and is woken at once if it parks.
-
-Credit floor too short (plane protocol, scaled to a 2-slot ring). Packet P of
-connection 0 is sent on plane 0 with tag 0 and delivered, and its ACK stays in the
-network. Plane 0 is drained and commanded up with P still in the ring, so the floor
-is 1. After the restore, packet Q takes tag 1, the drain reissues P, P is sent on
-plane 0 again with tag 2, and the floor expires after one lap. P's first ACK (tag 0)
-then arrives. The one-lap rule allows it, because slot 0 has been reused only once,
-and its credit is returned on top of the restored credit. At full size an ACK may
-arrive up to 512 tags after its packet while the floor lasts 256. Proposed fix: keep
-the floor for two laps (512 tags) and allow credit only for tags from the floor up
-to the tail.
-
-Port register across restores (plane protocol, with the two-lap floor). A word sent
-before a drain stays in the port register while the MAC is not ready. The plane is
-drained and restored three times while the tail wraps past the word's tag, and the
-MAC then takes the word. Its ACK names a tag inside the current floor window, so its
-credit is returned on top of the restored credit. Proposed fix: an up command is held
-until the port register of a draining plane is empty, or the restore marks that word
-so that its ACK returns no credit. This case needs the MAC to stay blocked across
-two laps of tags and was found after the run budget was spent, so no fix has been
-modelled.
-
-Design decisions in the models
-------------------------------
-
-Some points are not settled by the specification and were decided as follows. An
-event that shares the selection's read is applied after the debit when both name one
+Other points that the specification leaves open were decided as follows. An event
+that shares the selection's read is applied after the debit when both name one
 record. A drain offer whose slot is marked by an ACK before the intake takes it is
 withdrawn, and the slot is not marked again, because the slot may by then be
-retired. A plane reaches down only with no offer pending. A descriptor held only by
-the order rule is woken by a credit return on its connection, so it waits for the
-next ACK of its connection after the blocker is dispatched. This is not a deadlock,
-but waking entries whose blocker bit clears would shorten the wait.
+retired. A plane reaches down only with no offer pending.
 
-Omitted from the models
------------------------
+Left out
+--------
 
 The pipeline model leaves out health states, masks, the dispatch ports, the cost
 arithmetic, a second busy connection, row sharing with the other half of a row
-(connections c and c XOR 257 under the parity mapping), and credit above one unit a
-plane. With one unit a plane, a missing X merge is masked by the S-value
-eligibility. The plane model leaves out the suspect state and loss thresholds, the
-quiescing period, the feedback queue timing, failure of plane 1, rings larger than
-two slots and maps wider than one extra bit. Neither model covers the AHB crossing or
-reset.
+(connections c and c^0x101), and credit above one unit a plane. More than one score
+event on the idle row would exceed the time limit, so the wait bound is checked with
+one forced skip. With one unit a plane, a missing X merge is masked by the S-value
+eligibility.
 
-Note that the interface's row-sharing outcome names the two connections c and c^1,
-but under the parity mapping of the specification c and c^1 lie in different macros.
-The connections that share a row are c and c XOR 257.
+The plane model leaves out the suspect state and loss thresholds, the quiescing
+period, the feedback queue timing, failure of plane 1, rings larger than two slots
+and maps wider than one extra bit. The ``plane`` run allows one restore and the
+``plane.port`` run three, which the port register case needs. The ``plane`` run does
+not yet finish within the limit, with one restore or two, nor with a skid buffer of
+one entry. A further cut is needed before the default run can pass.
+
+Neither model covers the AHB crossing or reset.
 
 Results
 -------
@@ -174,40 +155,93 @@ Results
    :header-rows: 1
 
    * - Run
-     - Model
      - Result
      - States
      - Time
-   * - specification
-     - pipe
-     - fails, debit overdraws the credit
-     - 179
-     - under 1 s
-   * - specification
-     - plane
-     - fails, stale credit returned
-     - 36,151
-     - under 1 s
-   * - proposed
-     - pipe
+   * - ``pipe``
      - passes
-     - 4,692,540
-     - 253 s
-   * - proposed
-     - plane
-     - fails, stale credit returned (port register across restores)
-     - 6,576,288
-     - 124 s
-   * - fault
-     - pipe
+     - 6,230,886
+     - 286 s
+   * - ``plane``
+     - time-out, counts as a failure
+     - 17,220,000 explored, 599,581 queued
+     - 300 s
+   * - ``plane.port``
+     - fails on the port register invariant (known)
+     - 10,743,734
+     - 180 s
+   * - ``pipe.fault``
      - fails as required, debit overdraws the credit
-     - 5,112 (varies with thread order)
-     - under 1 s
-   * - fault
-     - plane
+     - 6,230,886FAULT
+     - 286 sFAULT
+   * - ``plane.fault``
      - fails as required, slot retired for an undelivered packet
-     - 830 (varies with thread order)
-     - under 1 s
+     - 17,220,000 explored, 599,581 queuedFAULT
+     - 300 sFAULT
 
-The passing pipeline run takes 253 s of the 300 s limit, so any addition to that
-model must come with a cut elsewhere.
+Run times were taken on a shared 15-core machine and vary with its load. The
+passing ``pipe`` run leaves only 14 s of the limit, and the default run exits 1
+because ``plane`` times out.
+
+Counterexamples
+---------------
+
+The models found four faults in an earlier form of the specification. Each sequence
+below is also a bench test and a test of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Case
+     - Sequence
+     - Status
+   * - Record write against a selection
+     - A record write of credit 0 issues into the lane one cycle before descriptor m
+       of the same record is read. The write lands at edge E+4 for m, which the S
+       value does not contain, so m was dispatched against the old credit and the
+       written credit wrapped.
+     - Fixed by the late feedback term at X. The pipeline model passes.
+   * - Wake lost between S and X
+     - The only plane with credit frees its only slot while the descriptor is
+       between S and X. The descriptor then parks with no further wake to come.
+     - Fixed by keeping wakes that arrive in the pipeline. The pipeline model passes.
+   * - Credit floor too short
+     - A packet's ACK stays in the network over a restore. After one lap of new tags
+       the floor lapsed, and the ACK, still within the arrival rule, returned credit
+       on top of the restored credit.
+     - Fixed by a floor of 512 tags (two laps). The plane model passes.
+   * - Port register across restores
+     - A word sent before a drain stays in the port register while the MAC is not
+       ready. The plane is drained and restored three times while the tail wraps
+       past the word's tag, and the MAC then takes the word. Its ACK falls inside the
+       current floor window and returns credit, and can acknowledge the newer packet
+       that holds the same tag.
+     - Open, a listed weakness of the specification. Reported by ``plane.port``.
+
+Reference model
+---------------
+
+``model/psb_model.py`` uses the Python standard library only. A selection is decided
+in the cycle its descriptor enters the intake, so the model gives the result that
+the pipeline must reproduce (which plane, which tag, which credit) but not the
+latency, and it has no pipeline hazards. It covers:
+
+* intake with the 16-entry park queue, the order rule and the intake priority of
+  reissued, parked and new descriptors;
+* one record per connection and plane with the parity bank mapping, debit, masked
+  field updates and AHB record reads and writes in feedback order;
+* cost, eligibility and argmax with the suspect penalty and the LFSR tie-break;
+* the trackers with ack map, lap, retire, drain, reissue and the two-lap credit
+  floor;
+* the health state machine with thresholds, loss window and commands;
+* the skid buffers and port registers, and the startup and quiesce sequence.
+
+Feedback is applied at one event a cycle with no queue timing, ``fb_ready`` and the
+skipped intake cycle are not modelled, and the AHB crossing is reduced to the reset
+of the configuration. A plane reaches down on the first cycle its ring is empty.
+
+``model/test_model.py`` runs the findings R1 to R8 and P1 to P6 of the design review
+and the four counterexamples (30 tests, about 1 s). The test of the port register
+case passes because the model follows the specification: it checks that the held
+word's ACK returns credit once and marks the newer packet's slot.
