@@ -158,9 +158,10 @@ of its connection is parked or re-entering behind it (order rule). Otherwise it 
 parked. On dispatch, X debits the credit, takes the plane's tail as the tag,
 advances the tail, and reserves a ring slot and a skid entry.
 
-The credit written at W is the merged credit minus the debit. When the previous
-cycle's feedback-lane write (edge E+4) was on the same record, both the written
-credit and the credit term of eligibility start from that write's value. This
+The credit written at W is the merged credit minus the debit. When a feedback
+update written at edge E+4 was on the same record, whether it went through the
+feedback lane or shared the previous descriptor's read, both the written credit
+and the credit term of eligibility start from that write's value. This
 covers an AHB record write that lowers the credit as well as a credit return.
 
 Intake and park queue
@@ -171,17 +172,30 @@ register: it is 1 when the skid register has a free entry after this cycle.
 
 The park queue has 16 entries, the 8 of the plan plus the 8 stages from I to W that
 a descriptor occupies before its outcome is known. Every descriptor holds an entry
-from the cycle it enters the intake register until it is dispatched, so the queue
-cannot overflow. A new or reissued descriptor enters the intake register only when
-an entry is free. A parked descriptor keeps its entry when it re-enters.
+from the cycle it enters the intake register (a reissued one from the cycle it is
+staged) until it is dispatched, so the queue
+cannot overflow. A new descriptor enters the intake register only when an entry is
+free, and a reissued one is staged only when an entry is free. A parked descriptor
+keeps its entry when it re-enters.
 ``desc_ready`` falls when the skid register is full, which happens when no entry is
 free or the intake is taken by reissued or parked descriptors.
 
-One descriptor enters the intake register a cycle: a reissued one if any tracker
-offers one (round robin over planes), else the oldest woken parked one whose
-older descriptors of the same connection are all dispatched, else the head of the
-skid register. The intake also skips a cycle (enters nothing) when the oldest
-feedback event has waited 16 cycles.
+One descriptor enters the intake register a cycle: the staged reissued one if
+there is one, else the oldest woken parked one whose older descriptors of the same
+connection are all dispatched, else the head of the skid register. The intake also
+skips a cycle (enters nothing) when the oldest feedback event has waited 16 cycles.
+
+Reissue handshake. Every signal of the handshake is a register at its source,
+because the trackers stand far from the intake. The intake registers the eight
+offers and picks one of them round robin over planes. At the edge that ends that
+cycle, the offered word and its mask are copied into the staging register, a park
+entry is reserved for it, and the grant register of that plane is set for one
+cycle. A plane is not picked again until its registered offer has dropped. The
+staging register is loaded only when it is empty or enters the intake register in
+the same cycle, and a new descriptor does not enter the intake register in a cycle
+that loads it. Because the entry is reserved when the word is staged, the order
+rule takes its blockers in the cycle after that edge, for staged and new
+descriptors alike.
 
 An entry parked at X records why. It is woken by a credit return on its
 connection, by a plane coming up (which also clears that plane from every
@@ -241,13 +255,22 @@ of its map that is in flight with the matching lap. The head advances over
 acknowledged slots one a cycle, clearing them, and each advance frees a ring slot
 (a retire).
 
+An ACK takes two cycles in the tracker. In the first, its map is checked against
+head and tail and registered. In the second, the acknowledged bits are set. The
+delay cannot mark a newer occupant of a slot, because a slot in flight in the first
+cycle cannot be inserted again at the edge that ends it (the selection learns of the
+retire only after that edge), and an insert at the next edge wins over the mark. A
+word that the drain engine reads in the second cycle is not offered when the
+registered map covers it.
+
 Drain. When a plane enters draining, its drain engine walks the ring from head to
 tail through the macro's single port, in cycles without a tracker write. An
 acknowledged slot is skipped. Any other word is offered to the intake as a
-reissued descriptor, with its tag cleared and the plane in its mask, and the slot is
-marked acknowledged when the intake takes it. Inserts selected before the state
-change still land and are drained too. The plane reaches down when its ring is
-empty and nothing is in flight to it.
+reissued descriptor, with its tag cleared and the plane in its mask. The tracker
+keeps the offer, unchanged, until it sees the grant, and never withdraws it. At the
+grant the slot is marked acknowledged if it still lies between head and tail, and the
+walk goes on. Inserts selected before the state change still land and are drained
+too. The plane reaches down when its ring is empty and nothing is in flight to it.
 
 When a plane is commanded up while draining, the drain goes on until the tail as it
 stood when the plane came up, so words selected before the failure that land during
@@ -269,7 +292,9 @@ this sequence.
 Double delivery. A packet is delivered twice when it was taken by its plane's MAC
 (or stood in the port register when draining began) and its slot had not been
 acknowledged when the drain engine reached it. Its ACK then arrives for a retired
-slot and is ignored.
+slot and is ignored. The same holds when the ACK reaches the slot after the drain
+engine has offered its word. The offer stands, so the packet is reissued although
+it was acknowledged.
 
 Health
 ------

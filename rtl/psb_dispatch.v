@@ -12,8 +12,19 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
 );
 
   localparam BACK = SKID_DEPTH - 1;
+  localparam [2:0] LAST = SKID_DEPTH[2:0] - 3'd2;
+
+  function [2:0] advance;
+    input [2:0] index;
+    begin
+      advance = (index == LAST) ? 3'd0 : index + 3'd1;
+    end
+  endfunction
 
   reg [64 * BACK - 1:0] entries;
+  reg [63:0] head_word;
+  reg [2:0] head;
+  reg [2:0] tail;
   reg [2:0] fill;
   reg [3:0] pending;
 
@@ -24,48 +35,65 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
 
   // entries behind the port register are dropped at drain start
   wire [2:0] held = drain_start ? 3'd0 : fill;
+  wire [2:0] write_index = drain_start ? head : tail;
   wire port_open = ~port_valid | take;
+  wire port_fill = (held != 3'd0) | accept;
+  wire [63:0] port_next = (held != 3'd0) ? head_word : word;
   wire shift = port_open & (held != 3'd0);
-  wire to_port = accept & port_open & (held == 3'd0);
-  wire to_back = accept & ~to_port;
-  wire [2:0] base = held - {2'd0, shift};
-  wire [64 * BACK - 1:0] above = entries >> 64;
+  wire to_back = accept & ~(port_open & (held == 3'd0));
 
   // port register
   always @(posedge clk) begin
     if (rst)
       port_valid <= 1'b0;
     else if (port_open)
-      port_valid <= shift | to_port;
+      port_valid <= port_fill;
   end
 
   always @(posedge clk) begin
-    if (shift)
-      port_data <= entries[63:0];
-    else if (to_port)
-      port_data <= word;
+    if (port_open & port_fill)
+      port_data <= port_next;
   end
 
-  // skid entries
-  always @(posedge clk) begin
-    if (rst)
-      fill <= 3'd0;
-    else
-      fill <= base + {2'd0, to_back};
-  end
-
+  // ring behind the port register
+  // an accepted word is written at the tail even when it goes straight to the
+  // port. the slot is free then, and the write enable stays off port_ready.
   genvar e;
   generate
     for (e = 0; e < BACK; e = e + 1) begin : entry
       localparam [2:0] INDEX = e;
       always @(posedge clk) begin
-        if (to_back & (base == INDEX))
+        if (accept & (write_index == INDEX))
           entries[64 * e +: 64] <= word;
-        else if (shift)
-          entries[64 * e +: 64] <= above[64 * e +: 64];
       end
     end
   endgenerate
+
+  integer k;
+
+  always @(*) begin
+    head_word = entries[63:0];
+    for (k = 1; k < BACK; k = k + 1) begin
+      if (head == k[2:0])
+        head_word = entries[64 * k +: 64];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      fill <= 3'd0;
+    end else begin
+      if (shift)
+        head <= advance(head);
+      if (to_back)
+        tail <= advance(write_index);
+      else if (drain_start)
+        tail <= head;
+      fill <= held - {2'd0, shift} + {2'd0, to_back};
+    end
+  end
 
   // free pulses
   // drain start can free several entries in one cycle. the surplus waits in a counter

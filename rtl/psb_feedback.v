@@ -217,6 +217,8 @@ module psb_feedback (
   wire [7:0] cmd_slot = cmd_enqueue ? (event_enqueue ? free_second : free_first) : 8'd0;
   wire [7:0] valid_next = (valid & ~pick) | event_slot | cmd_slot;
 
+  // free entries are loaded every cycle, so the enables depend on valid alone
+  // and not on the credit rule. a free entry that is not allocated holds nothing.
   always @(posedge clk) begin
     if (rst) begin
       valid <= 8'd0;
@@ -225,10 +227,10 @@ module psb_feedback (
       valid <= valid_next;
       for (e = 0; e < 8; e = e + 1) begin
         for (j = 0; j < 8; j = j + 1) begin
-          if (event_slot[e] | cmd_slot[e])
+          if (~valid[e])
             older[8*e + j] <= event_slot[e] & cmd_slot[j];
-          else if (event_slot[j] | cmd_slot[j])
-            older[8*e + j] <= valid[e];
+          else if (~valid[j])
+            older[8*e + j] <= 1'b1;
         end
       end
     end
@@ -236,18 +238,20 @@ module psb_feedback (
 
   always @(posedge clk) begin
     for (e = 0; e < 8; e = e + 1) begin
-      if (event_slot[e]) begin
-        kind[e] <= {1'b0, event_type};
-        plane[e] <= event_plane;
-        conn[e] <= event_conn;
-        macro[e] <= ^event_conn;
-        data[e] <= event_data;
-      end else if (cmd_slot[e]) begin
-        kind[e] <= cmd_pending_write ? KIND_WRITE : KIND_READ;
-        plane[e] <= cmd_pending_plane;
-        conn[e] <= cmd_pending_conn;
-        macro[e] <= ^cmd_pending_conn;
-        data[e] <= cmd_pending_wdata;
+      if (~valid[e]) begin
+        if (event_slot[e]) begin
+          kind[e] <= {1'b0, event_type};
+          plane[e] <= event_plane;
+          conn[e] <= event_conn;
+          macro[e] <= ^event_conn;
+          data[e] <= event_data;
+        end else begin
+          kind[e] <= cmd_pending_write ? KIND_WRITE : KIND_READ;
+          plane[e] <= cmd_pending_plane;
+          conn[e] <= cmd_pending_conn;
+          macro[e] <= ^cmd_pending_conn;
+          data[e] <= cmd_pending_wdata;
+        end
       end
     end
   end
@@ -262,7 +266,7 @@ module psb_feedback (
 
   always @(posedge clk) begin
     for (e = 0; e < 8; e = e + 1) begin
-      if (event_slot[e] | cmd_slot[e])
+      if (~valid[e])
         waited[e] <= 5'd0;
       else if (valid[e] & ~blocked[e] & ~waited[e][4])
         waited[e] <= waited[e] + 5'd1;
@@ -315,21 +319,33 @@ module psb_feedback (
   end
 
   // ready keeps two slots free for the next event and a command
-  reg [3:0] occupancy;
+  // the occupancy is worked out for both outcomes of the credit rule and of the
+  // issue, and those two late signals only pick the answer
+  reg [3:0] filled;
+  wire issue = go != 8'd0;
   wire event_next = take & ~fb_type[2];
-  wire cmd_pending_next = (cmd_pending & ~cmd_enqueue) | (cmd_valid & ~cmd_seen);
+  wire cmd_new = cmd_valid & ~cmd_seen;
+  wire cmd_enqueue_quiet = cmd_pending & found_first;
+  wire cmd_enqueue_busy = cmd_pending & found_second;
+  wire [3:0] arrive_quiet = {3'd0, cmd_enqueue_quiet} + {3'd0, (cmd_pending & ~cmd_enqueue_quiet) | cmd_new};
+  wire [3:0] arrive_busy = {3'd0, found_first} + {3'd0, cmd_enqueue_busy} + {3'd0, (cmd_pending & ~cmd_enqueue_busy) | cmd_new};
+  wire [3:0] stay = filled + {3'd0, event_next};
+  wire [3:0] occupancy_quiet = stay + arrive_quiet;
+  wire [3:0] occupancy_busy = stay + arrive_busy;
+  wire [3:0] room = {occupancy_busy <= 4'd6, occupancy_busy <= 4'd7, occupancy_quiet <= 4'd6, occupancy_quiet <= 4'd7};
 
-  always @(*) begin
-    occupancy = {3'd0, event_next} + {3'd0, cmd_pending_next};
-    for (e = 0; e < 8; e = e + 1)
-      occupancy = occupancy + {3'd0, valid_next[e]};
+  always @(posedge clk) begin
+    if (rst)
+      filled <= 4'd0;
+    else
+      filled <= filled - {3'd0, issue} + {3'd0, event_slot != 8'd0} + {3'd0, cmd_enqueue};
   end
 
   always @(posedge clk) begin
     if (rst)
       fb_ready <= 1'b0;
     else
-      fb_ready <= accept & (discard | (occupancy <= 4'd6));
+      fb_ready <= accept & (discard | room[{event_enqueue, ~issue}]);
   end
 
 endmodule

@@ -90,7 +90,15 @@ module psb_intake (
   wire [15:0] conn_match;
   wire [15:0] unblocked;
 
-  // reissue round robin
+  // reissue offers
+  // offers are sampled before arbitration, so the wires from the trackers end on a
+  // register. a tracker holds its offer until the grant, and a granted plane is left
+  // out until its sampled offer has dropped.
+  reg [7:0] offer;
+  reg [7:0] offer_granted;
+  reg [7:0] grant;
+  wire [7:0] offer_open = offer & ~offer_granted;
+
   reg [2:0] rr_next;
   reg [2:0] rq_plane;
   reg [2:0] rq_offset;
@@ -101,20 +109,28 @@ module psb_intake (
     rq_offset = 3'd0;
     for (step = 7; step >= 0; step = step - 1) begin
       rq_offset = step[2:0];
-      if (rq_valid[rr_next + rq_offset])
+      if (offer_open[rr_next + rq_offset])
         rq_plane = rr_next + rq_offset;
     end
   end
 
+  // reissue staging register
+  reg staged;
+  reg [3:0] staged_entry;
+  reg [54:0] staged_desc;
+  reg [7:0] staged_mask;
+
   // source select for the intake register
   wire free_exists = ~&valid;
-  wire take_reissue = ~skip & free_exists & (|rq_valid);
-  wire take_retry = ~skip & ~take_reissue & (|candidate);
-  wire take_new = ~skip & ~take_reissue & ~(|candidate) & run & (skid_count != 2'd0) & free_exists;
-  wire take_alloc = take_reissue | take_new;
+  wire take_staged = ~skip & staged;
+  wire capture = free_exists & (~staged | take_staged) & (|offer_open);
+  wire take_retry = ~skip & ~staged & (|candidate);
+  wire take_new = ~skip & ~staged & ~(|candidate) & ~capture & run & (skid_count != 2'd0) & free_exists;
+  wire take_alloc = capture | take_new;
+  wire take_any = take_staged | take_retry | take_new;
 
   assign skid_pop = take_new;
-  assign rq_grant = {7'd0, take_reissue} << rq_plane;
+  assign rq_grant = grant;
 
   wire [15:0] free_pick = ~valid & (valid + 16'd1);
   wire [15:0] alloc_onehot = {16{take_alloc}} & free_pick;
@@ -143,31 +159,57 @@ module psb_intake (
 
   wire [54:0] reissue_desc = rq_word[rq_plane*55 +: 55];
   wire [7:0] reissue_mask = {7'd0, rq_mask_en[rq_plane]} << rq_plane;
-  wire [54:0] alloc_desc = take_reissue ? reissue_desc : skid_head;
-  wire [7:0] alloc_mask = take_reissue ? reissue_mask : 8'd0;
-  wire [54:0] next_desc = take_retry ? retry_desc : alloc_desc;
-  wire [7:0] next_mask = (take_retry ? retry_mask : alloc_mask) & ~plane_up;
-
-  // intake register
-  reg i_alloc;
+  wire [7:0] grant_next = {7'd0, capture} << rq_plane;
+  wire [54:0] alloc_desc = capture ? reissue_desc : skid_head;
+  wire [7:0] alloc_mask = capture ? reissue_mask : 8'd0;
+  wire [54:0] next_desc = take_staged ? staged_desc : take_retry ? retry_desc : skid_head;
+  wire [7:0] next_mask = (take_staged ? staged_mask : take_retry ? retry_mask : 8'd0) & ~plane_up;
 
   always @(posedge clk) begin
     if (rst) begin
-      i_valid <= 1'b0;
-      i_alloc <= 1'b0;
-      i_entry <= 4'd0;
+      offer <= 8'd0;
+      offer_granted <= 8'd0;
+      grant <= 8'd0;
+      rr_next <= 3'd0;
+      staged <= 1'b0;
     end else begin
-      i_valid <= take_alloc | take_retry;
-      i_alloc <= take_alloc;
-      if (take_alloc)
-        i_entry <= free_index;
-      else if (take_retry)
-        i_entry <= retry_index;
+      offer <= rq_valid;
+      offer_granted <= (offer_granted & offer) | grant_next;
+      grant <= grant_next;
+      if (capture)
+        rr_next <= rq_plane + 3'd1;
+      staged <= capture | (staged & ~take_staged);
     end
   end
 
   always @(posedge clk) begin
-    if (take_alloc | take_retry) begin
+    if (capture) begin
+      staged_entry <= free_index;
+      staged_desc <= reissue_desc;
+      staged_mask <= reissue_mask & ~plane_up;
+    end else begin
+      staged_mask <= staged_mask & ~plane_up;
+    end
+  end
+
+  // intake register
+  always @(posedge clk) begin
+    if (rst) begin
+      i_valid <= 1'b0;
+      i_entry <= 4'd0;
+    end else begin
+      i_valid <= take_any;
+      if (take_staged)
+        i_entry <= staged_entry;
+      else if (take_retry)
+        i_entry <= retry_index;
+      else if (take_new)
+        i_entry <= free_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_any) begin
       i_desc <= next_desc;
       i_mask <= next_mask;
       i_macro <= ^next_desc[54:46];
@@ -177,18 +219,30 @@ module psb_intake (
     end
   end
 
+  // last allocation, for the blocker load
+  reg alloc_load;
+  reg [3:0] alloc_entry;
+  reg [8:0] alloc_conn;
+
   always @(posedge clk) begin
     if (rst)
-      rr_next <= 3'd0;
-    else if (take_reissue)
-      rr_next <= rq_plane + 3'd1;
+      alloc_load <= 1'b0;
+    else
+      alloc_load <= take_alloc;
+  end
+
+  always @(posedge clk) begin
+    if (take_alloc) begin
+      alloc_entry <= free_index;
+      alloc_conn <= alloc_desc[54:46];
+    end
   end
 
   // outcome and wake events
   wire [15:0] w_onehot = {15'd0, w_valid} << w_entry;
   wire [15:0] free_onehot = w_onehot & {16{w_dispatched}};
   wire [15:0] park_onehot = w_onehot & {16{~w_dispatched}};
-  wire [15:0] blocker_load = {15'd0, i_valid & i_alloc} << i_entry;
+  wire [15:0] blocker_load = {15'd0, alloc_load} << alloc_entry;
   wire any_plane_up = |plane_up;
 
   // blockers are written the cycle after allocation, from registered
@@ -225,7 +279,7 @@ module psb_intake (
       assign table_desc[g*55 +: 55] = desc;
       assign table_mask[g*8 +: 8] = mask;
       assign table_blockers[g*16 +: 16] = blockers;
-      assign conn_match[g] = desc[54:46] == i_desc[54:46];
+      assign conn_match[g] = desc[54:46] == alloc_conn;
       assign unblocked[g] = ~|blockers;
 
       always @(posedge clk) begin

@@ -111,6 +111,26 @@ module psb_select #(
     end
   endfunction
 
+  function [15:0] credit_alone;
+    input [15:0] base;
+    input [15:0] add;
+    reg [16:0] sum;
+    begin
+      sum = {1'b0, base} + {1'b0, add};
+      credit_alone = sum[16] ? 16'hffff : sum[15:0];
+    end
+  endfunction
+
+  function [15:0] credit_joint;
+    input [15:0] base;
+    input [16:0] change;
+    reg [17:0] sum;
+    begin
+      sum = {2'b0, base} + {change[16], change};
+      credit_joint = (sum[17:16] != 2'd0) ? 16'hffff : sum[15:0];
+    end
+  endfunction
+
   // write history, W is the write now on the bank ports
   reg [15:0] w_credit;
   reg w_macro;
@@ -361,6 +381,7 @@ module psb_select #(
   reg ls_shared;
   reg [31:0] ls_data;
   reg [31:0] ls_record;
+  reg [16:0] ls_change;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -385,6 +406,7 @@ module psb_select #(
     ls_shared <= lg_shared;
     ls_data <= lg_data;
     ls_record <= lg_merged;
+    ls_change <= {1'b0, lg_data[15:0]} - {8'd0, g_debit};
   end
 
   assign s_valid = s_valid_reg;
@@ -405,6 +427,11 @@ module psb_select #(
   reg [7:0] x_update_hit;
   reg [7:0] x_combine;
   reg [127:0] x_credit_left;
+  reg [127:0] x_chain_left;
+  reg [15:0] x_update_left_alone;
+  reg [15:0] x_update_left_joint;
+  reg x_update_covers_alone;
+  reg x_update_covers_joint;
   reg [63:0] x_beats;
   reg lx_valid;
   reg [2:0] lx_kind;
@@ -415,6 +442,12 @@ module psb_select #(
   reg [31:0] lx_record;
   reg lx_after_debit;
   reg lx_after_update;
+  reg lx_use_update;
+  reg [3:0] lx_fields;
+  reg [31:0] lx_value;
+  reg [63:0] lx_alone_choice;
+  reg [63:0] lx_joint_choice;
+  reg u_joint;
 
   wire [8:0] s_conn = s_desc[54:46];
   wire [8:0] x_conn = x_desc[54:46];
@@ -444,6 +477,7 @@ module psb_select #(
   wire [7:0] s_update_hit;
   wire [7:0] s_combine_plane;
   wire [127:0] s_credit_left;
+  wire [127:0] s_chain_left;
 
   genvar g;
   generate
@@ -468,6 +502,7 @@ module psb_select #(
       assign s_update_hit[g] = s_next_update & (lx_plane == PLANE);
       assign s_combine_plane[g] = s_combine & (ls_plane == PLANE);
       assign s_credit_left[16*g +: 16] = left[15:0];
+      assign s_chain_left[16*g +: 16] = credit - {6'd0, debit_pair};
     end
   endgenerate
 
@@ -489,6 +524,30 @@ module psb_select #(
   wire ls_w_debit = w_debit_valid & (w_conn == ls_conn) & (w_plane == ls_plane);
   wire ls_w_update = u_valid & (u_conn == ls_conn) & (u_plane == ls_plane);
   wire [31:0] ls_merged = merge_record(ls_record, ls_w_debit, w_credit, ls_w_update, u_fields, u_record);
+
+  // lane credit for each base the event can meet at X
+  // the bases are its own record, the debit of the descriptor now in X, and the
+  // update now in X written alone or joint. X only selects, so the adders stay
+  // off the one-cycle loop.
+  wire [15:0] alone_credit;
+  wire [15:0] joint_credit;
+  wire [15:0] lane_debit_base;
+  wire [63:0] ls_bases = {joint_credit, alone_credit, lane_debit_base, ls_merged[31:16]};
+  reg [63:0] ls_alone_choice;
+  reg [63:0] ls_joint_choice;
+
+  always @(*) begin
+    for (p = 0; p < 4; p = p + 1) begin
+      ls_alone_choice[16*p +: 16] = credit_alone(ls_bases[16*p +: 16], ls_data[15:0]);
+      ls_joint_choice[16*p +: 16] = credit_joint(ls_bases[16*p +: 16], ls_change);
+    end
+  end
+
+  // credit left after the update now in X
+  wire [15:0] s_update_left_alone = alone_credit - {7'd0, s_debit};
+  wire [15:0] s_update_left_joint = joint_credit - {7'd0, s_debit};
+  wire s_update_covers_alone = alone_credit >= {7'd0, s_debit};
+  wire s_update_covers_joint = joint_credit >= {7'd0, s_debit};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -514,6 +573,11 @@ module psb_select #(
     x_update_hit <= s_update_hit;
     x_combine <= s_combine_plane;
     x_credit_left <= s_credit_left;
+    x_chain_left <= s_chain_left;
+    x_update_left_alone <= s_update_left_alone;
+    x_update_left_joint <= s_update_left_joint;
+    x_update_covers_alone <= s_update_covers_alone;
+    x_update_covers_joint <= s_update_covers_joint;
     x_beats <= s_beats;
     lx_kind <= ls_kind;
     lx_plane <= ls_plane;
@@ -523,6 +587,9 @@ module psb_select #(
     lx_record <= ls_merged;
     lx_after_debit <= x_valid_reg & (x_conn == ls_conn);
     lx_after_update <= lx_valid & (lx_kind != KIND_READ) & (lx_conn == ls_conn) & (lx_plane == ls_plane);
+    lx_use_update <= lx_valid & (lx_kind != KIND_READ) & (lx_conn == ls_conn) & (lx_plane == ls_plane) & lx_fields[3];
+    lx_alone_choice <= ls_alone_choice;
+    lx_joint_choice <= ls_joint_choice;
   end
 
   assign x_valid = x_valid_reg;
@@ -530,7 +597,7 @@ module psb_select #(
 
   // X stage, late eligibility from the previous decision
   wire [7:0] previous = w_debit_valid ? (8'd1 << w_plane) : 8'd0;
-  wire update_covers = u_record[31:16] >= {7'd0, x_debit};
+  wire update_covers = u_joint ? x_update_covers_joint : x_update_covers_alone;
   wire [7:0] credit_ok = (x_update_hit & {8{update_covers}}) | (~x_update_hit & previous & x_credit_after) | (~x_update_hit & ~previous & x_credit_now);
   wire [7:0] space_ok = (previous & x_space_after) | (~previous & x_space_now);
   wire [7:0] eligible = {8{x_valid_reg}} & x_base_ok & credit_ok & space_ok;
@@ -555,11 +622,9 @@ module psb_select #(
   // lane record merge at X and its update
   wire lx_w_debit = lx_after_debit & w_debit_valid & (w_plane == lx_plane);
   wire [31:0] lx_base = merge_record(lx_record, lx_w_debit, w_credit, lx_after_update & u_valid, u_fields, u_record);
-  wire [15:0] lx_add = lx_data[15:0];
-  wire [16:0] alone_sum = {1'b0, lx_base[31:16]} + {1'b0, lx_add};
-  wire [17:0] joint_sum = {2'b0, lx_base[31:16]} + {2'b0, lx_add} - {9'd0, x_debit};
-  wire [15:0] alone_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : (alone_sum[16] ? 16'hffff : alone_sum[15:0]);
-  wire [15:0] joint_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : ((joint_sum[17:16] != 2'd0) ? 16'hffff : joint_sum[15:0]);
+  wire [1:0] lx_base_choice = lx_use_update ? {1'b1, u_joint} : {1'b0, lx_w_debit};
+  assign alone_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_alone_choice[16*lx_base_choice +: 16];
+  assign joint_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_joint_choice[16*lx_base_choice +: 16];
   wire joint = dispatch & ((x_combine & win) != 8'd0);
   /* verilator lint_off UNUSEDSIGNAL */
   wire [8:0] rtt_sum = {1'b0, lx_base[15:8]} + {1'b0, lx_data[7:0]} + 9'd1;
@@ -569,9 +634,6 @@ module psb_select #(
   wire [3:0] ecn_down = (ecn_now == 4'h0) ? ecn_now : ecn_now - 4'd1;
   wire [3:0] loss_now = lx_base[3:0];
   wire [3:0] loss_up = (loss_now == 4'hf) ? loss_now : loss_now + 4'd1;
-
-  reg [3:0] lx_fields;
-  reg [31:0] lx_value;
 
   always @(*) begin
     lx_value = lx_base;
@@ -590,7 +652,7 @@ module psb_select #(
         lx_value[15:8] = rtt_sum[8:1];
       end
       KIND_LOSS: begin
-        lx_fields = {lx_add != 16'd0, 3'b001};
+        lx_fields = {lx_data[15:0] != 16'd0, 3'b001};
         lx_value[31:16] = joint ? joint_credit : alone_credit;
         lx_value[3:0] = loss_up;
       end
@@ -610,13 +672,27 @@ module psb_select #(
   // debit of the chosen plane
   // a row-shared event on the chosen record is applied after the debit and
   // lands in the same masked write
-  wire [15:0] update_left = u_record[31:16] - {7'd0, x_debit};
-  wire [15:0] debit_left = w_credit - {7'd0, x_debit};
-  wire [15:0] joint_left = joint_credit;
+  wire [15:0] update_left = u_joint ? x_update_left_joint : x_update_left_alone;
 
+  reg [127:0] plane_left;
   reg [15:0] credit_out;
   reg [8:0] tag;
   reg [2:0] plane_out;
+
+  always @(*) begin
+    for (p = 0; p < 8; p = p + 1) begin
+      if (x_combine[p])
+        plane_left[16*p +: 16] = joint_credit;
+      else if (x_update_hit[p])
+        plane_left[16*p +: 16] = update_left;
+      else if (previous[p] & x_same_previous)
+        plane_left[16*p +: 16] = x_chain_left[16*p +: 16];
+      else
+        plane_left[16*p +: 16] = x_credit_left[16*p +: 16];
+    end
+  end
+
+  assign lane_debit_base = plane_left[16*ls_plane +: 16];
 
   always @(*) begin
     credit_out = 16'd0;
@@ -624,14 +700,7 @@ module psb_select #(
     plane_out = 3'd0;
     for (p = 0; p < 8; p = p + 1) begin
       if (win[p]) begin
-        if (x_combine[p])
-          credit_out = credit_out | joint_left;
-        else if (x_update_hit[p])
-          credit_out = credit_out | update_left;
-        else if (previous[p] & x_same_previous)
-          credit_out = credit_out | debit_left;
-        else
-          credit_out = credit_out | x_credit_left[16*p +: 16];
+        credit_out = credit_out | plane_left[16*p +: 16];
         tag = tag | tail[9*p +: 9];
         plane_out = plane_out | p[2:0];
       end
@@ -664,6 +733,7 @@ module psb_select #(
     u_macro <= lx_macro;
     u_fields <= lx_fields;
     u_record <= lx_value;
+    u_joint <= joint;
   end
 
   assign debit_en = w_debit_valid ? (8'd1 << w_plane) : 8'd0;

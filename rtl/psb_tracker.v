@@ -53,19 +53,22 @@ module psb_tracker #(parameter PLANE = 0) (
   wire walk = ~plane_live | restore_drain;
   wire [8:0] walk_end = plane_live ? drain_end : tail_q;
   wire walk_more = walk & (drain_ptr != walk_end);
-  wire slot_live = (drain_depth < count) & ~acked[drain_slot];
+  wire slot_held = drain_depth < count;
+  wire slot_live = slot_held & ~acked[drain_slot];
   wire seeking = ~rq_valid & ~reading;
   wire drain_skip = seeking & walk_more & ~slot_live;
   wire drain_read = seeking & walk_more & slot_live & ~insert;
-  wire granted = rq_valid & rq_grant;
 
-  // mark window
+  // an offer stays up until its grant, so the slot may have been acknowledged and
+  // retired meanwhile. the grant marks the slot only while it is still in the ring.
+  wire granted = rq_valid & rq_grant;
+  wire granted_held = granted & slot_held;
+
+  // mark decode, first cycle
   // the map is shifted by the low three tag bits into a 32-bit window that starts on a
   // group of eight slots, and each group then takes one of four window bytes.
   wire [31:0] window = {8'd0, mark_map} << mark_tag[2:0];
-  wire [31:0] group_first = {31'd0, mark_valid} << mark_tag[7:3];
 
-  // mark filter
   // the window bits in flight form one interval [low, high). its ends are taken against
   // the window base, so the subtractions are six bits wide and run beside the shift.
   wire [8:0] window_lag = {head[8:3] - mark_tag[8:3], head[2:0]};
@@ -86,13 +89,36 @@ module psb_tracker #(parameter PLANE = 0) (
     end
   endgenerate
 
-  wire [8:0] drain_offset = {drain_ptr[8:3] - mark_tag[8:3], drain_ptr[2:0]};
-  wire drain_marked = mark_valid & (drain_offset < 9'd32) & live_window[drain_offset[4:0]];
+  // the window is checked against head and tail now and applied one edge later. a slot
+  // in flight now cannot be inserted again at the next edge, and an insert at the edge
+  // after wins over the mark, so the bit never lands on a newer occupant.
+  reg mark_pending;
+  reg [5:0] mark_base;
+  reg [31:0] mark_window;
+
+  always @(posedge clk) begin
+    if (rst)
+      mark_pending <= 1'b0;
+    else
+      mark_pending <= mark_valid;
+  end
+
+  always @(posedge clk) begin
+    if (mark_valid) begin
+      mark_base <= mark_tag[8:3];
+      mark_window <= live_window;
+    end
+  end
+
+  // mark decode, second cycle
+  wire [31:0] group_first = {31'd0, mark_pending} << mark_base[4:0];
+  wire [8:0] drain_offset = {drain_ptr[8:3] - mark_base, drain_ptr[2:0]};
+  wire drain_marked = mark_pending & (drain_offset < 9'd32) & mark_window[drain_offset[4:0]];
 
   // insert and grant decode
   wire [15:0] insert_high = {15'd0, insert} << insert_tag[7:4];
   wire [15:0] insert_low = 16'd1 << insert_tag[3:0];
-  wire [15:0] grant_high = {15'd0, granted} << drain_slot[7:4];
+  wire [15:0] grant_high = {15'd0, granted_held} << drain_slot[7:4];
   wire [15:0] grant_low = 16'd1 << drain_slot[3:0];
 
   wire [255:0] slot_insert;
@@ -104,10 +130,10 @@ module psb_tracker #(parameter PLANE = 0) (
     for (g = 0; g < 32; g = g + 1) begin : group
       for (b = 0; b < 8; b = b + 1) begin : slot
         localparam SLOT = 8 * g + b;
-        wire marked = (group_first[g] & live_window[b]) |
-                      (group_first[(g + 31) % 32] & live_window[8 + b]) |
-                      (group_first[(g + 30) % 32] & live_window[16 + b]) |
-                      (group_first[(g + 29) % 32] & live_window[24 + b]);
+        wire marked = (group_first[g] & mark_window[b]) |
+                      (group_first[(g + 31) % 32] & mark_window[8 + b]) |
+                      (group_first[(g + 30) % 32] & mark_window[16 + b]) |
+                      (group_first[(g + 29) % 32] & mark_window[24 + b]);
         wire taken = grant_high[SLOT / 16] & grant_low[SLOT % 16];
         assign slot_insert[SLOT] = insert_high[SLOT / 16] & insert_low[SLOT % 16];
         assign slot_ack[SLOT] = marked | taken;
@@ -192,8 +218,6 @@ module psb_tracker #(parameter PLANE = 0) (
         if (granted) begin
           rq_valid <= 1'b0;
           drain_ptr <= drain_ptr + 9'd1;
-        end else if (~slot_live | drain_marked) begin
-          rq_valid <= 1'b0;
         end
       end else if (reading) begin
         reading <= 1'b0;
