@@ -343,6 +343,15 @@ its word until taken and the words behind it are dropped; words that arrive at W
 while the plane is not up or suspect are dropped. Every word taken or dropped frees
 a skid entry for the selection's count.
 
+A word taken at edge E frees its entry for the descriptor in X two edges later, so
+with a ready MAC a reservation lasts 5 cycles and one plane takes at most
+``SKID_DEPTH`` words in 5 cycles. The block's rate does not depend on the depth while
+other planes are eligible, but the rate of a connection whose credit or cost leaves
+it one or two planes does. At a depth of 2 such a connection falls to 4 words in 5
+cycles on two planes and parks behind itself (measured by the bench's directed and
+credit runs with the depth set to 2). The depth therefore stays at the planned 4,
+although 2 would bring the block about 1,500 cells nearer the planned 50,000.
+
 Through-bus
 -----------
 
