@@ -60,9 +60,9 @@
       "+test=credit",
       "+test=rate",
       "+test=worst",
-      "+test=park",
+      "+test=park +then=models",
       "+test=ring",
-      "+test=drain",
+      "+test=drain +then=planes",
       "+test=drain +seed=3",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=crossing +verilator+rand+reset+2 +verilator+seed+5"

@@ -30,6 +30,7 @@ module torugart_psb_tb;
   localparam int ST_SUSPECT   = 1;
   localparam int ST_DRAINING  = 2;
   localparam int ST_DOWN      = 3;
+  localparam int ST_RESTORING = 4;
 
   localparam int CMD_UP    = 1;
   localparam int CMD_DRAIN = 2;
@@ -188,6 +189,12 @@ module torugart_psb_tb;
     $display("note [%s cycle %0d] %s", test_name, cycle, message);
   endfunction
 
+  // the sequence field is a function of the handle with every bit in use,
+  // so that a stuck bit in any word path shows
+  function automatic logic [15:0] sequence_of(logic [15:0] handle);
+    return (handle * 16'h9E37) ^ SEQ_KEY;
+  endfunction
+
   function automatic int debit_of(int length);
     return (length + 63) >> 6;
   endfunction
@@ -297,8 +304,11 @@ module torugart_psb_tb;
   int restore_cycle [8];
   int appear_since_restore [8];
   bit floor_active [8];
+  int floor_tag [8];
   int plane_appear_count [8];
   int plane_take_count [8];
+  int down_accept_cycle [8];
+  int last_new_cycle [8];
 
   int last_id_plane [8][512];
   int last_id_conn [512];
@@ -504,7 +514,7 @@ module torugart_psb_tb;
     end
     next_id++;
     handle = id[15:0];
-    sequence_number = handle ^ SEQ_KEY;
+    sequence_number = sequence_of(handle);
     id_desc[id] = {conn[8:0], length[13:0], sequence_number, handle};
     id_expect_mask[id] = expect_mask;
     desc_q.push_back({9'd0, id_desc[id]});
@@ -514,7 +524,7 @@ module torugart_psb_tb;
   function automatic int word_id(logic [63:0] word);
     int id;
     id = int'(word[15:0]);
-    if (word[31:16] != (word[15:0] ^ SEQ_KEY) || id >= next_id || !id_accepted[id])
+    if (word[31:16] != sequence_of(word[15:0]) || id >= next_id || !id_accepted[id])
       return -1;
     return id;
   endfunction
@@ -656,7 +666,6 @@ module torugart_psb_tb;
   // record model
 
   function automatic void credit_return(int p, int c, int amount, int base_tag, bit sure);
-    int s;
     bit issued_after_restore;
     if (plane_mode[p] != PM_UP) begin
       rec_credit[p][c] = (rec_credit[p][c] + amount > 65535) ? 65535 : rec_credit[p][c] + amount;
@@ -664,11 +673,10 @@ module torugart_psb_tb;
       return;
     end
     if (floor_active[p]) begin
-      s = base_tag & 255;
-      issued_after_restore = slot_inflight[p][s] && slot_lap[p][s] == base_tag[8]
-                             && slot_appear_cycle[p][s] > restore_cycle[p];
+      issued_after_restore = appear_since_restore[p] > 0
+                             && ((base_tag - floor_tag[p]) & 511) < ((tag_tail[p] - floor_tag[p]) & 511);
       if (!issued_after_restore) begin
-        if (appear_since_restore[p] < 200)
+        if (appear_since_restore[p] < 480)
           return;
         sure = 1'b0;
       end
@@ -803,8 +811,10 @@ module torugart_psb_tb;
       count = (tag_tail[p] - tag_head[p]) & 511;
       if (count > 256)
         fail($sformatf("plane %0d: %0d words outstanding, more than the 256 of the ring", p, count));
+      if (appear_since_restore[p] == 0)
+        floor_tag[p] = tag;
       appear_since_restore[p]++;
-      if (appear_since_restore[p] >= 256)
+      if (appear_since_restore[p] >= 512)
         floor_active[p] = 1'b0;
     end
 
@@ -852,6 +862,9 @@ module torugart_psb_tb;
         last_id_conn[c] = id;
     end
 
+    if (first)
+      last_new_cycle[p] = cycle;
+
     if (lat_measure && first) begin
       lat_count++;
       if (cycle - id_accept_cycle[id] > lat_max)
@@ -863,7 +876,7 @@ module torugart_psb_tb;
   function automatic void on_desc_accept(logic [63:0] word);
     int id;
     id = int'(word[15:0]);
-    if (word[31:16] != (word[15:0] ^ SEQ_KEY) || id >= next_id) begin
+    if (word[31:16] != sequence_of(word[15:0]) || id >= next_id) begin
       fail($sformatf("accepted descriptor %016h was not offered by the bench", word));
       return;
     end
@@ -889,6 +902,8 @@ module torugart_psb_tb;
     end
     if (core_phase != PH_RUN || core_reset_edges > 0)
       return;
+    if (event_word[63:61] == EV_DOWN)
+      down_accept_cycle[event_word[60:58]] = cycle;
     apply_event(event_word, 1'b1);
   endfunction
 
@@ -1208,6 +1223,10 @@ module torugart_psb_tb;
         0: plane_ready[p] = 1'b0;
         2: plane_ready[p] = rnd() & 1;
         3: plane_ready[p] = (rnd() & 7) != 0;
+        4: begin
+          plane_ready[p] = 1'b1;
+          ready_ctl[p] = 0;
+        end
         default: plane_ready[p] = 1'b1;
       endcase
     end
@@ -2645,6 +2664,454 @@ module torugart_psb_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // checks on every plane
+
+  task automatic expect_status(logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ahb_read(REG_PLANE_STATUS, value);
+    if (value !== expected)
+      fail($sformatf("%s: PLANE_STATUS reads %08h, expected %08h", what, value, expected));
+  endtask
+
+  task automatic restore_checked(int p);
+    int state;
+    plane_restore(p);
+    plane_command(p, CMD_UP);
+    read_plane_state(p, state);
+    for (int n = 0; n < runtime(8) && state != ST_RESTORING && state != ST_UP; n++)
+      read_plane_state(p, state);
+    if (state != ST_RESTORING)
+      fail($sformatf("plane %0d went from its up command to state %0d without reading restoring", p, state));
+    wait_plane_state(p, ST_UP, 1500, "restore");
+    plane_mode[p] = PM_UP;
+    ack_planes[p] = 1'b1;
+  endtask
+
+  function automatic bit ack_pattern(int p, int s, int round);
+    logic [31:0] h;
+    h = (s * 32'h9E3779B1) ^ (p * 32'h85EBCA77);
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 12);
+    return h[3] ^ round[0];
+  endfunction
+
+  function automatic logic [31:0] marked_record(int c);
+    return record_value(16'h4000 + c, c & 255, (c >> 2) & 15, (c >> 4) & 15);
+  endfunction
+
+  int restore_conns [10] = '{'h000, 'h001, 'h0fe, 'h0ff, 'h1fe, 'h1ff, 'h010, 'h16b, 'h0c4, 'h13a};
+  int ring_start [8] = '{'h0f3, 'h1f0, 'h185, 'h061, 'h1c4, 'h0a3, 'h137, 'h1fe};
+
+  // exactly the slots left unacknowledged are reissued, each once
+  task automatic tracker_phase(int round, int half);
+    int planes [$];
+    int others [$];
+    int chosen [$];
+    logic [63:0] events [$];
+    logic [63:0] event_word;
+    int count [8];
+    int most;
+    int tag;
+    int base;
+    int map;
+    int offset;
+    int k;
+    int conn;
+    logic [31:0] expected;
+
+    for (int p = 0; p < runtime(8); p++) begin
+      if ((p >> 2) == half)
+        planes.push_back(p);
+      else
+        others.push_back(p);
+    end
+    foreach (planes[i])
+      record_write(planes[i], 100 + 8 * round + planes[i], record_value(65535, 0, 0, 0));
+
+    // ring start at an assorted tag on each plane
+    if (round == 0) begin
+      fbgen_mode = 3;
+      ack_delay = 2;
+      most = 0;
+      foreach (planes[i]) begin
+        count[i] = (ring_start[planes[i]] - tag_tail[planes[i]]) & 511;
+        if (count[i] > most)
+          most = count[i];
+      end
+      for (int n = 0; n < most; n++)
+        foreach (planes[i])
+          if (n < count[i])
+            void'(push_desc(100 + planes[i], rnd_range(1, 64), 8'h01 << planes[i]));
+      wait_quiet(6000, "ring start");
+      fbgen_mode = 0;
+      ack_everything("ring start");
+    end
+
+    // full rings
+    for (int n = 0; n < 256; n++)
+      foreach (planes[i])
+        void'(push_desc(100 + 8 * round + planes[i], rnd_range(1, 64), 8'h01 << planes[i]));
+    wait_quiet(3000, "ring fill");
+    foreach (planes[i])
+      if (((tag_tail[planes[i]] - tag_head[planes[i]]) & 511) != 256)
+        fail($sformatf("plane %0d holds %0d words after the fill, expected 256", planes[i],
+                       (tag_tail[planes[i]] - tag_head[planes[i]]) & 511));
+
+    // reissues need credit on the other half, and the restore needs marked records
+    foreach (planes[i])
+      foreach (others[j])
+        record_write(others[j], 100 + 8 * round + planes[i], record_value(65535, 0, 0, 0));
+    if (round == 0 && half == 0) begin
+      for (int p = 0; p < runtime(8); p++)
+        foreach (restore_conns[j])
+          record_write(p, restore_conns[j], marked_record(restore_conns[j]));
+    end
+
+    // irregular acknowledgements, out of order, some bits naming the other lap
+    foreach (planes[i]) begin
+      conn = 100 + 8 * round + planes[i];
+      chosen.delete();
+      for (int n = 0; n < 256; n++) begin
+        tag = (tag_head[planes[i]] + n) & 511;
+        if (ack_pattern(planes[i], tag & 255, round))
+          chosen.push_back(tag);
+      end
+      while (chosen.size() > 0) begin
+        k = rnd_range(0, chosen.size() - 1);
+        base = (chosen[k] - rnd_range(0, 9)) & 511;
+        map = 0;
+        for (int n = chosen.size() - 1; n >= 0; n--) begin
+          offset = (chosen[n] - base) & 511;
+          if (offset < 24 && (n == k || (rnd() & 7) != 0)) begin
+            map = map | (1 << offset);
+            chosen.delete(n);
+          end
+        end
+        for (int b = 0; b < 24; b++)
+          if ((((base + b) - tag_head[planes[i]]) & 511) >= 256 && (rnd() & 1))
+            map = map | (1 << b);
+        events.push_back(make_event(EV_ACK, planes[i], conn, base, map, 0));
+      end
+    end
+    for (int n = events.size() - 1; n > 0; n--) begin
+      k = rnd_range(0, n);
+      event_word = events[n];
+      events[n] = events[k];
+      events[k] = event_word;
+    end
+    foreach (events[n])
+      push_event(events[n]);
+    drain_feedback(3000, "irregular acknowledgements");
+    wait_cycles(60);
+
+    // failure with the reissues acknowledged on the other half
+    foreach (planes[i])
+      ack_planes[planes[i]] = 1'b0;
+    fbgen_mode = 3;
+    ack_delay = 4;
+    foreach (planes[i])
+      push_plane_down(planes[i]);
+    wait_quiet(8000, $sformatf("reissue after failing planes %0d to %0d", planes[0], planes[3]));
+    fbgen_mode = 0;
+    drain_feedback(2000, "reissue acknowledgements");
+    foreach (planes[i])
+      wait_plane_state(planes[i], ST_DOWN, 1000, "tracker failure");
+    expected = half == 0 ? 32'h00003333 : 32'h33330000;
+    expect_status(expected, "half down");
+
+    foreach (planes[i])
+      restore_checked(planes[i]);
+    expect_status(32'h00000000, "restored");
+    if (round == 0) begin
+      for (int p = 0; p < runtime(8); p++)
+        foreach (restore_conns[j])
+          if ((p >> 2) == half || half == 0)
+            check_record(p, restore_conns[j], "after a restore");
+    end
+    ack_everything("after the tracker phase");
+  endtask
+
+  task automatic test_planes();
+    int gap [8];
+    int start;
+    int tag;
+    int conn;
+    int state;
+    bring_up(32, 0);
+    order_conn_on = 1'b1;
+    ahb_write(REG_HEALTH_CFG, (20 << 16) | (255 << 8) | 255);
+
+    // loss and acknowledgement credit on a record being debited, and on its row neighbour
+    record_write(3, 60, record_value(900, 1, 0, 0));
+    record_write(3, 317, record_value(7, 0, 8, 0));
+    for (int n = 0; n < 120; n++) begin
+      void'(push_desc(60, length_for(rnd_range(1, 4)), 8'h08));
+      tag = (tag_head[3] + 300) & 511;
+      case (n % 10)
+        0: push_event(make_event(EV_LOSS, 3, 60, tag, 0, rnd_range(1, 5)));
+        2, 6: push_event(make_event(EV_ACK, 3, 60, 0, 0, rnd_range(1, 5)));
+        4: push_event(make_event(EV_LOSS, 3, 317, tag, 0, rnd_range(0, 3)));
+        8: push_event(make_event(EV_ACK, 3, 317, 0, 0, rnd_range(1, 3)));
+        default: ;
+      endcase
+    end
+    wait_quiet(1500, "loss credit");
+    drain_feedback(1000, "loss credit");
+    check_record(3, 60, "loss credit");
+    check_record(3, 317, "loss credit");
+    ack_everything("loss credit");
+
+    // skid buffers filled with every port held, then emptied a word at a time
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, 400 + p, record_value(65535, 0, 0, 0));
+    for (int round = 0; round < runtime(4); round++) begin
+      for (int p = 0; p < runtime(8); p++)
+        ready_ctl[p] = 0;
+      wait_cycles(4);
+      for (int n = 0; n < runtime(6); n++)
+        for (int p = 0; p < runtime(8); p++)
+          void'(push_desc(400 + p, rnd_range(1, 16383), 8'h01 << p));
+      wait_cycles(200);
+      if (plane_valid !== 8'hff)
+        fail($sformatf("held ports offer words on %b only", plane_valid));
+      for (int n = 0; n < runtime(8); n++) begin
+        for (int p = 0; p < runtime(8); p++) begin
+          ready_ctl[p] = 4;
+          wait_cycles(3);
+        end
+      end
+      for (int p = 0; p < runtime(8); p++)
+        ready_ctl[p] = 1;
+      wait_quiet(1000, "skid buffers");
+      ack_everything("skid buffers");
+    end
+
+    // a full feedback queue, every event naming an idle row of the busy macro
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, 0, record_value(65535, 0, 0, 0));
+    traffic(0, 0, 1, 64, -1);
+    wait_cycles(50);
+    for (int n = 0; n < runtime(160); n++) begin
+      conn = (((n * 37) % 126) + 1) * 2;
+      conn = parity_of(conn) ? conn ^ 256 : conn;
+      push_event(make_event(n % 2 ? EV_ECN : EV_RTT, n & 7, conn, 0, 0, rnd_range(0, 255)));
+    end
+    drain_feedback(3000, "full feedback queue");
+    stop_traffic();
+    wait_quiet(2000, "full feedback queue");
+    ack_everything("full feedback queue");
+    for (int n = 0; n < runtime(16); n++) begin
+      conn = (((n * 37) % 126) + 1) * 2;
+      conn = parity_of(conn) ? conn ^ 256 : conn;
+      check_record(n & 7, conn, "full feedback queue");
+    end
+
+    for (int round = 0; round < runtime(4); round++)
+      for (int half = 0; half < runtime(2); half++)
+        tracker_phase(round, half);
+
+    // an up command while the plane is still draining
+    for (int p = 0; p < runtime(8); p++) begin
+      for (int n = 0; n < runtime(3); n++) begin
+        record_write(p, 180 + 8 * n + p, record_value(65535, 0, 0, 0));
+        record_write((p + 3) & 7, 180 + 8 * n + p, record_value(65535, 100, 0, 0));
+      end
+      for (int n = 0; n < 160; n++)
+        void'(push_desc(180 + 8 * (n % 3) + p, rnd_range(1, 64), (8'h01 << p) | (8'h01 << ((p + 3) & 7))));
+      wait_quiet(2000, "up while draining");
+      push_plane_down(p);
+      drain_feedback(100, "up while draining");
+      read_plane_state(p, state);
+      if (state != ST_DRAINING)
+        fail($sformatf("plane %0d reads state %0d after PLANE_DOWN with its ring full, expected draining", p, state));
+      fbgen_mode = 3;
+      ack_delay = 4;
+      restore_checked(p);
+      wait_quiet(4000, "up while draining");
+      fbgen_mode = 0;
+      ack_everything("up while draining");
+    end
+
+    // words that reach W after the plane failed are dropped, so the last new
+    // word follows the PLANE_DOWN by the same count of cycles on every plane.
+    // Four phases against the selection pattern make sure that some trial has
+    // a word at W in the last cycle that may still send it.
+    for (int p = 0; p < runtime(8); p++) begin
+      gap[p] = -NEVER;
+      for (int trial = 0; trial < runtime(4); trial++) begin
+        for (int n = 0; n < runtime(4); n++) begin
+          record_write(p, 200 + 8 * n + p, record_value(65535, 0, 0, 0));
+          record_write((p + 1) & 7, 200 + 8 * n + p, record_value(65535, 255, 15, 0));
+        end
+        start = cycle;
+        while (cycle - start < 120) begin
+          if (desc_q.size() < 3)
+            void'(push_desc(200 + 8 * rnd_range(0, 3) + p, rnd_range(1, 64)));
+          if (cycle - start == 70 + trial)
+            push_plane_down(p);
+          @(negedge core_clk);
+        end
+        fbgen_mode = 3;
+        ack_delay = 4;
+        wait_quiet(3000, "failure under traffic");
+        fbgen_mode = 0;
+        if (last_new_cycle[p] - down_accept_cycle[p] > gap[p])
+          gap[p] = last_new_cycle[p] - down_accept_cycle[p];
+        wait_plane_state(p, ST_DOWN, 1000, "failure under traffic");
+        restore_checked(p);
+        ack_everything("failure under traffic");
+      end
+    end
+    note($sformatf("last new word %0d cycles after PLANE_DOWN", gap[0]));
+    for (int p = 1; p < runtime(8); p++)
+      if (gap[p] != gap[0])
+        fail($sformatf("plane %0d sent its last new word %0d cycles after PLANE_DOWN, plane 0 after %0d", p, gap[p], gap[0]));
+
+    // suspect and draining thresholds on every plane, then restore with a
+    // nonzero initial credit
+    ahb_write(REG_HEALTH_CFG, (20 << 16) | (3 << 8) | 2);
+    wait_cycles(40);
+    for (int n = 0; n < runtime(2); n++)
+      for (int p = 0; p < runtime(8); p++)
+        push_event(make_event(EV_LOSS, p, 250 + p, (tag_head[p] + 300) & 511, 0, 0));
+    drain_feedback(500, "suspect threshold");
+    expect_status(32'h11111111, "two losses on every plane");
+    for (int p = 0; p < runtime(8); p++) begin
+      plane_fail(p, 1'b0);
+      push_event(make_event(EV_LOSS, p, 250 + p, (tag_head[p] + 300) & 511, 0, 0));
+    end
+    drain_feedback(500, "draining threshold");
+    for (int p = 0; p < runtime(8); p++)
+      wait_plane_state(p, ST_DOWN, 1000, "draining threshold");
+    expect_status(32'h33333333, "three losses on every plane");
+    ahb_write(REG_INIT_CREDIT, 32'h0123);
+    wait_cycles(40);
+    for (int p = 0; p < runtime(8); p++)
+      restore_checked(p);
+    expect_status(32'h00000000, "all restored");
+    for (int p = 0; p < runtime(8); p++) begin
+      check_record(p, 250 + p, "restore with initial credit");
+      for (int j = 2; j < runtime(10); j += 2)
+        check_record(p, restore_conns[j], "restore with initial credit");
+    end
+    traffic(0, 511, 0, 16383, 300);
+    wait_cycles(400);
+    wait_quiet(2000, "planes end");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // sequences found by the protocol models
+
+  task automatic test_models();
+    int c;
+    int id;
+    int start;
+    int old_tag;
+    bit stuck;
+    logic [31:0] zero_record;
+    bring_up(32, 0);
+    order_conn_on = 1'b1;
+
+    // a RECORD_CMD write of credit 0 against a descriptor of the same record.
+    // Whichever is ordered first, the record ends at 0 and nothing is sent
+    // on the written credit.
+    c = 33;
+    zero_record = record_value(0, 0, 0, 0);
+    for (int delay = 0; delay < runtime(32); delay++) begin
+      record_write(0, c, record_value(200, 0, 0, 0));
+      ahb_write(REG_RECORD_ADDR, c);
+      ahb_write(REG_RECORD_DATA, zero_record);
+      id = -1;
+      fork
+        ahb_write(REG_RECORD_CMD, 32'd2);
+        begin
+          wait_cycles(delay);
+          id = push_desc(c, length_for(rnd_range(1, 8)), 8'h01);
+        end
+      join
+      wait_command("record write against a descriptor");
+      rec_credit[0][c] = 0;
+      rec_rtt[0][c] = 0;
+      rec_ecn[0][c] = 0;
+      rec_loss[0][c] = 0;
+      rec_unsure[0][c] = 1'b0;
+      wait_cycles(30);
+      check_record(0, c, $sformatf("record write %0d cycles before a descriptor", delay));
+      note($sformatf("record write with the descriptor %0d cycles later: descriptor %s", delay,
+                     id_appear[id] == 0 ? "parked" : "sent first"));
+      if (id_appear[id] == 0)
+        push_event(make_event(EV_ACK, 0, c, 0, 0, 100));
+      wait_quiet(400, "record write against a descriptor");
+    end
+
+    // a slot freed while a descriptor is between S and X must still wake it
+    c = 44;
+    record_write(1, c, record_value(65535, 0, 0, 0));
+    for (int n = 0; n < 256; n++)
+      void'(push_desc(c, rnd_range(1, 64), 8'h02));
+    wait_quiet(5000, "plane 1 ring fill");
+    if (((tag_tail[1] - tag_head[1]) & 511) != 256)
+      fail($sformatf("plane 1 holds %0d words, expected a full ring", (tag_tail[1] - tag_head[1]) & 511));
+    stuck = 1'b0;
+    for (int delay = -6; delay <= runtime(12) && !stuck; delay++) begin
+      id = -1;
+      for (int t = 0; t < 20; t++) begin
+        if (t == 6)
+          id = push_desc(c, rnd_range(1, 64), 8'h02);
+        if (t == 6 + delay)
+          push_event(make_event(EV_ACK, 1, c, tag_head[1], 1, 0));
+        @(negedge core_clk);
+      end
+      wait_cycles(150);
+      if (id_appear[id] == 0) begin
+        fail($sformatf("descriptor %0d stays parked after a slot was freed %0d cycles after it was offered", id, delay));
+        stuck = 1'b1;
+      end
+    end
+    ack_everything("wake sweep");
+    wait_quiet(1000, "wake sweep");
+    ack_everything("wake sweep");
+
+    // an acknowledgement of a packet sent before the restore, arriving
+    // between 256 and 512 tags after it, returns no credit
+    c = 55;
+    record_write(2, c, record_value(65535, 0, 0, 0));
+    record_write(3, c, record_value(65535, 50, 0, 0));
+    id = push_desc(c, 640, 8'h04);
+    wait_quiet(200, "packet before the restore");
+    for (int s = 0; s < 256; s++)
+      if (slot_inflight[2][s] && slot_id[2][s] == id)
+        old_tag = {slot_lap[2][s], 8'(s)};
+    if (id_appear[id] == 0 || !slot_inflight[2][old_tag & 255])
+      fail("the packet before the restore did not go to plane 2");
+    id_noack[id] = 1'b1;
+    drain_plane(2);
+    wait_quiet(1000, "drain with the packet in the ring");
+    wait_plane_state(2, ST_DOWN, 1000, "drain with the packet in the ring");
+    record_write(3, c, record_value(0, 0, 0, 0));
+    restore_plane(2);
+    record_write(2, c, record_value(60000, 0, 0, 0));
+    fbgen_mode = 3;
+    busy_conn = c;
+    ack_delay = 4;
+    start = cycle;
+    while (appear_since_restore[2] < 300 && cycle - start < 4000) begin
+      if (desc_q.size() < 2)
+        void'(push_desc(c, rnd_range(1, 64), 8'h04));
+      @(negedge core_clk);
+    end
+    wait_quiet(1000, "second lap");
+    fbgen_mode = 0;
+    drain_feedback(1000, "second lap");
+    note($sformatf("stale acknowledgement of tag %03h, %0d tags after the restore", old_tag, appear_since_restore[2]));
+    push_event(make_event(EV_ACK, 2, c, old_tag, 1, 500));
+    drain_feedback(200, "stale acknowledgement");
+    check_record(2, c, "stale acknowledgement in the second lap");
+    ack_everything("models end");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // main
 
   initial begin
@@ -2693,8 +3160,12 @@ module torugart_psb_tb;
       end
     join_none
 
-    if (!(test_name inside {"workload", "directed", "credit", "rate", "worst", "park", "ring", "drain", "reset", "crossing"})) begin
-      fail($sformatf("unknown test %s", test_name));
+    then_name = "";
+    void'($value$plusargs("then=%s", then_name));
+    if (!(test_name inside {"workload", "directed", "credit", "rate", "worst", "park", "ring", "drain", "reset", "crossing",
+                            "planes", "models"})
+        || !(then_name inside {"", "planes", "models"})) begin
+      fail($sformatf("unknown test %s or %s", test_name, then_name));
       finish_run();
     end
     started = 1'b1;
@@ -2708,7 +3179,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "workload") begin
       test_workload();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2716,7 +3187,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "directed") begin
       test_directed();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2724,7 +3195,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "credit") begin
       test_credit();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2732,7 +3203,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "rate") begin
       test_rate();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2740,7 +3211,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "worst") begin
       test_worst();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2748,7 +3219,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "park") begin
       test_park();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2756,7 +3227,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "ring") begin
       test_ring();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2764,7 +3235,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "drain") begin
       test_drain();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2772,7 +3243,7 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "reset") begin
       test_reset();
-      finish_run();
+      test_done();
     end
   end
 
@@ -2780,9 +3251,66 @@ module torugart_psb_tb;
     wait (started);
     if (test_name == "crossing") begin
       test_crossing();
-      finish_run();
+      test_done();
     end
   end
+
+  initial begin
+    wait (started);
+    if (test_name == "planes" || then_name == "planes") begin
+      if (test_name != "planes")
+        restart_for(then_name);
+      test_planes();
+      test_done();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "models" || then_name == "models") begin
+      if (test_name != "models")
+        restart_for(then_name);
+      test_models();
+      test_done();
+    end
+  end
+
+  // +then=NAME runs a second test after the first, from both resets
+  string then_name;
+  bit chained;
+
+  task automatic test_done();
+    if (then_name != "" && !chained) begin
+      chained = 1'b1;
+      return;
+    end
+    finish_run();
+  endtask
+
+  task automatic restart_for(input string name);
+    wait (chained);
+    @(negedge ahb_clk);
+    core_rst_n = 1'b0;
+    ahb_rst_n = 1'b0;
+    test_name = name;
+    stop_traffic();
+    gen_skip_conn = -1;
+    fbgen_mode = 0;
+    ack_planes = 8'hff;
+    ack_delay = 16;
+    ack_same_conn = 1'b0;
+    order_conn_on = 1'b0;
+    lat_measure = 1'b0;
+    fb_low_watch = 1'b0;
+    desc_enable = 1'b1;
+    desc_q.delete();
+    fb_q.delete();
+    fb_q_cycle.delete();
+    for (int p = 0; p < runtime(8); p++)
+      ready_ctl[p] = 1;
+    reg_init_credit = RESET_INIT;
+    wait_cycles(8);
+  endtask
 
   task automatic finish_run();
     if (finished)
