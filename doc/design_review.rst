@@ -25,7 +25,7 @@ Findings of the first review
        debit of m-2. One connection with 10 credits on its best plane then sends 15.
      - Every write between a record's read and its own write is merged exactly once
        (G, S, X). A debit writes only the credit field through the bit mask.
-     - bank-pipeline model; bench run ``test=r1``
+     - bank-pipeline model (passes); bench run ``test=credit`` (passes)
    * - R2
      - serious
      - One connection sprayed at line rate reads its macro in every plane each cycle.
@@ -33,54 +33,54 @@ Findings of the first review
      - An event on the row being read takes that read and merges its write with the
        debit. Other events wait at most 16 cycles, then the intake skips a cycle. The
        worst-case rate is 0.5 selections a cycle.
-     - bench runs ``test=workload`` and ``test=r2``
+     - bench runs ``test=workload``, ``test=rate`` and ``test=worst`` (pass)
    * - R3
      - serious
      - Holding the pipeline for a connection out of credit blocks all others, loses a
        write, or deadlocks.
      - No stage holds. A descriptor with no eligible plane is parked and re-enters
        through the intake. Each connection keeps its order.
-     - bank-pipeline model; bench run ``test=r3``
+     - bank-pipeline model (passes); bench run ``test=park`` (passes)
    * - R4
      - serious
      - Two back-to-back selections of different connections both see the last ring slot
        of plane 3, and the ring holds 257.
      - The late term in X covers ring and skid space as well as credit.
-     - bench run ``test=r4`` with its ring assertion
+     - bench run ``test=ring`` with its ring assertion (passes)
    * - R5
      - serious
      - A cumulative ACK of slot 11 frees slot 10, which is not acknowledged. A drain then
        skips it and the packet is lost.
      - An ACK carries a base tag and a bit map of slots. Each plane keeps a vector of
        acknowledged slots; the head advances over it and the drain skips it.
-     - plane-protocol model; bench run ``test=r5``
+     - plane-protocol model (runs past its time limit, see doc/models.rst); bench run ``test=drain`` (passes)
    * - R6
      - serious
      - Without a lap bit, a late ACK of a drained packet retires a new packet in the same slot.
      - The tag is 9 bits, slot and lap. An ACK must arrive within one lap.
-     - plane-protocol model; bench run ``test=r5``
+     - plane-protocol model (runs past its time limit, see doc/models.rst); bench run ``test=drain`` (passes)
    * - R7
      - serious
      - A reset of one domain leaves a crossing half done, and the other side takes a stale
        toggle as a new transfer. A core reset alone loses the configuration.
      - Either reset clears both sides of every crossing. After either reset the whole
        configuration is copied to the core before it accepts traffic.
-     - bench run ``test=r7``
+     - bench runs ``test=reset`` and ``test=crossing`` (pass)
    * - R8
      - minor
      - Emptying the skid buffer at draining drops ``plane<p>_valid`` without a handshake.
      - The port register keeps its word until it is taken.
-     - bench run ``test=r8``
+     - bench run ``test=drain`` (passes)
    * - R9
      - minor
      - Station slabs of 576 flops do not fit into one-eighth columns.
      - Columns of about 29.4 um and station slabs of about 4.5 um at the two ends.
-     - placement run and ``scripts/check_floorplan``
+     - placement run and ``scripts/check_floorplan.tcl``
    * - R10
      - minor
      - A three-level comparator tree for the argmax takes about 1,170 ps at the slow corner.
      - Flat argmax with all pairs compared in S.
-     - placed timing of the X stage
+     - placed timing of the X stage (runs/)
 
 Cases of the second reading
 ---------------------------
@@ -100,37 +100,75 @@ Cases of the second reading
        its plane fills for good.
      - A LOSS event carries the lost packet's tag and credit. The slot is retired and
        the credit returned.
-     - bench run ``test=p1``
+     - bench run ``test=ring`` (passes)
    * - P2
      - serious
      - Descriptors accepted while the last park entries fill are still in the pipeline
        and find no free entry at X.
      - Every descriptor reserves a park entry when it enters the intake register. The
        queue has 16 entries.
-     - bench run ``test=r3``
+     - bench run ``test=park`` (passes)
    * - P3
      - serious
      - Traffic on connections 0 to 255 reads macro 0 of every plane, so feedback needs a
        skipped cycle almost every time and the rate halves.
      - The macro is chosen by the parity of the connection number.
-     - bench run ``test=r2``
+     - bench run ``test=rate``, connections 0 to 255 (passes)
    * - P4
      - serious
      - Credit spent on a failed plane never returns, so a restored plane keeps zero credit.
      - An up command rewrites every record of the plane with the initial credit.
        Credit of packets sent before the restore is discarded.
-     - bench run ``test=r5``
+     - bench run ``test=drain`` (passes)
    * - P5
      - serious
      - With all planes draining, reissued words have nowhere to go and no plane reaches
        down, so none can come up again.
      - The up command is accepted in draining. The plane's mask bit is cleared in every
        parked entry when it comes up.
-     - bench run ``test=r5``
+     - bench run ``test=drain`` (passes)
    * - P6
      - serious
      - After a core reset alone, ACKs from before the reset match the new packets' slots
        and laps.
      - After a core reset the core accepts and discards feedback for a configured
        quiesce time before it accepts descriptors.
-     - bench run ``test=r7``
+     - bench runs ``test=reset`` and ``test=crossing`` (pass)
+
+Cases found by the protocol models
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - An AHB record write of credit 0 lands at edge E+4 of a descriptor on the same
+       record, and X debits the credit read before it, so the credit wraps.
+     - X takes its credit term and the written credit from any feedback update of
+       edge E+4 on the same record.
+     - bank-pipeline model (passes); bench run ``test=park +then=models`` (passes)
+   * - M2
+     - serious
+     - A ring slot freed between S and X, just as a descriptor parks, is the wake that
+       it waits for, and the connection stays parked for good.
+     - Wakes that arrive while a descriptor is in the pipeline are kept.
+     - bank-pipeline model (passes); bench run ``test=park +then=models`` (passes)
+   * - M3
+     - serious
+     - An ACK may arrive until its slot is reused twice, but the credit floor lasted one
+       lap, so an old ACK returned credit on top of the restored credit.
+     - The floor holds for 512 tags.
+     - plane-protocol model; bench run ``test=park +then=models`` (passes)
+   * - M4
+     - minor
+     - A word held in the port register through several drains and restores is sent
+       after the floor has lapsed, and its ACK returns credit once.
+     - None yet. The specification lists the case.
+     - plane-protocol model with ``--strict`` (fails, as expected)

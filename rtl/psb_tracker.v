@@ -253,7 +253,8 @@ module psb_tracker #(parameter PLANE = 0) (
   assign empty = (count == 9'd0) & ~insert;
   assign tail = tail_q;
   assign floor = floor_q;
-  assign floor_active = floor_on;
+  // the floor ends in the cycle the tail comes back round to it, when [floor, tail) would be empty
+  assign floor_active = floor_on & ~(floor_lap & (tail_q == floor_q));
   assign count_out = count;
 
 endmodule

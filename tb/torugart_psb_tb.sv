@@ -2313,6 +2313,120 @@ module torugart_psb_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // queued feedback of a live plane must not be dropped for its partner's state,
+  // so busy traffic on connection 0 holds the events in the queue for a while
+  task automatic partner_feedback(int down);
+    int live;
+    int conn;
+    logic [31:0] start;
+    logic [31:0] value;
+    int pair [2];
+    live = down ^ 1;
+    pair = '{down, live};
+    start = record_value(1000, 40, 5, 0);
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, 0, record_value(65535, 0, 0, 0));
+    for (int n = 0; n < 8; n++) begin
+      record_write(down, partner_conn(n), start);
+      record_write(live, partner_conn(n), start);
+    end
+    drain_plane(down);
+    wait_plane_state(down, ST_DOWN, 500, "partner feedback");
+
+    traffic(0, 0, 1, 64, -1);
+    wait_cycles(50);
+    for (int n = 0; n < 8; n++)
+      foreach (pair[i]) begin
+        push_event(make_event(EV_ACK, pair[i], partner_conn(n), 0, 0, 9));
+        push_event(make_event(EV_ECN, pair[i], partner_conn(n), 0, 0, 1));
+        push_event(make_event(EV_RTT, pair[i], partner_conn(n), 0, 0, 100));
+      end
+    drain_feedback(3000, "partner feedback");
+    stop_traffic();
+    wait_quiet(2000, "partner feedback");
+    ack_everything("partner feedback");
+
+    // the model only loosens the records of a down plane, so those are compared here
+    for (int n = 0; n < 8; n++) begin
+      conn = partner_conn(n);
+      check_record(live, conn, "feedback while the partner plane is down");
+      if (rec_unsure[live][conn] || rec_credit[live][conn] != 1009 || rec_rtt[live][conn] != 70 || rec_ecn[live][conn] != 6)
+        fail($sformatf("partner feedback: bench model of record (%0d, %0d) is not the expected 1009/70/6", live, conn));
+      record_read(down, conn, value);
+      n_exact_records++;
+      if (value !== start)
+        fail($sformatf("feedback on a down plane: record (%0d, %0d) reads %08h, expected %08h unchanged", down, conn, value, start));
+    end
+    restore_plane(down);
+  endtask
+
+  // plane 1 drains a full ring while a stream of ACKs covers slots 128 ahead of
+  // the drain engine. those slots are skipped and every other word is reissued.
+  task automatic ack_ahead_of_drain();
+    int conn;
+    int head;
+    int ids [$];
+    int id;
+    int repeats;
+    conn = 90;
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, conn, record_value(p == 1 ? 65535 : 0, 0, 0, 0));
+
+    // ring start in the lower half of the slots
+    if ((tag_tail[1] & 255) > 48) begin
+      fbgen_mode = 3;
+      ack_delay = 2;
+      for (int n = (tag_tail[1] & 255); n < 256; n++)
+        void'(push_desc(conn, rnd_range(1, 64), 8'h02));
+      wait_quiet(3000, "ack ahead of the drain");
+      fbgen_mode = 0;
+      ack_everything("ack ahead of the drain");
+    end
+
+    for (int n = 0; n < 256; n++)
+      void'(push_desc(conn, rnd_range(1, 64), 8'h02));
+    wait_quiet(3000, "ack ahead of the drain");
+    head = tag_head[1];
+    if (((tag_tail[1] - head) & 511) != 256)
+      fail($sformatf("plane 1 holds %0d words before the drain, expected 256", (tag_tail[1] - head) & 511));
+    for (int p = 0; p < runtime(8); p++)
+      if (p != 1)
+        record_write(p, conn, record_value(65535, 0, 0, 0));
+    for (int i = 0; i < 24; i++)
+      ids.push_back(slot_id[1][(head + 128 + i) & 255]);
+
+    // marks away from the drain slot write no tracker word, so the walk goes on
+    push_plane_down(1);
+    for (int n = 0; n < 300; n++)
+      push_event(make_event(EV_ACK, 1, conn, (head + 128) & 511, 24'hffffff, 0));
+    repeats = n_repeats;
+    drain_feedback(1000, "ack ahead of the drain");
+    note($sformatf("%0d words reissued from plane 1 during its ACK stream", n_repeats - repeats));
+    if (n_repeats - repeats < 16)
+      fail($sformatf("plane 1 reissued %0d words during 300 ACKs that name no slot near its drain engine", n_repeats - repeats));
+    foreach (ids[i]) begin
+      id = ids[i];
+      if (id_need_reissue[id]) begin
+        id_need_reissue[id] = 1'b0;
+        n_need_reissue--;
+      end
+    end
+    wait_quiet(4000, "ack ahead of the drain");
+    foreach (ids[i])
+      if (id_appear[ids[i]] != 1)
+        fail($sformatf("descriptor %0d acknowledged ahead of the drain went out %0d times", ids[i], id_appear[ids[i]]));
+    wait_plane_state(1, ST_DOWN, 1000, "ack ahead of the drain");
+    restore_plane(1);
+    ack_everything("ack ahead of the drain");
+  endtask
+
+  // idle rows of the macro that connection 0 reads
+  function automatic int partner_conn(int n);
+    int conn;
+    conn = (((n * 37) % 126) + 1) * 2;
+    return parity_of(conn) ? conn ^ 256 : conn;
+  endfunction
+
   task automatic test_drain();
     int old_tag;
     int old_slot;
@@ -2327,6 +2441,13 @@ module torugart_psb_tb;
     int base;
     bring_up(32, int'(RESET_INIT));
     order_conn_on = 1'b1;
+
+    // feedback on each plane of a pair while the other is down
+    partner_feedback(6);
+    partner_feedback(3);
+
+    // acknowledgements half a ring ahead of the drain engine
+    ack_ahead_of_drain();
 
     // acknowledgements out of order across connections, then PLANE_DOWN
     record_write(2, 300, record_value(1234, 7, 3, 2));
@@ -2701,7 +2822,7 @@ module torugart_psb_tb;
   endfunction
 
   int restore_conns [10] = '{'h000, 'h001, 'h0fe, 'h0ff, 'h1fe, 'h1ff, 'h010, 'h16b, 'h0c4, 'h13a};
-  int ring_start [8] = '{'h0f3, 'h1f0, 'h185, 'h061, 'h1c4, 'h0a3, 'h137, 'h1fe};
+  int ring_start [8] = '{'h0f3, 'h1f0, 'h185, 'h061, 'h1c4, 'h0a3, 'h137, 'h10a};
 
   // exactly the slots left unacknowledged are reissued, each once
   task automatic tracker_phase(int round, int half);
@@ -2757,6 +2878,11 @@ module torugart_psb_tb;
       if (((tag_tail[planes[i]] - tag_head[planes[i]]) & 511) != 256)
         fail($sformatf("plane %0d holds %0d words after the fill, expected 256", planes[i],
                        (tag_tail[planes[i]] - tag_head[planes[i]]) & 511));
+
+    // a full ring holds the next lap's slots, so a map naming them must mark nothing
+    foreach (planes[i])
+      push_event(make_event(EV_ACK, planes[i], 100 + 8 * round + planes[i], tag_tail[planes[i]], 24'hffffff, 0));
+    drain_feedback(500, "next lap of a full ring");
 
     // reissues need credit on the other half, and the restore needs marked records
     foreach (planes[i])
@@ -2942,7 +3068,7 @@ module torugart_psb_tb;
       for (int trial = 0; trial < runtime(4); trial++) begin
         for (int n = 0; n < runtime(4); n++) begin
           record_write(p, 200 + 8 * n + p, record_value(65535, 0, 0, 0));
-          record_write((p + 1) & 7, 200 + 8 * n + p, record_value(65535, 255, 15, 0));
+          record_write((p + 1) & 7, 200 + 8 * n + p, record_value(30000, 255, 15, 0));
         end
         start = cycle;
         while (cycle - start < 120) begin
@@ -2961,6 +3087,8 @@ module torugart_psb_tb;
         wait_plane_state(p, ST_DOWN, 1000, "failure under traffic");
         restore_checked(p);
         ack_everything("failure under traffic");
+        for (int n = 0; n < runtime(4); n++)
+          check_record((p + 1) & 7, 200 + 8 * n + p, "reissues after a failure under traffic");
       end
     end
     note($sformatf("last new word %0d cycles after PLANE_DOWN", gap[0]));
