@@ -1,0 +1,93 @@
+include flow/config.mk
+
+export FLOW_DIR := flow
+export BUILD_DIR := build
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export REPORT_DIR := $(BUILD_DIR)/reports
+export LOG_DIR := $(BUILD_DIR)/logs
+export RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+EARLY_DB ?= $(BUILD_DIR)/placed.odb
+CHECK_DB ?= $(BUILD_DIR)/placed.odb
+
+.PHONY: synth floorplan global_place place ci-flow early check-floorplan count-cells pin-order clean-flow
+
+# stage NAME, input files, settings, output, command
+# a stage runs again only when the hash of its inputs and settings changes
+define stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@hash=$$( { cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).hash; start=$$(date +%s); echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  if ! $(5) > $(LOG_DIR)/$(1).log 2>&1; then tail -40 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/$(1).log; \
+	  echo $$hash > $(BUILD_DIR)/$(1).hash; \
+	fi
+endef
+
+KIT_SETTINGS := VT_TAGS TECH_LEF STD_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS DONT_USE_CELLS
+SYNTH_SETTINGS := $(KIT_SETTINGS) SKID_DEPTH SYNTH_ARGS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_IN_FF CLOCK_PERIOD \
+  CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS DFF_LIB
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BANK_CHANNEL_MIN \
+  STATION_SLAB_WIDTH DISPATCH_STRIP_HEIGHT SCAN_FLOP_MAP TAP_CELL TAP_DISTANCE PIN_LENGTH STRAP_WIDTH STRAP_PITCH \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT
+PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
+  MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# stages
+synth:
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/psb_clock_gate.v,$(SYNTH_SETTINGS),$(NETLIST),yosys -c flow/synth.tcl)
+	@python3 scripts/count_cells.py $(NETLIST)
+
+floorplan: synth
+	$(call stage,floorplan,$(NETLIST) $(SYNTH_DIR)/stations.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl,$(FLOORPLAN_SETTINGS),$(BUILD_DIR)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+global_place: floorplan
+	$(call stage,global_place,$(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/global_place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
+
+place: global_place
+	$(call stage,place,$(BUILD_DIR)/global_place.odb flow/setup.tcl flow/place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/placed.odb,$(OPENROAD) flow/place.tcl)
+
+# checks
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+count-cells:
+	python3 scripts/count_cells.py $(NETLIST)
+
+early:
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DB)
+
+ci-flow: global_place
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/global_place.odb
+	$(MAKE) early EARLY_DB=$(BUILD_DIR)/global_place.odb
+
+# generated views
+pin-order: floorplan
+	$(OPENROAD) flow/pin_order.tcl
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash
+
+# verification
+.PHONY: ci ci-function bench model test-model
+
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD_DIR)/signoff/bench -j $(NUM_CORES)
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(NUM_CORES)
+
+model:
+	formal/run.sh
+
+# continuous integration: the reference model, the bench with coverage and mutants, the flow through global placement
+ci: test-model ci-function ci-flow
+	@echo "ci: 3 passed, 0 failed"

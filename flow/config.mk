@@ -1,0 +1,57 @@
+export DESIGN := torugart_psb
+export SKID_DEPTH ?= 4
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 4
+
+# kit
+# the first Vt gives the flops, clock gates and clock buffers, and SLVT is held under 25% of the cells
+export VT_TAGS ?= L SL
+export SITE := asap7sc7p5t
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export STD_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+std_libs = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+export SLOW_LIBS := $(call std_libs,SS)
+export FAST_LIBS := $(call std_libs,FF)
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
+export MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
+# DFFHQx4 has no scan twin, and SDF and ICG cells are placed only by the flow
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis
+export SYNTH_LIBS = $(SLOW_LIBS)
+export DFF_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_TAGS))VT_SS_nldm_220123.lib
+export SYNTH_ARGS ?= -noabc
+export ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+export ABC_LOAD_IN_FF := 3.898
+export CLOCK_PERIOD := 1111
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L ENA:CLK:GCLK
+export CLOCK_GATE_MIN_FLOPS ?= 4
+
+# floorplan
+export CORE_UTILIZATION ?= 52
+export ASPECT_RATIO ?= 1.8
+export CORE_MARGIN ?= 2.16
+export MACRO_HALO ?= 2.0
+export BANK_CHANNEL_MIN ?= 10.0
+export STATION_SLAB_WIDTH ?= 4.5
+export DISPATCH_STRIP_HEIGHT ?= 14.0
+export SCAN_FLOP_MAP ?= DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export TAP_DISTANCE ?= 25
+export MIN_ROUTING_LAYER ?= M2
+export MIN_CLOCK_ROUTING_LAYER ?= M4
+export MAX_ROUTING_LAYER ?= M7
+export PIN_LENGTH ?= 0.2
+export STRAP_WIDTH ?= 1.2
+export STRAP_PITCH ?= 6.3
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export CELL_PAD ?= 1
+export MAX_FANOUT ?= 24
+export SETUP_SLACK_MARGIN ?= 0
+export TNS_END_PERCENT ?= 5

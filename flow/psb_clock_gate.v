@@ -1,0 +1,16 @@
+// synthesis view of the clock gate wrapper: the kit's integrated gate, test enable on SE
+module psb_clock_gate (
+  input  clk,
+  input  en,
+  input  test_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

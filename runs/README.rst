@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the flow SDC, its derates and ideal clocks, and
+comes from placement estimates before any routing. Hold, overflow and DRC are not
+measured before the clock tree and routing exist. Figures rest on typical-only
+models of the macros, so they are estimates. Records of the runs are listed under
+Records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-1
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 8,881 cells (69,662 cells, 16.5% SLVT)
+   * - gplace-1
+     - global placement, timing driven
+     - -3,001.7
+     - -17,683,004
+     - not run
+     - not run
+     - not run
+     - 20,666
+   * - gplace-2
+     - global placement
+     - -887.7
+     - -2,573,852
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - gplace-3
+     - global placement
+     - -697.2
+     - -2,329,560
+     - not run
+     - not run
+     - not run
+     - 20,753
+   * - place-1
+     - detailed placement with setup repair
+     - -201.4
+     - -815,963
+     - not run
+     - not run
+     - not run
+     - 20,791
+   * - place-2
+     - detailed placement with setup repair, revised RTL
+     - -42.7
+     - -14,153
+     - not run
+     - not run
+     - not run
+     - 21,259
+
+Records
+-------
+
+* ``first_placement.rst``: synthesis count, floorplan, and every run above.
