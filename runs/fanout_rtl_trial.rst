@@ -17,7 +17,7 @@ flow and settings (run ``place-t3``, working tree on top of commit 1d2a4c0):
    :header-rows: 1
 
    * - Figure
-     - f9e3a94 (run ``place-3``)
+     - f9e3a94 (run ``place-2``)
      - trial (run ``place-t3``)
    * - Standard cells after synthesis
      - 71,127

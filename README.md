@@ -1,0 +1,99 @@
+# Torugart-PSB
+
+Torugart-PSB is the plane credit and health scoreboard of an eight-plane NIC
+transmit scheduler. For every transmit descriptor it weighs the eight network
+planes of the descriptor's connection, drops those that are ineligible or
+unhealthy, picks the cheapest, debits its credit and hands the descriptor to that
+plane's MAC. Feedback events return credit, update the RTT and ECN scores and step
+each plane through up, suspect, draining and down; a failed plane's in-flight
+packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
+512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
+east by a 576-bit through-bus of a neighbouring block.
+
+![Placed layout](runs/placed.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+Figures come from the runs named in the last column. Bench, coverage and mutant
+figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on
+commit e9ff6d2. Synthesis, floorplan and placement figures are from run place-2
+(runs/first_placement.rst) on the RTL of commit f9e3a94; commit e9ff6d2 changes one
+gate of each tracker's credit floor since then. Timing figures rest on typical-only
+models of the SRAM macros and are estimates.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Selection rate, uniform workload | at least 1000 per kcycle | 1000 | bench `test=workload` |
+| Feedback rate, uniform workload | at least 500 per kcycle | 500 | bench `test=workload` |
+| Selection rate, workload from another seed | at least 1000 per kcycle | **999 (open)** | bench `test=workload +seed=3` |
+| Descriptor latency, uncontended | at most 9 cycles | 8 | bench `test=directed` |
+| Through-bus latency | exactly 2 cycles | 2 | every bench run |
+| Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | sign-off mutants |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,127 after synthesis | place-2 |
+| SLVT share | at most 25% | 15.0% after synthesis, 8.7% placed | place-2 |
+| Starting utilization and outline | 52% at 1.8:1 | 52.00% at 1.8000, die 270.70 x 150.39 um | place-2 |
+| Placed setup slack, SS corner with 5% OCV | within about 5% of 1.111 ns (-55 ps) | WNS -42.7 ps, TNS -14,153 ps | place-2 |
+| Constraints and taps on the placed database | `signoff run --early` | PARTIAL, every judged check passes | early run on place-2 |
+| Hold at SS and FF, clock tree, routing, IR drop, DRC, LVS, power | sign-off | not run yet | none |
+
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the constraints of both
+modes and the flow through placement are in, at full size. The placed design on
+its floorplan meets the placement timing target. Not done yet: scan stitching, the
+clock tree, routing, GDS and the whole sign-off run, which is the next work; every
+check that needs them stands in `signoff/pending`.
+
+Known misses and weaknesses:
+
+- The cell count is 71,127 against the planned 50,000. Most of it is the trackers'
+  256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
+  park queue that the second review called for, and the 1,152 through-bus flops.
+  `SKID_DEPTH` stays at the planned 4: a depth of 2 would save about 1,500 cells but
+  lets a connection that is limited to one or two planes fall to 4 words in 5 cycles
+  (doc/spec.rst, Dispatch).
+- The uniform workload from seed 3 loses one selection in 4,000 cycles, when a
+  feedback event finds its macro busy for 16 cycles and the intake skips a cycle.
+  The goal is listed in `signoff/pending`.
+- The plane-protocol Murphi model runs past its five-minute limit, so only the
+  bank-pipeline model passes `make model` (doc/models.rst). A word held in the port
+  register through several restores can return credit once after the credit floor
+  lapses (case M4 of doc/design_review.rst); it is not fixed.
+- Three mutants survive: a configuration copy that repeats, a tracker macro clock
+  inverted, and one mark term of plane 0's tracker.
+
+
+## Using the repository
+
+Tools needed: `signoff` (the sign-off command of this machine; only its
+`SIGNOFF PASS` counts as signed off), Verilator 5, Yosys with `read_slang`,
+OpenROAD with OpenSTA, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, Python 3 with pytest, and rumur (Debian package) for `make model`.
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the reference model's tests, `signoff run --only lock,design,bench,goals,coverage,mutants`,
+the flow through global placement, the floorplan check and `signoff run --early`
+on the placed database. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis at the slow corner, cell and SLVT count |
+| `make floorplan` | scan flops, die from the netlist, macros, pins, power grid |
+| `make global_place`, `make place` | placement with timing repair |
+| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make early` | `signoff run --early` on the placed database |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make bench` | `signoff run --only design,bench` |
+
+Each stage writes its database to `build/` and runs again only when the content of
+its inputs or settings changes. `build/` may be a link to a cache folder.
