@@ -49,6 +49,53 @@ Starting utilization is the area of the synthesized standard cells and the macro
 over the core area, measured on the floorplan before placement adds buffers,
 taps or fill.
 
+Sizes and margins
+-----------------
+
+The first synthesis sets the area. The figures below come from run place-2
+(``runs/first_placement.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Standard cells
+     - 71,127 cells, 10,120 um2 with scan flops
+     - synthesis at the slow corner, every flop swapped for its scan twin
+   * - Macros
+     - 10,112 um2
+     - 16 x 8.36 x 33.6 um and 8 x 16.72 x 42.0 um
+   * - Core
+     - 266.38 x 146.07 um (38,911 um2)
+     - (cells + macros) / 0.52 at 1.8:1
+   * - Die
+     - 270.70 x 150.39 um
+     - core plus a 2.16 um margin on each side
+   * - Plane columns
+     - 31.67 um
+     - core width less the two station slabs of 4.5 um and their 2 um keep-outs, over 8
+   * - Bank channel
+     - 14.95 um
+     - column less two bank macros, above the 10 um each macro needs for its pins
+   * - Logic band
+     - 48.47 um
+     - core height less the bank row, tracker row and dispatch strip
+
+Pins by edge: 576 on the west edge (``thru_in``) and 576 on the east edge
+(``thru_out``), each at 0.24 um (five M4 tracks) over the core height; 528 on the
+north edge (eight plane ports of 66); and 256 on the south edge (descriptor 66,
+feedback 66, AHB 86, test 34, clocks and resets 4).
+
+Port budgets: the descriptor and feedback inputs have 450 ps of the 1,111 ps
+cycle, which leaves 661 ps less the clock uncertainty for the pin-to-register
+path, enough for the pin buffer and a route of up to the die's half width. The
+plane outputs have 610 ps, leaving 501 ps from the port register, which sits in
+the dispatch strip under the north edge. The through-bus has 555 ps each way,
+and the stations sit in slabs against the west and east edges, so each side is a
+pin buffer and one register. The AHB budgets are 900 ps of a 2,000 ps cycle.
+
 Selection pipeline
 ------------------
 
