@@ -67,6 +67,14 @@ Records.
      - not run
      - not run
      - 21,259
+   * - place-3
+     - detailed placement with setup repair, RTL revised again
+     - -125.3
+     - -72,610
+     - not run
+     - not run
+     - not run
+     - 21,346
 
 Records
 -------

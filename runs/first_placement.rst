@@ -156,10 +156,17 @@ buffers and removed 18. The placed database has 8.7% SLVT cells (7,025 of
 81,135) and 55% utilization (21,259 um2). The worst remaining endpoints are in the
 trackers' acknowledged vectors and the selector.
 
+place-3 ran the flow once more after a further RTL revision (71,544 cells, 15.0%
+SLVT). The die became 270.86 x 150.39 um at 52.03%, and placement ended at
+-125.3 ps WNS and -72,610 ps TNS (21,346 um2, 8.7% SLVT). The worst endpoint moved
+to ``u_pipe.u_select.ring_free[44]``. The whole run took 19 minutes on 4 threads,
+of which synthesis took 385 s and setup repair most of the 588 s of detailed
+placement.
+
 Checks
 ------
 
-``make check-floorplan`` passed every check on the gplace-3 and place-2
+``make check-floorplan`` passed every check on the gplace-3, place-2 and place-3
 databases: die aspect (1.8011 and 1.8000), starting utilization (52.03% and
 52.00%), macro rows and channels, keep-out rows, pin sides, layers, supplies,
 station slabs, scan flops and gate enables. On place-2 it also found no cell in a
@@ -169,11 +176,12 @@ fail on ``macro_channels``, ``keepout_rows``, ``keepout_cells`` and ``placement`
 With ``tests/faults/routing_layer.patch`` applied to a copy of the flow, it failed
 on ``routing_layers``.
 
-``make early`` on both databases passed lock, placement (taps), exceptions and
-constrained, and failed sdc. The signoff limits give no driver or load for any
-port, no budget for the plane ready inputs, ``desc_ready``, ``fb_ready`` or the AHB
-outputs, and no budget in shift mode, so every such port of the SDC is reported.
-The SDC follows the architecture's Ports table, and the limits need those entries.
+``make early`` on the gplace-3 and place-2 databases passed lock, placement
+(taps), exceptions and constrained, and failed sdc, because the signoff limits
+then gave no driver, load or budget for several ports and none in shift mode. Once
+the limits carried the Ports table of the architecture, ``make early`` on the
+place-3 database passed all five of its checks (21 of 21 sdc items) and ended
+SIGNOFF PARTIAL.
 
 Not run yet: setup repair over every violating endpoint, the clock tree, hold,
 routing and scan stitching. The M2 to M9 via stacks leave 1.2 um patches on M6
