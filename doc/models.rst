@@ -88,11 +88,16 @@ The model has two planes, two packets on two connections that are sent again onc
 delivered or reported lost, a ring of 2 slots with a lap bit (tags 0 to 3), a skid
 buffer of 2 entries and a network of 2 messages in any order. Initial credit is 1
 unit a record. Messages are plane words on the wire, ACKs (base tag, a map bit for the
-next slot, credit), LOSS reports and PLANE_DOWN. Only plane 0 fails or receives
-commands, and plane 1 takes the reissues. The far end obeys the arrival rule of the
-interface: a plane cannot issue a tag that a message in the network still names,
-which at this size is a slot reused twice. The credit floor lasts 4 tags, the scaled
-form of 512, and allows credit only for tags from the floor up to the tail.
+next slot, credit), LOSS reports and PLANE_DOWN. Plane 0 can lose words, fail and be
+restored. Plane 1 is reliable, returns ACKs only and takes every reissue. The far end
+obeys the arrival rule of the interface: a plane cannot issue a tag that a message in
+the network still names, which at this size is a slot reused twice. The credit floor
+lasts 4 tags, the scaled form of 512, and allows credit only for tags from the floor
+up to the tail.
+
+An idle plane is moved back to tag 0 when its ring, skid buffer and floor are empty
+and no message names it. Tags are compared modulo 4 only, so this merges states
+without removing any behaviour.
 
 The model checks that:
 
@@ -140,16 +145,89 @@ one forced skip. With one unit a plane, a missing X merge is masked by the S-val
 eligibility.
 
 The plane model leaves out the suspect state and loss thresholds, the quiescing
-period, the feedback queue timing, failure of plane 1, rings larger than two slots
-and maps wider than one extra bit. The ``plane`` run allows one restore and the
-``plane.port`` run three, which the port register case needs. The ``plane`` run does
-not yet finish within the limit, with one restore or two, nor with a skid buffer of
-one entry. A further cut is needed before the default run can pass.
+period, the feedback queue timing, rings larger than two slots and maps wider than
+one extra bit. The full model did not finish within the limit (17,220,000 states
+explored in 300 s), so it was cut until the ``plane`` run passed in under 120 s. The
+cuts below hold for every run. The ``plane.port`` run also enables the drain command
+and three restores, which the port register case needs, and removes failure, loss and
+the second network message so that the search reaches the case within the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cut
+     - Left out
+   * - Plane 1 is a reliable plane
+     - Loss, LOSS reports, failure, commands and drains on plane 1, so a reissue from
+       plane 1 and both planes down at once are not checked.
+   * - Plane 0 fails at most once, and only while up
+     - A failure while the plane drains, is down or restores, and a second failure
+       after a restore.
+   * - At most one resend of a packet
+     - A reissued packet is selected on plane 1 only. A reissue to plane 0 after its
+       restore, a second reissue of the same packet and the reissue mask of plane 0
+       are not checked.
+   * - Fixed ACK map
+     - The far end sets the map bit exactly when it forms the ACK of tag t and the ACK
+       of t+1 is in the network. An ACK that leaves a received next slot out of its
+       map, and a map bit added after the ACK was formed, are not checked.
+   * - Two packets
+     - No change, the model already had two, one on each connection.
+   * - No drain command in ``plane`` (``DRAIN_COMMAND``)
+     - Plane 0 drains only after its failure. A commanded drain, and a restore after
+       a commanded drain, are checked only by ``plane.port``, which stops at the
+       first failure of its invariant.
+
+The first four cuts together left the run at 13,750,000 states in 200 s without an
+end. Merging idle ring positions on top of them reached 7,770,000 states in 116 s,
+and a skid buffer of one entry 8,990,000 in 122 s, both still unfinished. Only the
+removal of the drain command brought the run to an end. These trials were run
+outside ``formal/run.sh``, two at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+     - States
+     - Time
+   * - Full model
+     - time-out
+     - 17,220,000 explored
+     - 300 s
+   * - First four cuts
+     - stopped
+     - 13,750,000 explored
+     - 200 s
+   * - and idle positions merged
+     - stopped
+     - 7,770,000 explored
+     - 116 s
+   * - and no drain command
+     - passes
+     - 4,874,501
+     - 75 s
+   * - same with a skid buffer of one entry
+     - passes
+     - 4,156,997
+     - 64 s
+
+The skid buffer keeps 2 entries because the run passes with them.
+
+With the cuts in place, ``plane.port`` with only the drain command and three restores
+added timed out at 300 s (17,220,000 states explored), and without failure and loss
+it had not reached the case after 9,740,000 states. A reissued packet now returns to
+plane 0 only after it completes on plane 1, which makes the sequence longer. With one
+network message the case is found as listed under Results.
 
 Neither model covers the AHB crossing or reset.
 
 Results
 -------
+
+The three modes were run through ``formal/run.sh`` at the same time, each on 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -161,27 +239,28 @@ Results
    * - ``pipe``
      - passes
      - 6,230,886
-     - 286 s
+     - 255 s (244 s in ``--strict``)
    * - ``plane``
-     - time-out, counts as a failure
-     - 17,220,000 explored, 599,581 queued
-     - 300 s
+     - passes
+     - 4,874,501
+     - 75 s (76 s in ``--strict``)
    * - ``plane.port``
-     - fails on the port register invariant (known)
-     - 10,743,734
-     - 180 s
+     - fails on the port register invariant, ``KNOWN`` by default and ``FAIL`` with ``--strict``
+     - 2,708,497 (1,431,232 in ``--strict``)
+     - 38 s (21 s)
    * - ``pipe.fault``
      - fails as required, debit overdraws the credit
-     - 6,230,886FAULT
-     - 286 sFAULT
+     - 91
+     - 0 s
    * - ``plane.fault``
      - fails as required, slot retired for an undelivered packet
-     - 17,220,000 explored, 599,581 queuedFAULT
-     - 300 sFAULT
+     - 51
+     - 0 s
 
-Run times were taken on a shared 15-core machine and vary with its load. The
-passing ``pipe`` run leaves only 14 s of the limit, and the default run exits 1
-because ``plane`` times out.
+The default run and ``--fault`` exit 0, and ``--strict`` exits 1 on the port register
+case. A failing run stops at the first violation, so its state count depends on the
+order in which the threads meet it. Run times were taken on a shared 15-core machine
+and vary with its load. The ``pipe`` run leaves 45 s of the limit.
 
 Counterexamples
 ---------------

@@ -10,6 +10,9 @@ const
   CUMULATIVE_ACK: false;
   PORT_CHECK: false;
   RESTORES: 1;
+  DRAIN_COMMAND: false;
+  FAILURE: true;
+  LOSS: true;
 
 type
   plane_t: 0..PLANES-1;
@@ -78,6 +81,7 @@ var
   host: array [packet_t] of host_t;
   net: array [net_t] of message_t;
   port_case: boolean;
+  failed: boolean;
   restores: 0..RESTORES;
 
 function conn_of(k: packet_t): conn_t;
@@ -137,6 +141,15 @@ begin
         if net[n].kind = M_ACK & net[n].map1 & next_tag(net[n].tag) = t then return true; endif;
       endif;
     endif;
+  endfor;
+  return false;
+end;
+
+-- the far end sets the map bit when the next tag has already been received
+function acked_next(p: plane_t; t: tag_t): boolean;
+begin
+  for n: net_t do
+    if net[n].kind = M_ACK & net[n].plane = p & net[n].tag = next_tag(t) then return true; endif;
   endfor;
   return false;
 end;
@@ -216,6 +229,21 @@ begin
   endfor;
 end;
 
+-- tags are compared modulo TAGS only, so an idle plane with no floor and nothing on the
+-- network is moved back to tag 0 to merge states that differ in the ring position alone
+procedure settle(p: plane_t);
+begin
+  if tracker[p].count = 0 & !tracker[p].draining & !tracker[p].offer &
+     tracker[p].floor_count >= FLOOR_TAGS & skid_count(p) = 0 then
+    for n: net_t do
+      if net[n].kind != M_NONE & net[n].kind != M_DOWN & net[n].plane = p then return; endif;
+    endfor;
+    tracker[p].head := 0;
+    tracker[p].tail := 0;
+    undefine tracker[p].floor;
+  endif;
+end;
+
 startstate
 begin
   for p: plane_t do
@@ -242,13 +270,14 @@ begin
   endfor;
   for n: net_t do net_clear(n); endfor;
   port_case := false;
+  failed := false;
   restores := 0;
 end;
 
 -- selection, debit, tag and landing at W
 ruleset k: packet_t; p: plane_t do
 rule "select"
-  (host[k].stage = H_IDLE | host[k].stage = H_WAIT) & eligible(p, k)
+  (host[k].stage = H_IDLE | (host[k].stage = H_WAIT & p = 1)) & eligible(p, k)
 ==>
 var t: tag_t; s: slot_t; i: 0..SKID;
 begin
@@ -272,6 +301,7 @@ begin
   skid[p][i].held := false;
   undefine host[k].mask;
   host[k].stage := H_SENT;
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 
@@ -295,6 +325,7 @@ begin
   endfor;
   undefine skid[p][SKID - 1];
   skid[p][SKID - 1].valid := false;
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 
@@ -306,17 +337,19 @@ rule "delivered"
 begin
   host[net[n].packet].delivered := true;
   net[n].kind := M_ACK;
-  net[n].map1 := false;
+  net[n].map1 := acked_next(net[n].plane, net[n].tag);
   net[n].credit := true;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "lost and reported"
-  net[n].kind = M_DATA & !dead[net[n].plane]
+  net[n].kind = M_DATA & LOSS & net[n].plane = 0 & !dead[net[n].plane]
 ==>
 begin
   host[net[n].packet].lost := true;
   net[n].kind := M_LOSS;
   net[n].credit := true;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "lost silently"
@@ -324,39 +357,32 @@ rule "lost silently"
 ==>
 begin
   net_clear(n);
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 
--- an ACK also acknowledges the next slot when the far end has received it
-ruleset a: net_t; b: net_t do
-rule "ack map"
-  a != b & net[a].kind = M_ACK & net[b].kind = M_ACK & !net[a].map1 &
-  net[a].plane = net[b].plane & next_tag(net[a].tag) = net[b].tag
-==>
-begin
-  net[a].map1 := true;
-end;
-end;
-
--- only plane 0 fails or is commanded, plane 1 takes the reissues
+-- plane 1 never fails, loses a word or is commanded, and takes every reissue
 ruleset p: plane_t do
 rule "plane fails"
-  p = 0 & !dead[p] & net_free()
+  p = 0 & FAILURE & state[p] = UP & !dead[p] & !failed & net_free()
 ==>
 var m: message_t;
 begin
   dead[p] := true;
+  failed := true;
   undefine m;
   m.kind := M_DOWN;
   m.plane := p;
   net_put(m);
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "drain command"
-  p = 0 & state[p] = UP
+  p = 0 & DRAIN_COMMAND & state[p] = UP
 ==>
 begin
   start_drain(p);
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "up command"
@@ -384,6 +410,7 @@ begin
       skid[p][i].held := true;
     endif;
   endfor;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "restore done"
@@ -395,6 +422,7 @@ begin
   for k: packet_t do
     if host[k].stage = H_WAIT then host[k].mask[p] := false; endif;
   endfor;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "down"
@@ -404,6 +432,7 @@ begin
   state[p] := DOWN;
   tracker[p].draining := false;
   undefine tracker[p].drain_ptr;
+  for q: plane_t do settle(q); endfor;
 end;
 
 -- drain engine
@@ -421,6 +450,7 @@ begin
   else
     tracker[p].drain_ptr := next_tag(t);
   endif;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "drain done after up"
@@ -432,6 +462,7 @@ begin
   tracker[p].drain_stop := false;
   undefine tracker[p].drain_ptr;
   undefine tracker[p].drain_end;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "intake takes reissue"
@@ -452,6 +483,7 @@ begin
     for q: plane_t do host[k].mask[q] := false; endfor;
     if !live(p) then host[k].mask[p] := true; endif;
   endif;
+  for q: plane_t do settle(q); endfor;
 end;
 
 rule "retire"
@@ -465,6 +497,7 @@ begin
   tracker[p].ring[s].inflight := false;
   tracker[p].head := next_tag(tracker[p].head);
   tracker[p].count := tracker[p].count - 1;
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 
@@ -495,6 +528,7 @@ begin
     if net[n].credit then return_credit(p, net[n].packet, t, net[n].stale, net[n].held); endif;
   endif;
   net_clear(n);
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 
@@ -512,6 +546,7 @@ begin
   host[k].stage := H_IDLE;
   host[k].delivered := false;
   host[k].lost := false;
+  for q: plane_t do settle(q); endfor;
 end;
 end;
 

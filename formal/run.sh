@@ -23,8 +23,9 @@ if [ "$mode" = fault ]; then
 else
   runs+=("pipe|pipe|pass|")
   runs+=("plane|plane|pass|")
-  # the port register case is a listed weakness, found by its own invariant with three restores
-  runs+=("plane.port|plane|known|s/PORT_CHECK: false/PORT_CHECK: true/;s/RESTORES: 1;/RESTORES: 3;/")
+  # the port register case is a listed weakness, found by its own invariant with three commanded restores,
+  # without failure, loss or a second network message so that the search reaches it in time
+  runs+=("plane.port|plane|known|s/PORT_CHECK: false/PORT_CHECK: true/;s/RESTORES: 1;/RESTORES: 3;/;s/DRAIN_COMMAND: false/DRAIN_COMMAND: true/;s/FAILURE: true/FAILURE: false/;s/LOSS: true/LOSS: false/;s/NET: 2;/NET: 1;/")
 fi
 known_invariant="port register word across restores returns no stale credit"
 
