@@ -53,12 +53,12 @@ Findings of the first review
        skips it and the packet is lost.
      - An ACK carries a base tag and a bit map of slots. Each plane keeps a vector of
        acknowledged slots; the head advances over it and the drain skips it.
-     - plane-protocol model (runs past its time limit, see doc/models.rst); bench run ``test=drain`` (passes)
+     - plane-protocol model (passes, cut down as doc/models.rst says); bench run ``test=drain`` (passes)
    * - R6
      - serious
      - Without a lap bit, a late ACK of a drained packet retires a new packet in the same slot.
      - The tag is 9 bits, slot and lap. An ACK must arrive within one lap.
-     - plane-protocol model (runs past its time limit, see doc/models.rst); bench run ``test=drain`` (passes)
+     - plane-protocol model (passes, cut down as doc/models.rst says); bench run ``test=drain`` (passes)
    * - R7
      - serious
      - A reset of one domain leaves a crossing half done, and the other side takes a stale
@@ -165,7 +165,7 @@ Cases found by the protocol models
      - An ACK may arrive until its slot is reused twice, but the credit floor lasted one
        lap, so an old ACK returned credit on top of the restored credit.
      - The floor holds for 512 tags.
-     - plane-protocol model; bench run ``test=park +then=models`` (passes)
+     - plane-protocol model (passes); bench run ``test=park +then=models`` (passes)
    * - M4
      - minor
      - A word held in the port register through several drains and restores is sent

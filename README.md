@@ -62,10 +62,11 @@ Known misses and weaknesses:
 - The uniform workload from seed 3 loses one selection in 4,000 cycles, when a
   feedback event finds its macro busy for 16 cycles and the intake skips a cycle.
   The goal is listed in `signoff/pending`.
-- The plane-protocol Murphi model runs past its five-minute limit, so only the
-  bank-pipeline model passes `make model` (doc/models.rst). A word held in the port
-  register through several restores can return credit once after the credit floor
-  lapses (case M4 of doc/design_review.rst); it is not fixed.
+- Both Murphi models pass `make model`, the plane-protocol model only after deep
+  cuts that doc/models.rst lists (plane 1 never fails, plane 0 fails at most once).
+  A word held in the port register through several restores can return credit once
+  after the credit floor lapses (case M4 of doc/design_review.rst); it is not fixed,
+  and `formal/run.sh --strict` reports it.
 - Three mutants survive: a configuration copy that repeats, a tracker macro clock
   inverted, and one mark term of plane 0's tracker.
 
