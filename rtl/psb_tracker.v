@@ -26,6 +26,24 @@ module psb_tracker #(parameter PLANE = 0) (
   localparam UP = 3'd0;
   localparam SUSPECT = 3'd1;
 
+  // insert stage
+  // the tag and word are registered beside the ring before they are decoded, because the
+  // selection's W register drives all eight trackers across the die
+  reg insert_q;
+  reg [63:0] word_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      insert_q <= 1'b0;
+    else
+      insert_q <= insert;
+  end
+
+  always @(posedge clk) begin
+    word_q <= word;
+  end
+
+
   reg [8:0] head;
   reg [8:0] tail_q;
   reg [8:0] count;
@@ -40,8 +58,8 @@ module psb_tracker #(parameter PLANE = 0) (
   reg reading;
 
   wire plane_live = (state == UP) | (state == SUSPECT);
-  wire [8:0] insert_tag = word[63:55];
-  wire [8:0] tail_next = insert ? insert_tag + 9'd1 : tail_q;
+  wire [8:0] insert_tag = word_q[63:55];
+  wire [8:0] tail_next = insert_q ? insert_tag + 9'd1 : tail_q;
 
   // slots are inserted in tag order, so a tag is in flight with its lap exactly when it
   // lies in [head, tail). the in-flight and lap bits of a slot are therefore not stored.
@@ -57,7 +75,7 @@ module psb_tracker #(parameter PLANE = 0) (
   wire slot_live = slot_held & ~acked[drain_slot];
   wire seeking = ~rq_valid & ~reading;
   wire drain_skip = seeking & walk_more & ~slot_live;
-  wire drain_read = seeking & walk_more & slot_live & ~insert;
+  wire drain_read = seeking & walk_more & slot_live & ~insert_q;
 
   // an offer stays up until its grant, so the slot may have been acknowledged and
   // retired meanwhile. the grant marks the slot only while it is still in the ring.
@@ -116,7 +134,7 @@ module psb_tracker #(parameter PLANE = 0) (
   wire drain_marked = mark_pending & (drain_offset < 9'd32) & mark_window[drain_offset[4:0]];
 
   // insert and grant decode
-  wire [15:0] insert_high = {15'd0, insert} << insert_tag[7:4];
+  wire [15:0] insert_high = {15'd0, insert_q} << insert_tag[7:4];
   wire [15:0] insert_low = 16'd1 << insert_tag[3:0];
   wire [15:0] grant_high = {15'd0, granted_held} << drain_slot[7:4];
   wire [15:0] grant_low = 16'd1 << drain_slot[3:0];
@@ -162,9 +180,9 @@ module psb_tracker #(parameter PLANE = 0) (
       retire <= advance;
       if (advance)
         head <= head + 9'd1;
-      if (insert & ~advance)
+      if (insert_q & ~advance)
         count <= count + 9'd1;
-      if (~insert & advance)
+      if (~insert_q & advance)
         count <= count - 9'd1;
     end
   end
@@ -243,14 +261,14 @@ module psb_tracker #(parameter PLANE = 0) (
 
   psb_sram_1p_256x64 ring (
     .clk(clk),
-    .ce(insert | drain_read),
-    .we(insert),
-    .addr(insert ? insert_tag[7:0] : drain_slot),
-    .wdata(word),
+    .ce(insert_q | drain_read),
+    .we(insert_q),
+    .addr(insert_q ? insert_tag[7:0] : drain_slot),
+    .wdata(word_q),
     .rdata(ring_rdata)
   );
 
-  assign empty = (count == 9'd0) & ~insert;
+  assign empty = (count == 9'd0) & ~insert_q & ~insert;
   assign tail = tail_q;
   assign floor = floor_q;
   // the floor ends in the cycle the tail comes back round to it, when [floor, tail) would be empty
