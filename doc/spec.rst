@@ -52,8 +52,8 @@ taps or fill.
 Sizes and margins
 -----------------
 
-The first synthesis sets the area. The figures below come from run place-2
-(``runs/first_placement.rst``).
+The first synthesis sets the area. The figures below come from run place-4
+(``runs/tracker_insert.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -62,25 +62,25 @@ The first synthesis sets the area. The figures below come from run place-2
      - Value
      - Derivation
    * - Standard cells
-     - 71,127 cells, 10,120 um2 with scan flops
+     - 71,408 cells, 10,170 um2 with scan flops
      - synthesis at the slow corner, every flop swapped for its scan twin
    * - Macros
      - 10,112 um2
      - 16 x 8.36 x 33.6 um and 8 x 16.72 x 42.0 um
    * - Core
-     - 266.38 x 146.07 um (38,911 um2)
+     - 266.71 x 146.34 um (39,030 um2)
      - (cells + macros) / 0.52 at 1.8:1
    * - Die
-     - 270.70 x 150.39 um
+     - 271.03 x 150.66 um
      - core plus a 2.16 um margin on each side
    * - Plane columns
-     - 31.67 um
+     - 31.71 um
      - core width less the two station slabs of 4.5 um and their 2 um keep-outs, over 8
    * - Bank channel
-     - 14.95 um
+     - 14.99 um
      - column less two bank macros, above the 10 um each macro needs for its pins
    * - Logic band
-     - 48.47 um
+     - 48.74 um
      - core height less the bank row, tracker row and dispatch strip
 
 Pins by edge: 576 on the west edge (``thru_in``) and 576 on the east edge

@@ -75,8 +75,26 @@ Records.
      - not run
      - not run
      - 21,346
+   * - place-t3
+     - detailed placement with setup repair, register-duplication trial RTL
+     - -223.7
+     - -333,489
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - place-4
+     - detailed placement with setup repair, tracker insert registered (2e3df56)
+     - -33.7
+     - -4,494
+     - not run
+     - not run
+     - not run
+     - 21,269
 
 Records
 -------
 
-* ``first_placement.rst``: synthesis count, floorplan, and every run above.
+* ``first_placement.rst``: synthesis count, floorplan, and the runs up to place-3.
+* ``fanout_rtl_trial.rst``: the register-duplication trial (place-t3), rejected.
+* ``tracker_insert.rst``: place-4, the tracker insert registered beside each ring.

@@ -20,10 +20,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Figures come from the runs named in the last column. Bench, coverage and mutant
 figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on
-commit e9ff6d2. Synthesis, floorplan and placement figures are from run place-2
-(runs/first_placement.rst) on the RTL of commit f9e3a94; commit e9ff6d2 changes one
-gate of each tracker's credit floor since then. Timing figures rest on typical-only
-models of the SRAM macros and are estimates.
+commit e9ff6d2, and `make ci` passed on commit bbad937. Synthesis, floorplan and
+placement figures are from run place-4 (runs/tracker_insert.rst) on the RTL of
+commit 2e3df56, which registers the tracker insert; the bench passes on it too.
+Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -35,11 +35,11 @@ models of the SRAM macros and are estimates.
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | sign-off mutants |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,127 after synthesis | place-2 |
-| SLVT share | at most 25% | 15.0% after synthesis, 8.7% placed | place-2 |
-| Starting utilization and outline | 52% at 1.8:1 | 52.00% at 1.8000, die 270.70 x 150.39 um | place-2 |
-| Placed setup slack, SS corner with 5% OCV | within about 5% of 1.111 ns (-55 ps) | WNS -42.7 ps, TNS -14,153 ps | place-2 |
-| Constraints and taps on the placed database | `signoff run --early` | PARTIAL, every judged check passes | early run on place-2 |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,408 after synthesis | place-4 |
+| SLVT share | at most 25% | 15.3% after synthesis, 10.3% placed | place-4 |
+| Starting utilization and outline | 52% at 1.8:1 | 51.97% at 1.7989, die 271.03 x 150.66 um | place-4 |
+| Placed setup slack, SS corner with 5% OCV | within about 5% of 1.111 ns (-55 ps) | WNS -33.7 ps, TNS -4,494 ps | place-4 |
+| Constraints and taps on the placed database | `signoff run --early` | PARTIAL, every judged check passes | early run on place-2; CI on bbad937 |
 | Hold at SS and FF, clock tree, routing, IR drop, DRC, LVS, power | sign-off | not run yet | none |
 
 
@@ -53,7 +53,7 @@ check that needs them stands in `signoff/pending`.
 
 Known misses and weaknesses:
 
-- The cell count is 71,127 against the planned 50,000. Most of it is the trackers'
+- The cell count is 71,408 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
   `SKID_DEPTH` stays at the planned 4: a depth of 2 would save about 1,500 cells but
