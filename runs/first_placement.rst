@@ -177,9 +177,9 @@ With ``tests/faults/routing_layer.patch`` applied to a copy of the flow, it fail
 on ``routing_layers``.
 
 ``make early`` on the gplace-3 and place-2 databases passed lock, placement
-(taps), exceptions and constrained, and failed sdc, because the signoff limits
+(taps), exceptions and constrained, and failed sdc, because the sign-off configuration
 then gave no driver, load or budget for several ports and none in shift mode. Once
-the limits carried the Ports table of the architecture, ``make early`` on the
+the configuration carried the Ports table of the architecture, ``make early`` on the
 place-3 database passed all five of its checks (21 of 21 sdc items) and ended
 SIGNOFF PARTIAL.
 
