@@ -19,8 +19,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, coverage and mutant
-figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on
-commit e9ff6d2, and `make ci` passed on commit bbad937. Synthesis, floorplan and
+figures are from `make ci-function` (`signoff run --only lock,design,bench,goals,coverage,mutants`)
+on commit d7ea9b3, and the whole `make ci` passed on a clean clone of commit bbad937. Synthesis, floorplan and
 placement figures are from run place-4 (runs/tracker_insert.rst) on the RTL of
 commit 2e3df56, which registers the tracker insert; the bench passes on it too.
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
@@ -34,7 +34,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | sign-off mutants |
 | Cells | about 50,000 planned, 100,000 ceiling | 71,408 after synthesis | place-4 |
 | SLVT share | at most 25% | 15.3% after synthesis, 10.3% placed | place-4 |
 | Starting utilization and outline | 52% at 1.8:1 | 51.97% at 1.7989, die 271.03 x 150.66 um | place-4 |
@@ -67,8 +67,9 @@ Known misses and weaknesses:
   A word held in the port register through several restores can return credit once
   after the credit floor lapses (case M4 of doc/design_review.rst); it is not fixed,
   and `formal/run.sh --strict` reports it.
-- Three mutants survive: a configuration copy that repeats, a tracker macro clock
-  inverted, and one mark term of plane 0's tracker.
+- Four mutants survive, which meets the bar with none to spare: a configuration
+  copy that repeats, a tracker macro clock inverted, one mark term of plane 0's
+  tracker, and the condition of the plane-up pulse after a restore.
 
 
 ## Using the repository
