@@ -1,7 +1,8 @@
 export DESIGN := torugart_psb
 export SKID_DEPTH ?= 4
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export NUM_CORES ?= 4
+# runs repeat exactly only at a fixed thread count, so the count is pinned
+export NUM_CORES := 8
 
 # kit
 # the first Vt gives the flops, clock gates and clock buffers, and SLVT is held under 25% of the cells
@@ -55,3 +56,29 @@ export CELL_PAD ?= 1
 export MAX_FANOUT ?= 24
 export SETUP_SLACK_MARGIN ?= 0
 export TNS_END_PERCENT ?= 5
+
+# scan stitching
+export SCAN_CHAINS ?= 16
+export SCAN_AHB_CHAINS ?= 1
+export SCAN_BAND ?= 1.08
+export SCAN_LOCKUP_CELL ?= DLLx1_ASAP7_75t_L
+
+# clock tree, and timing repair at both corners from here on
+export POST_PLACE_CORNERS := slow fast
+export CLOCK_RC_LAYER ?= M5
+export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 30
+export CTS_CLUSTER_DIAMETER ?= 50
+export HOLD_SLACK_MARGIN ?= 15
+
+# routing
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.2 M7 0.2
+export DROUTE_END_ITER ?= 64
+export DROUTE_SEED ?= 42
+
+# finishing
+export FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the fake memories have no layout, so their cells stay empty in the GDS
+export GDS_ALLOW_EMPTY := fake.*

@@ -71,3 +71,61 @@ min = 1000
 [[goal]]
 figure = "bench_reseeded_feedback_per_kcycle"
 min = 500
+
+# inputs that the interface defines but the block does not read
+[[allow]]
+what = "unread_input"
+names = ["desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the descriptor's top 9 bits are reserved, must arrive as zero, and are replaced by the tracker tag"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the byte address bits are unused, and only NONSEQ and SEQ (htrans[1] high) start a transfer"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.capture"]
+reason = "the core reset pin is asynchronous and enters a two-stage synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_rst_n"]
+to = ["u_ahb_reset.u_sync.capture"]
+reason = "the ahb reset pin is asynchronous and enters a two-stage synchronizer in ahb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_reset.u_sync.settle", "u_core_reset.u_sync.settle"]
+reason = "each synchronized reset also clears the far side of the crossing, through a synchronizer in the far clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_ack", "u_cdc.cfg_req", "u_cdc.cmd_ack", "u_cdc.cmd_req", "u_cdc.stat_ack", "u_cdc.stat_req"]
+reason = "toggle request and acknowledge of the three handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_held"]
+to = ["u_cdc.cfg_drain_th", "u_cdc.cfg_ecn_shift", "u_cdc.cfg_init_credit", "u_cdc.cfg_quiesce", "u_cdc.cfg_suspect_th", "u_cdc.cfg_window_log2"]
+reason = "configuration words are held on the ahb side until the synchronized request toggle loads them in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cmd_held_op", "u_cdc.cmd_held_wdata", "u_cdc.cmd_held_record", "u_cdc.cmd_held_plane", "u_cdc.cmd_held_conn"]
+to = ["u_cdc.cmd_write", "u_cdc.cmd_wdata", "u_cdc.cmd_record", "u_cdc.cmd_plane", "u_cdc.cmd_conn"]
+reason = "command fields are held on the ahb side until the synchronized request toggle loads them in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.stat_held"]
+to = ["u_cdc.ahb_core_ready", "u_cdc.ahb_plane_state", "u_cdc.ahb_quiescing"]
+reason = "status is held on the core side until the synchronized request toggle loads it in ahb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cmd_result"]
+to = ["u_ahb.record_data"]
+reason = "the command result is held on the core side until the synchronized acknowledge toggle lets the ahb side read it"
