@@ -9,10 +9,11 @@ export RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place ci-flow early check-floorplan count-cells pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route final gds ci-flow early check-floorplan count-cells pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -37,6 +38,16 @@ FLOORPLAN_SETTINGS := $(KIT_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN 
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT
 PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT SETUP_SLACK_MARGIN TNS_END_PERCENT MIN_ROUTING_LAYER \
   MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
+STITCH_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS SCAN_AHB_CHAINS SCAN_BAND SCAN_LOCKUP_CELL
+CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
+ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS DROUTE_END_ITER DROUTE_SEED
+FINAL_SETTINGS := $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL
+GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
+
+# from the clock tree on, timing is repaired at the slow and the fast corner together
+POST_PLACE := FLOW_CORNERS="$(POST_PLACE_CORNERS)" $(OPENROAD)
+SDC_FILES := flow/flow.sdc constraints/func.sdc
 
 # stages
 synth:
@@ -51,6 +62,45 @@ global_place: floorplan
 
 place: global_place
 	$(call stage,place,$(BUILD_DIR)/global_place.odb flow/setup.tcl flow/place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/placed.odb,$(OPENROAD) flow/place.tcl)
+
+stitch: place
+	$(call stage,stitch,$(BUILD_DIR)/placed.odb flow/setup.tcl flow/stitch.tcl,$(STITCH_SETTINGS),$(BUILD_DIR)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
+
+global_route: cts
+	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
+
+detail_route: global_route
+	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,$(POST_PLACE) flow/detail_route.tcl)
+
+final: detail_route
+	$(call stage,final,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
+
+# the GDS: the final DEF streamed by KLayout with the cells' layouts, through a run-time technology
+# file whose LEF paths are absolute
+gds: final
+	$(call stage,gds,$(FINAL_DIR)/$(DESIGN).def,$(GDS_SETTINGS),$(FINAL_DIR)/$(DESIGN).gds,scripts/stream_gds.sh)
+
+# sign-off
+# the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff own-checks scan-sim xcheck
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
+
+# gate-level checks of the final netlist, or of NETLIST given on the command line
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FINAL_DIR)/$(DESIGN).v)
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(GATE_NETLIST)
+
+xcheck:
+	scripts/reset_xcheck $(GATE_NETLIST)
+
+own-checks:
+	@status=0; for target in scan-sim xcheck; do $(MAKE) $$target || status=1; done; exit $$status
 
 # checks
 check-floorplan:

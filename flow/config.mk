@@ -71,6 +71,7 @@ export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE ?= 30
 export CTS_CLUSTER_DIAMETER ?= 50
 export HOLD_SLACK_MARGIN ?= 15
+export SCAN_HOLD_MARGIN ?= 4
 
 # routing
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.2 M7 0.2
@@ -78,7 +79,8 @@ export DROUTE_END_ITER ?= 64
 export DROUTE_SEED ?= 42
 
 # finishing
-export FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# fillers and decaps of each Vt, since the filler placer matches each row segment's implant
+export FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # the fake memories have no layout, so their cells stay empty in the GDS
 export GDS_ALLOW_EMPTY := fake.*

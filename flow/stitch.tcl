@@ -92,33 +92,42 @@ dict for {name inst} $flops {
 }
 puts "stitch: [dict size $flops] flops, [llength [dict get $units core]] core units, [llength [dict get $units ahb]] ahb units, $paired synchronizers paired"
 
-# order by location: equal-count strips across x, each walked south to north in bands of
-# SCAN_BAND um, alternating east and west, so that neighbours in a chain are neighbours on the die
+# order by location: equal-count strips across x, each walked north along its west half and back
+# south along its east half in bands of SCAN_BAND um, alternating direction from band to band,
+# so that both ends of a chain lie at the south edge near the test ports
+proc band_walk {units band north} {
+  set rows {}
+  foreach unit $units {
+    dict lappend rows [expr {int(floor([lindex $unit 1] / $band))}] $unit
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {!$north} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set flip [expr {!$north}]
+  foreach row $keys {
+    set along [lsort -real -index 0 [dict get $rows $row]]
+    if {$flip} {
+      set along [lreverse $along]
+    }
+    set flip [expr {!$flip}]
+    foreach unit $along {
+      lappend order {*}[lindex $unit 2]
+    }
+  }
+  return $order
+}
+
 proc strip_order {units count band} {
   set sorted [lsort -real -index 0 $units]
   set total [llength $sorted]
   set strips {}
   for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $total / $count}]
-    set last [expr {($i + 1) * $total / $count - 1}]
-    set strip [lrange $sorted $first $last]
-    set rows {}
-    foreach unit $strip {
-      dict lappend rows [expr {int(floor([lindex $unit 1] / $band))}] $unit
-    }
-    set order {}
-    set flip 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set along [lsort -real -index 0 [dict get $rows $row]]
-      if {$flip} {
-        set along [lreverse $along]
-      }
-      set flip [expr {!$flip}]
-      foreach unit $along {
-        lappend order {*}[lindex $unit 2]
-      }
-    }
-    lappend strips $order
+    set strip [lrange $sorted [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    lappend strips [concat [band_walk [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+      [band_walk [lrange $strip $half end] $band 0]]
   }
   return $strips
 }
@@ -251,7 +260,12 @@ dict for {name inst} $flops {
 }
 puts "stitch: $stitched flops on $chains chains"
 
-if {$lockups} {
-  detailed_placement
-}
+# the links and the port nets are new wires, some of them long, so they get buffers
+read_flow_sdc
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage stitched
 write_stage stitched

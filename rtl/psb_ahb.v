@@ -60,7 +60,7 @@ module psb_ahb (
   reg  [9:0]  data_addr;
   reg  [31:0] read_data;
   reg         held_valid;
-  reg  [1:0]  held_age;
+  reg  [2:0]  held_age;
   reg  [9:0]  held_addr;
   reg         held_write;
   reg  [2:0]  held_size;
@@ -119,19 +119,23 @@ module psb_ahb (
       // a transfer that starts after the pin is released but before the synchronized reset ends
       // is held with wait states and served when the reset ends; a hold older than the
       // synchronizer can produce is dropped, which also clears one left by power-up
+      // the age is a thermometer code that fills with ones on every cycle without a new hold,
+      // so it is known three cycles into any reset whatever its power-up value
       if (address_phase) begin
         held_valid <= 1'b1;
-        held_age <= 2'd0;
+        held_age <= 3'b000;
         held_addr <= haddr[11:2];
         held_write <= hwrite;
         held_size <= hsize;
         hreadyout <= 1'b0;
-      end else if (held_valid && held_age != 2'd3) begin
-        held_age <= held_age + 2'd1;
-        hreadyout <= 1'b0;
       end else begin
-        held_valid <= 1'b0;
-        hreadyout <= 1'b1;
+        held_age <= {held_age[1:0], 1'b1};
+        if (held_valid && !held_age[2]) begin
+          hreadyout <= 1'b0;
+        end else begin
+          held_valid <= 1'b0;
+          hreadyout <= 1'b1;
+        end
       end
     end else if (!hreadyout && hresp) begin
       hreadyout <= 1'b1;

@@ -1,0 +1,142 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
+
+load_design $::env(BUILD_DIR)/stitched.odb
+read_flow_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock wires
+# the tree runs on M5 and above, whose resistance is far below the platform's single clock estimate
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+# SRAM clock pins
+# The tree builder puts the macros on a tree of their own and clocks them well ahead of the
+# registers that read them. Their clock pins leave the tree here and join the register tree
+# once it is built, each on the nearest leaf buffer of the clock that fed it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    # the driver of the macro's clock net is the root of the branch it belongs to
+    set root ""
+    foreach bterm [$net getBTerms] {
+      set root [list port [$bterm getName]]
+    }
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set root [list inst [[$it getInst] getName] [[$it getMTerm] getName]]
+      }
+    }
+    lappend macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] $root]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+# tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# the clock net that a root drives now, after the tree builder put its buffers behind it
+proc root_net {root} {
+  set block [ord::get_db_block]
+  if {[lindex $root 0] eq "port"} {
+    return [[$block findBTerm [lindex $root 1]] getNet]
+  }
+  return [[[$block findInst [lindex $root 1]] findITerm [lindex $root 2]] getNet]
+}
+
+# leaf buffers below a net: buffers of the tree whose output reaches a register
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    set reaches_register 0
+    foreach it [$current getITerms] {
+      if {![$it isInputSignal]} continue
+      set inst [$it getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[string match SDF* $master] || [string match DLL* $master]} {
+        set reaches_register 1
+      }
+    }
+    if {$reaches_register} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      return [[$it getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+set hung 0
+foreach entry $macro_clocks {
+  lassign $entry inst_name pin root
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] ok px py
+  set best ""
+  set best_distance 1e30
+  foreach leaf [tree_leaves [root_net $root]] {
+    set location [net_driver_location $leaf]
+    if {$location eq {}} continue
+    set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [lindex $root end] near $inst_name"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr hung
+}
+
+# port budgets follow the tree: the SDC is read again with the tree's latencies
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+report_stage cts_built
+report_clock_skew >> $::env(REPORT_DIR)/cts_built.rpt
+
+# legalization of the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair at both corners: setup, then hold with margin
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage cts
+report_clock_skew >> $::env(REPORT_DIR)/cts.rpt
+report_worst_slack -min >> $::env(REPORT_DIR)/cts.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORT_DIR)/cts.rpt
+write_stage cts

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+load_design $::env(BUILD_DIR)/global_route.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+  error "detail_route: the database has no global routes"
+}
+
+detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DROUTE_END_ITER) -or_seed $::env(DROUTE_SEED) -verbose 1
+
+# asap7's technology LEF has no antenna rules, so check_antennas has nothing to find; it runs for the record
+check_antennas -report_file $::env(REPORT_DIR)/detail_route_antennas.rpt
+
+if {![design_is_routed]} {
+  error "detail_route: nets are left unrouted"
+}
+write_stage routed

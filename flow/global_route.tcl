@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
+
+load_design $::env(BUILD_DIR)/cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+# routing resources
+# M2 and M3 carry the cells' pin access, so they are held back more than the upper layers
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc route_report {name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_$name.rpt
+}
+
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $::env(REPORT_DIR)/congestion_global_route.rpt
+estimate_parasitics -global_routing
+report_stage routed_estimate
+
+# repair on the global routes, at both corners
+repair_design
+route_report repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_hold
+route_report repair_timing
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_stage global_route
+report_worst_slack -min >> $::env(REPORT_DIR)/global_route.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORT_DIR)/global_route.rpt
+report_clock_skew >> $::env(REPORT_DIR)/global_route.rpt
+write_stage global_route
+
+# overflow stops the flow here, with the database written for a look: the router writes
+# its congestion markers only where a layer overflows
+set markers $::env(REPORT_DIR)/congestion_repair_timing.rpt
+if {[file exists $markers] && [file size $markers] > 0} {
+  error "global_route: overflow remains, markers in $markers"
+}
+puts "global_route: no overflow"
