@@ -83,6 +83,16 @@ final: detail_route
 gds: final
 	$(call stage,gds,$(FINAL_DIR)/$(DESIGN).def,$(GDS_SETTINGS),$(FINAL_DIR)/$(DESIGN).gds,scripts/stream_gds.sh)
 
+# hand-off views: abstract LEF, a Liberty model at each corner, netlist, SPEF, SDC and GDS
+.PHONY: handoff
+handoff: gds
+	@mkdir -p $(BUILD_DIR)/handoff $(LOG_DIR)
+	for corner in $(POST_PLACE_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/handoff/
+	ls -l $(BUILD_DIR)/handoff
+
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff own-checks scan-sim xcheck

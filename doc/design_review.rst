@@ -4,7 +4,8 @@ Design review
 The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
-requirements added the cases P1 to P6. The last column names the test or run that
+requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
+gate-level checks of the netlist found G1. The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
 Findings of the first review
@@ -172,3 +173,27 @@ Cases found by the protocol models
        after the floor has lapsed, and its ACK returns credit once.
      - None yet. The specification lists the case.
      - plane-protocol model with ``--strict`` (fails, as expected)
+
+Cases found by gate-level checks
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - In a four-state simulation of the synthesized netlist, the AHB slave's hold
+       flag and its two-bit age start unknown. The age counts up from X and stays X,
+       so ``ahb_hreadyout`` and ``ahb_hresp`` stay unknown after reset, the
+       configuration copied to the core becomes unknown, and ``desc_ready`` follows.
+     - The age is a three-bit thermometer code, filled with a one on every reset
+       cycle without a new hold, so it is known three cycles into any reset. A hold
+       still lasts three cycles, as before.
+     - ``scripts/reset_xcheck`` (passes on the synthesized netlist of 056ed21); all
+       bench runs (pass)

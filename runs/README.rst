@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with the flow SDC, its derates and ideal clocks, and
-comes from placement estimates before any routing. Hold, overflow and DRC are not
-measured before the clock tree and routing exist. Figures rest on typical-only
+Each row is one run of the flow that decided something. Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) and hold slack at the fast corner (FF), with the flow
+SDC and its derates. Up to placement the clocks are ideal and slack comes from
+placement estimates; from the clock tree on the clocks are propagated. Hold,
+overflow and DRC are not measured before the clock tree and routing exist. Figures rest on typical-only
 models of the macros, so they are estimates. Records of the runs are listed under
 Records.
 
@@ -91,6 +92,30 @@ Records.
      - not run
      - not run
      - 21,269
+   * - stitch-1
+     - scan stitching on place-4, chains ending at the north edge
+     - not timed alone
+     - not timed alone
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - stitch-2
+     - scan stitching with both chain ends at the south edge, link repair
+     - -49.6
+     - -4,780
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - cts-1
+     - clock tree, setup and hold repair at both corners (one hold pass)
+     - -72.8
+     - -1,075
+     - -36.1 (16,055 hold buffers)
+     - not run
+     - not run
+     - +5.4%
 
 Records
 -------
@@ -98,3 +123,4 @@ Records
 * ``first_placement.rst``: synthesis count, floorplan, and the runs up to place-3.
 * ``fanout_rtl_trial.rst``: the register-duplication trial (place-t3), rejected.
 * ``tracker_insert.rst``: place-4, the tracker insert registered beside each ring.
+* ``scan_and_tree.rst``: scan stitching and the first clock tree (stitch-1, stitch-2, cts-1).
