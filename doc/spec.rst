@@ -448,8 +448,27 @@ both domains. Both resets must be at least 16 ns long.
 
 ``test_mode`` bypasses the reset synchronizers (the reset pin drives the
 synchronized reset directly) and enables every clock gate. Registers with an enable
-are clock gated by gates with a test enable. Full scan uses 16 chains, the AHB domain
-on chains of its own, stitched after placement.
+are clock gated by gates with a test enable.
+
+Full scan uses 16 chains, stitched by location after placement. Every flop is an
+SDFHx1, whose only output is inverted, so each stage of a chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - ``core_clk``
+     - 785 to 790 each
+   * - ``scan_in[15]``
+     - ``ahb_clk``
+     - 317
+
+A synchronizer's second stage follows its first stage on the chain, so the first
+stage drives nothing else. No chain changes clock, so none needs a lockup latch. In
+shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 
 Wrappers
 --------

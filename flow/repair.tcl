@@ -1,10 +1,56 @@
 # hold repair in two passes: functional paths first with the full margin, then the scan links
 # with a smaller one, since each of the 12,104 links would otherwise take a buffer for margin alone
 # the scan links are the SI pins, whose hold checks case analysis on scan_en does not remove
+# the delay cells (HB*xp67), barred elsewhere with every *xp* cell, give more hold delay per area
+# than BUFx2, which matters most in the station slabs
 proc repair_hold {} {
+  unset_dont_use [get_lib_cells */HB*xp67*]
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
+  set_dont_use $::env(DONT_USE_CELLS)
+  join_stations
+}
+
+# Buffers that repair puts on the through-bus port paths join their station, so they are
+# legalized inside its slab. Placed outside, next to the macro column, the west station's hold
+# buffers took the routing of the first column's edge and overflowed it.
+proc join_stations {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set starts {}
+  foreach inst [[$block findGroup station_west] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend starts west [[$inst findITerm D] getNet]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match thru_out* [$bterm getName]]} {
+      lappend starts east [$bterm getNet]
+    }
+  }
+
+  # walk back from each start through the buffers and inverters that drive it
+  foreach {side net} $starts {
+    set group [$block findGroup station_$side]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} break
+      if {[$driver getGroup] eq "NULL"} {
+        $group addInst $driver
+        incr joined
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "repair: $joined port-path buffers join their station"
 }
