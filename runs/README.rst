@@ -116,6 +116,14 @@ Records.
      - not run
      - not run
      - +5.4%
+   * - signoff-1
+     - make signoff from a clean checkout of 056ed21, stopped in global routing
+     - -23.1
+     - -555
+     - met (5,466 and 4,659 hold buffers)
+     - 4,580
+     - not run
+     - not recorded
 
 Records
 -------
@@ -124,3 +132,4 @@ Records
 * ``fanout_rtl_trial.rst``: the register-duplication trial (place-t3), rejected.
 * ``tracker_insert.rst``: place-4, the tracker insert registered beside each ring.
 * ``scan_and_tree.rst``: scan stitching and the first clock tree (stitch-1, stitch-2, cts-1).
+* ``station_overflow.rst``: global-route overflow at the west station (signoff-1).
