@@ -1,16 +1,12 @@
 # hold repair in two passes: functional paths first with the full margin, then the scan links
 # with a smaller one, since each of the 12,104 links would otherwise take a buffer for margin alone
 # the scan links are the SI pins, whose hold checks case analysis on scan_en does not remove
-# the delay cells (HB*xp67), barred elsewhere with every *xp* cell, give more hold delay per area
-# than BUFx2, which matters most in the station slabs
 proc repair_hold {} {
-  unset_dont_use [get_lib_cells */HB*xp67*]
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
-  set_dont_use $::env(DONT_USE_CELLS)
   join_stations
 }
 
@@ -44,7 +40,7 @@ proc join_stations {} {
       }
       if {$driver eq ""} break
       set master [[$driver getMaster] getName]
-      if {![string match BUF* $master] && ![string match INV* $master]} break
+      if {![regexp {^(BUF|INV|HB)} $master]} break
       if {[$driver getGroup] eq "NULL"} {
         $group addInst $driver
         incr joined
