@@ -95,7 +95,7 @@ handoff: gds
 
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
-.PHONY: signoff own-checks scan-sim xcheck
+.PHONY: signoff own-checks scan-sim xcheck reports
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
@@ -109,8 +109,22 @@ scan-sim:
 xcheck:
 	scripts/reset_xcheck $(GATE_NETLIST)
 
+# reports that sign-off does not give, on the final database and its SPEF
+REPORT_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+REPORT_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+REPORT_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+
+reports:
+	@mkdir -p $(REPORT_DIR)
+	@for name in utilization slvt_share bus_plan; do \
+	  echo "$$name: running, log in $(REPORT_DIR)/$$name.log"; \
+	  REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(REPORT_OPENROAD) scripts/reports/$$name.tcl > $(REPORT_DIR)/$$name.log 2>&1; \
+	  status=$$?; grep -E "^($$name|Error)" $(REPORT_DIR)/$$name.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
+
 own-checks:
-	@status=0; for target in scan-sim xcheck; do $(MAKE) $$target || status=1; done; exit $$status
+	@status=0; for target in scan-sim xcheck reports; do $(MAKE) $$target || status=1; done; exit $$status
 
 # checks
 check-floorplan:

@@ -1,0 +1,67 @@
+# Report scripts
+
+These scripts measure what sign-off does not: utilization, the SLVT share, the
+clock tree's insertion delay and skew at each corner, and the plan of the
+block's long buses. Each one reads a database and writes a short text table to
+`$REPORT_DIR/NAME.txt` (default `build/reports`). A script exits with status 1
+and writes no table when an input is missing or unreadable, or when the
+database lacks what the report needs (placement, a clock tree, the bus's ports
+or registers).
+
+The scripts take the flow's settings from the environment, so they are normally
+run from make, which exports `flow/config.mk`.
+
+| Script | Reads | Writes |
+|---|---|---|
+| `utilization.tcl` | `REPORT_DB`, `FLOORPLAN_DB` (default `$BUILD_DIR/floorplan.odb`), `NETLIST` | `utilization.txt` |
+| `slvt_share.tcl` | `REPORT_DB`, `NETLIST` | `slvt_share.txt` |
+| `clock_tree.sh DATABASE [SPEF]` | runs `clock_tree.tcl` once per corner | `clock_tree.txt`, and `clock_tree_slow.txt` and `clock_tree_fast.txt` with their logs |
+| `bus_plan.tcl` | `REPORT_DB`, `REPORT_SPEF` | `bus_plan.txt` |
+
+`NETLIST` defaults to `$SYNTH_DIR/$DESIGN.v`. `REPORT_SDC` defaults to
+`constraints/func.sdc`, the functional mode that sign-off times.
+
+## Parasitics
+
+Timing uses the SPEF when one is given. Without it, a database with detailed
+routes is extracted with the platform's rules, one with global routes is
+estimated from them, and a placed database is estimated from placement. The
+header of each table says which was used. The clocks are propagated once the
+database holds a clock tree and are ideal before it.
+
+## Clock tree
+
+Each corner is timed in a session of its own, with the slow (SS) or the fast
+(FF) libraries alone. The insertion delay of a sink is the late rise arrival of
+its clock, with the setup derate of 5%. Register sinks exclude clock gates and
+the macros, whose clock pins (`rclk` and `wclk` of each bank, `clk` of each
+tracker) are reported by kind. The skew of a group is its largest less its
+smallest insertion delay. The table also gives `report_clock_skew`'s worst pair
+for setup and hold, which includes the clock uncertainty and CRPR.
+
+## Bus plan
+
+A bus is found by tracing the netlist from named ports, registers or macro pins
+of the RTL, through combinational cells, to the next registers, ports or macros.
+Registers that match a bus's station pattern are passed and counted as
+stations. A forward trace keeps only the branches that reach the bus's ends, so
+scan connections drop out. Each row of the table is explained below it by the
+start, station and end groups that the trace found.
+
+| Bus | Traced |
+|---|---|
+| through-bus, three rows | `thru_in` to `u_thru_west`, `u_thru_west` to `u_thru_east`, `u_thru_east` to `thru_out` |
+| through-bus, whole | `thru_in` to `thru_out`, through both stations |
+| bank address tree | back from `raddr_in` and `ren_in` of the bank macros |
+| gather | forward from `rdata_out` of the bank macros, through the `u_bank` gather registers, to `u_select` |
+| write-back | back from `waddr_in`, `wdata_in`, `wmask_in` and `wen_in` of the bank macros |
+| dispatch | back from `plane*_data` and `plane*_valid`, through the `u_dispatch` skid entries and port registers |
+| reissue offer | forward from the trackers' `rq_` registers to `u_intake` |
+| reissue grant | forward from `u_intake.grant` to the trackers |
+
+Wire lengths are the router's own per-layer figures on a routed database and
+the half-perimeter of each net's pins on a placed one, which has no layers.
+Repeaters are the buffers and inverters on the bus. Those added by the flow are
+told from synthesis cells by name, since synthesis names its cells `_N_`. The
+worst slack is the worst setup path at the slow corner from the bus's launching
+registers or ports to its capturing ones, stage by stage.
