@@ -73,7 +73,7 @@ global_route: cts
 	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
 
 detail_route: global_route
-	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,$(POST_PLACE) flow/detail_route.tcl)
+	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
 final: detail_route
 	$(call stage,final,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)

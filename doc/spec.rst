@@ -49,11 +49,39 @@ Starting utilization is the area of the synthesized standard cells and the macro
 over the core area, measured on the floorplan before placement adds buffers,
 taps or fill.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 056ed21, whose last change (case G1 of the design
+review) came from the gate-level reset check. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and is entered in the
+design review. The outline that 52% starting utilization at 1.8:1 gives on the frozen
+RTL, measured on the floorplan of run signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 271.03
+     - 150.66
+     - 40,833
+   * - Core
+     - 266.71
+     - 146.34
+     - 39,030
+
+Starting utilization is 51.98% (10,174 um2 of standard cells with scan flops and
+10,112 um2 of macros) and the die's aspect ratio is 1.7989.
+
 Sizes and margins
 -----------------
 
-The first synthesis sets the area. The figures below come from run place-4
-(``runs/tracker_insert.rst``).
+The first synthesis sets the area. The figures below come from the floorplan of run
+signoff-3 on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +90,7 @@ The first synthesis sets the area. The figures below come from run place-4
      - Value
      - Derivation
    * - Standard cells
-     - 71,408 cells, 10,170 um2 with scan flops
+     - 71,462 cells, 10,174 um2 with scan flops
      - synthesis at the slow corner, every flop swapped for its scan twin
    * - Macros
      - 10,112 um2
@@ -74,10 +102,10 @@ The first synthesis sets the area. The figures below come from run place-4
      - 271.03 x 150.66 um
      - core plus a 2.16 um margin on each side
    * - Plane columns
-     - 31.71 um
-     - core width less the two station slabs of 4.5 um and their 2 um keep-outs, over 8
+     - 31.26 um
+     - core width less the two station slabs of 6.318 um and their 2 um keep-outs, over 8
    * - Bank channel
-     - 14.99 um
+     - 14.54 um
      - column less two bank macros, above the 10 um each macro needs for its pins
    * - Logic band
      - 48.74 um

@@ -76,6 +76,8 @@ export SCAN_HOLD_MARGIN ?= 4
 # routing
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export DROUTE_END_ITER ?= 64
+# detailed routing is most of the run, so it gets more threads, pinned like the rest
+export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
 # finishing

@@ -124,6 +124,14 @@ Records.
      - 4,580
      - not run
      - not recorded
+   * - signoff-2
+     - as signoff-1 with station groups, 6.318 um slabs and delay cells for hold; stopped after the tree
+     - -79.4
+     - -9,754
+     - met (606 and 3,486 hold cells)
+     - not run
+     - not run
+     - +2.6%
 
 Records
 -------

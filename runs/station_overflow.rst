@@ -55,3 +55,24 @@ The run was restarted from the floorplan as signoff-2.
      - 5,466, 4,659
    * - Global-route overflow (one extra iteration)
      - 4,580
+
+signoff-2 and signoff-3
+-----------------------
+
+signoff-2 ran with those changes. With the HB*xp67 cells free, hold repair fixed
+each ``thru_in`` path with three HB4xp67 cells, about 150 ps each at the slow corner
+against about 55 ps at the fast one, and the path then missed setup:
+
+::
+
+   hold12578/Y (HB4xp67_ASAP7_75t_L)   157.50 1066.59
+   hold10752/Y (HB4xp67_ASAP7_75t_L)   181.17 1261.19
+   hold10753/Y (HB4xp67_ASAP7_75t_L)   117.57 1445.75
+                                        -79.37   slack (VIOLATED)
+
+The station walk also stopped at the first delay cell, so none of them joined the
+slab. The delay cells are barred again (BUFx2 scales alike at both corners), the
+walk passes them, and signoff-3 restarted at the clock tree. Its tree stage joined
+4,800 port-path buffers to the stations, and global routing of that database with
+one extra iteration overflowed 1,219 times (against 4,580), none of them near the
+west edge; the rest lie over the macro rows, on M6 (774) and M4 (375).

@@ -75,9 +75,10 @@ Known misses and weaknesses:
 ## Using the repository
 
 Tools needed: `signoff` (the sign-off command of this machine; only its
-`SIGNOFF PASS` counts as signed off), Verilator 5, Yosys with `read_slang`,
-OpenROAD with OpenSTA, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, Python 3 with pytest, and rumur (Debian package) for `make model`.
+`SIGNOFF PASS` counts as signed off), Verilator 5, Icarus Verilog, Yosys with
+`read_slang`, OpenROAD with OpenSTA, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and rumur (Debian
+package) for `make model`.
 
 The test command, which `.ci/run` calls:
 
@@ -92,10 +93,20 @@ on the placed database. Other targets:
 | `make synth` | synthesis at the slow corner, cell and SLVT count |
 | `make floorplan` | scan flops, die from the netlist, macros, pins, power grid |
 | `make global_place`, `make place` | placement with timing repair |
+| `make stitch` | 16 scan chains by location, link repair |
+| `make cts` | clock trees, macro clock pins on the register tree, setup and hold repair at SS and FF |
+| `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
+| `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
+| `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
+| `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, bus plan) on the final netlist and database |
+| `make handoff` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS in `build/handoff` |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make bench` | `signoff run --only design,bench` |
+
+The flow runs on 8 threads (`NUM_CORES` in flow/config.mk), since its results repeat
+exactly only at a fixed thread count.
 
 Each stage writes its database to `build/` and runs again only when the content of
 its inputs or settings changes. `build/` may be a link to a cache folder.
