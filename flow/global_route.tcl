@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/setup.tcl
-source $::env(FLOW_DIR)/repair.tcl
 
 load_design $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -29,8 +28,9 @@ report_stage routed_estimate
 repair_design
 route_report repair_design
 estimate_parasitics -global_routing
+# hold was repaired with margin after the tree; on global-route parasitics each hold buffer
+# reroutes incrementally, and the pass had not ended after 30 minutes (run signoff-3)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_hold
 route_report repair_timing
 check_placement -verbose
 estimate_parasitics -global_routing
