@@ -124,7 +124,8 @@ reports:
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
 
 own-checks:
-	@status=0; for target in scan-sim xcheck reports; do $(MAKE) $$target || status=1; done; exit $$status
+	@status=0; for target in scan-sim xcheck reports; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/stitched.odb || status=1; exit $$status
 
 # checks
 check-floorplan:

@@ -369,6 +369,25 @@ proc source_net {net} {
   dict set ::sources $first $net
   return $net
 }
+# forward through buffers to the scan input that a chain net reaches
+proc scan_load {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 set plain 0
 set enables 0
 set gates 0
@@ -399,10 +418,7 @@ if {$stitched == 0} {
     set end [source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
     set length 0
     while {$net ne $end && $length <= [llength $scan_flops]} {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      }
+      set next [scan_load $net]
       if {$next eq "NULL"} break
       incr length
       set net [source_net [[$next findITerm QN] getNet]]

@@ -19,10 +19,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, coverage and mutant
-figures are from `make ci-function` (`signoff run --only lock,design,bench,goals,coverage,mutants`)
-on commit d7ea9b3, and the whole `make ci` passed on a clean clone of commit bbad937. Synthesis, floorplan and
-placement figures are from run place-4 (runs/tracker_insert.rst) on the RTL of
-commit 2e3df56, which registers the tracker insert; the bench passes on it too.
+figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on the
+frozen RTL (commit 056ed21). Synthesis, floorplan, placement and clock-tree figures
+are from run signoff-3, the `make signoff` run on a clean checkout (runs/README.rst).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -33,27 +32,32 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Descriptor latency, uncontended | at most 9 cycles | 8 | bench `test=directed` |
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | sign-off mutants |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,408 after synthesis | place-4 |
-| SLVT share | at most 25% | 15.3% after synthesis, 10.3% placed | place-4 |
-| Starting utilization and outline | 52% at 1.8:1 | 51.97% at 1.7989, die 271.03 x 150.66 um | place-4 |
-| Placed setup slack, SS corner with 5% OCV | within about 5% of 1.111 ns (-55 ps) | WNS -33.7 ps, TNS -4,494 ps | place-4 |
-| Constraints and taps on the placed database | `signoff run --early` | PARTIAL, every judged check passes | early run on place-2; CI on bbad937 |
-| Hold at SS and FF, clock tree, routing, IR drop, DRC, LVS, power | sign-off | not run yet | none |
-
+| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage, in CI |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | sign-off mutants, in CI |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis | signoff-3 |
+| SLVT share | at most 25% | 15.2% after synthesis | signoff-3 |
+| Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-3 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-3 |
+| Setup slack after the clock tree, SS with 5% OCV | not negative | WNS -74.9 ps, TNS -9,552 ps | signoff-3 |
+| Hold slack after the clock tree, FF | not negative | met with 15 ps margin (4 ps on scan links) | signoff-3 |
+| Routed timing, IR drop, DRC, LVS, power | sign-off | see Status | signoff-3 |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized netlist; final netlist see Status | own checks |
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints of both
-modes and the flow through placement are in, at full size. The placed design on
-its floorplan meets the placement timing target. Not done yet: scan stitching, the
-clock tree, routing, GDS and the whole sign-off run, which is the next work; every
-check that needs them stands in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze),
+and the flow runs from the frozen RTL to GDS with `make signoff`. The first run on
+a clean checkout, signoff-3, is in progress: it has passed synthesis, placement,
+scan stitching and the clock tree, and global routing with overflow stopped the two
+runs before it (runs/station_overflow.rst). Until its sign-off run ends, every check
+that needs the routed database stands in `signoff/pending` with the reason of the
+last run that reached it.
 
 Known misses and weaknesses:
 
-- The cell count is 71,408 against the planned 50,000. Most of it is the trackers'
+- Setup misses by 74.9 ps after the clock tree, on the feedback unit's mark path
+  and the dispatch ready inputs; no timing ECO has been run.
+- The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
   `SKID_DEPTH` stays at the planned 4: a depth of 2 would save about 1,500 cells but
@@ -70,6 +74,12 @@ Known misses and weaknesses:
 - Four mutants survive, which meets the bar with none to spare: a configuration
   copy that repeats, a tracker macro clock inverted, one mark term of plane 0's
   tracker, and the condition of the plane-up pulse after a restore.
+- The input and output budgets of the through-bus allow a change at the mean clock
+  arrival, so hold repair puts about 4,800 buffers on its port paths, which the
+  flow keeps inside the station slabs.
+- `scripts/check_floorplan.tcl` reads wire shapes with a call this OpenROAD lacks,
+  so its layer check fails on a database with detailed routes; CI runs it on the
+  placed database only.
 
 
 ## Using the repository
