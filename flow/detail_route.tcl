@@ -9,8 +9,8 @@ if {![grt::have_routes]} {
   error "detail_route: the database has no global routes"
 }
 
+# the routing layers are set_routing_layers' of the settings
 detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DROUTE_END_ITER) -or_seed $::env(DROUTE_SEED) -verbose 1
 
 # asap7's technology LEF has no antenna rules, so check_antennas has nothing to find; it runs for the record
