@@ -132,6 +132,14 @@ Records.
      - not run
      - not run
      - +2.6%
+   * - signoff-3
+     - make signoff on a clean checkout of the frozen RTL; routing (see signoff_3.rst)
+     - -290.4 (global route)
+     - -227,703
+     - met after the tree
+     - 0
+     - not yet
+     - +4.3% at the tree
 
 Records
 -------
@@ -140,4 +148,5 @@ Records
 * ``fanout_rtl_trial.rst``: the register-duplication trial (place-t3), rejected.
 * ``tracker_insert.rst``: place-4, the tracker insert registered beside each ring.
 * ``scan_and_tree.rst``: scan stitching and the first clock tree (stitch-1, stitch-2, cts-1).
-* ``station_overflow.rst``: global-route overflow at the west station (signoff-1).
+* ``station_overflow.rst``: global-route overflow at the west station (signoff-1, signoff-2).
+* ``signoff_3.rst``: the first full pass, from the frozen RTL to GDS and sign-off (signoff-3).
