@@ -48,15 +48,17 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze),
 and the flow runs from the frozen RTL to GDS with `make signoff`. The first run on
 a clean checkout, signoff-3, is in progress: it has passed synthesis, placement,
-scan stitching and the clock tree, and global routing with overflow stopped the two
-runs before it (runs/station_overflow.rst). Until its sign-off run ends, every check
+scan stitching, the clock tree and global routing with no overflow, which stopped
+the two runs before it (runs/station_overflow.rst), and is in detailed routing
+(runs/signoff_3.rst). Until its sign-off run ends, every check
 that needs the routed database stands in `signoff/pending` with the reason of the
 last run that reached it.
 
 Known misses and weaknesses:
 
-- Setup misses by 74.9 ps after the clock tree, on the feedback unit's mark path
-  and the dispatch ready inputs; no timing ECO has been run.
+- Setup misses by 74.9 ps after the clock tree and by 290.4 ps on global-route
+  parasitics, on the feedback unit's path from `mark_plane` into its event buffer,
+  whose nets take long detours around the macro rows. No timing ECO has been run.
 - The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
