@@ -197,3 +197,15 @@ Cases found by gate-level checks
        still lasts three cycles, as before.
      - ``scripts/reset_xcheck`` (passes on the synthesized netlist of 056ed21); all
        bench runs (pass)
+   * - G2
+     - serious
+     - The feedback unit's credit rule selects the event plane's floor and tail from
+       the eight trackers, which sit in the plane columns across the die, subtracts
+       both from the tag, compares, and writes the result into the event queue in
+       the same cycle. Run signoff-3 misses setup by 74.9 ps on this path after the
+       clock tree and by 290.4 ps on global-route parasitics
+       (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``).
+     - None yet. The trackers' floor and tail can be registered beside the feedback
+       unit, or the rule computed for every plane one stage earlier, at the cost of
+       one cycle of feedback latency that the event queue absorbs.
+     - signoff slack (fails)
