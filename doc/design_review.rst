@@ -5,7 +5,7 @@ The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
-gate-level checks of the netlist found G1. The last column names the test or run that
+checks and runs of the netlist and layout found G1 and G2. The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
 Findings of the first review
@@ -174,8 +174,8 @@ Cases found by the protocol models
      - None yet. The specification lists the case.
      - plane-protocol model with ``--strict`` (fails, as expected)
 
-Cases found by gate-level checks
---------------------------------
+Cases found on the netlist and the layout
+-----------------------------------------
 
 .. list-table::
    :header-rows: 1
