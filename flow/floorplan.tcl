@@ -111,8 +111,13 @@ if {$channel < $::env(BANK_CHANNEL_MIN)} {
 set bank_row_height [expr {$bank_height + 2.0 * $halo}]
 set tracker_row_height [expr {$tracker_height + 2.0 * $halo}]
 set logic_band [expr {$core_height - $::env(DISPATCH_STRIP_HEIGHT) - $bank_row_height - $tracker_row_height}]
-set bank_y [snap [expr {$core_y0 + $logic_band + $halo}] $row_height $core_y0 round]
-set tracker_y [snap [expr {$bank_y + $bank_height + 2.0 * $halo}] $row_height $core_y0 ceil]
+# The macros' pins run east-west on M4, so each macro row sits on a multiple of 2.16 um from
+# the core edge, which is a whole number of rows and of M4 tracks (0.048 um). Banks at half a
+# track off left their pins between tracks, and detailed routing found no path to some of
+# them (DRT-0255).
+set macro_grid [expr {$row_height * 8}]
+set bank_y [snap [expr {$core_y0 + $logic_band + $halo}] $macro_grid $core_y0 floor]
+set tracker_y [snap [expr {$bank_y + $bank_height + 2.0 * $halo}] $macro_grid $core_y0 ceil]
 puts [format "floorplan: columns %.2f um, bank channel %.2f um, logic band %.2f um" $column_width $channel $logic_band]
 
 # banks: plane p's two macros in column p, pins facing each other across the channel

@@ -133,12 +133,12 @@ Records.
      - not run
      - +2.6%
    * - signoff-3
-     - make signoff on a clean checkout of the frozen RTL; routing (see signoff_3.rst)
+     - make signoff on a clean checkout of the frozen RTL; stopped in detailed routing (DRT-0255 on bank pins)
      - -290.4 (global route)
      - -227,703
      - met after the tree
      - 0
-     - not yet
+     - not reached
      - +4.3% at the tree
 
 Records

@@ -49,3 +49,27 @@ Stages
      - -290.4
      - -227,703
      - no overflow after repair (one overflow of 1 before it); setup repaired on global-route parasitics, hold not
+
+Detailed routing
+----------------
+
+Detailed routing stopped in its first pass, 20% through, on 13 nets of bank macro
+pins:
+
+::
+
+   Failed to find a path between pin u_pipe.g_bank\[0\].u_bank.g_macro\[0\].u_sram.u_macro/rdata_out[21] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net u_pipe.g_bank\[0\].u_bank.g_macro\[0\].u_sram.rdata\[21\] in worker of routeBox ( 15960 55860 ) ( 19950 59850 ).
+
+All 13 were pins of fakeregfile_128x64 (``rdata_out``, ``wdata_in``, ``wmask_in``,
+``raddr_in``, ``waddr_in``). The M4 tracks start 12 nm above the die's edge at a
+48 nm pitch. Every one of the 138 signal pins of each tracker macro, at 90.72 um,
+lies on a track, and every one of the 208 signal pins of each bank macro, at
+52.92 um, lies 24 nm off one, half a pitch. The floorplan snapped the bank row to
+the 0.27 um row grid only. It now puts both macro rows on a 2.16 um grid from the
+core edge, which holds whole rows and whole M4 tracks. The bank row moves to
+51.84 um and the tracker row stays at 90.72 um. On that floorplan every macro pin
+lies on a track.
+
+The run ended there: no routed database, GDS or sign-off run came out of it. The
+next ``make signoff`` starts at the floorplan.
