@@ -40,19 +40,21 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-3 |
 | Setup slack after the clock tree, SS with 5% OCV | not negative | WNS -74.9 ps, TNS -9,552 ps | signoff-3 |
 | Hold slack after the clock tree, FF | not negative | met with 15 ps margin (4 ps on scan links) | signoff-3 |
-| Routed timing, IR drop, DRC, LVS, power | sign-off | see Status | signoff-3 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized netlist; final netlist see Status | own checks |
+| Routed timing, IR drop, DRC, LVS, power | sign-off | not reached: detailed routing stopped (see Status) | signoff-3 |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | reset check passes on the synthesized netlist of 056ed21; scan shift passes on the clock-tree netlist of 2e3df56; neither has run on a routed netlist | own checks |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze),
-and the flow runs from the frozen RTL to GDS with `make signoff`. The first run on
-a clean checkout, signoff-3, is in progress: it has passed synthesis, placement,
-scan stitching, the clock tree and global routing with no overflow, which stopped
-the two runs before it (runs/station_overflow.rst), and is in detailed routing
-(runs/signoff_3.rst). Until its sign-off run ends, every check
-that needs the routed database stands in `signoff/pending` with the reason of the
-last run that reached it.
+The design is **not signed off**, and no routed database or GDS exists yet. The
+RTL is frozen (doc/spec.rst, RTL freeze), and `make signoff` runs the flow from the
+frozen RTL to GDS and then the whole sign-off. Its first run on a clean checkout,
+signoff-3, passed synthesis, placement, scan stitching, the clock tree and global
+routing with no overflow (the two runs before it overflowed at the west station,
+runs/station_overflow.rst), and stopped in detailed routing: the bank macros' pins
+lay half an M4 track off the routing grid, and the router found no path to 13 of
+them (runs/signoff_3.rst). The floorplan now puts the macro rows on the tracks, and
+the next `make signoff` starts from it. Every check that needs the routed database
+or the GDS stands in `signoff/pending` with that reason.
 
 Known misses and weaknesses:
 
