@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Placed layout](runs/placed.png)
+![Layout of run signoff-3 after global routing: bank macros (red), tracker macros (orange), station slabs (green) at the west and east edges](runs/signoff3_placed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
