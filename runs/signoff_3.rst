@@ -73,3 +73,24 @@ lies on a track.
 
 The run ended there: no routed database, GDS or sign-off run came out of it. The
 next ``make signoff`` starts at the floorplan.
+
+As a check of the diagnosis, a scratch copy of signoff-3's global-route database had
+its 16 bank macros moved down by 24 nm, which puts all their pins on tracks, and was
+routed by ``flow/detail_route.tcl`` on 13 threads beside other work. The first pass
+now completed in 47 minutes (peak 35 GB) with no DRT-0255:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 42557.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    581      0    407      0    148      0    235      0
+   EOL                  0   1859      0    387      0    474      0     98      0     19      0      5
+   Metal Spacing       63    779      0   1211      0    968      0    330      0   2790      0     17
+   Recheck             12   3958      0   2752      0   1239      0    484      0    107      0     22
+   Short                0   2497     56   2174     34   1096     76    353     77    491     73    202
+   eolKeepOut           0  10821      0   1316      0   2593      0    572      0   1054      0    126
+   Total wire length = 1246702 um.
+
+The later passes, which remove these markers, had not ended when the session's
+runs stopped, so this copy gives no routed database either. It was not made by the
+flow and is not a result of the design.
