@@ -91,6 +91,6 @@ now completed in 47 minutes (peak 35 GB) with no DRT-0255:
    eolKeepOut           0  10821      0   1316      0   2593      0    572      0   1054      0    126
    Total wire length = 1246702 um.
 
-The later passes, which remove these markers, had not ended when the session's
-runs stopped, so this copy gives no routed database either. It was not made by the
+The later passes, which remove these markers, had not ended when this record was
+written, so this copy gives no routed database either. It was not made by the
 flow and is not a result of the design.
