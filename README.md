@@ -59,8 +59,10 @@ or the GDS stands in `signoff/pending` with that reason.
 Known misses and weaknesses:
 
 - Setup misses by 74.9 ps after the clock tree and by 290.4 ps on global-route
-  parasitics, on the feedback unit's path from `mark_plane` into its event buffer,
-  whose nets take long detours around the macro rows. No timing ECO has been run.
+  parasitics, on the feedback unit's credit rule, from `mark_plane` through the
+  trackers' floor and tail into its event queue (review case G2). It needs an RTL
+  change, which the freeze allows on this report; none has been made yet, and no
+  timing ECO has been run.
 - The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
