@@ -274,6 +274,9 @@ verdict [expr {[llength $wrong] == 0}] pin_sides \
 
 # layers: signal wires up to M7, supply straps on M8 and M9 over M1 and M2 rails
 set bad_layers {}
+set decoder [odb::dbWireDecoder]
+set segment_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -289,7 +292,14 @@ foreach net [$block getNets] {
   } else {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach layer [lsort -unique [lmap shape [$wire getShapes] { if {[$shape isVia]} continue; [$shape getTechLayer] getName }]] {
+      $decoder begin $wire
+      set layers {}
+      while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in $segment_ops} {
+          lappend layers [[$decoder getLayer] getName]
+        }
+      }
+      foreach layer [lsort -unique $layers] {
         if {$layer ni $signal_layers} {
           dict incr bad_layers "signal on $layer"
         }

@@ -83,9 +83,10 @@ Known misses and weaknesses:
 - The input and output budgets of the through-bus allow a change at the mean clock
   arrival, so hold repair puts about 4,800 buffers on its port paths, which the
   flow keeps inside the station slabs.
-- `scripts/check_floorplan.tcl` reads wire shapes with a call this OpenROAD lacks,
-  so its layer check fails on a database with detailed routes; CI runs it on the
-  placed database only.
+- `scripts/check_floorplan.tcl` runs in CI on the placed database and in
+  `make own-checks` on the stitched one, so its layer test has not yet read a
+  detailed route. It decodes each net's wire, and it rejects a signal wire on M8
+  that `tests/faults/signal_on_m8.tcl` adds to a copy of a database.
 
 
 ## Using the repository
