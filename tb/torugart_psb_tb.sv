@@ -2151,6 +2151,54 @@ module torugart_psb_tb;
 
   endtask
 
+  // a restore wakes parked entries only when its plane comes up, so a connection
+  // parked without credit leaves every intake cycle to new descriptors meanwhile.
+  // the window of 64 cycles after the up command lies inside the 136 cycles of
+  // the restore.
+  task automatic park_through_restore();
+    int x;
+    int first_x;
+    int stall_before;
+    int state;
+    x = 88;
+    for (int p = 0; p < runtime(8); p++) begin
+      for (int q = 0; q < runtime(8); q++)
+        record_write(q, x, record_value(0, 0, 0, 0));
+      drain_plane(p);
+      wait_plane_state(p, ST_DOWN, 1000, "park through a restore");
+
+      first_x = next_id;
+      for (int i = 0; i < runtime(3); i++)
+        void'(push_desc(x, rnd_range(64, 640), 8'h01 << p));
+      gen_skip_conn = x;
+      traffic(0, 511, 64, 1024, -1);
+      wait_cycles(60);
+
+      plane_restore(p);
+      plane_command(p, CMD_UP);
+      stall_before = desc_stall_cycles;
+      wait_cycles(64);
+      if (desc_stall_cycles != stall_before)
+        fail($sformatf("plane %0d restoring: desc_ready fell in %0d of 64 cycles with connection %0d parked",
+                       p, desc_stall_cycles - stall_before, x));
+      for (int id = first_x; id < next_id; id++)
+        if (int'(id_desc[id][54:46]) == x && id_appear[id] > 0)
+          fail($sformatf("descriptor %0d of connection %0d sent before plane %0d came up", id, x, p));
+      read_plane_state(p, state);
+      if (state != ST_RESTORING)
+        fail($sformatf("plane %0d reads state %0d at the end of the window, expected restoring", p, state));
+
+      // the plane comes up with the initial credit and takes the parked connection
+      stop_traffic();
+      wait_plane_state(p, ST_UP, 1500, "park through a restore");
+      plane_mode[p] = PM_UP;
+      ack_planes[p] = 1'b1;
+      wait_quiet(2000, "parked connection after the restore");
+      ack_everything("park through a restore");
+    end
+    gen_skip_conn = -1;
+  endtask
+
   task automatic test_park();
     int selections;
     int feedback;
@@ -2232,6 +2280,9 @@ module torugart_psb_tb;
     stop_traffic();
     wait_quiet(3000, "back-pressure");
     fbgen_mode = 0;
+    ack_everything("back-pressure");
+
+    park_through_restore();
     $display("FIGURE cycles %0d", cycle);
   endtask
 
