@@ -2286,6 +2286,69 @@ module torugart_psb_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // an ACK map may run from slot 255 into slot 0 of the next lap. each of the three
+  // laps starts its map at a different distance before the end of the ring, so
+  // that every window byte that can reach past the end marks slots there first.
+  task automatic ack_across_ring_end();
+    int conn [8];
+    int start [8];
+    int pad [8];
+    int most;
+    int base;
+    for (int p = 0; p < runtime(8); p++) begin
+      conn[p] = 160 + p;
+      for (int q = 0; q < runtime(8); q++)
+        record_write(q, conn[p], record_value(q == p ? 65535 : 0, 0, 0, 0));
+    end
+    ack_everything("before the ring end");
+
+    for (int lap = 0; lap < runtime(3); lap++) begin
+      base = 255 - 8 * lap;
+
+      // padding up to the base slot
+      most = 0;
+      for (int p = 0; p < runtime(8); p++) begin
+        pad[p] = (base - tag_tail[p]) & 255;
+        if (pad[p] > most)
+          most = pad[p];
+      end
+      for (int n = 0; n < most; n++)
+        for (int p = 0; p < runtime(8); p++)
+          if (n < pad[p])
+            void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(4000, "padding before the ring end");
+      ack_everything("padding before the ring end");
+
+      // 24 words over the end of the ring, one ACK for all of them
+      for (int p = 0; p < runtime(8); p++)
+        start[p] = tag_tail[p];
+      for (int n = 0; n < 24; n++)
+        for (int p = 0; p < runtime(8); p++)
+          void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(1000, "words over the ring end");
+      for (int p = 0; p < runtime(8); p++) begin
+        if ((start[p] & 255) != base || ((tag_tail[p] - start[p]) & 511) != 24)
+          fail($sformatf("plane %0d: words over the ring end took tags %03h to %03h, expected 24 from slot %0d",
+                         p, start[p], (tag_tail[p] - 1) & 511, base));
+        push_event(make_event(EV_ACK, p, conn[p], start[p], 24'hffffff, 24));
+      end
+      drain_feedback(500, "map across the ring end");
+
+      // every slot of the map retired, so a whole ring fits again
+      for (int n = 0; n < 256; n++)
+        for (int p = 0; p < runtime(8); p++)
+          void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(6000, $sformatf("full ring after a map from slot %0d", base));
+      for (int p = 0; p < runtime(8); p++)
+        if (((tag_tail[p] - tag_head[p]) & 511) != 256)
+          fail($sformatf("plane %0d holds %0d words after a map from slot %0d and a ring fill, expected 256",
+                         p, (tag_tail[p] - tag_head[p]) & 511, base));
+      ack_everything("full ring after the ring end");
+    end
+    for (int p = 0; p < runtime(8); p++)
+      check_record(p, conn[p], "maps across the ring end");
+  endtask
+
   task automatic test_ring();
     int count3;
     int first_id;
@@ -2361,6 +2424,8 @@ module torugart_psb_tb;
     wait_quiet(2000, "after losses");
     check_plane_spread(counts, 257, "after one loss per plane");
     fbgen_mode = 0;
+
+    ack_across_ring_end();
     $display("FIGURE cycles %0d", cycle);
   endtask
 
