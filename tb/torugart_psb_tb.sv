@@ -2151,6 +2151,54 @@ module torugart_psb_tb;
 
   endtask
 
+  // a restore wakes parked entries only when its plane comes up, so a connection
+  // parked without credit leaves every intake cycle to new descriptors meanwhile.
+  // the window of 64 cycles after the up command lies inside the 136 cycles of
+  // the restore.
+  task automatic park_through_restore();
+    int x;
+    int first_x;
+    int stall_before;
+    int state;
+    x = 88;
+    for (int p = 0; p < runtime(8); p++) begin
+      for (int q = 0; q < runtime(8); q++)
+        record_write(q, x, record_value(0, 0, 0, 0));
+      drain_plane(p);
+      wait_plane_state(p, ST_DOWN, 1000, "park through a restore");
+
+      first_x = next_id;
+      for (int i = 0; i < runtime(3); i++)
+        void'(push_desc(x, rnd_range(64, 640), 8'h01 << p));
+      gen_skip_conn = x;
+      traffic(0, 511, 64, 1024, -1);
+      wait_cycles(60);
+
+      plane_restore(p);
+      plane_command(p, CMD_UP);
+      stall_before = desc_stall_cycles;
+      wait_cycles(64);
+      if (desc_stall_cycles != stall_before)
+        fail($sformatf("plane %0d restoring: desc_ready fell in %0d of 64 cycles with connection %0d parked",
+                       p, desc_stall_cycles - stall_before, x));
+      for (int id = first_x; id < next_id; id++)
+        if (int'(id_desc[id][54:46]) == x && id_appear[id] > 0)
+          fail($sformatf("descriptor %0d of connection %0d sent before plane %0d came up", id, x, p));
+      read_plane_state(p, state);
+      if (state != ST_RESTORING)
+        fail($sformatf("plane %0d reads state %0d at the end of the window, expected restoring", p, state));
+
+      // the plane comes up with the initial credit and takes the parked connection
+      stop_traffic();
+      wait_plane_state(p, ST_UP, 1500, "park through a restore");
+      plane_mode[p] = PM_UP;
+      ack_planes[p] = 1'b1;
+      wait_quiet(2000, "parked connection after the restore");
+      ack_everything("park through a restore");
+    end
+    gen_skip_conn = -1;
+  endtask
+
   task automatic test_park();
     int selections;
     int feedback;
@@ -2232,7 +2280,73 @@ module torugart_psb_tb;
     stop_traffic();
     wait_quiet(3000, "back-pressure");
     fbgen_mode = 0;
+    ack_everything("back-pressure");
+
+    park_through_restore();
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // an ACK map may run from slot 255 into slot 0 of the next lap. each of the three
+  // laps starts its map at a different distance before the end of the ring, so
+  // that every window byte that can reach past the end marks slots there first.
+  task automatic ack_across_ring_end();
+    int conn [8];
+    int start [8];
+    int pad [8];
+    int most;
+    int base;
+    for (int p = 0; p < runtime(8); p++) begin
+      conn[p] = 160 + p;
+      for (int q = 0; q < runtime(8); q++)
+        record_write(q, conn[p], record_value(q == p ? 65535 : 0, 0, 0, 0));
+    end
+    ack_everything("before the ring end");
+
+    for (int lap = 0; lap < runtime(3); lap++) begin
+      base = 255 - 8 * lap;
+
+      // padding up to the base slot
+      most = 0;
+      for (int p = 0; p < runtime(8); p++) begin
+        pad[p] = (base - tag_tail[p]) & 255;
+        if (pad[p] > most)
+          most = pad[p];
+      end
+      for (int n = 0; n < most; n++)
+        for (int p = 0; p < runtime(8); p++)
+          if (n < pad[p])
+            void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(4000, "padding before the ring end");
+      ack_everything("padding before the ring end");
+
+      // 24 words over the end of the ring, one ACK for all of them
+      for (int p = 0; p < runtime(8); p++)
+        start[p] = tag_tail[p];
+      for (int n = 0; n < 24; n++)
+        for (int p = 0; p < runtime(8); p++)
+          void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(1000, "words over the ring end");
+      for (int p = 0; p < runtime(8); p++) begin
+        if ((start[p] & 255) != base || ((tag_tail[p] - start[p]) & 511) != 24)
+          fail($sformatf("plane %0d: words over the ring end took tags %03h to %03h, expected 24 from slot %0d",
+                         p, start[p], (tag_tail[p] - 1) & 511, base));
+        push_event(make_event(EV_ACK, p, conn[p], start[p], 24'hffffff, 24));
+      end
+      drain_feedback(500, "map across the ring end");
+
+      // every slot of the map retired, so a whole ring fits again
+      for (int n = 0; n < 256; n++)
+        for (int p = 0; p < runtime(8); p++)
+          void'(push_desc(conn[p], rnd_range(1, 64), 8'h01 << p));
+      wait_quiet(6000, $sformatf("full ring after a map from slot %0d", base));
+      for (int p = 0; p < runtime(8); p++)
+        if (((tag_tail[p] - tag_head[p]) & 511) != 256)
+          fail($sformatf("plane %0d holds %0d words after a map from slot %0d and a ring fill, expected 256",
+                         p, (tag_tail[p] - tag_head[p]) & 511, base));
+      ack_everything("full ring after the ring end");
+    end
+    for (int p = 0; p < runtime(8); p++)
+      check_record(p, conn[p], "maps across the ring end");
   endtask
 
   task automatic test_ring();
@@ -2310,6 +2424,8 @@ module torugart_psb_tb;
     wait_quiet(2000, "after losses");
     check_plane_spread(counts, 257, "after one loss per plane");
     fbgen_mode = 0;
+
+    ack_across_ring_end();
     $display("FIGURE cycles %0d", cycle);
   endtask
 
