@@ -20,7 +20,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Figures come from the runs named in the last column. Bench, coverage and mutant
 figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on the
-frozen RTL (commit 056ed21). Synthesis, floorplan, placement and clock-tree figures
+frozen RTL of commit 056ed21 with the bench of commit 2957537. Synthesis, floorplan, placement and clock-tree figures
 are from run signoff-3, the `make signoff` run on a clean checkout (runs/README.rst).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
@@ -33,7 +33,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage, in CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | sign-off mutants, in CI |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | sign-off mutants, in CI |
 | Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis | signoff-3 |
 | SLVT share | at most 25% | 15.2% after synthesis | signoff-3 |
 | Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-3 |
@@ -77,9 +77,16 @@ Known misses and weaknesses:
   A word held in the port register through several restores can return credit once
   after the credit floor lapses (case M4 of doc/design_review.rst); it is not fixed,
   and `formal/run.sh --strict` reports it.
-- Four mutants survive, which meets the bar with none to spare: a configuration
-  copy that repeats, a tracker macro clock inverted, one mark term of plane 0's
-  tracker, and the condition of the plane-up pulse after a restore.
+- Two mutants survive, and no test of the specified behaviour catches them. With
+  plane 1's tracker macro clock inverted, every access comes half a cycle early
+  from inputs that rising-edge flops hold steady, so nothing changes at the ports
+  in zero-delay simulation. A configuration copy that repeats moves the time at
+  which a write takes effect, but within the interface's bound of 16 core and
+  4 AHB cycles (worst case 21.6 ns, the same as the RTL's own). A cycle-by-cycle
+  hash of every output over all 12 bench runs is the same for both mutants as
+  for the RTL. The ring run now sends acknowledge maps across the end of the ring
+  on every plane, and the park run checks that a restore wakes no parked entry
+  before its plane is up, which catch the other two earlier survivors.
 - The input and output budgets of the through-bus allow a change at the mean clock
   arrival, so hold repair puts about 4,800 buffers on its port paths, which the
   flow keeps inside the station slabs.
