@@ -140,6 +140,14 @@ Records.
      - 0
      - not reached
      - +4.3% at the tree
+   * - signoff-4
+     - make gds on a clean checkout of 05b5651 (macro rows on the tracks), then the whole sign-off
+     - -71.6 (sign-off, SS)
+     - -35,930
+     - -45.8 (sign-off, FF, 844 scan links)
+     - 0
+     - 0 after 9 router passes; sign-off deck 7,010 in 3 rules
+     - 22,806 (58%)
 
 Records
 -------
@@ -150,3 +158,4 @@ Records
 * ``scan_and_tree.rst``: scan stitching and the first clock tree (stitch-1, stitch-2, cts-1).
 * ``station_overflow.rst``: global-route overflow at the west station (signoff-1, signoff-2).
 * ``signoff_3.rst``: the first full pass, from the frozen RTL to GDS and sign-off (signoff-3).
+* ``signoff_4.rst``: the first routed database and GDS, and the first whole sign-off run (signoff-4).
