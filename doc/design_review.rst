@@ -204,8 +204,12 @@ Cases found on the netlist and the layout
        both from the tag, compares, and writes the result into the event queue in
        the same cycle. Run signoff-3 misses setup by 74.9 ps on this path after the
        clock tree and by 290.4 ps on global-route parasitics
-       (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``).
-     - None yet. The trackers' floor and tail can be registered beside the feedback
-       unit, or the rule computed for every plane one stage earlier, at the cost of
-       one cycle of feedback latency that the event queue absorbs.
+       (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``). On the
+       routed layout of run signoff-4 it is the worst path at sign-off, -71.6 ps.
+     - None merged. Copies of every tracker's floor, tail and floor-active bit,
+       registered beside the feedback unit and kept equal to the trackers' own by
+       the registered insert strobe, took this path to -24.9 ps after the clock tree
+       in a trial on branch ``g2-credit-rule`` (all bench runs pass, 1,688 more
+       cells). Run signoff-4 misses setup by nearly as much in the trackers, the
+       intake entries and selection, so the change waits for a fix of those.
      - signoff slack (fails)
