@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Layout of run signoff-3 after global routing: bank macros (red), tracker macros (orange), station slabs (green) at the west and east edges](runs/signoff3_placed.png)
+![Routing of run signoff-4 from its GDS: M2 and M3 blue, M4 orange, M5 green, M6 purple, M7 red; the bank row (lower) and tracker row (upper) show as the lighter blocks](runs/signoff4_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -19,10 +19,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, coverage and mutant
-figures are from `signoff run --only lock,design,bench,goals,coverage,mutants` on the
-frozen RTL of commit 056ed21 with the bench of commit 2957537. Synthesis, floorplan, placement and clock-tree figures
-are from run signoff-3, the `make signoff` run on a clean checkout (runs/README.rst).
-Timing figures rest on typical-only models of the SRAM macros and are estimates.
+figures are from the whole sign-off run of signoff-4 (the frozen RTL of 056ed21
+with the bench of 2957537). Layout and timing figures are from run signoff-4, the
+first routed database: `make gds` on a clean checkout of 05b5651 and the whole
+`signoff run` on a clean checkout of 894126b, which left every flow stage unchanged
+(runs/signoff_4.rst). Timing figures rest on typical-only models of the SRAM macros
+and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -32,37 +34,46 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Descriptor latency, uncontended | at most 9 cycles | 8 | bench `test=directed` |
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage, in CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | sign-off mutants, in CI |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis | signoff-3 |
-| SLVT share | at most 25% | 15.2% after synthesis | signoff-3 |
-| Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-3 |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-3 |
-| Setup slack after the clock tree, SS with 5% OCV | not negative | WNS -74.9 ps, TNS -9,552 ps | signoff-3 |
-| Hold slack after the clock tree, FF | not negative | met with 15 ps margin (4 ps on scan links) | signoff-3 |
-| Routed timing, IR drop, DRC, LVS, power | sign-off | not reached: detailed routing stopped (see Status) | signoff-3 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | reset check passes on the synthesized netlist of 056ed21; scan shift passes on the clock-tree netlist of 2e3df56; neither has run on a routed netlist | own checks |
+| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | sign-off mutants |
+| Bench on the synthesized and routed netlists | passes from every start | **20 of 24 (open)**: `credit` and `rate` fail from two starts | signoff-4 gatesim |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis, 81,740 placed after routing repairs | signoff-4 |
+| Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-4 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-4 |
+| Setup slack, SS with 5% OCV, extracted | not negative | **-71.6 ps, 1,524 endpoints (open)** | signoff-4 slack |
+| Hold slack, FF, extracted | not negative | **-45.8 ps on 844 scan links (open)** | signoff-4 slack |
+| Slew, clock pin slew, port-register skew | Liberty's 320 ps; 60 ps at TT; 5% of the period | **1,459 pins over at SS; 536 clock pins up to 163 ps; 90 port registers at 70.9 ps (open)** | signoff-4 electrical, clocks |
+| Routing and LVS | no short or open | **one VDD-to-VSS short on M8 (open)** | signoff-4 routing, lvs |
+| DRC | no rule beyond a stock block's | **7,010 markers in M8.S.1, V8.AUX.1, V8.S.1-2 (open)** | signoff-4 drc |
+| Static IR drop | at most 3% | **VDD 12.5%, VSS 4.9% (open)** | signoff-4 ir |
+| Power | measured on the workload | 175 mW | signoff-4 power |
+| Equivalence and RTL match | proved | proved (16 of 42,014 compare points by 20,000 random cycles) | signoff-4 equiv, rtl |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist: every control output known 3.3 ns after the clock starts (AHB 12.3 ns); all 12,105 flops on 16 chains shift | signoff-4 `make own-checks` |
 
 ## Status
 
-The design is **not signed off**, and no routed database or GDS exists yet. The
-RTL is frozen (doc/spec.rst, RTL freeze), and `make signoff` runs the flow from the
-frozen RTL to GDS and then the whole sign-off. Its first run on a clean checkout,
-signoff-3, passed synthesis, placement, scan stitching, the clock tree and global
-routing with no overflow (the two runs before it overflowed at the west station,
-runs/station_overflow.rst), and stopped in detailed routing: the bank macros' pins
-lay half an M4 track off the routing grid, and the router found no path to 13 of
-them (runs/signoff_3.rst). The floorplan now puts the macro rows on the tracks, and
-the next `make signoff` starts from it. Every check that needs the routed database
-or the GDS stands in `signoff/pending` with that reason.
+The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze), and
+`make signoff` runs the flow from the frozen RTL to GDS and then the whole sign-off.
+Run signoff-4 is the first to reach a routed database and GDS: detailed routing
+ended with no violation after 9 passes (77 minutes on 14 threads), and the whole
+`signoff run` judged every check in both modes. Its verdict is SIGNOFF OPEN, with
+every miss in `signoff/pending` with its figure. The misses fall in four groups:
+
+- Setup misses by up to 71.6 ps in four units about equally (trackers, intake
+  entries, feedback unit, selection). The feedback unit's credit rule is review
+  case G2. A fix of G2 alone does not close setup.
+- The routed parasitics undo repairs made on global-route estimates: slew on
+  fanout buffers, the 4 ps hold margin of the scan links, and the register tree's
+  leaf slew and port-register skew. A timing ECO on the routed database stops in
+  this OpenROAD with RSZ-0074 (runs/signoff_4.rst), so none is in the flow.
+- The power grid has one VDD-to-VSS short on M8 near the die's lower-left corner,
+  7,010 DRC markers in its M8 and V8 shapes, and a static drop of 12.5% at the bank
+  macros.
+- Scan ports: stitching adds 32 scan ports that the function-mode SDC leaves
+  without delays and that have no port buffer.
 
 Known misses and weaknesses:
 
-- Setup misses by 74.9 ps after the clock tree and by 290.4 ps on global-route
-  parasitics, on the feedback unit's credit rule, from `mark_plane` through the
-  trackers' floor and tail into its event queue (review case G2). It needs an RTL
-  change, which the freeze allows on this report; none has been made yet, and no
-  timing ECO has been run.
 - The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
@@ -72,6 +83,11 @@ Known misses and weaknesses:
 - The uniform workload from seed 3 loses one selection in 4,000 cycles, when a
   feedback event finds its macro busy for 16 cycles and the intake skips a cycle.
   The goal is listed in `signoff/pending`.
+- The bench's `core_clk` has no initial value, so the gate-level runs from the
+  seed-2 and all-ones starts shift its random stimulus. Under that stimulus
+  `test=credit` leaves 13 descriptors of a one-plane connection parked past the
+  bench's quiet limit, and `test=rate` meets the rare intake skip. Both fail the
+  same way on the RTL, and both stay in as listed misses.
 - Both Murphi models pass `make model`, the plane-protocol model only after deep
   cuts that doc/models.rst lists (plane 1 never fails, plane 0 fails at most once).
   A word held in the port register through several restores can return credit once
@@ -91,10 +107,12 @@ Known misses and weaknesses:
   arrival, so hold repair puts about 4,800 buffers on its port paths, which the
   flow keeps inside the station slabs.
 - `scripts/check_floorplan.tcl` runs in CI on the placed database and in
-  `make own-checks` on the stitched one, so its layer test has not yet read a
-  detailed route. It decodes each net's wire, and it rejects a signal wire on M8
-  that `tests/faults/signal_on_m8.tcl` adds to a copy of a database.
-
+  `make own-checks` on the stitched one. Its layer test decodes each net's wire.
+  Run by hand on signoff-4's final database it passed every test, with every
+  signal wire on M1 to M7, and it rejects a signal wire on M8 that
+  `tests/faults/signal_on_m8.tcl` adds to a copy of a database. Its grid test
+  checks that each supply is connected, not that the two are apart, so it passed
+  the grid with the short on M8.
 
 ## Using the repository
 
