@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route final gds ci-flow early check-floorplan count-cells pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow early check-floorplan count-cells pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -42,7 +42,8 @@ STITCH_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS SCAN_AHB_CHAINS SCAN_BAND SCAN_LO
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS DROUTE_END_ITER DROUTE_SEED
-FINAL_SETTINGS := $(ROUTE_SETTINGS) FILL_CELLS TAP_CELL
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+FINAL_SETTINGS := $(ECO_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
 
 # from the clock tree on, timing is repaired at the slow and the fast corner together
@@ -75,8 +76,14 @@ global_route: cts
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-final: detail_route
-	$(call stage,final,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
+# timing ECO on the routed database: extraction in a session of its own, then repair and routing again
+ECO_COMMAND := { $(POST_PLACE) flow/eco_extract.tcl && FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl; }
+
+eco: detail_route
+	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/repair.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
 
 # the GDS: the final DEF streamed by KLayout with the cells' layouts, through a run-time technology
 # file whose LEF paths are absolute

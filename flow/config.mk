@@ -80,6 +80,12 @@ export DROUTE_END_ITER ?= 64
 export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
+# timing ECO on the routed database
+# small margins, since the ECO times on the extraction that sign-off also uses
+export ECO_SLEW_MARGIN ?= 10
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+
 # finishing
 # fillers and decaps of each Vt, since the filler placer matches each row segment's implant
 export FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-load_design $::env(BUILD_DIR)/routed.odb
+load_design $::env(BUILD_DIR)/eco.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
