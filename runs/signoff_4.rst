@@ -176,6 +176,6 @@ the routed database. It did not get past the first repair step:
 
 The same error came with ``-skip_buffering``, with placement estimates read under
 the extraction, and on the ORFS ``gcd`` design for asap7; without
-``global_route -start_incremental`` the resizer crashed in the global router. No ECO
-stage is in the flow, and every figure above is from the routed database as the
-router left it.
+``global_route -start_incremental`` the resizer crashed in the global router. The
+cause and the ECO stage that followed are in signoff_5.rst. Every figure above is
+from the routed database as the router left it.
