@@ -53,6 +53,17 @@ set_input_delay {*}$ahb_io -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*
 set_output_delay {*}$ahb_io -max 900 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$ahb_io -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
+# scan ports
+# stitching joins them to the chains, so they get the smallest functional budget against both clocks
+set_input_delay {*}$core_io -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_io -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$ahb_io -max 450 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$ahb_io -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$core_io -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_io -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$ahb_io -max 450 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$ahb_io -min 0 -add_delay [get_ports {scan_out[*]}]
+
 # resets
 # the reset pins are asynchronous and enter two-stage synchronizers, so they get a bound of one period and no hold check
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]

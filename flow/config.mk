@@ -62,19 +62,24 @@ export SCAN_CHAINS ?= 16
 export SCAN_AHB_CHAINS ?= 1
 export SCAN_BAND ?= 1.08
 export SCAN_LOCKUP_CELL ?= DLLx1_ASAP7_75t_L
+export SCAN_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 
 # clock tree, and timing repair at both corners from here on
 export POST_PLACE_CORNERS := slow fast
 export CLOCK_RC_LAYER ?= M5
 export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE ?= 30
-export CTS_CLUSTER_DIAMETER ?= 50
+# leaves of 30 sinks over 50 um reached 163 ps of clock slew at TT after routing (run signoff-4), against 60
+export CTS_CLUSTER_SIZE ?= 16
+export CTS_CLUSTER_DIAMETER ?= 25
 export HOLD_SLACK_MARGIN ?= 15
 export SCAN_HOLD_MARGIN ?= 4
 
 # routing
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# slew and capacitance are repaired at global route with a margin for the detailed routes
+export ROUTE_SLEW_MARGIN ?= 20
+export ROUTE_CAP_MARGIN ?= 20
 export DROUTE_END_ITER ?= 64
 # detailed routing is most of the run, so it gets more threads, pinned like the rest
 export ROUTE_THREADS := 14

@@ -25,7 +25,8 @@ estimate_parasitics -global_routing
 report_stage routed_estimate
 
 # repair on the global routes, at both corners
-repair_design
+# fanout buffers sized here without margin ended 238 ps over the slew limit at SS once routed (run signoff-4)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 route_report repair_design
 estimate_parasitics -global_routing
 # hold was repaired with margin after the tree; on global-route parasitics each hold buffer

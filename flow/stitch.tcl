@@ -249,6 +249,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 puts "stitch: $lockups lockup latches"
 
+# scan ports
+# the chains reach the ports after buffer_ports has run, so each port gets its own buffer here
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set suffix [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_port_$suffix"]
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "scan_port_${suffix}_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[string match scan_in* $name]} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # checks: every flop is on exactly one chain, and no SI still reads its own flop
 set stitched 0
 dict for {name inst} $flops {
