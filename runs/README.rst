@@ -148,6 +148,14 @@ Records.
      - 0
      - 0 after 9 router passes; sign-off deck 7,010 in 3 rules
      - 22,806 (58%)
+   * - cts-3
+     - placement to the clock tree with scan-port buffers, 16-sink clock leaves and the function-mode scan delays, on the old grid
+     - -38.1
+     - -8,007
+     - met after the tree (10 functional and 6,062 scan hold buffers)
+     - not run
+     - not run
+     - 22,627 (58%) at global route, stopped
 
 Records
 -------
@@ -159,3 +167,4 @@ Records
 * ``station_overflow.rst``: global-route overflow at the west station (signoff-1, signoff-2).
 * ``signoff_3.rst``: the first full pass, from the frozen RTL to GDS and sign-off (signoff-3).
 * ``signoff_4.rst``: the first routed database and GDS, and the first whole sign-off run (signoff-4).
+* ``grid_and_tree.rst``: the power grid's M8 straps, the clock leaves and the scan ports after signoff-4 (cts-3).
