@@ -90,6 +90,40 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# a cell beside a new or moved one can lose the router's access to its pins (DRT-1231 on an
+# untouched flop's D pin in run signoff-5), so the nets of the cells next to them are routed again too
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {2 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [$box yMin]" $inst
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin}]
+  foreach step {-1 0 1} {
+    set key "[expr {$column + $step}] [$box yMin]"
+    if {![dict exists $bins $key]} continue
+    foreach other [dict get $bins $key] {
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

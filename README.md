@@ -138,6 +138,7 @@ on the placed database. Other targets:
 | `make stitch` | 16 scan chains by location, link repair |
 | `make cts` | clock trees, macro clock pins on the register tree, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
+| `make eco` | timing ECO on the routed database: slew, setup and hold repair on extracted parasitics, legalization of the new and resized cells, routing of the touched nets |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, bus plan) on the final netlist and database |
