@@ -64,13 +64,29 @@ every miss in `signoff/pending` with its figure. The misses fall in four groups:
   case G2. A fix of G2 alone does not close setup.
 - The routed parasitics undo repairs made on global-route estimates: slew on
   fanout buffers, the 4 ps hold margin of the scan links, and the register tree's
-  leaf slew and port-register skew. A timing ECO on the routed database stops in
-  this OpenROAD with RSZ-0074 (runs/signoff_4.rst), so none is in the flow.
+  leaf slew and port-register skew.
 - The power grid has one VDD-to-VSS short on M8 near the die's lower-left corner,
   7,010 DRC markers in its M8 and V8 shapes, and a static drop of 12.5% at the bank
   macros.
-- Scan ports: stitching adds 32 scan ports that the function-mode SDC leaves
-  without delays and that have no port buffer.
+- Scan ports: stitching joins the chains to 32 scan ports that the function-mode
+  SDC left without delays and that had no port buffer.
+
+The flow has changed since signoff-4, and no run has yet routed all of the changes
+together (runs/grid_and_tree.rst, runs/signoff_5.rst):
+
+- The power grid's M8 straps are narrowed onto rails and macro pins of their own
+  net. On the floorplan and a placed copy this leaves no supply overlap and no
+  judged DRC marker, and the drop falls to 1.41% (VDD) and 1.29% (VSS).
+- The clock tree's leaves take at most 16 sinks within 25 um, slew is repaired at
+  global route with a 20% margin, and the scan ports get buffers and function-mode
+  delays. After the tree, setup TNS falls from -31.7 to -8.0 ns and the functional
+  hold buffers from 4,520 to 10 (run cts-3).
+- A timing ECO stage (`make eco`) repairs slew, setup and hold on the routed
+  database's extraction and routes the touched nets again. On signoff-4's database
+  it removed every slew violation and all 1,989 hold misses before routing, and
+  left setup at -16.9 ps on its estimates. Its first routing stopped on DRT-1231;
+  the second, which also routes the nets of the changed cells' neighbours, is
+  signoff-5.
 
 Known misses and weaknesses:
 
