@@ -115,6 +115,48 @@ has no antenna rules. The misses:
      - 999 selections per kcycle on the reseeded workload
      - one intake skip in 4,000 cycles
 
+Worst paths by mode and corner, from the sign-off's slack check (register-to-register
+and input paths; output paths pass everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - -71.6
+     - ``u_pipe.u_feedback.mark_plane[1]`` to ``u_pipe.u_feedback.data[2][15]/D``
+     - -27.1
+     - ``u_pipe.u_select.u_fields[3]`` to ``u_intake.skid_head[37]/SI``
+   * - func, TT
+     - +118.7
+     - ``plane6_ready`` to ``u_plane[6].u_dispatch.pending[1]/D``
+     - -34.2
+     - ``u_plane[0].u_tracker.acked[159]`` to ``u_plane[0].u_tracker.acked[136]/SI``
+   * - func, FF
+     - +184.0
+     - ``plane2_ready`` to ``u_plane[2].u_dispatch.free/D``
+     - -45.8
+     - ``u_plane[1].u_tracker.acked[232]`` to ``u_plane[1].u_tracker.acked[224]/SI``
+   * - shift, SS
+     - +7,500.2
+     - ``scan_in[15]`` to ``u_ahb_reset.u_sync.capture/SI``
+     - -27.1
+     - as in func, SS
+   * - shift, TT
+     - +7,610.4
+     - as in shift, SS
+     - -34.2
+     - as in func, TT
+   * - shift, FF
+     - +7,665.7
+     - as in shift, SS
+     - -45.8
+     - as in func, FF
+
 Setup misses at SS by unit, from OpenSTA on the final database with the sign-off's
 SS parasitics and ``constraints/func.sdc`` (1,525 endpoints, one more than the
 sign-off counts):
