@@ -156,6 +156,14 @@ Records.
      - not run
      - not run
      - 22,627 (58%) at global route, stopped
+   * - signoff-5
+     - timing ECO on signoff-4's routed database; first attempt stopped in routing on DRT-1231
+     - -16.9 (ECO estimate before routing)
+     - -176
+     - 1,989 misses repaired with 380 buffers (before routing)
+     - 0
+     - 1,814 after the second router pass, then stopped
+     - +0.8% (3,495 new or resized cells)
 
 Records
 -------
@@ -168,3 +176,4 @@ Records
 * ``signoff_3.rst``: the first full pass, from the frozen RTL to GDS and sign-off (signoff-3).
 * ``signoff_4.rst``: the first routed database and GDS, and the first whole sign-off run (signoff-4).
 * ``grid_and_tree.rst``: the power grid's M8 straps, the clock leaves and the scan ports after signoff-4 (cts-3).
+* ``signoff_5.rst``: the timing ECO on signoff-4's routed database (signoff-5).

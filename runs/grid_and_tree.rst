@@ -106,6 +106,8 @@ old grid, on 8 threads:
      - 3,512
 
 The tree now balances the registers closely enough that functional hold needs
-almost no buffers. Its global-route stage was stopped after 10 minutes to leave the
+almost no buffers. The same stages on the new grid (commit 841d3bf with dde1181)
+gave exactly these figures, since the grid's straps lie above the placement
+layers. Its global-route stage was stopped after 10 minutes to leave the
 memory to the routing of signoff-5, so the routed clock slew, skew and scan-link
 hold of these settings are not yet known.
