@@ -189,6 +189,43 @@ so a fix of G2 alone does not close setup. With the flow SDC the worst slack wen
 from -45.3 ps after the tree to -61.9 ps at global route and -84.9 ps after routing.
 The last is a path from ``test_mode``, which the sign-off's function mode holds at 0.
 
+Own checks and reports
+----------------------
+
+``make own-checks`` on the final netlist and database of signoff-4: the scan shift
+simulation passed (all 12,105 flops on 16 chains shift at 10 ns, 1,046 cycles,
+174 s), the four-state reset check passed (every control output known 3.3 ns after
+the clocks start, the AHB outputs by 12.3 ns), and the floorplan check passed on the
+stitched database. Run by hand on the final database, the floorplan check also
+passed, with every signal wire on M1 to M7. From ``make reports``:
+
+::
+
+   utilization                %  measured
+   starting               50.62  floorplan standard cells and macros over the core
+   starting, synthesized  51.98  netlist cells on scan twins and macros over the floorplan core
+   final                  58.43  final standard cells, taps and macros over the core
+
+   slvt_share: netlist 15.2% of cells, database 9.6% of cells
+
+   clock     sinks                     pins  min ps  mean ps  max ps  max-min ps
+   core_clk  registers                11788   269.9    355.9   444.1       174.2
+   ahb_clk   registers                  317   169.5    177.5   189.6        20.2
+   core_clk  every macro clock pin       40   366.0    400.9   446.9        80.9
+
+   bus                                nets  total um  max um  stations          repeaters (added)  worst slack ps
+   through-bus, thru_in to thru_out  10016    198539   197.3  2 (1152 flops)    8288 (7136)                 223.4
+   bank address tree                   289      7806   105.7  0                 211 (191)                   445.1
+   gather                             5488     69466   205.5  0-1 (224 flops)   676 (132)                   317.9
+   write-back                         4035     95037   283.8  0                 1422 (1288)                 -40.3
+   dispatch                           7229     92830   283.8  1-2 (2056 flops)  2349 (1728)                 149.8
+   reissue offer                      1541     30510   199.0  0                 140 (130)                   375.5
+   reissue grant                      4619     12685   140.6  0                 78 (45)                     483.4
+
+Insertion delay is at SS from the final SPEF. The write-back bus, from the selection
+and feedback lanes to the bank macros' write pins, is the only bus with negative
+slack.
+
 Gate-level bench from other starts
 ----------------------------------
 
