@@ -37,7 +37,7 @@ and are estimates.
 | RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | sign-off mutants |
 | Bench on the synthesized and routed netlists | passes from every start | **20 of 24 (open)**: `credit` and `rate` fail from two starts | signoff-4 gatesim |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis, 81,740 placed after routing repairs | signoff-4 |
+| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis, 90,028 in the final database (taps, fill and decap aside) | signoff-4 |
 | Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-4 |
 | Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-4 |
 | Setup slack, SS with 5% OCV, extracted | not negative | **-71.6 ps, 1,524 endpoints (open)** | signoff-4 slack |
