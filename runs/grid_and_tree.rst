@@ -108,6 +108,11 @@ old grid, on 8 threads:
 The tree now balances the registers closely enough that functional hold needs
 almost no buffers. The same stages on the new grid (commit 841d3bf with dde1181)
 gave exactly these figures, since the grid's straps lie above the placement
-layers. Its global-route stage was stopped after 10 minutes to leave the
-memory to the routing of signoff-5, so the routed clock slew, skew and scan-link
-hold of these settings are not yet known.
+layers.
+
+Its global-route stage ran twice beside the routing of signoff-5 and was stopped
+both times to leave that run the memory, the second time as setup repair began.
+By then, with the 20% margin, slew repair had found 869 slew and 16 capacitance
+violations and put in 1,878 buffers (signoff-4: 252 and 522), and setup repair
+started from -234.3 ps on 3,325 endpoints (signoff-4: -265.4 ps on 4,087). The
+routed clock slew, skew and scan-link hold of these settings are not yet known.
