@@ -52,3 +52,55 @@ pass to 1,814 after the second, and stopped in the third:
 The flop's net had not been touched. A cell placed beside a new or moved one can
 lose its pin access to the wires of its neighbours, so the second attempt also
 routes again the nets of every cell in the same row within 2 um of a changed cell.
+
+Second attempt
+--------------
+
+With the neighbours' nets, 37,411 of 95,143 nets were routed again. The router went
+from 81,136 violations after its first pass to 6,122, 2,974 and on to 0, in 95
+minutes on 14 threads (peak 43 GB for the whole ECO session), and the stage took
+5,732 s. ``make gds`` and the whole ``signoff run`` (with ``--record``, into
+/var/cache, so runs/signoff.csv keeps signoff-4's figures) followed on the same
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - signoff-4
+     - signoff-5
+   * - Setup at SS (ps), endpoints, total (ns)
+     - -71.6, 1,524, 35.9
+     - -123.0, 1,367, 43.2
+   * - Hold at FF (ps), endpoints, total (ns)
+     - -45.8, 844, 6.9
+     - -32.3, 439, 2.5
+   * - Hold at SS (ps), endpoints
+     - -27.1, 24
+     - -9.8, 9
+   * - Pins over the slew limit at SS, TT, FF
+     - 1,459, 37, 33
+     - 221, 63, 53
+   * - Scan ports with no buffer
+     - 8
+     - 5
+   * - Flow's extraction: setup WNS, TNS; hold WNS (ps)
+     - -84.9, -36,077; -43.1
+     - -123.0, -43,188; -28.8
+   * - Cells and macros (um2), utilization
+     - 22,806, 58%
+     - 23,119, 59%
+
+The grid's short, DRC markers and drop are those of signoff-4, since the ECO keeps
+the grid (M8.S.1 226, V8.AUX.1 8, V8.S.1-2 6,678; VDD 12.5%, VSS 4.9%).
+
+The ECO removed most slew and half the hold misses, but the worst setup path got
+51 ps worse (``u_intake.offer[3]`` to ``u_intake.entry[7].desc[42]``). Its setup
+repair was judged on placement estimates for the changed nets and on the old
+wires of all others, and then 40% of the nets were routed again around the new
+cells, so the repair's result (-16.9 ps) says little about the routed one. The
+neighbour rule that got the router past DRT-1231 is the cause of most of that
+rerouting. The stage stays in the flow, where the next run's clock leaves and slew
+margin should leave it less to do, and its result on that run decides whether it
+stays: a narrower neighbour rule (pins only, or a retry on the nets that DRT-1231
+names) and setup repair with a margin for the reroute are the next changes to try.
