@@ -157,13 +157,13 @@ Records.
      - not run
      - 22,627 (58%) at global route, stopped
    * - signoff-5
-     - timing ECO on signoff-4's routed database; first attempt stopped in routing on DRT-1231
-     - -16.9 (ECO estimate before routing)
-     - -176
-     - 1,989 misses repaired with 380 buffers (before routing)
+     - timing ECO on signoff-4's routed database (the first attempt stopped on DRT-1231), then the whole sign-off
+     - -123.0 (sign-off, SS)
+     - -43,180
+     - -32.3 (sign-off, FF, 439 endpoints)
      - 0
-     - 1,814 after the second router pass, then stopped
-     - +0.8% (3,495 new or resized cells)
+     - 0 after the ECO's routing; sign-off deck as signoff-4
+     - 23,119 (59%)
 
 Records
 -------

@@ -82,11 +82,12 @@ together (runs/grid_and_tree.rst, runs/signoff_5.rst):
   delays. After the tree, setup TNS falls from -31.7 to -8.0 ns and the functional
   hold buffers from 4,520 to 10 (run cts-3).
 - A timing ECO stage (`make eco`) repairs slew, setup and hold on the routed
-  database's extraction and routes the touched nets again. On signoff-4's database
-  it removed every slew violation and all 1,989 hold misses before routing, and
-  left setup at -16.9 ps on its estimates. Its first routing stopped on DRT-1231;
-  the second, which also routes the nets of the changed cells' neighbours, is
-  signoff-5.
+  database's extraction and routes the touched nets again, with the nets of the
+  changed cells' neighbours, since its first routing stopped on DRT-1231. On
+  signoff-4's database (run signoff-5) it routed clean and the sign-off found 221
+  pins over the slew limit instead of 1,459 and 439 hold misses at FF instead of
+  844, but setup got worse, -123.0 ps instead of -71.6 ps, because 40% of the nets
+  were routed again after the repair. The README's table stays on signoff-4.
 
 Known misses and weaknesses:
 
