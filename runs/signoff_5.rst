@@ -59,7 +59,8 @@ Second attempt
 With the neighbours' nets, 37,411 of 95,143 nets were routed again. The router went
 from 81,136 violations after its first pass to 6,122, 2,974 and on to 0, in about
 80 minutes on 14 threads, and the whole stage took 5,732 s (peak 43 GB).
-``make gds`` and the whole ``signoff run`` followed on the same checkout. The
+``make gds`` and the whole ``signoff run`` followed on the same checkout; its verdict is
+SIGNOFF OPEN, with the same ten checks open as in signoff-4. The
 project's runs/signoff.csv keeps signoff-4's figures, since signoff-4 is the run of
 the README.
 
@@ -84,6 +85,12 @@ the README.
    * - Scan ports with no buffer
      - 8
      - 5
+   * - Clock pin slew at TT: worst (ps), pins over 60 ps
+     - 163, 536
+     - 166, 507
+   * - Port registers more than 5% of the period from the mean, at SS, TT, FF
+     - 90, 30, 46
+     - 64, 14, 0
    * - Flow's extraction: setup WNS, TNS; hold WNS (ps)
      - -84.9, -36,077; -43.1
      - -123.0, -43,188; -28.8
