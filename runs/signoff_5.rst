@@ -60,7 +60,8 @@ With the neighbours' nets, 37,411 of 95,143 nets were routed again. The router w
 from 81,136 violations after its first pass to 6,122, 2,974 and on to 0, in about
 80 minutes on 14 threads, and the whole stage took 5,732 s (peak 43 GB).
 ``make gds`` and the whole ``signoff run`` followed on the same checkout; its verdict is
-SIGNOFF OPEN, with the same ten checks open as in signoff-4. The
+SIGNOFF OPEN, with the same ten checks open as in signoff-4. ``make own-checks`` on
+its final netlist and database passed (scan shift, reset check, floorplan check). The
 project's runs/signoff.csv keeps signoff-4's figures, since signoff-4 is the run of
 the README.
 
