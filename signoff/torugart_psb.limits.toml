@@ -74,13 +74,15 @@ figure = "bench_feedback_per_kcycle"
 min = 500
 
 [[goal]]
-figure = "bench_max_desc_latency_cycles"
+figure = "bench_desc_latency_cycles"
 max = 9
 
 [[goal]]
-figure = "bench_min_thru_latency_cycles"
+figure = "bench_thru_latency_cycles"
 min = 2
-
-[[goal]]
-figure = "bench_max_thru_latency_cycles"
 max = 2
+
+# outline fixed at RTL freeze: 271.03 x 150.66 um, 52% starting utilization at 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 40833
