@@ -171,9 +171,9 @@ databases: die aspect (1.8011 and 1.8000), starting utilization (52.03% and
 52.00%), macro rows and channels, keep-out rows, pin sides, layers, supplies,
 station slabs, scan flops and gate enables. On place-2 it also found no cell in a
 keep-out, a clean ``check_placement`` and 8.7% SLVT cells. Chains are not stitched
-yet. On a copy of the place-2 database, ``tests/faults/moved_macro.tcl`` made it
+yet. On a copy of the place-2 database, ``tests/cases/moved_macro.tcl`` made it
 fail on ``macro_channels``, ``keepout_rows``, ``keepout_cells`` and ``placement``.
-With ``tests/faults/routing_layer.patch`` applied to a copy of the flow, it failed
+With ``tests/cases/routing_layer.patch`` applied to a copy of the flow, it failed
 on ``routing_layers``.
 
 ``make early`` on the gplace-3 and place-2 databases passed lock, placement

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # deliberate test bug: the driver of one control output is cut in a copy of the netlist, which xcheck must reject
-# run: python3 tests/faults/control_undriven.py build/final/torugart_psb.v build/faults/control_undriven.v
+# run: python3 tests/cases/control_undriven.py build/final/torugart_psb.v build/faults/control_undriven.v
 #      scripts/reset_xcheck build/faults/control_undriven.v --report build/faults/control_undriven.txt
 import argparse
 import re

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # deliberate test bug: the SI pin of one chain flop is left open in a copy of the netlist, which scan-sim must reject
-# run: python3 tests/faults/scan_link_open.py build/final/torugart_psb.v build/faults/scan_link_open.v
+# run: python3 tests/cases/scan_link_open.py build/final/torugart_psb.v build/faults/scan_link_open.v
 #      python3 scripts/scan_shift_sim.py build/faults/scan_link_open.v --report build/faults/scan_link_open.txt
 import argparse
 import re

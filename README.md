@@ -127,7 +127,7 @@ Known misses and weaknesses:
   `make own-checks` on the stitched one. Its layer test decodes each net's wire.
   Run by hand on signoff-4's final database it passed every test, with every
   signal wire on M1 to M7, and it rejects a signal wire on M8 that
-  `tests/faults/signal_on_m8.tcl` adds to a copy of a database. Its grid test
+  `tests/cases/signal_on_m8.tcl` adds to a copy of a database. Its grid test
   checks that each supply is connected, not that the two are apart, so it passed
   the grid with the short on M8.
 
