@@ -40,9 +40,9 @@ PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT SETUP_SLACK_
   MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS SCAN_AHB_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
+  CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER DROUTE_SEED
-ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS := $(ECO_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
 
@@ -68,7 +68,7 @@ stitch: place
 	$(call stage,stitch,$(BUILD_DIR)/placed.odb flow/setup.tcl flow/stitch.tcl,$(STITCH_SETTINGS),$(BUILD_DIR)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
 
 cts: stitch
-	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
@@ -76,11 +76,12 @@ global_route: cts
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-# timing ECO on the routed database: extraction in a session of its own, then repair and routing again
-ECO_COMMAND := { $(POST_PLACE) flow/eco_extract.tcl && FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl; }
+# timing ECO on the routed database: rounds of extraction, repair and routing of the touched nets
+ECO_COMMAND := FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" \
+  ECO_ROUTE_OPENROAD="openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)" flow/eco.sh
 
 eco: detail_route
-	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/repair.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
+	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
 
 final: eco
 	$(call stage,final,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)

@@ -72,6 +72,11 @@ export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_L
 # leaves of 30 sinks over 50 um reached 163 ps of clock slew at TT after routing (run signoff-4), against 60
 export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 25
+# leaf clock slew at SS, about 0.77 of the typical corner's in run signoff-4, judged at 60 ps there
+export CLOCK_LEAF_SLEW ?= 50
+# port registers within 20 ps of the mean arrival after the tree, against 55.5 ps at sign-off
+export PORT_SKEW_TOLERANCE ?= 20
+export PORT_RETAP_RADIUS ?= 40
 export HOLD_SLACK_MARGIN ?= 15
 export SCAN_HOLD_MARGIN ?= 4
 
@@ -86,6 +91,7 @@ export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
 # timing ECO on the routed database
+export ECO_ROUNDS ?= 2
 # small margins, since the ECO times on the extraction that sign-off also uses
 export ECO_SLEW_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 5

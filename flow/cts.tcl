@@ -121,6 +121,23 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+
+# leaves and port registers, each step timed on the one before
+source $::env(FLOW_DIR)/clock_balance.tcl
+foreach pass {1 2} {
+  split_slow_leaves core_clk $::env(CLOCK_LEAF_SLEW)
+  estimate_parasitics -placement
+}
+foreach pass {1 2 3} {
+  balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) $::env(PORT_RETAP_RADIUS) $::env(CTS_CLUSTER_SIZE)
+  estimate_parasitics -placement
+}
+foreach pass {1 2} {
+  split_slow_leaves core_clk $::env(CLOCK_LEAF_SLEW)
+  estimate_parasitics -placement
+}
+read_flow_sdc
+balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) 0 0
 report_stage cts_built
 report_clock_skew >> $::env(REPORT_DIR)/cts_built.rpt
 

@@ -1,14 +1,26 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 
-load_design $::env(BUILD_DIR)/routed.odb
+set round $::env(ECO_ROUND)
+load_design $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_spef $::env(BUILD_DIR)/routed.spef
-report_stage eco_routed
-report_worst_slack -min >> $::env(REPORT_DIR)/eco_routed.rpt
+read_spef $::env(ECO_SPEF)
+report_stage eco${round}_routed
+report_worst_slack -min >> $::env(REPORT_DIR)/eco${round}_routed.rpt
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco%d: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $round $setup_slack $hold_slack $slew_misses $cap_misses]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "eco$round: nothing to repair"
+  exit 3
+}
 
 proc net_pins {net} {
   set pins {}
@@ -21,10 +33,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# a master's layout without its Vt: a swap between L and SL keeps every pin shape
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
+  return $name
+}
+
 # the routed state
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -32,36 +50,40 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# repair on the extracted parasitics, with placement estimates for the nets that repair changes
-# on a routed block the resizer builds buffer trees from global routes, which the router keeps
+# Repair on the extracted parasitics, with placement estimates for the nets that repair changes.
+# On a routed block the resizer builds buffer trees from global routes, which the router keeps
 # only for unrouted nets (RSZ-0074, or a crash in the global router), so the block is reported
-# unrouted while repair runs
+# unrouted while repair runs.
 estimate_parasitics -placement
-read_spef $::env(BUILD_DIR)/routed.spef
+read_spef $::env(ECO_SPEF)
 rename design_is_routed design_is_routed_block
 proc design_is_routed {args} {
   return 0
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+
+# Setup is repaired by Vt swaps first, which keep every cell where it is and its wires as they
+# are, then by sizing. Buffers and clones would move cells and reroute their neighbours' nets,
+# which cost more slack than they won in run signoff-5.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 rename design_is_routed ""
 rename design_is_routed_block design_is_routed
 join_stations
-report_stage eco_repaired
+report_stage eco${round}_repaired
+report_worst_slack -min >> $::env(REPORT_DIR)/eco${round}_repaired.rpt
 
 # unchanged cells stay where they are while the new and resized ones are legalized
 set locked {}
-set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  } else {
-    incr changed
   }
 }
 detailed_placement
@@ -70,12 +92,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets on new, resized or moved cells, and nets whose pins changed (pin swaps), are routed again
+# only nets on new, resized or moved cells, and nets whose pins changed, are routed again
+set changed 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+      [dict get $cells_before $name] eq [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]} continue
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -90,56 +114,11 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-
-# a cell beside a new or moved one can lose the router's access to its pins (DRT-1231 on an
-# untouched flop's D pin in run signoff-5), so the nets of the cells next to them are routed again too
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {2 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [$box yMin]" $inst
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bin}]
-  foreach step {-1 0 1} {
-    set key "[expr {$column + $step}] [$box yMin]"
-    if {![dict exists $bins $key]} continue
-    foreach other [dict get $bins $key] {
-      dict set neighbours [$other getName] $other
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed new or resized cells, [dict size $touched] of [llength [$block getNets]] nets routed again"
-
-# a plain global route takes only the nets without wires; detailed_route then sweeps the whole die
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) -or_seed $::env(DROUTE_SEED) -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-write_stage eco
+puts "eco$round: $changed new, resized or moved cells, [dict size $touched] of [llength [$block getNets]] nets to route again"
+write_db $::env(ECO_OUTPUT)

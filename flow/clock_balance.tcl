@@ -1,0 +1,207 @@
+# registers on the data ports: the first behind each data input and the last before each output
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[regexp {^(core_clk|ahb_clk|core_rst_n|ahb_rst_n|scan_en|test_mode|scan_in)} $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+
+  set registers {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {[get_property $pin direction] eq "output"} {
+      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# each register clock pin's arrival and slew at the slow corner, keyed by instance and pin
+proc clock_pin_timing {clock} {
+  set timing {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set timing [clock_pin_key $iterm] \
+      [list [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] [$iterm getNet]]
+  }
+  return $timing
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# slow leaves
+# A leaf whose slowest clock pin is over the limit gets a second buffer of the same size, fed
+# from the same net, which takes the half of the sinks on the far side of the leaf's spread.
+proc split_slow_leaves {clock slew_limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  dict for {key entry} [clock_pin_timing $clock] {
+    lassign $entry arrival slew net
+    set name [$net getName]
+    if {![dict exists $leaves $name] || $slew > [dict get $leaves $name]} {
+      dict set leaves $name $slew
+    }
+  }
+
+  set split 0
+  dict for {name worst} $leaves {
+    if {$worst <= $slew_limit} continue
+    set net [$block findNet $name]
+    set buffer [net_driver $net]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 4} continue
+
+    # halves at the median of the longer side of the sinks' box; the far half moves
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set origin [lindex [$buffer getLocation] [expr {$axis - 1}]]
+    if {abs([lindex $low 0 $axis] - $origin) < abs([lindex $high end $axis] - $origin)} {
+      set moving $high
+    } else {
+      set moving $low
+    }
+
+    set index 0
+    while {[$block findInst "[$buffer getName]_split$index"] ne "NULL" ||
+           [$block findNet "${name}_split$index"] ne "NULL"} {
+      incr index
+    }
+    set new_buffer [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
+    set new_net [odb::dbNet_create $block "${name}_split$index"]
+    $new_net setSigType CLOCK
+    [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
+    [$new_buffer findITerm Y] connect $new_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moving {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $new_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $new_buffer setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
+    $new_buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts [format "clock: %d leaves of %s over %.0f ps split" $split $clock $slew_limit]
+}
+
+# port registers at the mean arrival
+# The port budgets count from the mean clock arrival, so a port register far from it costs
+# setup on one side and hold buffers on the other. Each one beyond the tolerance moves to the
+# leaf within the radius whose sinks arrive nearest the mean, up to a leaf size.
+proc balance_port_registers {clock tolerance radius max_sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set timing [clock_pin_timing $clock]
+
+  set sum 0.0
+  set leaf_sum {}
+  set leaf_pins {}
+  dict for {key entry} $timing {
+    lassign $entry arrival slew net
+    set sum [expr {$sum + $arrival}]
+    dict lappend leaf_pins [$net getName] $arrival
+  }
+  set mean [expr {$sum / [dict size $timing]}]
+
+  set leaves {}
+  set leaf_size {}
+  dict for {name arrivals} $leaf_pins {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend leaves [list $net $average {*}[$driver getLocation]]
+    dict set leaf_size $name [sink_count $net]
+  }
+
+  set off 0
+  set moved 0
+  foreach name [port_registers] {
+    set inst [$block findInst $name]
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $timing [clock_pin_key $iterm]]} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set error [expr {[lindex [dict get $timing [clock_pin_key $clock_pin]] 0] - $mean}]
+    if {abs($error) <= $tolerance} continue
+    incr off
+
+    # the wire from a leaf buffer adds about 0.5 ps a micron at the slow corner
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error $error
+    foreach leaf $leaves {
+      lassign $leaf net average leaf_x leaf_y
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$distance > $radius || [dict get $leaf_size [$net getName]] >= $max_sinks} continue
+      set predicted [expr {$average - $mean + 0.5 * $distance}]
+      if {abs($predicted) < abs($best_error)} {
+        set best $net
+        set best_error $predicted
+      }
+    }
+    if {$best eq ""} continue
+    set old [$clock_pin getNet]
+    if {[dict exists $leaf_size [$old getName]]} {
+      dict incr leaf_size [$old getName] -1
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr leaf_size [$best getName]
+    incr moved
+  }
+  puts [format "clock: mean arrival %.1f ps, %d port registers beyond %.0f ps, %d moved" $mean $off $tolerance $moved]
+}
