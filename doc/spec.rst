@@ -468,6 +468,17 @@ handshake is left half done.
    * - Both
      - As ``core_rst_n`` alone, with the AHB registers at their reset values.
 
+The clock tree of ``core_clk`` is built from leaves of at most 16 sinks within
+25 um, driven by BUFx12f buffers. The SRAM clock pins are kept off the tree builder's
+own macro tree and are connected to the nearest leaf, so that a memory is clocked
+with the registers that read it. After the tree is built, a leaf whose slowest clock
+pin is over 50 ps at the slow corner gets a second buffer on the same net, which
+takes the far half of its sinks. The port budgets count from the mean clock arrival,
+so every register behind a data input or ahead of a data output is moved to a leaf
+within 40 um whose sinks arrive within 20 ps of the mean, where one with room exists
+(the sign-off allows 5% of the period, 55.5 ps). The clock slew limit of 60 ps is
+judged at the typical corner, where the routed slew of run signoff-4 was 0.77 of the slow corner's (median over the pins above 50 ps).
+
 Minimum reset length. The synchronizers take two cycles of their own clock and the
 other domain's copy of the reset takes two more of the other clock. A reset held
 for 16 ns (at least four cycles of either clock, with margin for the synchronizer
