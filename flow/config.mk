@@ -91,7 +91,9 @@ export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
 # timing ECO on the routed database
-export ECO_ROUNDS ?= 2
+# one round: each detailed route of the ECO passes over the whole die (40 minutes on 8 threads
+# for 6,221 nets of signoff-4's database), so a second round is run only where the first leaves misses
+export ECO_ROUNDS ?= 1
 # small margins, since the ECO times on the extraction that sign-off also uses
 export ECO_SLEW_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 5
