@@ -16,6 +16,8 @@ module psb_feedback (
   input [71:0] tr_tail,
   input [71:0] tr_floor,
   input [7:0] tr_floor_active,
+  input insert_valid,
+  input [2:0] insert_plane,
   input [23:0] plane_state,
   input [7:0] restoring,
   output reg skip,
@@ -86,13 +88,44 @@ module psb_feedback (
     event_credit <= fb_data[15:0];
   end
 
+  // tracker floors and tails
+  // they are registered beside the queue, because the trackers sit in the plane columns
+  // across the die. a tail steps at the edge after its tracker takes an insert, so the copy
+  // adds that step and holds the tail of the current cycle. the floor ends with the step that
+  // brings the tail back to it. a floor that moves at a restore start is a cycle late, but
+  // the plane is restoring then and the rule refuses credit for it anyway.
+  reg [7:0] tail_step;
+  reg [71:0] near_tail;
+  reg [71:0] near_floor;
+  reg [7:0] near_floor_active;
+
+  always @(posedge clk) begin
+    if (rst)
+      tail_step <= 8'd0;
+    else
+      tail_step <= insert_valid ? 8'd1 << insert_plane : 8'd0;
+  end
+
+  genvar p;
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : near
+      wire [8:0] tail_next = tr_tail[9*p +: 9] + {8'd0, tail_step[p]};
+
+      always @(posedge clk) begin
+        near_tail[9*p +: 9] <= tail_next;
+        near_floor[9*p +: 9] <= tr_floor[9*p +: 9];
+        near_floor_active[p] <= tr_floor_active[p] & ~(tail_step[p] & (tail_next == tr_floor[9*p +: 9]));
+      end
+    end
+  endgenerate
+
   // credit rule
   wire event_plane_live = plane_state[3*event_plane + 1 +: 2] == 2'd0;
-  wire [8:0] floor = tr_floor[9*event_plane +: 9];
-  wire [8:0] tail = tr_tail[9*event_plane +: 9];
+  wire [8:0] floor = near_floor[9*event_plane +: 9];
+  wire [8:0] tail = near_tail[9*event_plane +: 9];
   wire [8:0] tag_offset = event_tag - floor;
   wire [8:0] tail_offset = tail - floor;
-  wire credit_allowed = event_plane_live & (~tr_floor_active[event_plane] | (tag_offset < tail_offset));
+  wire credit_allowed = event_plane_live & (~near_floor_active[event_plane] | (tag_offset < tail_offset));
   wire [15:0] event_return = credit_allowed ? event_credit : 16'd0;
   wire event_is_ack = event_type == KIND_ACK[1:0];
   wire event_is_loss = event_type == KIND_LOSS[1:0];
