@@ -118,7 +118,7 @@ module psb_core_pipe #(
     .tr_tail         (tr_tail),
     .tr_floor        (tr_floor),
     .tr_floor_active (tr_floor_active),
-    .insert_valid    (w_valid & w_dispatched),
+    .insert_valid    (w_dispatched),
     .insert_plane    (w_plane),
     .plane_state     (plane_state),
     .restoring       (restoring),
