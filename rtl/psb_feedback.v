@@ -81,11 +81,19 @@ module psb_feedback (
     mark_plane <= fb_plane;
     mark_tag <= fb_data[48:40];
     mark_map <= (fb_type == KIND_LOSS) ? 24'd1 : fb_data[39:16];
-    event_type <= fb_type[1:0];
-    event_plane <= fb_plane;
-    event_conn <= fb_data[57:49];
-    event_tag <= fb_data[48:40];
-    event_credit <= fb_data[15:0];
+  end
+
+  // the event fields load on an accepted event only. they then stay apart from the mark
+  // registers, which would otherwise absorb them and pull the credit rule's plane select
+  // and tag towards the trackers.
+  always @(posedge clk) begin
+    if (take) begin
+      event_type <= fb_type[1:0];
+      event_plane <= fb_plane;
+      event_conn <= fb_data[57:49];
+      event_tag <= fb_data[48:40];
+      event_credit <= fb_data[15:0];
+    end
   end
 
   // tracker floors and tails
@@ -94,17 +102,24 @@ module psb_feedback (
   // adds that step and holds the tail of the current cycle. the floor ends with the step that
   // brings the tail back to it. a floor that moves at a restore start is a cycle late, but
   // the plane is restoring then and the rule refuses credit for it anyway.
-  reg [7:0] tail_step;
+  reg insert_seen;
+  reg [2:0] insert_seen_plane;
   reg [71:0] near_tail;
   reg [71:0] near_floor;
   reg [7:0] near_floor_active;
 
   always @(posedge clk) begin
     if (rst)
-      tail_step <= 8'd0;
+      insert_seen <= 1'b0;
     else
-      tail_step <= insert_valid ? 8'd1 << insert_plane : 8'd0;
+      insert_seen <= insert_valid;
   end
+
+  always @(posedge clk) begin
+    insert_seen_plane <= insert_plane;
+  end
+
+  wire [7:0] tail_step = insert_seen ? 8'd1 << insert_seen_plane : 8'd0;
 
   genvar p;
   generate
