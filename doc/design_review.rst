@@ -205,7 +205,16 @@ Cases found on the netlist and the layout
        the same cycle. Run signoff-3 misses setup by 74.9 ps on this path after the
        clock tree and by 290.4 ps on global-route parasitics
        (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``).
-     - None yet. The trackers' floor and tail can be registered beside the feedback
-       unit, or the rule computed for every plane one stage earlier, at the cost of
-       one cycle of feedback latency that the event queue absorbs.
-     - signoff slack (fails)
+     - The feedback unit registers the floor, tail and floor-active bit of all eight
+       trackers beside its queue, so the cross-die wire ends in a register and the
+       rule runs on local flops, with no added latency. A tail steps only at the edge
+       after its tracker takes an insert, and by one. The copy adds that step, taken
+       from the selection's W register, so it equals the tracker's tail in every
+       cycle. The floor-active bit falls only at the step that brings the tail back to
+       the floor, and the copy clears at that step too. A floor changes only at a
+       restore start, and its copy is then one cycle late while the plane is
+       restoring, when the rule refuses credit anyway. The event fields load only on
+       an accepted event, so synthesis keeps them apart from the mark registers that
+       fan out to the trackers.
+     - every bench run (passes); signoff slack (fails, since after the clock tree
+       the rule's path still misses by 24.9 ps on its own logic)

@@ -58,11 +58,14 @@ or the GDS stands in `signoff/pending` with that reason.
 
 Known misses and weaknesses:
 
-- Setup misses by 74.9 ps after the clock tree and by 290.4 ps on global-route
-  parasitics, on the feedback unit's credit rule, from `mark_plane` through the
-  trackers' floor and tail into its event queue (review case G2). It needs an RTL
-  change, which the freeze allows on this report; none has been made yet, and no
-  timing ECO has been run.
+- Setup missed by 74.9 ps after the clock tree and by 290.4 ps on global-route
+  parasitics in signoff-3, on the feedback unit's credit rule, from `mark_plane`
+  through the trackers' floor and tail into its event queue (review case G2). The
+  feedback unit now registers the trackers' floors and tails beside its queue,
+  which adds about 1,700 cells (73,150 after synthesis). A `make cts` run of that
+  RTL still misses setup by 46.3 ps (TNS -3,135 ps), worst on the intake's reissue
+  staging, and the credit rule misses by 24.9 ps on its own logic. Neither a routed
+  run nor a timing ECO has been made on it.
 - The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
   256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
   park queue that the second review called for, and the 1,152 through-bus flops.
