@@ -206,10 +206,16 @@ Cases found on the netlist and the layout
        clock tree and by 290.4 ps on global-route parasitics
        (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``). On the
        routed layout of run signoff-4 it is the worst path at sign-off, -71.6 ps.
-     - None merged. Copies of every tracker's floor, tail and floor-active bit,
-       registered beside the feedback unit and kept equal to the trackers' own by
-       the registered insert strobe, took this path to -24.9 ps after the clock tree
-       in a trial on branch ``g2-credit-rule`` (all bench runs pass, 1,688 more
-       cells). Run signoff-4 misses setup by nearly as much in the trackers, the
-       intake entries and selection, so the change waits for a fix of those.
-     - signoff slack (fails)
+     - The feedback unit registers the floor, tail and floor-active bit of all eight
+       trackers beside its queue, so the cross-die wire ends in a register and the
+       rule runs on local flops, with no added latency. A tail steps only at the edge
+       after its tracker takes an insert, and by one. The copy adds that step, taken
+       from the selection's W register, so it equals the tracker's tail in every
+       cycle. The floor-active bit falls only at the step that brings the tail back to
+       the floor, and the copy clears at that step too. A floor changes only at a
+       restore start, and its copy is then one cycle late while the plane is
+       restoring, when the rule refuses credit anyway. The event fields load only on
+       an accepted event, so synthesis keeps them apart from the mark registers that
+       fan out to the trackers.
+     - every bench run (passes); signoff slack (fails, since after the clock tree
+       the rule's path still misses by 24.9 ps on its own logic)
