@@ -312,11 +312,14 @@ module psb_feedback (
       overdue[e] = valid[e] & waited[e][4] & ~blocked[e] & ~pick[e];
   end
 
+  // a cycle in which the next read takes the entry's other macro is not counted. the
+  // entry could go then, so it or an older entry issues, and at most seven such cycles
+  // pass before the oldest waiting entry is served.
   always @(posedge clk) begin
     for (e = 0; e < 8; e = e + 1) begin
       if (~valid[e])
         waited[e] <= 5'd0;
-      else if (valid[e] & ~blocked[e] & ~waited[e][4])
+      else if (~blocked[e] & ~waited[e][4] & ~(i_valid & (macro[e] != i_macro)))
         waited[e] <= waited[e] + 5'd1;
     end
   end
