@@ -62,6 +62,7 @@ module psb_feedback (
   reg [8:0] event_conn;
   reg [8:0] event_tag;
   reg [15:0] event_credit;
+  reg event_credit_given;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -93,6 +94,7 @@ module psb_feedback (
       event_conn <= fb_data[57:49];
       event_tag <= fb_data[48:40];
       event_credit <= fb_data[15:0];
+      event_credit_given <= fb_data[15:0] != 16'd0;
     end
   end
 
@@ -135,17 +137,24 @@ module psb_feedback (
   endgenerate
 
   // credit rule
+  // every plane's window is checked against the tag, and the event's plane then picks one
+  // bit, so the plane select is not in front of the subtractors
+  wire [7:0] in_window;
+
+  generate
+    for (p = 0; p < 8; p = p + 1) begin : window
+      wire [8:0] tag_offset = event_tag - near_floor[9*p +: 9];
+      wire [8:0] tail_offset = near_tail[9*p +: 9] - near_floor[9*p +: 9];
+      assign in_window[p] = ~near_floor_active[p] | (tag_offset < tail_offset);
+    end
+  endgenerate
+
   wire event_plane_live = plane_state[3*event_plane + 1 +: 2] == 2'd0;
-  wire [8:0] floor = near_floor[9*event_plane +: 9];
-  wire [8:0] tail = near_tail[9*event_plane +: 9];
-  wire [8:0] tag_offset = event_tag - floor;
-  wire [8:0] tail_offset = tail - floor;
-  wire credit_allowed = event_plane_live & (~near_floor_active[event_plane] | (tag_offset < tail_offset));
-  wire [15:0] event_return = credit_allowed ? event_credit : 16'd0;
+  wire credit_allowed = event_plane_live & in_window[event_plane];
   wire event_is_ack = event_type == KIND_ACK[1:0];
   wire event_is_loss = event_type == KIND_LOSS[1:0];
-  wire event_enqueue = event_valid & event_plane_live & (~event_is_ack | (event_return != 16'd0));
-  wire [31:0] event_data = {16'd0, (event_is_ack | event_is_loss) ? event_return : event_credit};
+  wire event_enqueue = event_valid & event_plane_live & (~event_is_ack | (credit_allowed & event_credit_given));
+  wire [31:0] event_data = {16'd0, ((event_is_ack | event_is_loss) & ~credit_allowed) ? 16'd0 : event_credit};
 
   // record command capture
   reg cmd_seen;
@@ -165,6 +174,20 @@ module psb_feedback (
   reg [4:0] waited [0:7];
   reg [63:0] older;
 
+  // plane state for the issue
+  // drop and hold take last cycle's plane state, because the state registers sit in
+  // the health unit and the restore counters across the die. an entry that issues in
+  // the first cycle of a drain or a restore therefore behaves as if it had issued a
+  // cycle earlier, and its write still lands before the restore writes its row.
+  reg [7:0] plane_down;
+  reg [7:0] plane_restoring;
+
+  always @(posedge clk) begin
+    for (e = 0; e < 8; e = e + 1)
+      plane_down[e] <= plane_state[3*e + 1 +: 2] != 2'd0;
+    plane_restoring <= restoring;
+  end
+
   // issue, oldest entry that can go
   reg [7:0] go;
   reg [7:0] drop;
@@ -173,14 +196,15 @@ module psb_feedback (
 
   always @(*) begin
     for (e = 0; e < 8; e = e + 1) begin
-      drop[e] = ~kind[e][2] & (plane_state[3*plane[e] + 1 +: 2] != 2'd0);
-      blocked[e] = kind[e][2] & restoring[plane[e]];
+      drop[e] = ~kind[e][2] & plane_down[plane[e]];
+      blocked[e] = kind[e][2] & plane_restoring[plane[e]];
       shares[e] = i_valid & (macro[e] == i_macro) & (conn[e][7:1] == i_row);
       go[e] = valid[e] & issue_enable & (drop[e] | (~blocked[e] & (~i_valid | (macro[e] != i_macro) | shares[e])));
     end
   end
 
   reg [7:0] pick;
+  reg [7:0] lane_pick;
 
   always @(*) begin
     for (e = 0; e < 8; e = e + 1) begin
@@ -192,29 +216,23 @@ module psb_feedback (
     end
   end
 
-  reg [2:0] pick_kind;
   reg [2:0] pick_plane;
   reg [8:0] pick_conn;
   reg pick_macro;
-  reg [31:0] pick_data;
   reg pick_drop;
   reg pick_shares;
 
   always @(*) begin
-    pick_kind = 3'd0;
     pick_plane = 3'd0;
     pick_conn = 9'd0;
     pick_macro = 1'b0;
-    pick_data = 32'd0;
     pick_drop = 1'b0;
     pick_shares = 1'b0;
     for (e = 0; e < 8; e = e + 1) begin
       if (pick[e]) begin
-        pick_kind = pick_kind | kind[e];
         pick_plane = pick_plane | plane[e];
         pick_conn = pick_conn | conn[e];
         pick_macro = pick_macro | macro[e];
-        pick_data = pick_data | data[e];
         pick_drop = pick_drop | drop[e];
         pick_shares = pick_shares | shares[e];
       end
@@ -229,12 +247,24 @@ module psb_feedback (
   end
 
   always @(posedge clk) begin
-    lane_kind <= pick_kind;
+    lane_pick <= pick;
     lane_plane <= pick_plane;
     lane_conn <= pick_conn;
     lane_macro <= pick_macro;
     lane_shared <= pick_shares;
-    lane_data <= pick_data;
+  end
+
+  // kind and data are muxed a cycle after the pick, since the selection registers them
+  // before use. an issued entry is not loaded again until the cycle after it frees.
+  always @(*) begin
+    lane_kind = 3'd0;
+    lane_data = 32'd0;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (lane_pick[e]) begin
+        lane_kind = lane_kind | kind[e];
+        lane_data = lane_data | data[e];
+      end
+    end
   end
 
   // allocation of up to two free slots
