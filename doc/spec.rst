@@ -302,20 +302,35 @@ Each cycle the queue issues its oldest entry that can go:
 * into the feedback lane if the descriptor in R reads the other macro of the
   entry's plane, or no descriptor is in R.
 
-An entry that has waited 16 cycles makes the intake skip one cycle, which empties R
-one cycle later, so the wait is bounded by about 18 cycles. Entries for a plane that
-is restoring stay in the queue until the restore ends.
+Two entries of one record can go in exactly the same cycles, unless one of them is
+an event that is dropped, so the entries that reach a record do so in the order they
+arrived. An ACK and a later update of the same connection and plane are applied in
+that order, and so are AHB record commands and events of one record. An event for a
+plane that is not up or suspect is dropped when it is picked, and a command for a
+plane that is restoring stays in the queue until the restore ends. Both use the
+plane state of the previous cycle. An entry picked in the first cycle of a drain or
+a restore is therefore handled as if it had issued a cycle earlier, and its write
+still lands before the restore's first row write.
+
+An entry's macro is reached in a cycle when the descriptor in R reads the other
+macro of its plane. Each entry counts the cycles that end a run of at least three
+without its macro being reached. An empty R does not reach it, so the cycles that
+skips empty do not stop the count. When an entry has counted 16 cycles, the intake
+skips one cycle, which empties R one cycle later. Skips are never back to back. A
+cycle that reaches the entry's macro serves the entry or an older one, which can
+happen at most seven times, and it leaves at most the next two cycles uncounted.
+The wait is therefore bounded by about 40 cycles.
 
 Worst-case selection rate. When every feedback event names an idle row in the
 macro that every selection reads, no event can issue without a skipped cycle. Each
-event then costs one skipped cycle, and skips are never back to back. ``fb_ready``
-throttles the feedback link so that the block keeps at least 0.33 events a cycle
-and at least 0.66 selections a cycle (594 Mpps).
+event then costs one skipped cycle. ``fb_ready`` throttles the feedback link so that
+the block keeps at least 0.33 events a cycle and at least 0.66 selections a cycle
+(594 Mpps).
 
 Uniform traffic over any range of connections, and one busy connection, run at one
-selection a cycle, except that an event can find the other macro busy for 16
-cycles by chance. Such a skip is rare (about one in several thousand cycles at one
-event every two cycles) and costs one selection.
+selection a cycle. A skip needs an event whose macro is not reached for most of a
+long run of descriptors on that macro, which is rare (about once in 250,000 cycles
+at one event every two cycles). It costs one selection.
 
 Tracker
 -------

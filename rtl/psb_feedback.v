@@ -342,14 +342,28 @@ module psb_feedback (
       overdue[e] = valid[e] & waited[e][4] & ~blocked[e] & ~pick[e];
   end
 
-  // a cycle in which the next read takes the entry's other macro is not counted. the
-  // entry could go then, so it or an older entry issues, and at most seven such cycles
-  // pass before the oldest waiting entry is served.
+  // macro out of reach
+  // a macro is reached only when the next read takes the other one. an idle read does not
+  // count, so that the cycles emptied by skips keep the worst case as it was.
+  wire [1:0] unreachable = {~(i_valid & ~i_macro), ~(i_valid & i_macro)};
+  reg [1:0] unreachable_last;
+  reg [1:0] unreachable_before;
+
+  always @(posedge clk) begin
+    unreachable_last <= unreachable;
+    unreachable_before <= unreachable_last;
+  end
+
+  wire [1:0] starved = unreachable & unreachable_last & unreachable_before;
+
+  // an entry counts only the cycles that end a run of three in which its macro was out of
+  // reach. a short run between reachable cycles is only queueing behind older entries of
+  // that macro, and each reachable cycle serves the entry or an older one.
   always @(posedge clk) begin
     for (e = 0; e < 8; e = e + 1) begin
       if (~valid[e])
         waited[e] <= 5'd0;
-      else if (~blocked[e] & ~waited[e][4] & ~(i_valid & (macro[e] != i_macro)))
+      else if (~blocked[e] & ~waited[e][4] & starved[macro[e]])
         waited[e] <= waited[e] + 5'd1;
     end
   end
