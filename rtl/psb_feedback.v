@@ -137,24 +137,17 @@ module psb_feedback (
   endgenerate
 
   // credit rule
-  // every plane's window is checked against the tag, and the event's plane then picks one
-  // bit, so the plane select is not in front of the subtractors
-  wire [7:0] in_window;
-
-  generate
-    for (p = 0; p < 8; p = p + 1) begin : window
-      wire [8:0] tag_offset = event_tag - near_floor[9*p +: 9];
-      wire [8:0] tail_offset = near_tail[9*p +: 9] - near_floor[9*p +: 9];
-      assign in_window[p] = ~near_floor_active[p] | (tag_offset < tail_offset);
-    end
-  endgenerate
-
+  wire [8:0] floor = near_floor[9*event_plane +: 9];
+  wire [8:0] tail = near_tail[9*event_plane +: 9];
+  wire [8:0] tag_offset = event_tag - floor;
+  wire [8:0] tail_offset = tail - floor;
+  wire in_window = ~near_floor_active[event_plane] | (tag_offset < tail_offset);
   wire event_plane_live = plane_state[3*event_plane + 1 +: 2] == 2'd0;
-  wire credit_allowed = event_plane_live & in_window[event_plane];
+  wire credit_allowed = event_plane_live & in_window;
   wire event_is_ack = event_type == KIND_ACK[1:0];
   wire event_is_loss = event_type == KIND_LOSS[1:0];
   wire event_enqueue = event_valid & event_plane_live & (~event_is_ack | (credit_allowed & event_credit_given));
-  wire [31:0] event_data = {16'd0, ((event_is_ack | event_is_loss) & ~credit_allowed) ? 16'd0 : event_credit};
+  wire event_refused = (event_is_ack | event_is_loss) & ~credit_allowed;
 
   // record command capture
   reg cmd_seen;
@@ -171,6 +164,7 @@ module psb_feedback (
   reg [8:0] conn [0:7];
   reg [7:0] macro;
   reg [31:0] data [0:7];
+  reg [7:0] refused;
   reg [4:0] waited [0:7];
   reg [63:0] older;
 
@@ -256,13 +250,14 @@ module psb_feedback (
 
   // kind and data are muxed a cycle after the pick, since the selection registers them
   // before use. an issued entry is not loaded again until the cycle after it frees.
+  // credit that the rule refused is cleared here and not when the entry loads.
   always @(*) begin
     lane_kind = 3'd0;
     lane_data = 32'd0;
     for (e = 0; e < 8; e = e + 1) begin
       if (lane_pick[e]) begin
         lane_kind = lane_kind | kind[e];
-        lane_data = lane_data | data[e];
+        lane_data = lane_data | {data[e][31:16], refused[e] ? 16'd0 : data[e][15:0]};
       end
     end
   end
@@ -290,13 +285,15 @@ module psb_feedback (
     end
   end
 
-  wire cmd_enqueue = cmd_pending & (event_enqueue ? found_second : found_first);
+  // the first free slot takes the event and the second the command, whether the event
+  // enqueues or not, so the field selects do not wait for the credit rule
+  wire cmd_enqueue = cmd_pending & found_second;
   wire [7:0] event_slot = event_enqueue ? free_first : 8'd0;
-  wire [7:0] cmd_slot = cmd_enqueue ? (event_enqueue ? free_second : free_first) : 8'd0;
+  wire [7:0] cmd_slot = cmd_enqueue ? free_second : 8'd0;
   wire [7:0] valid_next = (valid & ~pick) | event_slot | cmd_slot;
 
-  // free entries are loaded every cycle, so the enables depend on valid alone
-  // and not on the credit rule. a free entry that is not allocated holds nothing.
+  // free entries are loaded every cycle, so the enables depend on valid alone.
+  // a free entry that is not allocated holds nothing.
   always @(posedge clk) begin
     if (rst) begin
       valid <= 8'd0;
@@ -317,18 +314,20 @@ module psb_feedback (
   always @(posedge clk) begin
     for (e = 0; e < 8; e = e + 1) begin
       if (~valid[e]) begin
-        if (event_slot[e]) begin
+        if (free_first[e]) begin
           kind[e] <= {1'b0, event_type};
           plane[e] <= event_plane;
           conn[e] <= event_conn;
           macro[e] <= ^event_conn;
-          data[e] <= event_data;
+          data[e] <= {16'd0, event_credit};
+          refused[e] <= event_refused;
         end else begin
           kind[e] <= cmd_pending_write ? KIND_WRITE : KIND_READ;
           plane[e] <= cmd_pending_plane;
           conn[e] <= cmd_pending_conn;
           macro[e] <= ^cmd_pending_conn;
           data[e] <= cmd_pending_wdata;
+          refused[e] <= 1'b0;
         end
       end
     end
@@ -420,10 +419,8 @@ module psb_feedback (
   wire issue = go != 8'd0;
   wire event_next = take & ~fb_type[2];
   wire cmd_new = cmd_valid & ~cmd_seen;
-  wire cmd_enqueue_quiet = cmd_pending & found_first;
-  wire cmd_enqueue_busy = cmd_pending & found_second;
-  wire [3:0] arrive_quiet = {3'd0, cmd_enqueue_quiet} + {3'd0, (cmd_pending & ~cmd_enqueue_quiet) | cmd_new};
-  wire [3:0] arrive_busy = {3'd0, found_first} + {3'd0, cmd_enqueue_busy} + {3'd0, (cmd_pending & ~cmd_enqueue_busy) | cmd_new};
+  wire [3:0] arrive_quiet = {3'd0, cmd_enqueue} + {3'd0, (cmd_pending & ~cmd_enqueue) | cmd_new};
+  wire [3:0] arrive_busy = {3'd0, found_first} + arrive_quiet;
   wire [3:0] stay = filled + {3'd0, event_next};
   wire [3:0] occupancy_quiet = stay + arrive_quiet;
   wire [3:0] occupancy_busy = stay + arrive_busy;
