@@ -59,6 +59,7 @@ module psb_feedback (
   reg event_valid;
   reg [1:0] event_type;
   reg [2:0] event_plane;
+  reg [7:0] event_plane_bit;
   reg [8:0] event_conn;
   reg [8:0] event_tag;
   reg [15:0] event_credit;
@@ -91,6 +92,7 @@ module psb_feedback (
     if (take) begin
       event_type <= fb_type[1:0];
       event_plane <= fb_plane;
+      event_plane_bit <= fb_plane_bit;
       event_conn <= fb_data[57:49];
       event_tag <= fb_data[48:40];
       event_credit <= fb_data[15:0];
@@ -137,12 +139,30 @@ module psb_feedback (
   endgenerate
 
   // credit rule
-  wire [8:0] floor = near_floor[9*event_plane +: 9];
-  wire [8:0] tail = near_tail[9*event_plane +: 9];
+  // the event's plane selects with a one-hot copy, which spreads the select's load
+  reg [8:0] floor;
+  reg [8:0] tail;
+  reg floor_active;
+  reg event_plane_live;
+
+  always @(*) begin
+    floor = 9'd0;
+    tail = 9'd0;
+    floor_active = 1'b0;
+    event_plane_live = 1'b0;
+    for (e = 0; e < 8; e = e + 1) begin
+      if (event_plane_bit[e]) begin
+        floor = floor | near_floor[9*e +: 9];
+        tail = tail | near_tail[9*e +: 9];
+        floor_active = floor_active | near_floor_active[e];
+        event_plane_live = event_plane_live | (plane_state[3*e + 1 +: 2] == 2'd0);
+      end
+    end
+  end
+
   wire [8:0] tag_offset = event_tag - floor;
   wire [8:0] tail_offset = tail - floor;
-  wire in_window = ~near_floor_active[event_plane] | (tag_offset < tail_offset);
-  wire event_plane_live = plane_state[3*event_plane + 1 +: 2] == 2'd0;
+  wire in_window = ~floor_active | (tag_offset < tail_offset);
   wire credit_allowed = event_plane_live & in_window;
   wire event_is_ack = event_type == KIND_ACK[1:0];
   wire event_is_loss = event_type == KIND_LOSS[1:0];
@@ -426,11 +446,13 @@ module psb_feedback (
   wire [3:0] occupancy_busy = stay + arrive_busy;
   wire [3:0] room = {occupancy_busy <= 4'd6, occupancy_busy <= 4'd7, occupancy_quiet <= 4'd6, occupancy_quiet <= 4'd7};
 
+  wire [3:0] filled_quiet = filled - {3'd0, issue} + {3'd0, cmd_enqueue};
+
   always @(posedge clk) begin
     if (rst)
       filled <= 4'd0;
     else
-      filled <= filled - {3'd0, issue} + {3'd0, event_slot != 8'd0} + {3'd0, cmd_enqueue};
+      filled <= (event_enqueue & found_first) ? filled_quiet + 4'd1 : filled_quiet;
   end
 
   always @(posedge clk) begin
