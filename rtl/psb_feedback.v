@@ -160,9 +160,12 @@ module psb_feedback (
     end
   end
 
-  wire [8:0] tag_offset = event_tag - floor;
-  wire [8:0] tail_offset = tail - floor;
-  wire in_window = ~floor_active | (tag_offset < tail_offset);
+  // the tag lies between floor and tail, on either side of the wrap, so three compares in
+  // parallel replace a subtract in front of a compare
+  wire above_floor = event_tag >= floor;
+  wire below_tail = event_tag < tail;
+  wire wrapped = tail < floor;
+  wire in_window = ~floor_active | (wrapped ? (above_floor | below_tail) : (above_floor & below_tail));
   wire credit_allowed = event_plane_live & in_window;
   wire event_is_ack = event_type == KIND_ACK[1:0];
   wire event_is_loss = event_type == KIND_LOSS[1:0];
