@@ -316,7 +316,7 @@ module psb_feedback (
   wire [7:0] valid_next = (valid & ~pick) | event_slot | cmd_slot;
 
   // free entries are loaded every cycle, so the enables depend on valid alone.
-  // a free entry that is not allocated holds nothing.
+  // a free entry that is not allocated holds nothing, and its row of older is not read.
   always @(posedge clk) begin
     if (rst) begin
       valid <= 8'd0;
@@ -326,7 +326,7 @@ module psb_feedback (
       for (e = 0; e < 8; e = e + 1) begin
         for (j = 0; j < 8; j = j + 1) begin
           if (~valid[e])
-            older[8*e + j] <= event_slot[e] & cmd_slot[j];
+            older[8*e + j] <= free_first[e] & cmd_slot[j];
           else if (~valid[j])
             older[8*e + j] <= 1'b1;
         end
@@ -439,6 +439,13 @@ module psb_feedback (
   // the occupancy is worked out for both outcomes of the credit rule and of the
   // issue, and those two late signals only pick the answer
   reg [3:0] filled;
+
+  always @(*) begin
+    filled = 4'd0;
+    for (e = 0; e < 8; e = e + 1)
+      filled = filled + {3'd0, valid[e]};
+  end
+
   wire issue = go != 8'd0;
   wire event_next = take & ~fb_type[2];
   wire cmd_new = cmd_valid & ~cmd_seen;
@@ -448,15 +455,6 @@ module psb_feedback (
   wire [3:0] occupancy_quiet = stay + arrive_quiet;
   wire [3:0] occupancy_busy = stay + arrive_busy;
   wire [3:0] room = {occupancy_busy <= 4'd6, occupancy_busy <= 4'd7, occupancy_quiet <= 4'd6, occupancy_quiet <= 4'd7};
-
-  wire [3:0] filled_quiet = filled - {3'd0, issue} + {3'd0, cmd_enqueue};
-
-  always @(posedge clk) begin
-    if (rst)
-      filled <= 4'd0;
-    else
-      filled <= (event_enqueue & found_first) ? filled_quiet + 4'd1 : filled_quiet;
-  end
 
   always @(posedge clk) begin
     if (rst)
