@@ -5,7 +5,8 @@ The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
-checks and runs of the netlist and layout found G1 and G2. The last column names the test or run that
+checks and runs of the netlist and layout found G1 to G3, and the sign-off's
+reseeded workload found G4. The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
 Findings of the first review
@@ -207,15 +208,53 @@ Cases found on the netlist and the layout
        (``u_pipe.u_feedback.mark_plane`` to ``u_pipe.u_feedback.data``). On the
        routed layout of run signoff-4 it is the worst path at sign-off, -71.6 ps.
      - The feedback unit registers the floor, tail and floor-active bit of all eight
-       trackers beside its queue, so the cross-die wire ends in a register and the
-       rule runs on local flops, with no added latency. A tail steps only at the edge
-       after its tracker takes an insert, and by one. The copy adds that step, taken
-       from the selection's W register, so it equals the tracker's tail in every
-       cycle. The floor-active bit falls only at the step that brings the tail back to
-       the floor, and the copy clears at that step too. A floor changes only at a
-       restore start, and its copy is then one cycle late while the plane is
-       restoring, when the rule refuses credit anyway. The event fields load only on
-       an accepted event, so synthesis keeps them apart from the mark registers that
-       fan out to the trackers.
-     - every bench run (passes); signoff slack (fails, since after the clock tree
-       the rule's path still misses by 24.9 ps on its own logic)
+       trackers beside its queue, so the cross-die wire ends in a register, with no
+       added latency. A tail steps only at the edge after its tracker takes an
+       insert, and by one. The copy adds that step, taken from the selection's W
+       register, so it equals the tracker's tail in every cycle. The floor-active bit
+       falls only at the step that brings the tail back to the floor, and the copy
+       clears at that step too. A floor changes only at a restore start, and its copy
+       is then one cycle late while the plane is restoring, when the rule refuses
+       credit anyway. The event fields load only on an accepted event, apart from the
+       mark registers. The event plane selects with a one-hot copy, the window is
+       tested with three compares in parallel, whether the credit is zero is
+       registered with the event, and every free slot loads its fields by position
+       (first free slot for the event, second for a command), so the rule's outcome
+       reaches only the valid bits and the ready mux. Refused credit is cleared at
+       the lane.
+     - every bench run (passes); ``make cts`` on commit cb5975b: the unit's worst
+       setup slack is +14.4 ps at placement and -0.5 ps after the clock tree, on
+       another path (G3), and the rule's own path is no longer among the unit's
+       worst
+   * - G3
+     - serious
+     - The feedback queue picks its issue from the plane state and the restore
+       flags, which come from the health unit and the restore counters across the
+       die, and then muxes 50 bits of the picked entry into the lane registers. On
+       the placed database of commit b63aa99 the unit misses setup by 54.6 ps
+       (``u_health.restore_start[4]`` to ``u_pipe.u_feedback.lane_valid``, 134
+       endpoints of the unit failing).
+     - Drop and hold use the plane state and restore flags of the previous cycle,
+       registered in the feedback unit. The specification states the effect, which
+       is that of an issue one cycle earlier. The lane's kind and data are muxed a
+       cycle after the pick from the registered pick, since the selection registers
+       them before use and an issued entry is not loaded again in that cycle. The
+       queue count is taken from the valid bits.
+     - every bench run (passes); signoff slack (open: after the clock tree the unit
+       still misses by 0.5 ps from ``u_intake.i_macro`` through the pick to
+       ``u_pipe.u_feedback.skip``, against an aim of +40 ps)
+   * - G4
+     - minor
+     - The reseeded uniform workload (seed 3) gives 999 selections per kcycle. An
+       event waits 16 cycles in a run of descriptors that read its macro, while the
+       few cycles that reach that macro serve older events of the same macro, and
+       the intake then skips a cycle. The queue already issues the oldest entry that
+       can go, so the wait was queueing and not starvation. Over seeds 1 to 120, 19
+       runs give 999.
+     - An entry counts only the cycles that end a run of three in which its macro
+       was not reached. An empty R does not reach it, so the worst pattern runs as
+       before (667 selections and 333 events per kcycle). The wait bound becomes
+       about 40 cycles, as the specification derives.
+     - bench runs ``test=workload`` with seeds 1 to 5 and ``test=rate`` (1000
+       selections per kcycle, pass); ``test=worst`` (pass, unchanged); seeds 54 and
+       92 of 1 to 120 still give 999 (open)
