@@ -171,8 +171,14 @@ Cases found by the protocol models
      - minor
      - A word held in the port register through several drains and restores is sent
        after the floor has lapsed, and its ACK returns credit once.
-     - None yet. The specification lists the case.
-     - plane-protocol model with ``--strict`` (fails, as expected)
+     - From the restore until the held word is taken, its dispatch returns no freed
+       skid entry, so the tail stays within ``2 * SKID_DEPTH - 1`` tags of the word's
+       tag and the floor refuses its credit. The word is not dropped, because a
+       raised plane port must hold its word until it is taken. A restore epoch on
+       the word would not help either, because an ACK carries only the tag.
+     - plane-protocol model, run ``plane.port`` (passes) and ``plane.port.fault``
+       without the fix (fails); bench test from ``tests/cases/m4_port_register_trace.txt``
+       (not yet written)
 
 Cases found on the netlist and the layout
 -----------------------------------------

@@ -23,19 +23,20 @@ of 300 s. A time-out counts as a failure.
      - Exit status
    * - ``formal/run.sh``
      - ``pipe`` and ``plane`` as specified, and ``plane.port`` for the port register case
-     - 0 when ``pipe`` and ``plane`` pass and ``plane.port`` fails only on its own invariant
+     - 0 when all three pass
    * - ``formal/run.sh --strict``
      - the same runs
-     - 0 only when all three pass, so it fails as long as the port register case is open
+     - 0 when all three pass, and 1 also for a run listed as a known weakness
    * - ``formal/run.sh --fault``
-     - each model with one seeded fault
-     - 0 when both models fail
+     - the models with one seeded fault each
+     - 0 when all three runs fail
 
-The port register case is reported on a line of its own that starts with
-``KNOWN`` and names the invariant "port register word across restores returns no
-stale credit". The seeded faults are the removal of the late eligibility term at X
-(pipeline) and a cumulative ACK that marks every slot from the head up to its tag
-(plane protocol).
+A run can be listed as a known weakness, with the invariant that reports it. It
+then prints ``KNOWN`` instead of ``FAIL`` when only that invariant fails, unless
+``--strict`` is given. No run is listed now. The seeded faults are the removal of
+the late eligibility term at X (``pipe.fault``), a cumulative ACK that marks every
+slot from the head up to its tag (``plane.fault``), and a port register word whose
+dispatch returns its freed entries at once (``plane.port.fault``).
 
 Bank pipeline model
 -------------------
@@ -110,12 +111,12 @@ The model checks that:
 * credit for a packet sent before a restore is never returned after it.
 
 A word that stands in the port register when the plane is commanded up is marked as
-held. The port register case is any held word whose tag is issued again while it
-waits, or whose ACK returns credit. With ``PORT_CHECK`` set (run ``plane.port``) the
-case sets a ghost flag, and the invariant "port register word across restores
-returns no stale credit" fails on it. Without it (run ``plane``) the tag of a held
-word is not issued again and the held word's credit is withheld, so the rest of the
-model is checked past that sequence.
+held. Skid entries dropped at a later drain while a held word waits are counted as
+withheld and stay reserved until the held word is taken, as in the dispatch. The
+port register case is any held word whose tag is issued again while it waits, or
+whose ACK returns credit. It sets a ghost flag, and the invariant "port register
+word across restores returns no stale credit" fails on it. ``KEEP_HELD_SPACE`` set
+to false removes the withheld count, which is the design before the fix.
 
 Decisions
 ---------
@@ -150,7 +151,7 @@ one extra bit. The full model did not finish within the limit (17,220,000 states
 explored in 300 s), so it was cut until the ``plane`` run passed in under 120 s. The
 cuts below hold for every run. The ``plane.port`` run also enables the drain command
 and three restores, which the port register case needs, and removes failure, loss and
-the second network message so that the search reaches the case within the limit.
+the second network message so that its search ends within the limit.
 
 .. list-table::
    :header-rows: 1
@@ -219,15 +220,16 @@ With the cuts in place, ``plane.port`` with only the drain command and three res
 added timed out at 300 s (17,220,000 states explored), and without failure and loss
 it had not reached the case after 9,740,000 states. A reissued packet now returns to
 plane 0 only after it completes on plane 1, which makes the sequence longer. With one
-network message the case is found as listed under Results.
+network message the search ends, so the port register fix is checked without failure,
+loss or a second message in flight.
 
 Neither model covers the AHB crossing or reset.
 
 Results
 -------
 
-The three modes were run through ``formal/run.sh`` at the same time, each on 4
-threads.
+``formal/run.sh --strict`` and then ``formal/run.sh --fault`` were run on 4 threads,
+beside a placement run of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -239,34 +241,38 @@ threads.
    * - ``pipe``
      - passes
      - 6,230,886
-     - 255 s (244 s in ``--strict``)
+     - 229 s
    * - ``plane``
      - passes
      - 4,874,501
-     - 75 s (76 s in ``--strict``)
+     - 96 s
    * - ``plane.port``
-     - fails on the port register invariant, ``KNOWN`` by default and ``FAIL`` with ``--strict``
-     - 2,708,497 (1,431,232 in ``--strict``)
-     - 38 s (21 s)
+     - passes
+     - 4,455,908
+     - 75 s
    * - ``pipe.fault``
      - fails as required, debit overdraws the credit
-     - 91
+     - 64
      - 0 s
    * - ``plane.fault``
      - fails as required, slot retired for an undelivered packet
-     - 51
+     - 49
      - 0 s
+   * - ``plane.port.fault``
+     - fails as required, on the port register invariant
+     - 1,290,561
+     - 18 s
 
-The default run and ``--fault`` exit 0, and ``--strict`` exits 1 on the port register
-case. A failing run stops at the first violation, so its state count depends on the
-order in which the threads meet it. Run times were taken on a shared 15-core machine
-and vary with its load. The ``pipe`` run leaves 45 s of the limit.
+Both commands exit 0. A failing run stops at the first violation, so its state count
+depends on the order in which the threads meet it. Run times were taken on a shared
+15-core machine and vary with its load. Under a heavier load the ``pipe`` run has
+also timed out at 300 s, so its margin is small.
 
 Counterexamples
 ---------------
 
 The models found four faults in an earlier form of the specification. Each sequence
-below is also a bench test and a test of the reference model.
+below is also a test of the reference model, and the first three are bench tests.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +302,9 @@ below is also a bench test and a test of the reference model.
        past the word's tag, and the MAC then takes the word. Its ACK falls inside the
        current floor window and returns credit, and can acknowledge the newer packet
        that holds the same tag.
-     - Open, a listed weakness of the specification. Reported by ``plane.port``.
+     - Fixed by withholding the freed skid entries of a held word until it is taken.
+       ``plane.port`` passes, and ``plane.port.fault`` finds the case without the fix.
+       The trace is kept in ``tests/cases/m4_port_register_trace.txt``.
 
 Reference model
 ---------------
@@ -321,6 +329,7 @@ skipped intake cycle are not modelled, and the AHB crossing is reduced to the re
 of the configuration. A plane reaches down on the first cycle its ring is empty.
 
 ``model/test_model.py`` runs the findings R1 to R8 and P1 to P6 of the design review
-and the four counterexamples (30 tests, about 1 s). The test of the port register
-case passes because the model follows the specification: it checks that the held
-word's ACK returns credit once and marks the newer packet's slot.
+and the four counterexamples (30 tests, about 1 s). The reference model does not
+withhold the freed skid entries of a word held over a restore. Its test of the port
+register case still checks the earlier rule, under which the held word's ACK
+returns credit once and marks the newer packet's slot.

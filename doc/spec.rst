@@ -359,10 +359,14 @@ its tag lies between the floor and the tail, so credit for packets sent before t
 failure is not returned on top of the restored credit. Two laps are needed because
 an event may arrive until its slot has been reused twice.
 
-One case is not covered. A word that stands in the port register through several
-drains and restores, while its MAC does not take it, can be sent after the floor
-has lapsed, and its ACK then returns credit once. The plane-protocol model shows
-this sequence.
+A word that stands in the port register when its plane is restored was issued
+before the restore, so the floor refuses its credit too. It may stay there through
+further drains and restores while its MAC does not take it. From the restore until
+the word is taken, the dispatch returns no freed skid entry of that plane to the
+selection (see Dispatch), so at most ``2 * SKID_DEPTH - 1`` tags are issued on the
+plane after the word's own tag. The tail cannot come round to that tag again, and
+an ACK that keeps the arrival rule finds the word's tag outside the floor window
+and its slot retired or in flight with the other lap.
 
 Double delivery. A packet is delivered twice when it was taken by its plane's MAC
 (or stood in the port register when draining began) and its slot had not been
@@ -417,6 +421,13 @@ edge if the buffer is empty. When the plane enters draining, the port register k
 its word until taken and the words behind it are dropped; words that arrive at W
 while the plane is not up or suspect are dropped. Every word taken or dropped frees
 a skid entry for the selection's count.
+
+A word that is in the port register while its plane is restoring is held over the
+restore. Entries freed on the plane from then on are counted but not returned, and
+they are returned one a cycle from the cycle after that word is taken. The
+selection can then place ``SKID_DEPTH - 1`` words behind it, and no more through
+any number of later drains and restores. The words placed behind it are not sent
+before it, so no throughput is lost.
 
 A word taken at edge E frees its entry for the descriptor in X two edges later, so
 with a ready MAC a reservation lasts 5 cycles and one plane takes at most

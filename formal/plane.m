@@ -8,9 +8,9 @@ const
   INIT: 1;
   FLOOR_TAGS: 4;
   CUMULATIVE_ACK: false;
-  PORT_CHECK: false;
   RESTORES: 1;
   DRAIN_COMMAND: false;
+  KEEP_HELD_SPACE: true;
   FAILURE: true;
   LOSS: true;
 
@@ -80,6 +80,7 @@ var
   skid: array [plane_t] of array [skid_t] of word_t;
   host: array [packet_t] of host_t;
   net: array [net_t] of message_t;
+  withheld: array [plane_t] of 0..SKID;
   port_case: boolean;
   failed: boolean;
   restores: 0..RESTORES;
@@ -175,8 +176,7 @@ begin
   endif;
   if credit[p][conn_of(k)] < 1 then return false; endif;
   if tracker[p].count >= SLOTS then return false; endif;
-  if skid_count(p) >= SKID then return false; endif;
-  if !PORT_CHECK & port_tag_held(p, tracker[p].tail) then return false; endif;
+  if skid_count(p) + withheld[p] >= SKID then return false; endif;
   return !tag_referenced(p, tracker[p].tail);
 end;
 
@@ -201,14 +201,12 @@ begin
   endif;
 end;
 
--- a word held in the port register over a restore is the known weakness of the specification.
--- with PORT_CHECK its stale credit or the reuse of its tag sets port_case, which its own invariant
--- reports. without it the credit is withheld and the tag is not issued again, so that the rest of
--- the model is still checked
+-- a held word whose credit is allowed, or whose tag is issued again while it waits, sets
+-- port_case, which has an invariant of its own
 procedure return_credit(p: plane_t; k: packet_t; t: tag_t; stale: boolean; held: boolean);
 begin
-  if credit_allowed(p, t) & stale & held then
-    if PORT_CHECK then port_case := true; endif;
+  if credit_allowed(p, t) & held then
+    port_case := true;
   elsif credit_allowed(p, t) then
     assert !stale "credit of a packet sent before the restore returned";
     assert credit[p][conn_of(k)] < INIT "credit above its initial value";
@@ -223,9 +221,14 @@ begin
   tracker[p].drain_ptr := tracker[p].head;
   tracker[p].drain_stop := false;
   undefine tracker[p].drain_end;
-  -- the port register keeps its word, the entries behind it are dropped
+  -- the port register keeps its word, the entries behind it are dropped. a word held over
+  -- a restore keeps their space until it is taken
   for i: skid_t do
-    if i > 0 then undefine skid[p][i]; skid[p][i].valid := false; endif;
+    if i > 0 then
+      if KEEP_HELD_SPACE & skid[p][i].valid & skid[p][0].held then withheld[p] := withheld[p] + 1; endif;
+      undefine skid[p][i];
+      skid[p][i].valid := false;
+    endif;
   endfor;
 end;
 
@@ -234,7 +237,7 @@ end;
 procedure settle(p: plane_t);
 begin
   if tracker[p].count = 0 & !tracker[p].draining & !tracker[p].offer &
-     tracker[p].floor_count >= FLOOR_TAGS & skid_count(p) = 0 then
+     tracker[p].floor_count >= FLOOR_TAGS & skid_count(p) = 0 & withheld[p] = 0 then
     for n: net_t do
       if net[n].kind != M_NONE & net[n].kind != M_DOWN & net[n].plane = p then return; endif;
     endfor;
@@ -261,6 +264,7 @@ begin
     tracker[p].offer := false;
     tracker[p].floor_count := TAGS;
     for i: skid_t do undefine skid[p][i]; skid[p][i].valid := false; endfor;
+    withheld[p] := 0;
   endfor;
   for k: packet_t do
     undefine host[k];
@@ -320,6 +324,7 @@ begin
   m.stale := skid[p][0].stale;
   m.held := skid[p][0].held;
   net_put(m);
+  if skid[p][0].held then withheld[p] := 0; endif;
   for i: skid_t do
     if i < SKID - 1 then skid[p][i] := skid[p][i + 1]; endif;
   endfor;

@@ -15,23 +15,25 @@ mkdir -p "$build" || exit 1
 command -v rumur >/dev/null || { echo "FAIL rumur not installed (apt-get install rumur)"; exit 1; }
 command -v cc >/dev/null || { echo "FAIL no C compiler"; exit 1; }
 
-# run name, model, expectation (pass, fail or known) and sed edits of its constants
+# run name, model, expectation (pass, fail or known), sed edits of its constants and, for a
+# known weakness, the invariant that reports it
+# the port register runs need three commanded restores, and go without failure, loss or a
+# second network message so that the search ends in time
+port_edits="s/RESTORES: 1;/RESTORES: 3;/;s/DRAIN_COMMAND: false/DRAIN_COMMAND: true/;s/FAILURE: true/FAILURE: false/;s/LOSS: true/LOSS: false/;s/NET: 2;/NET: 1;/"
 runs=()
 if [ "$mode" = fault ]; then
   runs+=("pipe.fault|pipe|fail|s/NO_LATE_TERM: false/NO_LATE_TERM: true/")
   runs+=("plane.fault|plane|fail|s/CUMULATIVE_ACK: false/CUMULATIVE_ACK: true/")
+  runs+=("plane.port.fault|plane|fail|$port_edits;s/KEEP_HELD_SPACE: true/KEEP_HELD_SPACE: false/")
 else
   runs+=("pipe|pipe|pass|")
   runs+=("plane|plane|pass|")
-  # the port register case is a listed weakness, found by its own invariant with three commanded restores,
-  # without failure, loss or a second network message so that the search reaches it in time
-  runs+=("plane.port|plane|known|s/PORT_CHECK: false/PORT_CHECK: true/;s/RESTORES: 1;/RESTORES: 3;/;s/DRAIN_COMMAND: false/DRAIN_COMMAND: true/;s/FAILURE: true/FAILURE: false/;s/LOSS: true/LOSS: false/;s/NET: 2;/NET: 1;/")
+  runs+=("plane.port|plane|pass|$port_edits")
 fi
-known_invariant="port register word across restores returns no stale credit"
 
 status=0
 for run in "${runs[@]}"; do
-  IFS='|' read -r name model expect edits <<< "$run"
+  IFS='|' read -r name model expect edits known_invariant <<< "$run"
   sed "${edits:-}" "$here/$model.m" > "$build/$name.m"
 
   rumur --threads 4 --deadlock-detection stuck --pack-state off \
@@ -58,7 +60,7 @@ for run in "${runs[@]}"; do
     pass) [ "$result" = pass ] && verdict=PASS || verdict=FAIL ;;
     fail) [ "$result" = fail ] && verdict=PASS || verdict=FAIL ;;
     known)
-      if [ "$result" = fail ] && [[ "$reason" == *"$known_invariant"* ]]; then
+      if [ "$result" = fail ] && [ -n "$known_invariant" ] && [[ "$reason" == *"$known_invariant"* ]]; then
         [ $strict -eq 1 ] && verdict=FAIL || verdict=KNOWN
       elif [ "$result" = pass ]; then
         verdict=PASS

@@ -27,8 +27,10 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
   reg [2:0] tail;
   reg [2:0] fill;
   reg [3:0] pending;
+  reg stale;
 
   wire live = (state == 3'd0) | (state == 3'd1);
+  wire restoring = state == 3'd4;
   wire take = port_valid & port_ready;
   wire accept = insert & live;
   wire drop = insert & ~live;
@@ -95,20 +97,33 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
     end
   end
 
+  // word held over a restore
+  // while the port register keeps a word from before a restore, every freed entry is owed
+  // and not returned. the selection then cannot place more than SKID_DEPTH - 1 words on
+  // the plane until the word is taken, so the tail stays within a few tags of its tag and
+  // its ACK still falls before the credit floor.
+  always @(posedge clk) begin
+    if (rst)
+      stale <= 1'b0;
+    else
+      stale <= port_valid & ~take & (stale | restoring);
+  end
+
   // free pulses
   // drain start can free several entries in one cycle. the surplus waits in a counter
   // and leaves one pulse a cycle, so the selection never loses a reservation.
   wire [3:0] dropped_back = drain_start ? {1'b0, fill} : 4'd0;
   wire [3:0] freed = dropped_back + {3'd0, take} + {3'd0, drop};
   wire [3:0] owed = pending + freed;
+  wire release_one = ~stale & (owed != 4'd0);
 
   always @(posedge clk) begin
     if (rst) begin
       pending <= 4'd0;
       free <= 1'b0;
     end else begin
-      free <= owed != 4'd0;
-      pending <= owed - {3'd0, owed != 4'd0};
+      free <= release_one;
+      pending <= owed - {3'd0, release_one};
     end
   end
 
