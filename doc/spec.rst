@@ -330,17 +330,25 @@ of its map that is in flight with the matching lap. The head advances over
 acknowledged slots one a cycle, clearing them, and each advance frees a ring slot
 (a retire).
 
-An ACK takes two cycles in the tracker. In the first, its map is checked against
-head and tail and registered. In the second, the acknowledged bits are set. The
-delay cannot mark a newer occupant of a slot, because a slot in flight in the first
-cycle cannot be inserted again at the edge that ends it (the selection learns of the
-retire only after that edge), and an insert at the next edge wins over the mark. A
-word that the drain engine reads in the second cycle is not offered when the
-registered map covers it.
+An ACK takes three cycles in the tracker. In the first, its tag and map are
+registered beside the tracker, because the feedback unit drives all eight trackers
+across the die. In the second, the map is checked against head and tail and
+registered. In the third, the acknowledged bits are set. The delay cannot mark a
+newer occupant of a slot, because a slot in flight in the second cycle cannot be
+inserted again at the edge that ends it (the selection learns of the retire only
+after that edge), and an insert at the next edge wins over the mark. A word that the
+drain engine reads in the third cycle is not offered when the registered map covers
+it.
+
+The head's acknowledged bit is taken from registers loaded in the previous cycle
+with the next bits at the old head and the slot after it, and the last advance
+picks one of them. The head still advances one slot a cycle.
 
 Drain. When a plane enters draining, its drain engine walks the ring from head to
 tail through the macro's single port, in cycles without a tracker write. An
-acknowledged slot is skipped. Any other word is offered to the intake as a
+acknowledged slot is skipped. The engine acts on a slot in the second cycle after
+it reaches it, with the slot's acknowledged bit taken from a register, so it skips
+at most one slot every two cycles. Any other word is offered to the intake as a
 reissued descriptor, with its tag cleared and the plane in its mask. The tracker
 keeps the offer, unchanged, until it sees the grant, and never withdraws it. At the
 grant the slot is marked acknowledged if it still lies between head and tail, and the

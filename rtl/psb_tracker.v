@@ -28,7 +28,8 @@ module psb_tracker #(parameter PLANE = 0) (
 
   // insert stage
   // the tag and word are registered beside the ring before they are decoded, because the
-  // selection's W register drives all eight trackers across the die
+  // selection's W register drives all eight trackers across the die. word_q loads only on
+  // its own plane's insert, so synthesis cannot merge the eight copies into one.
   reg insert_q;
   reg [63:0] word_q;
 
@@ -40,7 +41,29 @@ module psb_tracker #(parameter PLANE = 0) (
   end
 
   always @(posedge clk) begin
-    word_q <= word;
+    if (insert)
+      word_q <= word;
+  end
+
+  // mark stage
+  // the feedback unit's mark register is across the die as well, so the mark is taken
+  // into a register of this plane before its map is checked
+  reg mark_in;
+  reg [8:0] mark_in_tag;
+  reg [23:0] mark_in_map;
+
+  always @(posedge clk) begin
+    if (rst)
+      mark_in <= 1'b0;
+    else
+      mark_in <= mark_valid;
+  end
+
+  always @(posedge clk) begin
+    if (mark_valid) begin
+      mark_in_tag <= mark_tag;
+      mark_in_map <= mark_map;
+    end
   end
 
 
@@ -53,6 +76,7 @@ module psb_tracker #(parameter PLANE = 0) (
   reg [255:0] acked;
 
   reg [8:0] drain_ptr;
+  reg [8:0] drain_depth;
   reg [8:0] drain_end;
   reg restore_drain;
   reg reading;
@@ -63,16 +87,24 @@ module psb_tracker #(parameter PLANE = 0) (
 
   // slots are inserted in tag order, so a tag is in flight with its lap exactly when it
   // lies in [head, tail). the in-flight and lap bits of a slot are therefore not stored.
-  wire advance = acked[head[7:0]] & (count != 9'd0);
+  // the head's bit comes from lookahead registers, which keeps the 256-bit read off the
+  // head and count updates.
+  reg head_acked;
+  reg following_acked;
+  wire advance = (retire ? following_acked : head_acked) & (count != 9'd0);
 
   // drain walk
+  // drain_depth follows drain_ptr - head in a register of its own, which keeps the
+  // subtraction off the grant and skip paths. the walk tests a slot's bit from a register
+  // loaded at the slot, so it waits one cycle after every move of drain_ptr.
+  reg drain_acked;
+  reg drain_moved;
   wire [7:0] drain_slot = drain_ptr[7:0];
-  wire [8:0] drain_depth = drain_ptr - head;
   wire walk = ~plane_live | restore_drain;
   wire [8:0] walk_end = plane_live ? drain_end : tail_q;
-  wire walk_more = walk & (drain_ptr != walk_end);
+  wire walk_more = walk & ~drain_moved & (drain_ptr != walk_end);
   wire slot_held = drain_depth < count;
-  wire slot_live = slot_held & ~acked[drain_slot];
+  wire slot_live = slot_held & ~drain_acked;
   wire seeking = ~rq_valid & ~reading;
   wire drain_skip = seeking & walk_more & ~slot_live;
   wire drain_read = seeking & walk_more & slot_live & ~insert_q;
@@ -82,15 +114,15 @@ module psb_tracker #(parameter PLANE = 0) (
   wire granted = rq_valid & rq_grant;
   wire granted_held = granted & slot_held;
 
-  // mark decode, first cycle
+  // mark check
   // the map is shifted by the low three tag bits into a 32-bit window that starts on a
   // group of eight slots, and each group then takes one of four window bytes.
-  wire [31:0] window = {8'd0, mark_map} << mark_tag[2:0];
+  wire [31:0] window = {8'd0, mark_in_map} << mark_in_tag[2:0];
 
   // the window bits in flight form one interval [low, high). its ends are taken against
   // the window base, so the subtractions are six bits wide and run beside the shift.
-  wire [8:0] window_lag = {head[8:3] - mark_tag[8:3], head[2:0]};
-  wire [8:0] window_room = {tail_q[8:3] - mark_tag[8:3], tail_q[2:0]};
+  wire [8:0] window_lag = {head[8:3] - mark_in_tag[8:3], head[2:0]};
+  wire [8:0] window_room = {tail_q[8:3] - mark_in_tag[8:3], tail_q[2:0]};
   wire behind = (window_lag != 9'd0) & (window_lag <= 9'd256);
   wire beyond = ~behind & (window_room > 9'd256);
   wire [5:0] lag_limit = (window_lag < 9'd32) ? window_lag[5:0] : 6'd32;
@@ -118,17 +150,17 @@ module psb_tracker #(parameter PLANE = 0) (
     if (rst)
       mark_pending <= 1'b0;
     else
-      mark_pending <= mark_valid;
+      mark_pending <= mark_in;
   end
 
   always @(posedge clk) begin
-    if (mark_valid) begin
-      mark_base <= mark_tag[8:3];
+    if (mark_in) begin
+      mark_base <= mark_in_tag[8:3];
       mark_window <= live_window;
     end
   end
 
-  // mark decode, second cycle
+  // mark apply
   wire [31:0] group_first = {31'd0, mark_pending} << mark_base[4:0];
   wire [8:0] drain_offset = {drain_ptr[8:3] - mark_base, drain_ptr[2:0]};
   wire drain_marked = mark_pending & (drain_offset < 9'd32) & mark_window[drain_offset[4:0]];
@@ -140,7 +172,8 @@ module psb_tracker #(parameter PLANE = 0) (
   wire [15:0] grant_low = 16'd1 << drain_slot[3:0];
 
   wire [255:0] slot_insert;
-  wire [255:0] slot_ack;
+  wire [255:0] slot_marked;
+  wire [255:0] slot_taken;
 
   genvar g;
   genvar b;
@@ -154,18 +187,56 @@ module psb_tracker #(parameter PLANE = 0) (
                       (group_first[(g + 29) % 32] & mark_window[24 + b]);
         wire taken = grant_high[SLOT / 16] & grant_low[SLOT % 16];
         assign slot_insert[SLOT] = insert_high[SLOT / 16] & insert_low[SLOT % 16];
-        assign slot_ack[SLOT] = marked | taken;
+        assign slot_marked[SLOT] = marked;
+        assign slot_taken[SLOT] = taken;
       end
     end
   endgenerate
 
   // acknowledged bits
   // a retired slot keeps its bit. it is outside [head, tail) until its next insert clears it.
+  // the lookahead reads take the grant from a compare, so its decode stays off their muxes.
+  wire [255:0] acked_early = ~slot_insert & (acked | slot_marked);
+  wire [255:0] acked_next = acked_early | (~slot_insert & slot_taken);
+
   always @(posedge clk) begin
     if (rst)
       acked <= 256'd0;
     else
-      acked <= ~slot_insert & (acked | slot_ack);
+      acked <= acked_next;
+  end
+
+  // retire lookahead
+  // the bits at head and head + 1 are read from one three-bit window at the old head.
+  // retire, the last advance, picks one of them.
+  wire [2:0] windows [0:127];
+
+  genvar w;
+  generate
+    for (w = 0; w < 128; w = w + 1) begin : head_window
+      if (w == 127) begin : last
+        assign windows[w] = {acked_early[0], acked_early[255:254]};
+      end else begin : inner
+        assign windows[w] = acked_early[2 * w +: 3];
+      end
+    end
+  endgenerate
+
+  wire [2:0] window_at_head = windows[head[7:1]];
+  wire [7:0] following_slot = head[7:0] + 8'd1;
+  wire head_taken = granted_held & (drain_slot == head[7:0]) &
+                    ~(insert_q & (insert_tag[7:0] == head[7:0]));
+  wire following_taken = granted_held & (drain_slot == following_slot) &
+                         ~(insert_q & (insert_tag[7:0] == following_slot));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_acked <= 1'b0;
+      following_acked <= 1'b0;
+    end else begin
+      head_acked <= (head[0] ? window_at_head[1] : window_at_head[0]) | head_taken;
+      following_acked <= (head[0] ? window_at_head[2] : window_at_head[1]) | following_taken;
+    end
   end
 
   // ring pointers
@@ -224,26 +295,55 @@ module psb_tracker #(parameter PLANE = 0) (
     end
   end
 
+  wire drain_load = seeking & ~walk;
+  wire drain_step = granted | drain_skip;
+  wire [8:0] depth_up = drain_depth + 9'd1;
+  wire [8:0] depth_down = drain_depth - 9'd1;
+
+  wire [8:0] drain_ptr_next = drain_load ? head : drain_step ? drain_ptr + 9'd1 : drain_ptr;
+
+  // the acked read has a pointer copy of its own, kept inverted so that synthesis does not
+  // merge it with drain_ptr. a grant moves the pointer, so the read needs no grant term.
+  reg [7:0] drain_select_n;
+
   always @(posedge clk) begin
     if (rst) begin
       drain_ptr <= 9'd0;
+      drain_select_n <= 8'hff;
+      drain_acked <= 1'b0;
+      drain_moved <= 1'b1;
+    end else begin
+      drain_ptr <= drain_ptr_next;
+      drain_select_n <= ~drain_ptr_next[7:0];
+      drain_acked <= acked_early[~drain_select_n];
+      drain_moved <= drain_load | drain_step;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      drain_depth <= 9'd0;
+    else if (drain_load)
+      drain_depth <= {9{advance}};
+    else if (drain_step & ~advance)
+      drain_depth <= depth_up;
+    else if (~drain_step & advance)
+      drain_depth <= depth_down;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
       reading <= 1'b0;
       rq_valid <= 1'b0;
       rq_mask_en <= 1'b0;
     end else begin
       rq_mask_en <= ~plane_live;
       if (rq_valid) begin
-        if (granted) begin
+        if (granted)
           rq_valid <= 1'b0;
-          drain_ptr <= drain_ptr + 9'd1;
-        end
       end else if (reading) begin
         reading <= 1'b0;
         rq_valid <= slot_live & ~drain_marked;
-      end else if (~walk) begin
-        drain_ptr <= head;
-      end else if (drain_skip) begin
-        drain_ptr <= drain_ptr + 9'd1;
       end else if (drain_read) begin
         reading <= 1'b1;
       end
