@@ -219,3 +219,26 @@ Cases found on the netlist and the layout
        cells). Run signoff-4 misses setup by nearly as much in the trackers, the
        intake entries and selection, so the change waits for a fix of those.
      - signoff slack (fails)
+   * - G3
+     - serious
+     - Run signoff-4 misses setup at SS at 489 endpoints of the trackers, by up to
+       64.2 ps. On placement with the flow SDC, 770 tracker endpoints fail, worst
+       -76.1 ps. Each worst path reads one of the 256 acknowledged bits through a mux
+       whose select is a pointer with a deep buffer tree, and then updates that
+       pointer: ``drain_ptr`` to ``drain_ptr``, and ``head`` to ``head`` and
+       ``count``. The grant into the acknowledged bits also waited on the 9-bit
+       compare of ``drain_ptr - head`` with ``count``. Synthesis had merged the eight
+       trackers' ``word_q`` into one register, so the insert decode started across the
+       die.
+     - The head's and the drain walk's acknowledged bits come from lookahead
+       registers, loaded from the stored bits with this cycle's insert, mark and grant
+       added by compares. ``drain_depth`` is a register of its own, the mark is
+       registered beside each tracker (an ACK now takes three cycles there), and
+       ``word_q`` loads only on its own plane's insert. The walk acts on a slot in the
+       second cycle after reaching it. The change adds 4,771 cells (76,233 after
+       synthesis, against 71,462).
+     - All bench runs (pass, figures unchanged). On placement two tracker endpoints
+       still fail, worst -32.2 ps (``drain_select_n`` to ``drain_acked``, the select
+       tree of the walk's read), and 98 acknowledged bits fail on paths from
+       ``test_mode``, which the function mode holds at 0. Not yet measured after the
+       clock tree.

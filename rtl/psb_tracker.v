@@ -172,8 +172,7 @@ module psb_tracker #(parameter PLANE = 0) (
   wire [15:0] grant_low = 16'd1 << drain_slot[3:0];
 
   wire [255:0] slot_insert;
-  wire [255:0] slot_marked;
-  wire [255:0] slot_taken;
+  wire [255:0] slot_ack;
 
   genvar g;
   genvar b;
@@ -187,24 +186,43 @@ module psb_tracker #(parameter PLANE = 0) (
                       (group_first[(g + 29) % 32] & mark_window[24 + b]);
         wire taken = grant_high[SLOT / 16] & grant_low[SLOT % 16];
         assign slot_insert[SLOT] = insert_high[SLOT / 16] & insert_low[SLOT % 16];
-        assign slot_marked[SLOT] = marked;
-        assign slot_taken[SLOT] = taken;
+        assign slot_ack[SLOT] = marked | taken;
       end
     end
   endgenerate
 
   // acknowledged bits
   // a retired slot keeps its bit. it is outside [head, tail) until its next insert clears it.
-  // the lookahead reads take the grant from a compare, so its decode stays off their muxes.
-  wire [255:0] acked_early = ~slot_insert & (acked | slot_marked);
-  wire [255:0] acked_next = acked_early | (~slot_insert & slot_taken);
-
   always @(posedge clk) begin
     if (rst)
       acked <= 256'd0;
     else
-      acked <= acked_next;
+      acked <= ~slot_insert & (acked | slot_ack);
   end
+
+  // lookahead reads
+  // they read the stored bits and add this cycle's insert, mark and grant at the slot read
+  // by compares, so that none of the 256-slot decodes sits in front of their muxes
+  function mark_hits;
+    input [7:0] slot;
+    input [4:0] base;
+    input [31:0] map;
+    reg [4:0] distance;
+    begin
+      distance = slot[7:3] - base;
+      mark_hits = (distance < 5'd4) & map[{distance[1:0], slot[2:0]}];
+    end
+  endfunction
+
+  function acked_after;
+    input stored;
+    input [7:0] slot;
+    input grant_here;
+    begin
+      acked_after = ~(insert_q & (insert_tag[7:0] == slot)) &
+                    (stored | (mark_pending & mark_hits(slot, mark_base[4:0], mark_window)) | grant_here);
+    end
+  endfunction
 
   // retire lookahead
   // the bits at head and head + 1 are read from one three-bit window at the old head.
@@ -215,27 +233,26 @@ module psb_tracker #(parameter PLANE = 0) (
   generate
     for (w = 0; w < 128; w = w + 1) begin : head_window
       if (w == 127) begin : last
-        assign windows[w] = {acked_early[0], acked_early[255:254]};
+        assign windows[w] = {acked[0], acked[255:254]};
       end else begin : inner
-        assign windows[w] = acked_early[2 * w +: 3];
+        assign windows[w] = acked[2 * w +: 3];
       end
     end
   endgenerate
 
   wire [2:0] window_at_head = windows[head[7:1]];
   wire [7:0] following_slot = head[7:0] + 8'd1;
-  wire head_taken = granted_held & (drain_slot == head[7:0]) &
-                    ~(insert_q & (insert_tag[7:0] == head[7:0]));
-  wire following_taken = granted_held & (drain_slot == following_slot) &
-                         ~(insert_q & (insert_tag[7:0] == following_slot));
+  wire head_stored = head[0] ? window_at_head[1] : window_at_head[0];
+  wire following_stored = head[0] ? window_at_head[2] : window_at_head[1];
 
   always @(posedge clk) begin
     if (rst) begin
       head_acked <= 1'b0;
       following_acked <= 1'b0;
     end else begin
-      head_acked <= (head[0] ? window_at_head[1] : window_at_head[0]) | head_taken;
-      following_acked <= (head[0] ? window_at_head[2] : window_at_head[1]) | following_taken;
+      head_acked <= acked_after(head_stored, head[7:0], granted_held & (drain_slot == head[7:0]));
+      following_acked <= acked_after(following_stored, following_slot,
+                                     granted_held & (drain_slot == following_slot));
     end
   end
 
@@ -315,7 +332,7 @@ module psb_tracker #(parameter PLANE = 0) (
     end else begin
       drain_ptr <= drain_ptr_next;
       drain_select_n <= ~drain_ptr_next[7:0];
-      drain_acked <= acked_early[~drain_select_n];
+      drain_acked <= acked_after(acked[~drain_select_n], drain_slot, 1'b0);
       drain_moved <= drain_load | drain_step;
     end
   end
