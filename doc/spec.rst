@@ -371,7 +371,7 @@ A word that stands in the port register when its plane is restored was issued
 before the restore, so the floor refuses its credit too. It may stay there through
 further drains and restores while its MAC does not take it. From the restore until
 the word is taken, the dispatch returns no freed skid entry of that plane to the
-selection (see Dispatch), so at most ``2 * SKID_DEPTH - 1`` tags are issued on the
+selection (see Dispatch), so at most ``2 * SKID_DEPTH - 2`` tags are issued on the
 plane after the word's own tag. The tail cannot come round to that tag again, and
 an ACK that keeps the arrival rule finds the word's tag outside the floor window
 and its slot retired or in flight with the other lap.
