@@ -240,5 +240,7 @@ Cases found on the netlist and the layout
      - All bench runs (pass, figures unchanged). On placement two tracker endpoints
        still fail, worst -32.2 ps (``drain_select_n`` to ``drain_acked``, the select
        tree of the walk's read), and 98 acknowledged bits fail on paths from
-       ``test_mode``, which the function mode holds at 0. Not yet measured after the
-       clock tree.
+       ``test_mode``, which the function mode holds at 0. After the clock tree no
+       tracker endpoint fails, and the worst is +3.0 ps (``u_health.state`` to
+       ``drain_select_n``, the plane state through the walk's pointer load), short
+       of the +40 ps that routing needs.
