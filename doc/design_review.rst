@@ -172,8 +172,14 @@ Cases found by the protocol models
      - minor
      - A word held in the port register through several drains and restores is sent
        after the floor has lapsed, and its ACK returns credit once.
-     - None yet. The specification lists the case.
-     - plane-protocol model with ``--strict`` (fails, as expected)
+     - From the restore until the held word is taken, its dispatch returns no freed
+       skid entry, so the tail stays within ``2 * SKID_DEPTH - 1`` tags of the word's
+       tag and the floor refuses its credit. The word is not dropped, because a
+       raised plane port must hold its word until it is taken. A restore epoch on
+       the word would not help either, because an ACK carries only the tag.
+     - plane-protocol model, run ``plane.port`` (passes) and ``plane.port.fault``
+       without the fix (fails); bench test from ``tests/cases/m4_port_register_trace.txt``
+       (not yet written)
 
 Cases found on the netlist and the layout
 -----------------------------------------
@@ -258,3 +264,28 @@ Cases found on the netlist and the layout
      - bench runs ``test=workload`` with seeds 1 to 5 and ``test=rate`` (1000
        selections per kcycle, pass); ``test=worst`` (pass, unchanged); seeds 54 and
        92 of 1 to 120 still give 999 (open)
+   * - G5
+     - serious
+     - Run signoff-4 misses setup at SS at 489 endpoints of the trackers, by up to
+       64.2 ps. On placement with the flow SDC, 770 tracker endpoints fail, worst
+       -76.1 ps. Each worst path reads one of the 256 acknowledged bits through a mux
+       whose select is a pointer with a deep buffer tree, and then updates that
+       pointer: ``drain_ptr`` to ``drain_ptr``, and ``head`` to ``head`` and
+       ``count``. The grant into the acknowledged bits also waited on the 9-bit
+       compare of ``drain_ptr - head`` with ``count``. Synthesis had merged the eight
+       trackers' ``word_q`` into one register, so the insert decode started across the
+       die.
+     - The head's and the drain walk's acknowledged bits come from lookahead
+       registers, loaded from the stored bits with this cycle's insert, mark and grant
+       added by compares. ``drain_depth`` is a register of its own, the mark is
+       registered beside each tracker (an ACK now takes three cycles there), and
+       ``word_q`` loads only on its own plane's insert. The walk acts on a slot in the
+       second cycle after reaching it. The change adds 4,771 cells (76,233 after
+       synthesis, against 71,462).
+     - All bench runs (pass, figures unchanged). On placement two tracker endpoints
+       still fail, worst -32.2 ps (``drain_select_n`` to ``drain_acked``, the select
+       tree of the walk's read), and 98 acknowledged bits fail on paths from
+       ``test_mode``, which the function mode holds at 0. After the clock tree no
+       tracker endpoint fails, and the worst is +3.0 ps (``u_health.state`` to
+       ``drain_select_n``, the plane state through the walk's pointer load), short
+       of the +40 ps that routing needs.

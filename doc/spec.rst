@@ -345,17 +345,25 @@ of its map that is in flight with the matching lap. The head advances over
 acknowledged slots one a cycle, clearing them, and each advance frees a ring slot
 (a retire).
 
-An ACK takes two cycles in the tracker. In the first, its map is checked against
-head and tail and registered. In the second, the acknowledged bits are set. The
-delay cannot mark a newer occupant of a slot, because a slot in flight in the first
-cycle cannot be inserted again at the edge that ends it (the selection learns of the
-retire only after that edge), and an insert at the next edge wins over the mark. A
-word that the drain engine reads in the second cycle is not offered when the
-registered map covers it.
+An ACK takes three cycles in the tracker. In the first, its tag and map are
+registered beside the tracker, because the feedback unit drives all eight trackers
+across the die. In the second, the map is checked against head and tail and
+registered. In the third, the acknowledged bits are set. The delay cannot mark a
+newer occupant of a slot, because a slot in flight in the second cycle cannot be
+inserted again at the edge that ends it (the selection learns of the retire only
+after that edge), and an insert at the next edge wins over the mark. A word that the
+drain engine reads in the third cycle is not offered when the registered map covers
+it.
+
+The head's acknowledged bit is taken from registers loaded in the previous cycle
+with the next bits at the old head and the slot after it, and the last advance
+picks one of them. The head still advances one slot a cycle.
 
 Drain. When a plane enters draining, its drain engine walks the ring from head to
 tail through the macro's single port, in cycles without a tracker write. An
-acknowledged slot is skipped. Any other word is offered to the intake as a
+acknowledged slot is skipped. The engine acts on a slot in the second cycle after
+it reaches it, with the slot's acknowledged bit taken from a register, so it skips
+at most one slot every two cycles. Any other word is offered to the intake as a
 reissued descriptor, with its tag cleared and the plane in its mask. The tracker
 keeps the offer, unchanged, until it sees the grant, and never withdraws it. At the
 grant the slot is marked acknowledged if it still lies between head and tail, and the
@@ -374,10 +382,14 @@ its tag lies between the floor and the tail, so credit for packets sent before t
 failure is not returned on top of the restored credit. Two laps are needed because
 an event may arrive until its slot has been reused twice.
 
-One case is not covered. A word that stands in the port register through several
-drains and restores, while its MAC does not take it, can be sent after the floor
-has lapsed, and its ACK then returns credit once. The plane-protocol model shows
-this sequence.
+A word that stands in the port register when its plane is restored was issued
+before the restore, so the floor refuses its credit too. It may stay there through
+further drains and restores while its MAC does not take it. From the restore until
+the word is taken, the dispatch returns no freed skid entry of that plane to the
+selection (see Dispatch), so at most ``2 * SKID_DEPTH - 2`` tags are issued on the
+plane after the word's own tag. The tail cannot come round to that tag again, and
+an ACK that keeps the arrival rule finds the word's tag outside the floor window
+and its slot retired or in flight with the other lap.
 
 Double delivery. A packet is delivered twice when it was taken by its plane's MAC
 (or stood in the port register when draining began) and its slot had not been
@@ -432,6 +444,13 @@ edge if the buffer is empty. When the plane enters draining, the port register k
 its word until taken and the words behind it are dropped; words that arrive at W
 while the plane is not up or suspect are dropped. Every word taken or dropped frees
 a skid entry for the selection's count.
+
+A word that is in the port register while its plane is restoring is held over the
+restore. Entries freed on the plane from then on are counted but not returned, and
+they are returned one a cycle from the cycle after that word is taken. The
+selection can then place ``SKID_DEPTH - 1`` words behind it, and no more through
+any number of later drains and restores. The words placed behind it are not sent
+before it, so no throughput is lost.
 
 A word taken at edge E frees its entry for the descriptor in X two edges later, so
 with a ready MAC a reservation lasts 5 cycles and one plane takes at most
