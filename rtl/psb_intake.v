@@ -119,6 +119,7 @@ module psb_intake (
   reg [3:0] staged_entry;
   reg [54:0] staged_desc;
   reg [7:0] staged_mask;
+  wire [15:0] staged_onehot = {15'd0, staged} << staged_entry;
 
   // source select for the intake register
   wire free_exists = ~&valid;
@@ -160,10 +161,17 @@ module psb_intake (
   wire [54:0] reissue_desc = rq_word[rq_plane*55 +: 55];
   wire [7:0] reissue_mask = {7'd0, rq_mask_en[rq_plane]} << rq_plane;
   wire [7:0] grant_next = {7'd0, capture} << rq_plane;
-  wire [54:0] alloc_desc = capture ? reissue_desc : skid_head;
-  wire [7:0] alloc_mask = capture ? reissue_mask : 8'd0;
-  wire [54:0] next_desc = take_staged ? staged_desc : take_retry ? retry_desc : skid_head;
-  wire [7:0] next_mask = (take_staged ? staged_mask : take_retry ? retry_mask : 8'd0) & ~plane_up;
+  wire [54:0] next_desc = staged ? staged_desc : (|candidate) ? retry_desc : skid_head;
+  wire [7:0] next_mask = (staged ? staged_mask : (|candidate) ? retry_mask : 8'd0) & ~plane_up;
+
+  // table write
+  // a reissued word reaches its entry from the staging register as it enters the
+  // intake register, and a new one is written into the free entry every cycle.
+  // nothing reads a free entry, and the staged entry's wake compare uses the
+  // staging register until then.
+  wire [15:0] table_write = staged ? staged_onehot : free_pick;
+  wire [54:0] table_write_desc = staged ? staged_desc : skid_head;
+  wire [7:0] table_write_mask = staged ? staged_mask : 8'd0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -199,44 +207,44 @@ module psb_intake (
       i_entry <= 4'd0;
     end else begin
       i_valid <= take_any;
-      if (take_staged)
-        i_entry <= staged_entry;
-      else if (take_retry)
-        i_entry <= retry_index;
-      else if (take_new)
-        i_entry <= free_index;
+      i_entry <= staged ? staged_entry : (|candidate) ? retry_index : free_index;
     end
   end
 
+  // the stage behind reads these only with i_valid, so they load every cycle
   always @(posedge clk) begin
-    if (take_any) begin
-      i_desc <= next_desc;
-      i_mask <= next_mask;
-      i_macro <= ^next_desc[54:46];
-      i_row <= next_desc[53:47];
-      i_half <= next_desc[46];
-      i_debit <= {1'b0, next_desc[45:38]} + {8'd0, |next_desc[37:32]};
-    end
+    i_desc <= next_desc;
+    i_mask <= next_mask;
+    i_macro <= ^next_desc[54:46];
+    i_row <= next_desc[53:47];
+    i_half <= next_desc[46];
+    i_debit <= {1'b0, next_desc[45:38]} + {8'd0, |next_desc[37:32]};
   end
 
   // last allocation, for the blocker load
+  // a reissued word is in the staging register in the cycle after its allocation
   reg alloc_load;
+  reg alloc_staged;
   reg [3:0] alloc_entry;
-  reg [8:0] alloc_conn;
+  reg [8:0] alloc_new_conn;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       alloc_load <= 1'b0;
-    else
+      alloc_staged <= 1'b0;
+    end else begin
       alloc_load <= take_alloc;
-  end
-
-  always @(posedge clk) begin
-    if (take_alloc) begin
-      alloc_entry <= free_index;
-      alloc_conn <= alloc_desc[54:46];
+      alloc_staged <= capture;
     end
   end
+
+  always @(posedge clk) begin
+    alloc_entry <= free_index;
+    alloc_new_conn <= skid_head[54:46];
+  end
+
+  wire [8:0] alloc_conn = alloc_staged ? staged_desc[54:46] : alloc_new_conn;
+  wire staged_hit = credit_wake & (staged_desc[54:46] == credit_wake_conn);
 
   // outcome and wake events
   wire [15:0] w_onehot = {15'd0, w_valid} << w_entry;
@@ -272,7 +280,7 @@ module psb_intake (
       reg wake_on_space;
       reg space_seen;
 
-      wire credit_hit = credit_wake & (desc[54:46] == credit_wake_conn);
+      wire credit_hit = staged_onehot[g] ? staged_hit : credit_wake & (desc[54:46] == credit_wake_conn);
       wire blocker_freed = |(blockers & free_onehot);
       wire event_wake = credit_hit | any_plane_up | blocker_freed;
 
@@ -283,13 +291,13 @@ module psb_intake (
       assign unblocked[g] = ~|blockers;
 
       always @(posedge clk) begin
-        if (alloc_onehot[g])
-          desc <= alloc_desc;
+        if (table_write[g])
+          desc <= table_write_desc;
       end
 
       always @(posedge clk) begin
-        if (alloc_onehot[g])
-          mask <= alloc_mask & ~plane_up;
+        if (table_write[g])
+          mask <= table_write_mask & ~plane_up;
         else
           mask <= mask & ~plane_up;
       end
@@ -308,7 +316,7 @@ module psb_intake (
           woken[g] <= 1'b0;
           space_seen <= 1'b0;
           wake_on_space <= 1'b0;
-        end else if (alloc_onehot[g] | retry_onehot[g]) begin
+        end else if (~valid[g] | retry_onehot[g]) begin
           woken[g] <= 1'b0;
           space_seen <= 1'b0;
         end else if (park_onehot[g]) begin
@@ -324,6 +332,8 @@ module psb_intake (
   endgenerate
 
   // age matrix: older[a*16+b] is set when entry a was allocated before b
+  // the free entry is marked newest every cycle, so the mark does not wait for
+  // the allocation decision and is already in place when the entry is taken
   generate
     for (g = 0; g < 16; g = g + 1) begin : age_row
       assign older[g*16+g] = 1'b0;
@@ -331,9 +341,9 @@ module psb_intake (
         reg first;
 
         always @(posedge clk) begin
-          if (alloc_onehot[g])
+          if (free_pick[g])
             first <= 1'b0;
-          else if (alloc_onehot[h])
+          else if (free_pick[h])
             first <= 1'b1;
         end
 
