@@ -23,7 +23,7 @@ module psb_intake (
   output reg i_macro,
   output reg [6:0] i_row,
   output reg i_half,
-  output reg [8:0] i_debit,
+  output [8:0] i_debit,
   input s_valid,
   input [3:0] s_entry,
   input x_valid,
@@ -83,6 +83,7 @@ module psb_intake (
   reg [15:0] woken;
   wire [16*55-1:0] table_desc;
   wire [16*8-1:0] table_mask;
+  wire [15:0] table_macro;
   wire [16*16-1:0] table_blockers;
   wire [16*16-1:0] older;
   wire [15:0] candidate;
@@ -141,6 +142,7 @@ module psb_intake (
   reg [3:0] retry_index;
   reg [54:0] retry_desc;
   reg [7:0] retry_mask;
+  reg retry_macro;
   integer slot;
 
   always @* begin
@@ -148,6 +150,7 @@ module psb_intake (
     retry_index = 4'd0;
     retry_desc = 55'd0;
     retry_mask = 8'd0;
+    retry_macro = 1'b0;
     for (slot = 0; slot < 16; slot = slot + 1) begin
       if (free_pick[slot])
         free_index = slot[3:0];
@@ -155,6 +158,7 @@ module psb_intake (
         retry_index = slot[3:0];
       retry_desc = retry_desc | ({55{retry_pick[slot]}} & table_desc[slot*55 +: 55]);
       retry_mask = retry_mask | ({8{retry_pick[slot]}} & table_mask[slot*8 +: 8]);
+      retry_macro = retry_macro | (retry_pick[slot] & table_macro[slot]);
     end
   end
 
@@ -172,6 +176,11 @@ module psb_intake (
   wire [15:0] table_write = staged ? staged_onehot : free_pick;
   wire [54:0] table_write_desc = staged ? staged_desc : skid_head;
   wire [7:0] table_write_mask = staged ? staged_mask : 8'd0;
+
+  // the macro bit is kept in the table, so no parity follows the retry mux
+  wire staged_macro = ^staged_desc[54:46];
+  wire skid_macro = ^skid_head[54:46];
+  wire table_write_macro = staged ? staged_macro : skid_macro;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -215,11 +224,13 @@ module psb_intake (
   always @(posedge clk) begin
     i_desc <= next_desc;
     i_mask <= next_mask;
-    i_macro <= ^next_desc[54:46];
+    i_macro <= staged ? staged_macro : (|candidate) ? retry_macro : skid_macro;
     i_row <= next_desc[53:47];
     i_half <= next_desc[46];
-    i_debit <= {1'b0, next_desc[45:38]} + {8'd0, |next_desc[37:32]};
   end
+
+  // the debit is first registered at R, so it is added after the intake register
+  assign i_debit = {1'b0, i_desc[45:38]} + {8'd0, |i_desc[37:32]};
 
   // last allocation, for the blocker load
   // a reissued word is in the staging register in the cycle after its allocation
@@ -276,6 +287,7 @@ module psb_intake (
     for (g = 0; g < 16; g = g + 1) begin : entry
       reg [54:0] desc;
       reg [7:0] mask;
+      reg macro;
       reg [15:0] blockers;
       reg wake_on_space;
       reg space_seen;
@@ -286,13 +298,16 @@ module psb_intake (
 
       assign table_desc[g*55 +: 55] = desc;
       assign table_mask[g*8 +: 8] = mask;
+      assign table_macro[g] = macro;
       assign table_blockers[g*16 +: 16] = blockers;
       assign conn_match[g] = desc[54:46] == alloc_conn;
       assign unblocked[g] = ~|blockers;
 
       always @(posedge clk) begin
-        if (table_write[g])
+        if (table_write[g]) begin
           desc <= table_write_desc;
+          macro <= table_write_macro;
+        end
       end
 
       always @(posedge clk) begin
