@@ -301,7 +301,7 @@ module psb_intake (
       assign table_macro[g] = macro;
       assign table_blockers[g*16 +: 16] = blockers;
       assign conn_match[g] = desc[54:46] == alloc_conn;
-      assign unblocked[g] = ~|blockers;
+      assign unblocked[g] = ~|(blockers & parked);
 
       always @(posedge clk) begin
         if (table_write[g]) begin
@@ -368,7 +368,7 @@ module psb_intake (
     end
   endgenerate
 
-  // oldest woken parked entry with no blocker left
+  // oldest woken parked entry with no older one of its connection still parked
   assign candidate = valid & parked & woken & unblocked;
 
   generate
