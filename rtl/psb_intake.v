@@ -100,20 +100,14 @@ module psb_intake (
   reg [7:0] grant;
   wire [7:0] offer_open = offer & ~offer_granted;
 
-  reg [2:0] rr_next;
-  reg [2:0] rq_plane;
-  reg [2:0] rq_offset;
-  integer step;
-
-  always @* begin
-    rq_plane = rr_next;
-    rq_offset = 3'd0;
-    for (step = 7; step >= 0; step = step - 1) begin
-      rq_offset = step[2:0];
-      if (offer_open[rr_next + rq_offset])
-        rq_plane = rr_next + rq_offset;
-    end
-  end
+  // round robin over planes
+  // rr_above holds the planes after the last granted one. the first open offer
+  // among them wins, else the first open offer of all.
+  reg [7:0] rr_above;
+  wire [7:0] open_above = offer_open & rr_above;
+  wire [7:0] first_above = open_above & ~(open_above - 8'd1);
+  wire [7:0] first_open = offer_open & ~(offer_open - 8'd1);
+  wire [7:0] rq_pick = (|open_above) ? first_above : first_open;
 
   // reissue staging register
   reg staged;
@@ -162,9 +156,17 @@ module psb_intake (
     end
   end
 
-  wire [54:0] reissue_desc = rq_word[rq_plane*55 +: 55];
-  wire [7:0] reissue_mask = {7'd0, rq_mask_en[rq_plane]} << rq_plane;
-  wire [7:0] grant_next = {7'd0, capture} << rq_plane;
+  reg [54:0] reissue_desc;
+  integer plane;
+
+  always @* begin
+    reissue_desc = 55'd0;
+    for (plane = 0; plane < 8; plane = plane + 1)
+      reissue_desc = reissue_desc | ({55{rq_pick[plane]}} & rq_word[plane*55 +: 55]);
+  end
+
+  wire [7:0] reissue_mask = rq_pick & rq_mask_en;
+  wire [7:0] grant_next = {8{capture}} & rq_pick;
   wire [54:0] next_desc = staged ? staged_desc : (|candidate) ? retry_desc : skid_head;
   wire [7:0] next_mask = (staged ? staged_mask : (|candidate) ? retry_mask : 8'd0) & ~plane_up;
 
@@ -187,14 +189,14 @@ module psb_intake (
       offer <= 8'd0;
       offer_granted <= 8'd0;
       grant <= 8'd0;
-      rr_next <= 3'd0;
+      rr_above <= 8'hff;
       staged <= 1'b0;
     end else begin
       offer <= rq_valid;
       offer_granted <= (offer_granted & offer) | grant_next;
       grant <= grant_next;
       if (capture)
-        rr_next <= rq_plane + 3'd1;
+        rr_above <= ~(rq_pick | (rq_pick - 8'd1));
       staged <= capture | (staged & ~take_staged);
     end
   end
@@ -267,6 +269,7 @@ module psb_intake (
   // blockers are written the cycle after allocation, from registered
   // state, so every other valid entry is older than the new one
   wire [15:0] same_conn = conn_match & valid & ~blocker_load & ~free_onehot;
+  wire [15:0] parked_next = (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -275,7 +278,7 @@ module psb_intake (
       retrying <= 16'd0;
     end else begin
       valid <= (valid | alloc_onehot) & ~(free_onehot & ~alloc_onehot);
-      parked <= (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
+      parked <= parked_next;
       retrying <= (retrying | retry_onehot) & ~alloc_onehot & ~free_onehot & ~park_onehot;
     end
   end
@@ -289,6 +292,7 @@ module psb_intake (
       reg [7:0] mask;
       reg macro;
       reg [15:0] blockers;
+      reg blocked;
       reg wake_on_space;
       reg space_seen;
 
@@ -301,7 +305,7 @@ module psb_intake (
       assign table_macro[g] = macro;
       assign table_blockers[g*16 +: 16] = blockers;
       assign conn_match[g] = desc[54:46] == alloc_conn;
-      assign unblocked[g] = ~|(blockers & parked);
+      assign unblocked[g] = ~blocked;
 
       always @(posedge clk) begin
         if (table_write[g]) begin
@@ -317,11 +321,19 @@ module psb_intake (
           mask <= mask & ~plane_up;
       end
 
+      wire [15:0] blockers_next = blocker_load[g] ? same_conn : blockers & ~free_onehot;
+
       always @(posedge clk) begin
-        if (blocker_load[g])
-          blockers <= same_conn;
+        blockers <= blockers_next;
+      end
+
+      // some older descriptor of the connection is parked, taken from next state
+      // so that the retry pick starts from registers
+      always @(posedge clk) begin
+        if (rst)
+          blocked <= 1'b0;
         else
-          blockers <= blockers & ~free_onehot;
+          blocked <= |(blockers_next & parked_next);
       end
 
       // wake events seen while the entry is in flight are kept, because
