@@ -256,9 +256,10 @@ keeps its entry when it re-enters.
 free or the intake is taken by reissued or parked descriptors.
 
 One descriptor enters the intake register a cycle: the staged reissued one if
-there is one, else the oldest woken parked one whose older descriptors of the same
-connection are all dispatched, else the head of the skid register. The intake also
-skips a cycle (enters nothing) when the oldest feedback event has waited 16 cycles.
+there is one, else the oldest woken parked one none of whose older descriptors of
+the same connection is still parked, else the head of the skid register. The intake
+also skips a cycle (enters nothing) when the oldest feedback event has waited 16
+cycles.
 
 Reissue handshake. Every signal of the handshake is a register at its source,
 because the trackers stand far from the intake. The intake registers the eight
@@ -270,7 +271,9 @@ staging register is loaded only when it is empty or enters the intake register i
 the same cycle, and a new descriptor does not enter the intake register in a cycle
 that loads it. Because the entry is reserved when the word is staged, the order
 rule takes its blockers in the cycle after that edge, for staged and new
-descriptors alike.
+descriptors alike. The word itself is written into its entry when it enters the
+intake register. Until then, the blocker load and the wake by a credit return read
+the staging register for it.
 
 An entry parked at X records why. It is woken by a credit return on its
 connection, by a plane coming up (which also clears that plane from every
@@ -282,8 +285,30 @@ and X could leave a connection parked for good.
 
 The order rule: when an entry is allocated, the valid entries of the same
 connection are its blockers. A blocker bit clears when that entry is dispatched.
-At X a descriptor is held back while any blocker is parked or has re-entered the
-pipeline.
+At X a descriptor is held back while any blocker is not dispatched, counting the
+previous cycle's X decision. Such a blocker is parked, was parked by that decision,
+or re-entered the pipeline behind the descriptor. A blocker that re-entered ahead of
+it has passed X by then. This rule alone keeps the order of a connection on its
+planes, and the re-entry rule only decides when a retry is worth an intake
+cycle.
+
+Retry rate. A parked descriptor does not wait for the outcome of the older ones of
+its connection. It can re-enter in the cycle after the last of them has left the
+parked state, so the parked descriptors of a connection re-enter in age order, one
+a cycle. When one event wakes them all (a credit return on the connection, a plane
+coming up, or a freed slot or skid entry when each parked for space), k parked
+descriptors re-enter in k consecutive cycles. A staged reissued descriptor, a woken
+parked one of another connection that is older, or a skipped cycle delays the rest
+by one cycle each. In the worst case the event did not wake a descriptor, because it
+parked only behind an older one that was parked. The dispatch of that older one
+wakes it 8 cycles after the older one re-entered, and those behind it then follow
+one a cycle again.
+
+If an older descriptor parks again, those that followed it into the pipeline are
+held back at X by the order rule and park again, each having used one intake cycle.
+A descriptor takes at least 8 cycles from one entry into the intake register to the
+next, so retries that go nowhere use at most one intake cycle in 8 for each parked
+entry.
 
 Feedback
 --------
