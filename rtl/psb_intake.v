@@ -128,7 +128,19 @@ module psb_intake (
   assign skid_pop = take_new;
   assign rq_grant = grant;
 
-  wire [15:0] free_pick = ~valid & (valid + 16'd1);
+  // lowest free entry
+  // each bit takes its own reduction, because an increment of valid was built as
+  // a carry chain
+  wire [15:0] free_pick;
+
+  assign free_pick[0] = ~valid[0];
+
+  genvar lower;
+  generate
+    for (lower = 1; lower < 16; lower = lower + 1) begin : free_scan
+      assign free_pick[lower] = ~valid[lower] & (&valid[lower-1:0]);
+    end
+  endgenerate
   wire [15:0] alloc_onehot = {16{take_alloc}} & free_pick;
   wire [15:0] retry_onehot = {16{take_retry}} & retry_pick;
 
