@@ -283,6 +283,9 @@ module psb_intake (
   wire [15:0] same_conn = conn_match & valid & ~blocker_load & ~free_onehot;
   wire [15:0] parked_next = (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
 
+  // a free entry is never parked, so the blocker term can leave out the allocation
+  wire [15:0] parked_kept = (parked & ~retry_onehot & ~free_onehot) | park_onehot;
+
   always @(posedge clk) begin
     if (rst) begin
       valid <= 16'd0;
@@ -345,7 +348,7 @@ module psb_intake (
         if (rst)
           blocked <= 1'b0;
         else
-          blocked <= |(blockers_next & parked_next);
+          blocked <= |(blockers_next & parked_kept);
       end
 
       // wake events seen while the entry is in flight are kept, because
@@ -393,7 +396,7 @@ module psb_intake (
   endgenerate
 
   // oldest woken parked entry with no older one of its connection still parked
-  assign candidate = valid & parked & woken & unblocked;
+  assign candidate = parked & woken & unblocked;
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : pick
