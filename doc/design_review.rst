@@ -5,7 +5,7 @@ The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
-checks and runs of the netlist and layout found G1 and G2. The last column names the test or run that
+checks and runs of the netlist and layout found G1 to G4. The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
 Findings of the first review
@@ -213,3 +213,45 @@ Cases found on the netlist and the layout
        cells). Run signoff-4 misses setup by nearly as much in the trackers, the
        intake entries and selection, so the change waits for a fix of those.
      - signoff slack (fails)
+   * - G3
+     - serious
+     - Run signoff-4 misses setup by up to 70.2 ps on 439 endpoints of the park
+       entries (``u_intake.entry[*]``). The worst path of a later run goes from
+       ``u_intake.offer[3]`` to ``u_intake.entry[7].desc[42]``: the sampled reissue
+       offer passes the round robin, an 8-to-1 mux of the tracker words and the
+       choice between reissued and new word, and then fans out to the descriptor,
+       mask and age bits of all 16 entries. Their enables wait for the allocation
+       decision, which starts at ``u_intake.valid``. At placement on the frozen
+       RTL, 1,020 intake endpoints fail, the worst by 72.8 ps.
+     - A reissued word is written into its entry from the staging register when it
+       enters the intake register, and a new one into the free entry every cycle.
+       The free entry is marked newest in the age matrix every cycle, and the
+       intake register loads every cycle. The round robin picks one-hot, the table
+       keeps each entry's macro bit, the debit is added after the intake register,
+       the free entry is found by a reduction for each bit instead of an
+       increment, and whether an entry has a parked blocker is registered from
+       next state. The ports are unchanged cycle for cycle. Synthesis gives 72,628
+       cells instead of 71,462.
+     - all bench runs (pass); intake slack in the whole-chip flow, which is not yet
+       met. At placement one endpoint fails (``u_intake.i_desc[51]``, -10.7 ps,
+       after the fan-out of the retry pick). After the clock tree 28 fail, the worst
+       by 27.0 ps from ``u_intake.offer[3]`` to ``u_intake.staged_desc[40]``, whose
+       clock arrives 153 ps earlier than the offer register's. Signoff slack has
+       not yet run.
+   * - G4
+     - serious
+     - In the gate-level bench runs of signoff-4 from the seed-2 and all-ones starts,
+       the bench's clock started late and shifted the stimulus of ``test=credit``.
+       A connection with one eligible plane then parked behind its own skid
+       reservations, and its parked descriptors re-entered one every 8 cycles,
+       because each waited until every older one of its connection was dispatched.
+       13 were still parked at the quiet limit of 1,200 cycles. The RTL fails the
+       same way with the core clock started 0.7 to 1.0 ns late.
+     - A woken parked descriptor re-enters as soon as no older one of its
+       connection is still parked, so the parked descriptors of a connection
+       re-enter one a cycle in age order (specification, Intake and park queue).
+       The order rule at X holds back each one behind an older one that parks
+       again. With the clock started 0.8 ns late, no descriptor of the connection
+       stays parked longer than 4 cycles, against 112 before.
+     - bench run ``test=credit`` with the core clock started 0.8 ns late (passes,
+       not yet a run of the bench); all bench runs (pass)
