@@ -23,7 +23,7 @@ module psb_intake (
   output reg i_macro,
   output reg [6:0] i_row,
   output reg i_half,
-  output reg [8:0] i_debit,
+  output [8:0] i_debit,
   input s_valid,
   input [3:0] s_entry,
   input x_valid,
@@ -83,6 +83,7 @@ module psb_intake (
   reg [15:0] woken;
   wire [16*55-1:0] table_desc;
   wire [16*8-1:0] table_mask;
+  wire [15:0] table_macro;
   wire [16*16-1:0] table_blockers;
   wire [16*16-1:0] older;
   wire [15:0] candidate;
@@ -99,26 +100,21 @@ module psb_intake (
   reg [7:0] grant;
   wire [7:0] offer_open = offer & ~offer_granted;
 
-  reg [2:0] rr_next;
-  reg [2:0] rq_plane;
-  reg [2:0] rq_offset;
-  integer step;
-
-  always @* begin
-    rq_plane = rr_next;
-    rq_offset = 3'd0;
-    for (step = 7; step >= 0; step = step - 1) begin
-      rq_offset = step[2:0];
-      if (offer_open[rr_next + rq_offset])
-        rq_plane = rr_next + rq_offset;
-    end
-  end
+  // round robin over planes
+  // rr_above holds the planes after the last granted one. the first open offer
+  // among them wins, else the first open offer of all.
+  reg [7:0] rr_above;
+  wire [7:0] open_above = offer_open & rr_above;
+  wire [7:0] first_above = open_above & ~(open_above - 8'd1);
+  wire [7:0] first_open = offer_open & ~(offer_open - 8'd1);
+  wire [7:0] rq_pick = (|open_above) ? first_above : first_open;
 
   // reissue staging register
   reg staged;
   reg [3:0] staged_entry;
   reg [54:0] staged_desc;
   reg [7:0] staged_mask;
+  wire [15:0] staged_onehot = {15'd0, staged} << staged_entry;
 
   // source select for the intake register
   wire free_exists = ~&valid;
@@ -132,7 +128,19 @@ module psb_intake (
   assign skid_pop = take_new;
   assign rq_grant = grant;
 
-  wire [15:0] free_pick = ~valid & (valid + 16'd1);
+  // lowest free entry
+  // each bit takes its own reduction, because an increment of valid was built as
+  // a carry chain
+  wire [15:0] free_pick;
+
+  assign free_pick[0] = ~valid[0];
+
+  genvar lower;
+  generate
+    for (lower = 1; lower < 16; lower = lower + 1) begin : free_scan
+      assign free_pick[lower] = ~valid[lower] & (&valid[lower-1:0]);
+    end
+  endgenerate
   wire [15:0] alloc_onehot = {16{take_alloc}} & free_pick;
   wire [15:0] retry_onehot = {16{take_retry}} & retry_pick;
 
@@ -140,6 +148,7 @@ module psb_intake (
   reg [3:0] retry_index;
   reg [54:0] retry_desc;
   reg [7:0] retry_mask;
+  reg retry_macro;
   integer slot;
 
   always @* begin
@@ -147,6 +156,7 @@ module psb_intake (
     retry_index = 4'd0;
     retry_desc = 55'd0;
     retry_mask = 8'd0;
+    retry_macro = 1'b0;
     for (slot = 0; slot < 16; slot = slot + 1) begin
       if (free_pick[slot])
         free_index = slot[3:0];
@@ -154,30 +164,51 @@ module psb_intake (
         retry_index = slot[3:0];
       retry_desc = retry_desc | ({55{retry_pick[slot]}} & table_desc[slot*55 +: 55]);
       retry_mask = retry_mask | ({8{retry_pick[slot]}} & table_mask[slot*8 +: 8]);
+      retry_macro = retry_macro | (retry_pick[slot] & table_macro[slot]);
     end
   end
 
-  wire [54:0] reissue_desc = rq_word[rq_plane*55 +: 55];
-  wire [7:0] reissue_mask = {7'd0, rq_mask_en[rq_plane]} << rq_plane;
-  wire [7:0] grant_next = {7'd0, capture} << rq_plane;
-  wire [54:0] alloc_desc = capture ? reissue_desc : skid_head;
-  wire [7:0] alloc_mask = capture ? reissue_mask : 8'd0;
-  wire [54:0] next_desc = take_staged ? staged_desc : take_retry ? retry_desc : skid_head;
-  wire [7:0] next_mask = (take_staged ? staged_mask : take_retry ? retry_mask : 8'd0) & ~plane_up;
+  reg [54:0] reissue_desc;
+  integer plane;
+
+  always @* begin
+    reissue_desc = 55'd0;
+    for (plane = 0; plane < 8; plane = plane + 1)
+      reissue_desc = reissue_desc | ({55{rq_pick[plane]}} & rq_word[plane*55 +: 55]);
+  end
+
+  wire [7:0] reissue_mask = rq_pick & rq_mask_en;
+  wire [7:0] grant_next = {8{capture}} & rq_pick;
+  wire [54:0] next_desc = staged ? staged_desc : (|candidate) ? retry_desc : skid_head;
+  wire [7:0] next_mask = (staged ? staged_mask : (|candidate) ? retry_mask : 8'd0) & ~plane_up;
+
+  // table write
+  // a reissued word reaches its entry from the staging register as it enters the
+  // intake register, and a new one is written into the free entry every cycle.
+  // nothing reads a free entry, and the staged entry's wake compare uses the
+  // staging register until then.
+  wire [15:0] table_write = staged ? staged_onehot : free_pick;
+  wire [54:0] table_write_desc = staged ? staged_desc : skid_head;
+  wire [7:0] table_write_mask = staged ? staged_mask : 8'd0;
+
+  // the macro bit is kept in the table, so no parity follows the retry mux
+  wire staged_macro = ^staged_desc[54:46];
+  wire skid_macro = ^skid_head[54:46];
+  wire table_write_macro = staged ? staged_macro : skid_macro;
 
   always @(posedge clk) begin
     if (rst) begin
       offer <= 8'd0;
       offer_granted <= 8'd0;
       grant <= 8'd0;
-      rr_next <= 3'd0;
+      rr_above <= 8'hff;
       staged <= 1'b0;
     end else begin
       offer <= rq_valid;
       offer_granted <= (offer_granted & offer) | grant_next;
       grant <= grant_next;
       if (capture)
-        rr_next <= rq_plane + 3'd1;
+        rr_above <= ~(rq_pick | (rq_pick - 8'd1));
       staged <= capture | (staged & ~take_staged);
     end
   end
@@ -199,44 +230,46 @@ module psb_intake (
       i_entry <= 4'd0;
     end else begin
       i_valid <= take_any;
-      if (take_staged)
-        i_entry <= staged_entry;
-      else if (take_retry)
-        i_entry <= retry_index;
-      else if (take_new)
-        i_entry <= free_index;
+      i_entry <= staged ? staged_entry : (|candidate) ? retry_index : free_index;
     end
   end
 
+  // the stage behind reads these only with i_valid, so they load every cycle
   always @(posedge clk) begin
-    if (take_any) begin
-      i_desc <= next_desc;
-      i_mask <= next_mask;
-      i_macro <= ^next_desc[54:46];
-      i_row <= next_desc[53:47];
-      i_half <= next_desc[46];
-      i_debit <= {1'b0, next_desc[45:38]} + {8'd0, |next_desc[37:32]};
-    end
+    i_desc <= next_desc;
+    i_mask <= next_mask;
+    i_macro <= staged ? staged_macro : (|candidate) ? retry_macro : skid_macro;
+    i_row <= next_desc[53:47];
+    i_half <= next_desc[46];
   end
+
+  // the debit is first registered at R, so it is added after the intake register
+  assign i_debit = {1'b0, i_desc[45:38]} + {8'd0, |i_desc[37:32]};
 
   // last allocation, for the blocker load
+  // a reissued word is in the staging register in the cycle after its allocation
   reg alloc_load;
+  reg alloc_staged;
   reg [3:0] alloc_entry;
-  reg [8:0] alloc_conn;
+  reg [8:0] alloc_new_conn;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       alloc_load <= 1'b0;
-    else
+      alloc_staged <= 1'b0;
+    end else begin
       alloc_load <= take_alloc;
-  end
-
-  always @(posedge clk) begin
-    if (take_alloc) begin
-      alloc_entry <= free_index;
-      alloc_conn <= alloc_desc[54:46];
+      alloc_staged <= capture;
     end
   end
+
+  always @(posedge clk) begin
+    alloc_entry <= free_index;
+    alloc_new_conn <= skid_head[54:46];
+  end
+
+  wire [8:0] alloc_conn = alloc_staged ? staged_desc[54:46] : alloc_new_conn;
+  wire staged_hit = credit_wake & (staged_desc[54:46] == credit_wake_conn);
 
   // outcome and wake events
   wire [15:0] w_onehot = {15'd0, w_valid} << w_entry;
@@ -248,6 +281,10 @@ module psb_intake (
   // blockers are written the cycle after allocation, from registered
   // state, so every other valid entry is older than the new one
   wire [15:0] same_conn = conn_match & valid & ~blocker_load & ~free_onehot;
+  wire [15:0] parked_next = (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
+
+  // a free entry is never parked, so the blocker term can leave out the allocation
+  wire [15:0] parked_kept = (parked & ~retry_onehot & ~free_onehot) | park_onehot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -256,7 +293,7 @@ module psb_intake (
       retrying <= 16'd0;
     end else begin
       valid <= (valid | alloc_onehot) & ~(free_onehot & ~alloc_onehot);
-      parked <= (parked & ~alloc_onehot & ~retry_onehot & ~free_onehot) | park_onehot;
+      parked <= parked_next;
       retrying <= (retrying | retry_onehot) & ~alloc_onehot & ~free_onehot & ~park_onehot;
     end
   end
@@ -268,37 +305,50 @@ module psb_intake (
     for (g = 0; g < 16; g = g + 1) begin : entry
       reg [54:0] desc;
       reg [7:0] mask;
+      reg macro;
       reg [15:0] blockers;
+      reg blocked;
       reg wake_on_space;
       reg space_seen;
 
-      wire credit_hit = credit_wake & (desc[54:46] == credit_wake_conn);
+      wire credit_hit = staged_onehot[g] ? staged_hit : credit_wake & (desc[54:46] == credit_wake_conn);
       wire blocker_freed = |(blockers & free_onehot);
       wire event_wake = credit_hit | any_plane_up | blocker_freed;
 
       assign table_desc[g*55 +: 55] = desc;
       assign table_mask[g*8 +: 8] = mask;
+      assign table_macro[g] = macro;
       assign table_blockers[g*16 +: 16] = blockers;
       assign conn_match[g] = desc[54:46] == alloc_conn;
-      assign unblocked[g] = ~|blockers;
+      assign unblocked[g] = ~blocked;
 
       always @(posedge clk) begin
-        if (alloc_onehot[g])
-          desc <= alloc_desc;
+        if (table_write[g]) begin
+          desc <= table_write_desc;
+          macro <= table_write_macro;
+        end
       end
 
       always @(posedge clk) begin
-        if (alloc_onehot[g])
-          mask <= alloc_mask & ~plane_up;
+        if (table_write[g])
+          mask <= table_write_mask & ~plane_up;
         else
           mask <= mask & ~plane_up;
       end
 
+      wire [15:0] blockers_next = blocker_load[g] ? same_conn : blockers & ~free_onehot;
+
       always @(posedge clk) begin
-        if (blocker_load[g])
-          blockers <= same_conn;
+        blockers <= blockers_next;
+      end
+
+      // some older descriptor of the connection is parked, taken from next state
+      // so that the retry pick starts from registers
+      always @(posedge clk) begin
+        if (rst)
+          blocked <= 1'b0;
         else
-          blockers <= blockers & ~free_onehot;
+          blocked <= |(blockers_next & parked_kept);
       end
 
       // wake events seen while the entry is in flight are kept, because
@@ -308,7 +358,7 @@ module psb_intake (
           woken[g] <= 1'b0;
           space_seen <= 1'b0;
           wake_on_space <= 1'b0;
-        end else if (alloc_onehot[g] | retry_onehot[g]) begin
+        end else if (~valid[g] | retry_onehot[g]) begin
           woken[g] <= 1'b0;
           space_seen <= 1'b0;
         end else if (park_onehot[g]) begin
@@ -324,6 +374,8 @@ module psb_intake (
   endgenerate
 
   // age matrix: older[a*16+b] is set when entry a was allocated before b
+  // the free entry is marked newest every cycle, so the mark does not wait for
+  // the allocation decision and is already in place when the entry is taken
   generate
     for (g = 0; g < 16; g = g + 1) begin : age_row
       assign older[g*16+g] = 1'b0;
@@ -331,9 +383,9 @@ module psb_intake (
         reg first;
 
         always @(posedge clk) begin
-          if (alloc_onehot[g])
+          if (free_pick[g])
             first <= 1'b0;
-          else if (alloc_onehot[h])
+          else if (free_pick[h])
             first <= 1'b1;
         end
 
@@ -343,8 +395,8 @@ module psb_intake (
     end
   endgenerate
 
-  // oldest woken parked entry with no blocker left
-  assign candidate = valid & parked & woken & unblocked;
+  // oldest woken parked entry with no older one of its connection still parked
+  assign candidate = parked & woken & unblocked;
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : pick
