@@ -55,8 +55,11 @@ module torugart_psb_tb;
 
   // ports
 
-  logic core_clk;
-  logic ahb_clk;
+  // both clocks start low from the declaration. a start from the initial block
+  // leaves a random value before time zero in the gate-level runs, and its
+  // falling edge at time zero shifts every random stream by one cycle
+  logic core_clk = 1'b0;
+  logic ahb_clk = 1'b0;
   logic core_rst_n;
   logic ahb_rst_n;
 
@@ -236,7 +239,6 @@ module torugart_psb_tb;
     period_ps = int'(core_period_ns * 1000.0);
     core_high_ns = real'(period_ps / 2) / 1000.0;
     core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
-    core_clk = 1'b0;
     forever begin
       #(core_low_ns) core_clk = 1'b1;
       #(core_high_ns) core_clk = 1'b0;
@@ -245,7 +247,6 @@ module torugart_psb_tb;
 
   // the ahb clock starts at an odd phase so that the two clocks drift apart
   initial begin
-    ahb_clk = 1'b0;
     #0.37;
     forever begin
       #1.0 ahb_clk = 1'b1;
