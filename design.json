@@ -55,17 +55,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +seed=3",
-      "+test=directed",
-      "+test=credit",
-      "+test=rate",
-      "+test=worst",
+      "+test=workload +seed=3 +then=workload +then_seed=5",
+      "+test=directed +then=worst",
+      "+test=credit +then=rate",
       "+test=park +then=models",
-      "+test=ring",
+      "+test=ring +then=drain +then_seed=3",
       "+test=drain +then=planes",
-      "+test=drain +seed=3",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=crossing +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset +then=crossing +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=credit_one_plane",
+      "+test=intake_skip",
+      "+test=port_held",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after placement"
 
-# the uniform workload again from another seed; the limit is the locked one
+# the uniform workload again from seeds 3 and 5; the limit is the locked one
 [[goal]]
 figure = "bench_reseeded_selections_per_kcycle"
 min = 1000
@@ -71,6 +71,19 @@ min = 1000
 [[goal]]
 figure = "bench_reseeded_feedback_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "bench_seed5_selections_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_seed5_feedback_per_kcycle"
+min = 500
+
+# the uniform run on connections 0 to 255, which reads both macros of a plane evenly
+[[goal]]
+figure = "bench_low_range_selections_per_kcycle"
+min = 1000
 
 # inputs that the interface defines but the block does not read
 [[allow]]

@@ -48,6 +48,11 @@ module torugart_psb_tb;
   localparam int NEVER = 32'h7fffffff;
   localparam logic [15:0] SEQ_KEY = 16'h5A5A;
 
+  // a 200 Gb/s MAC sends 2000/9 bits a core cycle, so its debt is kept in
+  // ninths of a bit. every packet also costs its preamble and gap.
+  localparam int MAC_BITS = 2000;
+  localparam int MAC_OVERHEAD = 20;
+
   // reset checks start this many edges after a pin falls: two synchronizer
   // stages, the clearing edge and one edge of margin
   localparam int CORE_RESET_GRACE = 5;
@@ -149,6 +154,9 @@ module torugart_psb_tb;
   );
 
   // run control
+
+  `define TESTS "workload", "directed", "credit", "rate", "worst", "park", "ring", "drain", "reset", "crossing", \
+    "planes", "models", "credit_one_plane", "intake_skip", "port_held", "line_rate"
 
   string test_name;
   int unsigned seed;
@@ -269,6 +277,7 @@ module torugart_psb_tb;
   logic [7:0] id_expect_mask [MAX_IDS];
   bit id_noack [MAX_IDS];
   bit id_prefer3 [MAX_IDS];
+  int id_first_cycle [MAX_IDS];
   int next_id;
   int n_accepted;
   int n_first_taken;
@@ -369,6 +378,7 @@ module torugart_psb_tb;
   int fb_conn_high;
   int busy_conn;
   int ready_ctl [8];
+  int mac_debt [8];
   int fb_offer_cycle;
   int fb_wait_max;
 
@@ -395,6 +405,7 @@ module torugart_psb_tb;
       id_expect_mask[i] = 8'h00;
       id_noack[i] = 1'b0;
       id_prefer3[i] = 1'b0;
+      id_first_cycle[i] = 0;
     end
     for (int p = 0; p < runtime(8); p++) begin
       for (int s = 0; s < 256; s++) begin
@@ -428,6 +439,7 @@ module torugart_psb_tb;
       plane_appear_count[p] = 0;
       plane_take_count[p] = 0;
       ready_ctl[p] = 1;
+      mac_debt[p] = 0;
       data_seen[p] = '0;
     end
     for (int c = 0; c < 512; c++)
@@ -863,8 +875,10 @@ module torugart_psb_tb;
         last_id_conn[c] = id;
     end
 
-    if (first)
+    if (first) begin
       last_new_cycle[p] = cycle;
+      id_first_cycle[id] = cycle;
+    end
 
     if (lat_measure && first) begin
       lat_count++;
@@ -1111,6 +1125,8 @@ module torugart_psb_tb;
     for (int p = 0; p < runtime(8); p++) begin
       if (take_now[p])
         on_take(p, data_seen[p]);
+      if (take_now[p] && ready_ctl[p] == 5)
+        mac_debt[p] += (int'(data_seen[p][45:32]) + MAC_OVERHEAD) * 72;
     end
 
     if (core_reset_edges >= CORE_RESET_GRACE) begin
@@ -1227,6 +1243,10 @@ module torugart_psb_tb;
         4: begin
           plane_ready[p] = 1'b1;
           ready_ctl[p] = 0;
+        end
+        5: begin
+          mac_debt[p] = (mac_debt[p] > MAC_BITS) ? mac_debt[p] - MAC_BITS : 0;
+          plane_ready[p] = mac_debt[p] < MAC_BITS;
         end
         default: plane_ready[p] = 1'b1;
       endcase
@@ -1692,15 +1712,18 @@ module torugart_psb_tb;
     measure(4000, selections, feedback, offered);
     // a reseeded workload reports its rate as a figure of its own, judged by the
     // sign-off goals, so that a rare skipped cycle shows there without stopping
-    // the runs that coverage and mutants need
+    // the runs that coverage and mutants need. seed 3 keeps the plain reseeded name.
     if (seed == 1) begin
       $display("FIGURE selections_per_kcycle %0d", selections);
       $display("FIGURE feedback_per_kcycle %0d", feedback);
       if (selections < 1000)
         fail($sformatf("workload: %0d selections per kcycle, target 1000", selections));
-    end else begin
+    end else if (seed == 3) begin
       $display("FIGURE reseeded_selections_per_kcycle %0d", selections);
       $display("FIGURE reseeded_feedback_per_kcycle %0d", feedback);
+    end else begin
+      $display("FIGURE seed%0d_selections_per_kcycle %0d", seed, selections);
+      $display("FIGURE seed%0d_feedback_per_kcycle %0d", seed, feedback);
     end
     if (feedback < 500)
       fail($sformatf("workload: %0d feedback events per kcycle, target 500 (offered %0d)", feedback, offered));
@@ -3357,6 +3380,241 @@ module torugart_psb_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // a connection with a single eligible plane parks behind its own skid
+  // reservations, and every parked descriptor must leave within the quiet limit
+  task automatic test_credit_one_plane();
+    int first_id;
+    int first_cycle;
+    int last_cycle;
+    int sent;
+    bring_up(32, int'(RESET_INIT));
+    order_conn_on = 1'b1;
+
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, 60, record_value(p == 5 ? 4000 : 0, 0, 0, 0));
+    first_id = next_id;
+    for (int n = 0; n < 240; n++)
+      void'(push_desc(60, length_for(rnd_range(1, 4)), 8'h20));
+    wait_quiet(1200, "one eligible plane");
+    if (outstanding() > 0)
+      wait_quiet(4000, "one eligible plane, after the limit");
+
+    first_cycle = NEVER;
+    last_cycle = 0;
+    sent = 0;
+    for (int id = first_id; id < next_id; id++) begin
+      if (id_appear[id] > 0) begin
+        sent++;
+        if (id_first_cycle[id] < first_cycle)
+          first_cycle = id_first_cycle[id];
+        if (id_first_cycle[id] > last_cycle)
+          last_cycle = id_first_cycle[id];
+      end
+    end
+    if (sent > 1) begin
+      $display("FIGURE one_plane_selections_per_kcycle %0d", sent * 1000 / (last_cycle - first_cycle + 1));
+      note($sformatf("one eligible plane: %0d of %0d descriptors sent in %0d cycles", sent, next_id - first_id,
+                     last_cycle - first_cycle + 1));
+    end
+    check_record(5, 60, "one eligible plane");
+    ack_everything("one eligible plane");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // connections and events of the uniform run on connections 0 to 255 around
+  // its one intake skip, one descriptor a cycle and one event every two. a run
+  // of descriptors on macro 0 keeps five macro 0 events queued until the
+  // oldest has waited 16 cycles. acknowledgements are replayed as RTT events,
+  // which queue the same way and need no tag.
+  int skip_conns [100] = '{
+    113, 43, 56, 1, 136, 122, 222, 156, 118, 91, 20, 36, 223, 143, 225, 6, 186, 229, 248, 36,
+    255, 194, 78, 46, 147, 11, 55, 164, 230, 210, 0, 155, 100, 190, 0, 142, 141, 176, 91, 17,
+    108, 39, 255, 172, 7, 78, 12, 232, 113, 146, 169, 59, 90, 27, 2, 75, 58, 136, 211, 227,
+    48, 193, 54, 81, 36, 62, 135, 171, 12, 235, 101, 43, 255, 150, 139, 144, 201, 189, 17, 210,
+    111, 225, 187, 174, 228, 198, 235, 46, 184, 38, 59, 35, 35, 64, 158, 7, 49, 135, 144, 128};
+  // plane and connection of each event, {plane, conn}
+  int skip_events [51] = '{
+    'h0622, 'h08b9, 'h0a4d, 'h0c85, 'h04c9, 'h0095, 'h0e84, 'h0630, 'h00ce, 'h02d1,
+    'h0453, 'h08fb, 'h0c75, 'h0e7e, 'h0001, 'h027a, 'h0471, 'h0688, 'h085b, 'h0024,
+    'h0844, 'h0088, 'h0ade, 'h0e14, 'h00b0, 'h008f, 'h04e1, 'h06ba, 'h0824, 'h0c37,
+    'h06ec, 'h0ee6, 'h008e, 'h0479, 'h028d, 'h049b, 'h0600, 'h060b, 'h085b, 'h0e49,
+    'h0aff, 'h0c71, 'h0668, 'h0ee3, 'h0253, 'h004e, 'h02a9, 'h0488, 'h065a, 'h084b,
+    'h0a30};
+
+  task automatic test_intake_skip();
+    int first_id;
+    int span;
+    int lost;
+    bring_up(32, int'(RESET_INIT));
+    order_conn_on = 1'b1;
+
+    // uniform descriptors with no feedback, so the queue is empty
+    traffic(0, 255, 64, 1024, -1);
+    wait_cycles(150);
+
+    // the sequence, behind the last uniform descriptor. the first event is
+    // offered with the descriptor before the sequence, as in the uniform run.
+    stop_traffic();
+    first_id = next_id;
+    foreach (skip_conns[i])
+      void'(push_desc(skip_conns[i], rnd_range(64, 1024)));
+    while (!(desc_valid && desc_data[15:0] == 16'(first_id - 1)))
+      @(negedge core_clk);
+    foreach (skip_events[i]) begin
+      push_event(make_event(EV_RTT, skip_events[i] >> 9, skip_events[i] & 511, 0, 0, rnd_range(0, 31)));
+      wait_cycles(2);
+    end
+    wait_quiet(2000, "intake skip");
+    drain_feedback(500, "intake skip");
+
+    // one descriptor a cycle from the port to the planes
+    span = id_first_cycle[next_id - 1] - id_first_cycle[first_id] + 1;
+    lost = span - (next_id - first_id);
+    note($sformatf("intake skip: %0d descriptors accepted over %0d cycles", next_id - first_id,
+                   id_accept_cycle[next_id - 1] - id_accept_cycle[first_id] + 1));
+    if (lost != 0)
+      fail($sformatf("intake skip: %0d descriptors reached the planes over %0d cycles, %0d selections lost",
+                     next_id - first_id, span, lost));
+    ack_everything("intake skip");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // a word held in plane 2's port register through enough drains and restores
+  // for the tail to come round to its tag again. its acknowledgement must then
+  // return no credit, because its debit was made before the restores
+  task automatic test_port_held();
+    int held;
+    int held_conn;
+    int filler;
+    int held_tag;
+    int issued;
+    int landed;
+    int periods;
+    int other;
+    int start;
+    int credit_before;
+    int debit;
+    logic [31:0] value;
+    held_conn = 70;
+    filler = 71;
+    bring_up(32, int'(RESET_INIT));
+    order_conn_on = 1'b1;
+
+    // plane 2 cheapest, plane 6 takes every word that plane 2 cannot
+    for (int p = 0; p < runtime(8); p++) begin
+      record_write(p, held_conn, record_value(p == 2 ? 256 : (p == 6 ? 65535 : 0), p == 6 ? 100 : 0, 0, 0));
+      record_write(p, filler, record_value(p == 2 ? 256 : (p == 6 ? 65535 : 0), p == 6 ? 100 : 0, 0, 0));
+    end
+
+    // the held word
+    ready_ctl[2] = 0;
+    wait_cycles(4);
+    held = push_desc(held_conn, 640, 8'h04);
+    wait_cycles(40);
+    if (plane_valid[2] !== 1'b1 || word_id(plane_data[2]) != held)
+      fail("port held: the word is not in plane 2's port register");
+    held_tag = int'(plane_data[2][63:55]);
+    debit = debit_of(640);
+
+    // three words behind it each time, dropped and reissued by the drain
+    issued = 1;
+    periods = 0;
+    while (issued < 513 && periods < 200) begin
+      other = plane_appear_count[6];
+      for (int n = 0; n < runtime(3); n++)
+        void'(push_desc(filler, 64));
+      wait_cycles(30);
+      landed = 3 - (plane_appear_count[6] - other);
+      issued += landed;
+      periods++;
+      if (issued >= 513 || landed == 0)
+        break;
+      drain_plane(2);
+      wait_plane_state(2, ST_DOWN, 1000, "port held");
+      restore_plane(2);
+      start = cycle;
+      while (outstanding() > 1 && cycle - start < 1000)
+        @(negedge core_clk);
+      if (outstanding() > 1)
+        fail("port held: the words reissued by the drain were not delivered");
+      ack_everything("port held");
+    end
+    note($sformatf("port held: tag %03h held through %0d restores, %0d tags issued from it", held_tag, periods - 1, issued));
+
+    // the MAC takes the word, and its acknowledgement comes back
+    ready_ctl[2] = 1;
+    wait_cycles(40);
+    record_read(2, held_conn, value);
+    credit_before = int'(value[31:16]);
+    push_event(make_event(EV_ACK, 2, held_conn, held_tag, 1, debit));
+    drain_feedback(200, "port held");
+    record_read(2, held_conn, value);
+    if (int'(value[31:16]) != credit_before)
+      fail($sformatf("port held: the acknowledgement of tag %03h returned %0d credit to connection %0d after %0d restores",
+                     held_tag, int'(value[31:16]) - credit_before, held_conn, periods - 1));
+    rec_credit[2][held_conn] = credit_before;
+    rec_unsure[2][held_conn] = 1'b1;
+    ack_everything("port held");
+    wait_quiet(1000, "port held");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // plane MACs at 200 Gb/s with short packets, first with every connection on
+  // all eight planes, then with each confined to one or two. order is checked
+  // on each plane only, because a word waits in its skid buffer for its MAC and
+  // may reach the port after a younger one of its connection on another plane.
+  task automatic test_line_rate();
+    int selections;
+    int feedback;
+    int offered;
+    bring_up(32, 65535);
+    for (int p = 0; p < runtime(8); p++)
+      ready_ctl[p] = 5;
+
+    // all eight planes
+    traffic(0, 511, 64, 127, -1);
+    fbgen_mode = 1;
+    fb_conn_low = 0;
+    fb_conn_high = 511;
+    wait_cycles(600);
+    measure(4000, selections, feedback, offered);
+    $display("FIGURE line_rate_selections_per_kcycle %0d", selections);
+    note($sformatf("line rate on all eight planes: %0d feedback events per kcycle", feedback));
+    if (selections < 1000)
+      fail($sformatf("line rate on all eight planes: %0d selections per kcycle, expected 1000", selections));
+    stop_traffic();
+    wait_quiet(3000, "line rate");
+    fbgen_mode = 0;
+    ack_everything("line rate");
+
+    // one or two planes for each connection
+    ahb_write(REG_INIT_CREDIT, 0);
+    @(negedge core_clk);
+    pulse_core_reset();
+    wait_run(2000, "core reset");
+    wait_core_ready(400, "core reset");
+    for (int c = 0; c < runtime(64); c++) begin
+      record_write(c & 7, c, record_value(65535, 0, 0, 0));
+      if (c >= 32)
+        record_write((c + 3) & 7, c, record_value(65535, 0, 0, 0));
+    end
+    traffic(0, 63, 64, 127, -1);
+    fbgen_mode = 1;
+    fb_conn_low = 0;
+    fb_conn_high = 63;
+    wait_cycles(600);
+    measure(4000, selections, feedback, offered);
+    $display("FIGURE line_rate_confined_selections_per_kcycle %0d", selections);
+    note($sformatf("line rate on one or two planes: %0d feedback events per kcycle", feedback));
+    stop_traffic();
+    wait_quiet(3000, "confined line rate");
+    fbgen_mode = 0;
+    for (int p = 0; p < runtime(8); p++)
+      ready_ctl[p] = 1;
+    ack_everything("confined line rate");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // main
 
   initial begin
@@ -3407,9 +3665,9 @@ module torugart_psb_tb;
 
     then_name = "";
     void'($value$plusargs("then=%s", then_name));
-    if (!(test_name inside {"workload", "directed", "credit", "rate", "worst", "park", "ring", "drain", "reset", "crossing",
-                            "planes", "models"})
-        || !(then_name inside {"", "planes", "models"})) begin
+    then_seed = seed;
+    void'($value$plusargs("then_seed=%d", then_seed));
+    if (!(test_name inside {`TESTS}) || !(then_name == "" || then_name inside {`TESTS})) begin
       fail($sformatf("unknown test %s or %s", test_name, then_name));
       finish_run();
     end
@@ -3417,112 +3675,43 @@ module torugart_psb_tb;
   end
 
   // each test runs from its own process, which keeps every generated
-  // function small enough to compile quickly
+  // function small enough to compile quickly. +then=NAME runs a second test
+  // after the first, from both resets, and +then_seed=N reseeds it.
+  `define TEST_PROCESS(NAME, BODY) \
+  initial begin \
+    wait (started); \
+    if (test_name == NAME) begin \
+      BODY; \
+      test_done(); \
+    end \
+    if (then_name == NAME) begin \
+      restart_for(NAME); \
+      BODY; \
+      test_done(); \
+    end \
+  end
+
   bit started;
-
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "directed") begin
-      test_directed();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "credit") begin
-      test_credit();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "rate") begin
-      test_rate();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "worst") begin
-      test_worst();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "park") begin
-      test_park();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "ring") begin
-      test_ring();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "drain") begin
-      test_drain();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reset") begin
-      test_reset();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "crossing") begin
-      test_crossing();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "planes" || then_name == "planes") begin
-      if (test_name != "planes")
-        restart_for(then_name);
-      test_planes();
-      test_done();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "models" || then_name == "models") begin
-      if (test_name != "models")
-        restart_for(then_name);
-      test_models();
-      test_done();
-    end
-  end
-
-  // +then=NAME runs a second test after the first, from both resets
   string then_name;
+  int unsigned then_seed;
   bit chained;
+
+  `TEST_PROCESS("workload", test_workload())
+  `TEST_PROCESS("directed", test_directed())
+  `TEST_PROCESS("credit", test_credit())
+  `TEST_PROCESS("rate", test_rate())
+  `TEST_PROCESS("worst", test_worst())
+  `TEST_PROCESS("park", test_park())
+  `TEST_PROCESS("ring", test_ring())
+  `TEST_PROCESS("drain", test_drain())
+  `TEST_PROCESS("reset", test_reset())
+  `TEST_PROCESS("crossing", test_crossing())
+  `TEST_PROCESS("planes", test_planes())
+  `TEST_PROCESS("models", test_models())
+  `TEST_PROCESS("credit_one_plane", test_credit_one_plane())
+  `TEST_PROCESS("intake_skip", test_intake_skip())
+  `TEST_PROCESS("port_held", test_port_held())
+  `TEST_PROCESS("line_rate", test_line_rate())
 
   task automatic test_done();
     if (then_name != "" && !chained) begin
@@ -3538,6 +3727,12 @@ module torugart_psb_tb;
     core_rst_n = 1'b0;
     ahb_rst_n = 1'b0;
     test_name = name;
+    if (then_seed != seed) begin
+      seed = then_seed;
+      rng_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+      if (rng_state == 0)
+        rng_state = 1;
+    end
     stop_traffic();
     gen_skip_conn = -1;
     fbgen_mode = 0;
