@@ -424,8 +424,13 @@ with a ready MAC a reservation lasts 5 cycles and one plane takes at most
 other planes are eligible, but the rate of a connection whose credit or cost leaves
 it one or two planes does. At a depth of 2 such a connection falls to 4 words in 5
 cycles on two planes and parks behind itself (measured by the bench's directed and
-credit runs with the depth set to 2). The depth therefore stays at the planned 4,
-although 2 would bring the block about 1,500 cells nearer the planned 50,000.
+credit runs with the depth set to 2). With every MAC taking words at 200 Gb/s line
+rate, preamble and gap included, and packets of 64 to 127 bytes (bench run
+``test=line_rate``), the block makes 1,000 selections per kcycle at a depth of 4 and
+999 at a depth of 2 when each connection may use all eight planes, and 996 against
+944 when each connection is confined to one or two planes. The depth therefore stays
+at the planned 4, although 2 would bring the block about 1,500 cells nearer the
+planned 50,000.
 
 Through-bus
 -----------
