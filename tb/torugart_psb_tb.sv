@@ -3540,6 +3540,8 @@ module torugart_psb_tb;
       ack_everything("port held");
     end
     note($sformatf("port held: tag %03h held through %0d restores, %0d tags issued from it", held_tag, periods - 1, issued));
+    if (issued < 513 && landed != 0)
+      fail($sformatf("port held: %0d periods issued %0d tags, short of the 513 that bring the tail round to the held tag", periods, issued));
 
     // the MAC takes the word, and its acknowledgement comes back
     ready_ctl[2] = 1;
