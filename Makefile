@@ -120,12 +120,16 @@ xcheck:
 REPORT_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 REPORT_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 REPORT_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+# the run that made the database, named in the bus plan that doc/integration.rst includes
+REPORT_RUN ?=
+BUS_PLAN_DOC ?= doc/bus_plan.rst
 
 reports:
 	@mkdir -p $(REPORT_DIR)
 	@for name in utilization slvt_share bus_plan; do \
 	  echo "$$name: running, log in $(REPORT_DIR)/$$name.log"; \
-	  REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(REPORT_OPENROAD) scripts/reports/$$name.tcl > $(REPORT_DIR)/$$name.log 2>&1; \
+	  REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_RUN=$(REPORT_RUN) BUS_PLAN_DOC=$(BUS_PLAN_DOC) \
+	    $(REPORT_OPENROAD) scripts/reports/$$name.tcl > $(REPORT_DIR)/$$name.log 2>&1; \
 	  status=$$?; grep -E "^($$name|Error)" $(REPORT_DIR)/$$name.log; [ $$status -eq 0 ] || exit 1; \
 	done
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set db_path [need_env REPORT_DB]
 set spef_path [env_or REPORT_SPEF ""]
+set run [env_or REPORT_RUN ""]
 
 read_corner slow
 set block [load_database $db_path]
@@ -36,10 +37,17 @@ proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
 
-# synthesis names its cells _N_, while the flow's buffers carry the name of the step
-# that put them down (hold, wire, fanout, input and so on)
-proc is_added {inst} {
-  return [expr {![regexp {^_[0-9]+_$} [$inst getName]]}]
+# repeaters by the step that put them down, from the name the step gives them
+# synthesis names its cells _N_, and its inverters that remain are logic, not repeaters
+proc repeater_kind {inst} {
+  set name [$inst getName]
+  switch -regexp -- $name {
+    {^_[0-9]+_$} { return logic }
+    {^(input|output|wire|fanout|load_slew)[0-9]+$} - {^scan_port_} { return flow }
+    {^(rebuffer|split|clone)[0-9]*$} { return setup }
+    {^hold[0-9]+$} { return hold }
+  }
+  fail "repeater $name ([[$inst getMaster] getName]) has a name that no flow step gives"
 }
 
 proc skip_net {net} {
@@ -311,7 +319,39 @@ proc trace_backward {sinks station} {
   return $trace
 }
 
-# wire length of each net in um, by layer; routed lengths come from the router's own report
+# routed length by layer, from the segments of the net's wire: a via keeps the point
+# and changes the layer, and patches (RECT) add no length
+set decoder [odb::dbWireDecoder]
+set path_starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+
+proc decoded_lengths {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  $::decoder begin $wire
+  set previous {}
+  while {[set op [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in $::path_starts} {
+      set previous {}
+    } elseif {$op in $::points} {
+      lassign [$::decoder getPoint] x y
+      if {[llength $previous]} {
+        set step [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        if {$step > 0} {
+          set layer [[$::decoder getLayer] getName]
+          dict set lengths $layer [expr {[lookup $lengths $layer 0.0] + $step / double($::dbu)}]
+        }
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $lengths
+}
+
+# wire length of each net in um, by layer
 proc net_lengths {nets} {
   set result {}
   if {$::length_source eq "placement"} {
@@ -338,13 +378,20 @@ proc net_lengths {nets} {
     return $result
   }
 
-  set global [expr {$::length_source eq "global"}]
+  if {$::length_source eq "detailed"} {
+    foreach net $nets {
+      dict set result $net [decoded_lengths $net]
+    }
+    return $result
+  }
+
+  # global routes have lengths only in the router's own report
   set csv [file join [file dirname [report_file]] $::report_name.csv]
   grt::create_wl_report_file $csv 1
   set names {}
   foreach net $nets {
     dict set names [$net getName] $net
-    grt::report_net_wire_length $net $global [expr {!$global}] 1 $csv
+    grt::report_net_wire_length $net 1 0 1 $csv
   }
   set file [open $csv]
   set header [split [string trim [gets $file]]]
@@ -436,9 +483,12 @@ proc measure {name direction points station end_pattern found} {
   set longest 0.0
   set by_layer {}
   set measured 0
+  set unwired 0
   dict for {net lengths} [net_lengths [dict keys $nets]] {
     if {[dict size $lengths]} {
       incr measured
+    } else {
+      incr unwired
     }
     set length 0.0
     dict for {layer value} $lengths {
@@ -460,18 +510,14 @@ proc measure {name direction points station end_pattern found} {
     }
   }
 
-  set repeaters 0
-  set added 0
+  set repeaters [dict create logic 0 flow 0 setup 0 hold 0]
   set seen {}
   dict for {key cell} [dict get $trace cells] {
     set inst [lindex $cell 0]
     if {[dict exists $seen $inst]} continue
     dict set seen $inst 1
     if {[is_repeater [$inst getMaster]]} {
-      incr repeaters
-      if {[is_added $inst]} {
-        incr added
-      }
+      dict incr repeaters [repeater_kind $inst]
     }
   }
 
@@ -517,24 +563,24 @@ proc measure {name direction points station end_pattern found} {
   }
   set slack [worst_slack $launch $capture]
 
-  set stations [depth_range $depths]
-  if {[llength $station_insts]} {
-    append stations " ([llength $station_insts] flops)"
+  lappend ::metrics [list $name [dict size $nets] [format %.1f $longest] [format %.0f $total] \
+    [expr {[llength $layers] ? [join $layers ", "] : "-"}] [depth_range $depths] [llength $station_insts] \
+    [dict get $repeaters flow] [dict get $repeaters setup] [dict get $repeaters hold] $slack]
+  if {$unwired && $::length_source ne "placement"} {
+    lappend ::unwired "$name $unwired"
   }
-  lappend ::metrics [list $name [dict size $nets] [format %.0f $total] [format %.1f $longest] \
-    [expr {[llength $layers] ? [join $layers ", "] : "-"}] $stations "$repeaters ($added)" $slack]
   lappend ::sources [list $name $found "from [summarize $from]" \
     "through [expr {[llength $station_names] ? [summarize $station_names] : "no station"}]" "to [summarize $to]"]
-  puts [format "%s: %d nets, %.0f um, stations %s, slack %s" $name [dict size $nets] $total $stations $slack]
+  puts [format "%s: %d nets, %.0f um, stations %s, slack %s" $name [dict size $nets] $total [depth_range $depths] $slack]
 }
 
 # the length source follows what the database holds
 if {[grt::have_detailed_route $block]} {
   set length_source detailed
-  set length_note "detailed routes, as the router reports them"
+  set length_note "the detailed routes, decoded segment by segment"
 } elseif {[grt::have_routes]} {
   set length_source global
-  set length_note "global routes, as the router reports them"
+  set length_note "the global routes, as the router reports them"
 } else {
   set length_source placement
   set length_note "placement only, half-perimeter of the pins of each net and no layers"
@@ -542,6 +588,7 @@ if {[grt::have_detailed_route $block]} {
 
 set metrics {}
 set sources {}
+set unwired {}
 set bank fakeregfile_128x64
 
 measure "thru_in to west station" forward [ports_matching thru_in*] "" {^u_thru_west\.} \
@@ -566,13 +613,21 @@ measure "reissue offer" forward [register_outputs {^u_plane\\\[[0-9]\\\]\.u_trac
 measure "reissue grant" forward [register_outputs {^u_intake\.grant}] "" {^u_plane\\\[[0-9]\\\]\.u_tracker\.} \
   "forward from the u_intake grant registers back to the u_tracker registers"
 
+set header {bus nets "longest um" "total um" "layers %" stations "station flops" "flow repeaters" "setup repeaters" "hold repeaters" "worst slack ps"}
+set notes [list \
+  "database $db_path[expr {$run ne "" ? ", run $run" : ""}]" \
+  "wire lengths from $length_note" \
+  "setup timing at the slow corner, parasitics $parasitics, clocks $clocks" \
+  "stations are register stages between the ends" \
+  "flow repeaters come from port buffering and slew repair, setup and hold repeaters from timing repair"]
+if {[llength $unwired]} {
+  lappend notes "nets without a wire: [join $unwired ", "]"
+}
+
 set file [open [report_file] w]
-puts $file "database $db_path"
-puts $file "wire lengths from $length_note"
-puts $file "timing at the slow corner, parasitics $parasitics, clocks $clocks"
-puts $file "stations are register stages between the ends, repeaters are buffers and inverters on the nets, in brackets those added after synthesis"
+puts $file [join $notes \n]
 puts $file ""
-puts $file [format_table [concat [list {bus nets "total um" "max um" "layers %" stations "repeaters (added)" "worst slack ps"}] $metrics]]
+puts $file [format_table [concat [list $header] $metrics]]
 puts $file ""
 foreach row $sources {
   puts $file "[lindex $row 0]: [lindex $row 1]"
@@ -582,3 +637,29 @@ foreach row $sources {
 }
 close $file
 puts "$report_name: written to [report_file]"
+
+# the same table for the documents, as an included reStructuredText file
+set document [env_or BUS_PLAN_DOC ""]
+if {$document ne ""} {
+  set file [open $document w]
+  puts $file ".. generated by make reports (scripts/reports/bus_plan.tcl) from $db_path[expr {$run ne "" ? " of run $run" : ""}], not edited by hand"
+  puts $file ""
+  puts $file ".. list-table::"
+  puts $file "   :header-rows: 1"
+  puts $file ""
+  set titles {Bus Nets "Longest (um)" "Total (um)" "Layers (%)" Stations "Station flops" "Flow repeaters" \
+    "Setup repeaters" "Hold repeaters" "Worst slack (ps)"}
+  foreach row [concat [list $titles] $metrics] {
+    set marker "*"
+    foreach cell $row {
+      puts $file "   $marker - $cell"
+      set marker " "
+    }
+  }
+  puts $file ""
+  foreach note $notes {
+    puts $file "[string toupper [string index $note 0]][string range $note 1 end]."
+  }
+  close $file
+  puts "$report_name: table written to $document"
+}

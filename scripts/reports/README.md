@@ -16,7 +16,7 @@ run from make, which exports `flow/config.mk`.
 | `utilization.tcl` | `REPORT_DB`, `FLOORPLAN_DB` (default `$BUILD_DIR/floorplan.odb`), `NETLIST` | `utilization.txt` |
 | `slvt_share.tcl` | `REPORT_DB`, `NETLIST` | `slvt_share.txt` |
 | `clock_tree.sh DATABASE [SPEF]` | runs `clock_tree.tcl` once per corner | `clock_tree.txt`, and `clock_tree_slow.txt` and `clock_tree_fast.txt` with their logs |
-| `bus_plan.tcl` | `REPORT_DB`, `REPORT_SPEF` | `bus_plan.txt` |
+| `bus_plan.tcl` | `REPORT_DB`, `REPORT_SPEF`, `REPORT_RUN`, `BUS_PLAN_DOC` | `bus_plan.txt`, and the table in `BUS_PLAN_DOC` |
 
 `NETLIST` defaults to `$SYNTH_DIR/$DESIGN.v`. `REPORT_SDC` defaults to
 `constraints/func.sdc`, the functional mode that sign-off times.
@@ -59,9 +59,17 @@ start, station and end groups that the trace found.
 | reissue offer | forward from the trackers' `rq_` registers to `u_intake` |
 | reissue grant | forward from `u_intake.grant` to the trackers |
 
-Wire lengths are the router's own per-layer figures on a routed database and
-the half-perimeter of each net's pins on a placed one, which has no layers.
-Repeaters are the buffers and inverters on the bus. Those added by the flow are
-told from synthesis cells by name, since synthesis names its cells `_N_`. The
-worst slack is the worst setup path at the slow corner from the bus's launching
-registers or ports to its capturing ones, stage by stage.
+Wire lengths come from decoding each net's routed wire segment by segment on a
+routed database, from the router's own per-layer figures on a globally routed one,
+and from the half-perimeter of each net's pins on a placed one, which has no
+layers. Repeaters are the buffers and inverters on the bus, counted by the step
+that placed them, which the instance name gives: port buffers and slew repair
+(`input`, `output`, `wire`, `fanout`, `load_slew`, `scan_port_`), setup repair
+(`rebuffer`, `split`, `clone`) and hold repair (`hold`). Inverters that remain
+from synthesis (`_N_`) are logic and are not counted, and any other name stops the
+report. The worst slack is the worst setup path at the slow corner from the bus's
+launching registers or ports to its capturing ones, stage by stage.
+
+With `BUS_PLAN_DOC` set (make sets `doc/bus_plan.rst`), the table is also written
+as reStructuredText for doc/integration.rst, and `REPORT_RUN` names the run of the
+database in it, for example `make reports REPORT_RUN=signoff-5`.
