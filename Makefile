@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow early check-floorplan count-cells pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow early check-floorplan count-cells pin-order test-pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -153,8 +153,16 @@ ci-flow: global_place
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/global_place.odb
 
 # generated views
-pin-order: floorplan
+pin-order: final
 	$(OPENROAD) flow/pin_order.tcl
+
+# the pin order check must reject a through-bus pin moved one track
+test-pin-order:
+	@mkdir -p $(BUILD_DIR)/cases
+	FAULT_SOURCE=$(FINAL_DIR)/$(DESIGN).odb FAULT_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb $(OPENROAD) tests/cases/thru_pin_moved.tcl
+	@if PIN_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb PIN_ORDER_CSV=$(BUILD_DIR)/cases/thru_pin_order.csv \
+	  $(OPENROAD) flow/pin_order.tcl; then echo "test-pin-order: the moved pin passed"; exit 1; fi
+	@echo "test-pin-order: the moved pin was rejected"
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash
