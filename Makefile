@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow early check-floorplan count-cells pin-order test-pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -148,8 +148,12 @@ count-cells:
 early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DB)
 
-ci-flow: global_place
+ci-flow: ci-check-floorplan ci-early
+
+ci-check-floorplan: global_place
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/global_place.odb
+
+ci-early: global_place
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/global_place.odb
 
 # generated views
@@ -176,8 +180,11 @@ test-model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD_DIR)/signoff/bench -j $(NUM_CORES)
 
+# .ci/run starts the function checks beside the flow, so they take the 7 cores that the flow's 8 threads leave
+FUNCTION_JOBS ?= 7
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
 
 model:
 	formal/run.sh
