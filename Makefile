@@ -90,15 +90,53 @@ final: eco
 gds: final
 	$(call stage,gds,$(FINAL_DIR)/$(DESIGN).def,$(GDS_SETTINGS),$(FINAL_DIR)/$(DESIGN).gds,scripts/stream_gds.sh)
 
-# hand-off views: abstract LEF, a Liberty model at each corner, netlist, SPEF, SDC and GDS
-.PHONY: handoff
+# hand-off views: abstract LEF, Liberty models at SS and FF, SDC of each mode, netlist, SPEF and GDS
+# each Liberty model is written in a session of its own, since with both corners loaded the fast model
+# takes the slow clock-to-output
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl
+
+.PHONY: handoff handoff-views handoff-check test-handoff-check
 handoff: gds
-	@mkdir -p $(BUILD_DIR)/handoff $(LOG_DIR)
-	for corner in $(POST_PLACE_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
+	$(MAKE) handoff-views
+
+handoff-views:
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_VIEW=lef $(HANDOFF_RUN) > $(LOG_DIR)/handoff_lef.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_lef.log; exit 1; }
+	for mode in func shift; do \
+	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/handoff/
-	ls -l $(BUILD_DIR)/handoff
+	for corner in $(POST_PLACE_CORNERS); do \
+	  HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# the views against the flat block: port slack of the model under a top that passes every port through,
+# against the block's own, at each corner
+HANDOFF_TOLERANCE := 15
+PORT_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff/port_timing.tcl
+COMPARE_PORTS = scripts/handoff/compare_ports.py --tolerance $(HANDOFF_TOLERANCE) \
+  --asynchronous core_rst_n ahb_rst_n --test 'scan_*' test_mode
+
+handoff-check:
+	@status=0; for corner in $(POST_PLACE_CORNERS); do \
+	  for view in flat model; do \
+	    PORT_VIEW=$$view HANDOFF_CORNER=$$corner $(PORT_RUN) > $(LOG_DIR)/ports_$${view}_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/ports_$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	  PORT_VIEW=flat PORT_DERATED=1 HANDOFF_CORNER=$$corner $(PORT_RUN) > $(LOG_DIR)/ports_flat_derated_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/ports_flat_derated_$$corner.log; exit 1; }; \
+	  echo "handoff-check: $$corner"; \
+	  $(COMPARE_PORTS) --flat $(HANDOFF_DIR)/check/ports_flat_$$corner.txt --model $(HANDOFF_DIR)/check/ports_model_$$corner.txt \
+	    --derated $(HANDOFF_DIR)/check/ports_flat_derated_$$corner.txt --out $(HANDOFF_DIR)/check/ports_$$corner.txt || status=1; \
+	done; exit $$status
+
+# the check must reject a model whose setup arc at one port is 40 ps off
+test-handoff-check:
+	python3 tests/cases/liberty_setup_shifted.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/check/shifted_slow.lib
+	PORT_VIEW=model PORT_LIBERTY=$(HANDOFF_DIR)/check/shifted_slow.lib HANDOFF_CORNER=slow PORT_TABLE=shifted_slow $(PORT_RUN) > $(LOG_DIR)/ports_shifted_slow.log 2>&1
+	@if $(COMPARE_PORTS) --flat $(HANDOFF_DIR)/check/ports_flat_slow.txt --model $(HANDOFF_DIR)/check/ports_shifted_slow.txt \
+	  --out $(HANDOFF_DIR)/check/ports_shifted.txt; then echo "test-handoff-check: the shifted model passed"; exit 1; fi
+	@echo "test-handoff-check: the shifted model was rejected"
 
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks

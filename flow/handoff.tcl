@@ -1,23 +1,129 @@
-# one corner a session: with several corners loaded, the fast view takes the slow clock-to-output
-set corner $::env(HANDOFF_CORNER)
+set design $::env(DESIGN)
+set out $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
+file mkdir $out
+
+# abstract: signal pins, M1 to M7 blocked over the whole die, supply pins on M8 and M9
+if {$view eq "lef"} {
+  read_db $::env(FINAL_DIR)/$design.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  write_abstract_lef -bloat_occupied_layers $out/$design.raw.lef
+
+  # The M9 straps carry no pin in the database, since pdngen makes pins on M8 alone, so they are added
+  # as a second port of each supply. The stacks' landing pads on M8 stay as obstructions.
+  set m9_ports {}
+  set m8_obstructions {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set pin_boxes {}
+    foreach bpin [[$block findBTerm [$net getName]] getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        switch [[$box getTechLayer] getName] {
+          M9 { dict lappend m9_ports [$net getName] $rect }
+          M8 {
+            set covered 0
+            foreach pin_box [dict keys $pin_boxes] {
+              lassign $pin_box x0 y0 x1 y1
+              if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                set covered 1
+                break
+              }
+            }
+            if {!$covered} {
+              lappend m8_obstructions $rect
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set source [open $out/$design.raw.lef]
+  set lef [open $out/$design.lef w]
+  set in_obstructions 0
+  set keep 1
+  while {[gets $source line] >= 0} {
+    if {[regexp {^  END (VDD|VSS)$} $line -> supply]} {
+      puts $lef "    PORT"
+      puts $lef "      LAYER M9 ;"
+      foreach rect [dict get $m9_ports $supply] {
+        puts $lef "        RECT [join [lmap value $rect { expr {$value / double($dbu)} }]] ;"
+      }
+      puts $lef "    END"
+    }
+    # whole-die obstructions are kept on M1 to M7 only, and M8 is listed shape by shape
+    if {$line eq "  OBS"} {
+      set in_obstructions 1
+    }
+    if {$in_obstructions && [regexp {^    LAYER (\S+) ;$} $line -> layer]} {
+      set keep [expr {$layer in {M1 M2 M3 M4 M5 M6 M7}}]
+    }
+    if {$in_obstructions && $line eq "  END"} {
+      puts $lef "    LAYER M8 ;"
+      foreach rect $m8_obstructions {
+        puts $lef "     RECT [join [lmap value $rect { expr {$value / double($dbu)} }]] ;"
+      }
+      set in_obstructions 0
+      set keep 1
+    }
+    if {$keep} {
+      puts $lef $line
+    }
+  }
+  close $source
+  close $lef
+  file delete $out/$design.raw.lef
+  puts "handoff: $out/$design.lef with [llength [dict get $m9_ports VDD]] VDD and [llength [dict get $m9_ports VSS]] VSS straps on M9, [llength $m8_obstructions] M8 obstructions"
+  exit 0
+}
+
+set corner [expr {$view eq "liberty" ? $::env(HANDOFF_CORNER) : "slow"}]
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(FINAL_DIR)/$::env(DESIGN).odb
+read_db $::env(FINAL_DIR)/$design.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-
+read_spef $::env(FINAL_DIR)/$design.spef
 set ::clock_tree_built 1
-source constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(FINAL_DIR)/$::env(DESIGN).spef
 
-set out $::env(BUILD_DIR)/handoff
-file mkdir $out
-# the model adds the source latency to its arcs, so the ports carry none
-set_clock_latency -source 0 [all_clocks]
-write_timing_model $out/$::env(DESIGN)_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
-  write_sdc $out/$::env(DESIGN).sdc
+# constraints of a mode, with each reference pin and number resolved at the slow corner
+if {$view eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  source constraints/$mode.sdc
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  puts "handoff: $out/${design}_$mode.sdc"
+  exit 0
 }
+
+# timing model of the function mode, one corner a session
+# write_timing_model adds the clock port's driving cell to every arc, so the model is written from a copy
+# of the function-mode SDC without set_driving_cell on the clock ports. It leaves the derates out of the
+# arcs, so the model is nominal.
+set source [open $out/${design}_func.sdc]
+set sdc [open $out/model_$corner.sdc w]
+set dropped 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^set_driving_cell .*\[get_ports \{?(core_clk|ahb_clk)\}?\]$} $line]} {
+    incr dropped
+    continue
+  }
+  puts $sdc $line
+}
+close $source
+close $sdc
+if {$dropped != 2} {
+  puts stderr "handoff: expected a driving cell on each of the two clock ports of ${design}_func.sdc, found $dropped"
+  exit 1
+}
+source $out/model_$corner.sdc
+# the model is timed on the SPEF that the SDC's loads were set after
+read_spef $::env(FINAL_DIR)/$design.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+puts "handoff: $out/${design}_$corner.lib"

@@ -139,13 +139,14 @@ Tools needed: `signoff` (the sign-off command of this machine; only its
 OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and rumur (Debian
 package) for `make model`.
 
-The test command, which `.ci/run` calls:
+The test command, which `.ci/run` calls as `make -j 4 -k --output-sync=target ci`:
 
     make ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,goals,coverage,mutants`,
 the flow through global placement, the floorplan check and `signoff run --early`
-on the placed database. Other targets:
+on the placed database. The function checks (7 jobs) run beside the flow (8
+threads), and every check runs even after another has failed. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -158,8 +159,11 @@ on the placed database. Other targets:
 | `make eco` | timing ECO on the routed database: slew, setup and hold repair on extracted parasitics, legalization of the new and resized cells, routing of the touched nets |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
-| `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, bus plan) on the final netlist and database |
-| `make handoff` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS in `build/handoff` |
+| `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
+| `make handoff` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and GDS in `build/handoff` (doc/integration.rst, Hand-off views) |
+| `make handoff-check` | the LEF and Liberty under a small top against the flat block's port timing at SS and FF |
+| `make pin-order` | `doc/thru_pin_order.csv` from the final database, stopping if a through-bus bit leaves at another height than it enters |
+| `make test-pin-order`, `make test-handoff-check` | the two checks above on the bad inputs of `tests/cases`, which they must reject |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
