@@ -26,7 +26,11 @@ if {$view eq "lef"} {
         if {[$box isVia]} continue
         set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         switch [[$box getTechLayer] getName] {
-          M9 { dict lappend m9_ports [$net getName] $rect }
+          M9 {
+            if {![dict exists $pin_boxes $rect]} {
+              dict lappend m9_ports [$net getName] $rect
+            }
+          }
           M8 {
             set covered 0
             foreach pin_box [dict keys $pin_boxes] {
@@ -49,8 +53,11 @@ if {$view eq "lef"} {
   set lef [open $out/$design.lef w]
   set in_obstructions 0
   set keep 1
+  set supplies 0
+  set obstructions 0
   while {[gets $source line] >= 0} {
-    if {[regexp {^  END (VDD|VSS)$} $line -> supply]} {
+    if {[regexp {^  END (VDD|VSS)$} $line -> supply] && [dict exists $m9_ports $supply]} {
+      incr supplies
       puts $lef "    PORT"
       puts $lef "      LAYER M9 ;"
       foreach rect [dict get $m9_ports $supply] {
@@ -61,6 +68,7 @@ if {$view eq "lef"} {
     # whole-die obstructions are kept on M1 to M7 only, and M8 is listed shape by shape
     if {$line eq "  OBS"} {
       set in_obstructions 1
+      incr obstructions
     }
     if {$in_obstructions && [regexp {^    LAYER (\S+) ;$} $line -> layer]} {
       set keep [expr {$layer in {M1 M2 M3 M4 M5 M6 M7}}]
@@ -80,6 +88,10 @@ if {$view eq "lef"} {
   close $source
   close $lef
   file delete $out/$design.raw.lef
+  if {$supplies != 2 || $obstructions != 1} {
+    puts stderr "handoff: the abstract got M9 straps on $supplies of the two supply pins and $obstructions obstruction sections"
+    exit 1
+  }
   puts "handoff: $out/$design.lef with [llength [dict get $m9_ports VDD]] VDD and [llength [dict get $m9_ports VSS]] VSS straps on M9, [llength $m8_obstructions] M8 obstructions"
   exit 0
 }
