@@ -135,7 +135,9 @@ test-handoff-check:
 	python3 tests/cases/liberty_setup_shifted.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/check/shifted_slow.lib
 	PORT_VIEW=model PORT_LIBERTY=$(HANDOFF_DIR)/check/shifted_slow.lib HANDOFF_CORNER=slow PORT_TABLE=shifted_slow $(PORT_RUN) > $(LOG_DIR)/ports_shifted_slow.log 2>&1
 	@if $(COMPARE_PORTS) --flat $(HANDOFF_DIR)/check/ports_flat_slow.txt --model $(HANDOFF_DIR)/check/ports_shifted_slow.txt \
-	  --out $(HANDOFF_DIR)/check/ports_shifted.txt; then echo "test-handoff-check: the shifted model passed"; exit 1; fi
+	  --out $(HANDOFF_DIR)/check/ports_shifted.txt > /dev/null 2>&1; then echo "test-handoff-check: the shifted model passed"; exit 1; fi
+	@grep -x "error: thru_in\[7\]: late slack .*" $(HANDOFF_DIR)/check/ports_shifted.txt && grep -x "[0-9]* ports compared, 1 error" $(HANDOFF_DIR)/check/ports_shifted.txt \
+	  || { echo "test-handoff-check: rejected for another reason"; exit 1; }
 	@echo "test-handoff-check: the shifted model was rejected"
 
 # sign-off
@@ -203,7 +205,8 @@ test-pin-order:
 	@mkdir -p $(BUILD_DIR)/cases
 	FAULT_SOURCE=$(FINAL_DIR)/$(DESIGN).odb FAULT_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb $(OPENROAD) tests/cases/thru_pin_moved.tcl
 	@if PIN_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb PIN_ORDER_CSV=$(BUILD_DIR)/cases/thru_pin_order.csv \
-	  $(OPENROAD) flow/pin_order.tcl; then echo "test-pin-order: the moved pin passed"; exit 1; fi
+	  $(OPENROAD) flow/pin_order.tcl > $(BUILD_DIR)/cases/thru_pin_moved.log 2>&1; then echo "test-pin-order: the moved pin passed"; exit 1; fi
+	@grep "pin order: bit 300 enters" $(BUILD_DIR)/cases/thru_pin_moved.log || { tail -5 $(BUILD_DIR)/cases/thru_pin_moved.log; echo "test-pin-order: failed for another reason"; exit 1; }
 	@echo "test-pin-order: the moved pin was rejected"
 
 clean-flow:

@@ -112,7 +112,7 @@ if {[llength $errors]} {
   foreach error [lrange $errors 0 9] {
     puts stderr "pin order: $error"
   }
-  fail "[llength $errors] bits out of order or out of line, $csv_path not written"
+  fail "bits out of order or out of line: [llength $errors], $csv_path not written"
 }
 
 set file [open $csv_path.tmp w]

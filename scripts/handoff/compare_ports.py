@@ -105,7 +105,7 @@ def main():
         out.write("\n")
         for error in errors:
             out.write(f"error: {error}\n")
-        out.write(f"{compared} ports compared, {len(errors)} errors\n")
+        out.write(f"{compared} ports compared, {len(errors)} error{'' if len(errors) == 1 else 's'}\n")
 
     print(open(args.out).read(), end="")
     if errors:
