@@ -130,6 +130,14 @@ Known misses and weaknesses:
   `tests/faults/signal_on_m8.tcl` adds to a copy of a database. Its grid test
   checks that each supply is connected, not that the two are apart, so it passed
   the grid with the short on M8.
+- The Liberty models of the hand-off views are nominal and give each output one
+  clock-to-output arc, the late one. On signoff-5's views a top would read hold at
+  the block's outputs up to 35 ps (SS) and 20 ps (FF) better than the flat block
+  has it, and the reset pins' bound 124 to 307 ps away from it
+  (doc/integration.rst, Model check).
+- CI's `goals` check stops on `die_area_um2`, the outline goal of the locked
+  limits, because the function checks in CI measure no layout. CI runs every other
+  check and then fails on it.
 
 ## Using the repository
 
