@@ -221,11 +221,12 @@ test-model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD_DIR)/signoff/bench -j $(NUM_CORES)
 
-# .ci/run starts the function checks beside the flow, so they take the 7 cores that the flow's 8 threads leave
+# .ci/run starts the function checks beside the flow, so they take the 7 cores that the flow's 8 threads leave.
+# They run at a lower priority, because the flow's synthesis is single-threaded and on the longest path.
 FUNCTION_JOBS ?= 7
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
+	nice -n 10 signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
 
 model:
 	formal/run.sh
