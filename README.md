@@ -153,8 +153,9 @@ The test command, which `.ci/run` calls as `make -j 4 -k --output-sync=target ci
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,goals,coverage,mutants`,
 the flow through global placement, the floorplan check and `signoff run --early`
-on the placed database. The function checks (7 jobs) run beside the flow (8
-threads), and every check runs even after another has failed. Other targets:
+on the placed database. The function checks (7 jobs, at nice 10) run beside the
+flow (8 threads), and every check runs even after another has failed. Other
+targets:
 
 | Target | What it does |
 |---|---|
