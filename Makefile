@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow early check-floorplan count-cells pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -91,15 +91,55 @@ final: eco
 gds: final
 	$(call stage,gds,$(FINAL_DIR)/$(DESIGN).def,$(GDS_SETTINGS),$(FINAL_DIR)/$(DESIGN).gds,scripts/stream_gds.sh)
 
-# hand-off views: abstract LEF, a Liberty model at each corner, netlist, SPEF, SDC and GDS
-.PHONY: handoff
+# hand-off views: abstract LEF, Liberty models at SS and FF, SDC of each mode, netlist, SPEF and GDS
+# each Liberty model is written in a session of its own, since with both corners loaded the fast model
+# takes the slow clock-to-output
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl
+
+.PHONY: handoff handoff-views handoff-check test-handoff-check
 handoff: gds
-	@mkdir -p $(BUILD_DIR)/handoff $(LOG_DIR)
-	for corner in $(POST_PLACE_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
+	$(MAKE) handoff-views
+
+handoff-views:
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_VIEW=lef $(HANDOFF_RUN) > $(LOG_DIR)/handoff_lef.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_lef.log; exit 1; }
+	for mode in func shift; do \
+	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(BUILD_DIR)/handoff/
-	ls -l $(BUILD_DIR)/handoff
+	for corner in $(POST_PLACE_CORNERS); do \
+	  HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# the views against the flat block: port slack of the model under a top that passes every port through,
+# against the block's own, at each corner
+HANDOFF_TOLERANCE := 15
+PORT_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/handoff/port_timing.tcl
+COMPARE_PORTS = scripts/handoff/compare_ports.py --tolerance $(HANDOFF_TOLERANCE) \
+  --asynchronous core_rst_n ahb_rst_n --test 'scan_*' test_mode
+
+handoff-check:
+	@status=0; for corner in $(POST_PLACE_CORNERS); do \
+	  for view in flat model; do \
+	    PORT_VIEW=$$view HANDOFF_CORNER=$$corner $(PORT_RUN) > $(LOG_DIR)/ports_$${view}_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/ports_$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	  PORT_VIEW=flat PORT_DERATED=1 HANDOFF_CORNER=$$corner $(PORT_RUN) > $(LOG_DIR)/ports_flat_derated_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/ports_flat_derated_$$corner.log; exit 1; }; \
+	  echo "handoff-check: $$corner"; \
+	  $(COMPARE_PORTS) --flat $(HANDOFF_DIR)/check/ports_flat_$$corner.txt --model $(HANDOFF_DIR)/check/ports_model_$$corner.txt \
+	    --derated $(HANDOFF_DIR)/check/ports_flat_derated_$$corner.txt --out $(HANDOFF_DIR)/check/ports_$$corner.txt || status=1; \
+	done; exit $$status
+
+# the check must reject a model whose setup arc at one port is 40 ps off
+test-handoff-check:
+	python3 tests/cases/liberty_setup_shifted.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/check/shifted_slow.lib
+	PORT_VIEW=model PORT_LIBERTY=$(HANDOFF_DIR)/check/shifted_slow.lib HANDOFF_CORNER=slow PORT_TABLE=shifted_slow $(PORT_RUN) > $(LOG_DIR)/ports_shifted_slow.log 2>&1
+	@if $(COMPARE_PORTS) --flat $(HANDOFF_DIR)/check/ports_flat_slow.txt --model $(HANDOFF_DIR)/check/ports_shifted_slow.txt \
+	  --out $(HANDOFF_DIR)/check/ports_shifted.txt > /dev/null 2>&1; then echo "test-handoff-check: the shifted model passed"; exit 1; fi
+	@grep -x "error: thru_in\[7\]: late slack .*" $(HANDOFF_DIR)/check/ports_shifted.txt && grep -x "[0-9]* ports compared, 1 error" $(HANDOFF_DIR)/check/ports_shifted.txt \
+	  || { echo "test-handoff-check: rejected for another reason"; exit 1; }
+	@echo "test-handoff-check: the shifted model was rejected"
 
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
@@ -121,12 +161,16 @@ xcheck:
 REPORT_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 REPORT_DB ?= $(FINAL_DIR)/$(DESIGN).odb
 REPORT_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+# the run that made the database, named in the bus plan that doc/integration.rst includes
+REPORT_RUN ?=
+BUS_PLAN_DOC ?= doc/bus_plan.rst
 
 reports:
 	@mkdir -p $(REPORT_DIR)
 	@for name in utilization slvt_share bus_plan; do \
 	  echo "$$name: running, log in $(REPORT_DIR)/$$name.log"; \
-	  REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(REPORT_OPENROAD) scripts/reports/$$name.tcl > $(REPORT_DIR)/$$name.log 2>&1; \
+	  REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_RUN=$(REPORT_RUN) BUS_PLAN_DOC=$(BUS_PLAN_DOC) \
+	    $(REPORT_OPENROAD) scripts/reports/$$name.tcl > $(REPORT_DIR)/$$name.log 2>&1; \
 	  status=$$?; grep -E "^($$name|Error)" $(REPORT_DIR)/$$name.log; [ $$status -eq 0 ] || exit 1; \
 	done
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
@@ -145,13 +189,26 @@ count-cells:
 early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DB)
 
-ci-flow: global_place
+ci-flow: ci-check-floorplan ci-early
+
+ci-check-floorplan: global_place
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/global_place.odb
+
+ci-early: global_place
 	$(MAKE) early EARLY_DB=$(BUILD_DIR)/global_place.odb
 
 # generated views
-pin-order: floorplan
+pin-order: final
 	$(OPENROAD) flow/pin_order.tcl
+
+# the pin order check must reject a through-bus pin moved one track
+test-pin-order:
+	@mkdir -p $(BUILD_DIR)/cases
+	FAULT_SOURCE=$(FINAL_DIR)/$(DESIGN).odb FAULT_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb $(OPENROAD) tests/cases/thru_pin_moved.tcl
+	@if PIN_DB=$(BUILD_DIR)/cases/thru_pin_moved.odb PIN_ORDER_CSV=$(BUILD_DIR)/cases/thru_pin_order.csv \
+	  $(OPENROAD) flow/pin_order.tcl > $(BUILD_DIR)/cases/thru_pin_moved.log 2>&1; then echo "test-pin-order: the moved pin passed"; exit 1; fi
+	@grep "pin order: bit 300 enters" $(BUILD_DIR)/cases/thru_pin_moved.log || { tail -5 $(BUILD_DIR)/cases/thru_pin_moved.log; echo "test-pin-order: failed for another reason"; exit 1; }
+	@echo "test-pin-order: the moved pin was rejected"
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash
@@ -165,8 +222,12 @@ test-model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only design,bench --out $(BUILD_DIR)/signoff/bench -j $(NUM_CORES)
 
+# .ci/run starts the function checks beside the flow, so they take the 7 cores that the flow's 8 threads leave.
+# They run at a lower priority, because the flow's synthesis is single-threaded and on the longest path.
+FUNCTION_JOBS ?= 7
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(NUM_CORES)
+	nice -n 10 signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
 
 model:
 	formal/run.sh
