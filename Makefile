@@ -214,7 +214,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash
 
 # verification
-.PHONY: ci ci-function bench model test-model
+.PHONY: ci ci-function ci-goals bench model test-model
 
 test-model:
 	python3 -m pytest -q model/test_model.py
@@ -227,11 +227,18 @@ bench:
 FUNCTION_JOBS ?= 7
 
 ci-function:
-	nice -n 10 signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
+	nice -n 10 signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(FUNCTION_JOBS)
+
+# the goals take the bench's figures and the die area, which CI measures on the placed database, whose
+# outline is the final one
+ci-goals: place ci-function
+	signoff run signoff/$(DESIGN).toml --only design,bench,placement,goals -D layout=$(BUILD_DIR)/placed.odb \
+	  --out $(BUILD_DIR)/signoff/goals -j $(FUNCTION_JOBS)
 
 model:
 	formal/run.sh
 
-# continuous integration: the reference model, the bench with coverage and mutants, the flow through global placement
-ci: test-model ci-function ci-flow
-	@echo "ci: 3 passed, 0 failed"
+# continuous integration: the reference model, the bench with coverage and mutants, the flow through placement,
+# and the goals on the bench's figures and the placed outline
+ci: test-model ci-function ci-flow ci-goals
+	@echo "ci: 4 passed, 0 failed"

@@ -2,9 +2,13 @@ include = "signoff/torugart_psb.limits.toml"
 design = "design.json"
 patience = 4
 
+# CI measures the outline on the floorplan, whose die is the final one
+[vars]
+layout = "build/final/torugart_psb.odb"
+
 [files]
 synth = "build/synth/torugart_psb.v"
-odb = "build/final/torugart_psb.odb"
+odb = "$layout"
 gds = "build/final/torugart_psb.gds"
 
 # the plan's budgets where the statement of work gives none: each mirrors the given direction of its interface
