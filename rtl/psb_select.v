@@ -133,8 +133,10 @@ module psb_select #(
 
   // write history, W is the write now on the bank ports
   reg [15:0] w_credit;
+  reg [7:0] w_taken;
   reg w_macro;
   reg u_valid;
+  reg [7:0] u_enable;
   reg [2:0] u_plane;
   reg [8:0] u_conn;
   reg u_macro;
@@ -335,8 +337,8 @@ module psb_select #(
   wire g_h2_update = h2_update_valid & (h2_update_conn == g_conn);
   wire g_h1_debit = h1_debit_valid & (h1_debit_conn == g_conn);
   wire g_h1_update = h1_update_valid & (h1_update_conn == g_conn);
-  wire g_w_debit = w_debit_valid & (w_conn == g_conn);
-  wire g_w_update = u_valid & (u_conn == g_conn);
+  wire g_w_same = w_conn == g_conn;
+  wire g_u_same = u_conn == g_conn;
 
   reg [223:0] g_merged;
   reg [27:0] g_view;
@@ -346,7 +348,7 @@ module psb_select #(
       g_view = gather[28*p +: 28];
       g_view = merge_view(g_view, g_h2_debit & (h2_debit_plane == p[2:0]), h2_debit_credit, g_h2_update & (h2_update_plane == p[2:0]), h2_update_fields[3:1], h2_update_record[31:4]);
       g_view = merge_view(g_view, g_h1_debit & (h1_debit_plane == p[2:0]), h1_debit_credit, g_h1_update & (h1_update_plane == p[2:0]), h1_update_fields[3:1], h1_update_record[31:4]);
-      g_view = merge_view(g_view, g_w_debit & (w_plane == p[2:0]), w_credit, g_w_update & (u_plane == p[2:0]), u_fields[3:1], u_record[31:4]);
+      g_view = merge_view(g_view, g_w_same & w_taken[p], w_credit, g_u_same & u_enable[p], u_fields[3:1], u_record[31:4]);
       g_merged[28*p +: 28] = g_view;
     end
   end
@@ -426,6 +428,10 @@ module psb_select #(
   reg [7:0] x_space_after;
   reg [7:0] x_update_hit;
   reg [7:0] x_combine;
+  reg [7:0] x_pass_now;
+  reg [7:0] x_pass_after;
+  reg [7:0] x_hit_now;
+  reg [7:0] x_hit_after;
   reg [127:0] x_credit_left;
   reg [127:0] x_chain_left;
   reg [15:0] x_update_left_alone;
@@ -451,12 +457,29 @@ module psb_select #(
 
   wire [8:0] s_conn = s_desc[54:46];
   wire [8:0] x_conn = x_desc[54:46];
-  wire s_same_previous = x_valid_reg & (x_conn == s_conn);
+
+  // connection matches of S against X, W and the update, compared a cycle early
+  // from the registers that load them
+  reg s_x_same;
+  reg s_w_same;
+  reg s_u_same;
+
+  always @(posedge clk) begin
+    s_x_same <= s_conn == g_conn;
+    s_w_same <= x_conn == g_conn;
+    s_u_same <= lx_conn == g_conn;
+  end
+
+  wire s_same_previous = x_valid_reg & s_x_same;
   wire [9:0] debit_pair = {1'b0, x_debit} + {1'b0, s_debit};
 
   // S merge of the write at the edge after G
-  wire s_w_debit = w_debit_valid & (w_conn == s_conn);
-  wire s_w_update = u_valid & (u_conn == s_conn);
+  // the credit is subtracted from each source before the pick, so the match
+  // only drives the mux
+  wire [16:0] w_left = {1'b0, w_credit} - {8'd0, s_debit};
+  wire [16:0] w_chain = {1'b0, w_credit} - {7'd0, debit_pair};
+  wire [16:0] u_left = {1'b0, u_record[31:16]} - {8'd0, s_debit};
+  wire [16:0] u_chain = {1'b0, u_record[31:16]} - {7'd0, debit_pair};
   wire lx_writes_credit = lx_valid & ((lx_kind == KIND_ACK) | (lx_kind == KIND_WRITE) | ((lx_kind == KIND_LOSS) & (lx_data[15:0] != 16'd0)));
   wire s_next_update = lx_writes_credit & (lx_conn == s_conn);
   wire ls_adds_credit = (ls_kind == KIND_ACK) | (ls_kind == KIND_LOSS) | (ls_kind == KIND_WRITE);
@@ -483,26 +506,30 @@ module psb_select #(
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_score
       localparam [2:0] PLANE = g;
-      wire [27:0] view = merge_view(s_view[28*g +: 28], s_w_debit & (w_plane == PLANE), w_credit, s_w_update & (u_plane == PLANE), u_fields[3:1], u_record[31:4]);
-      wire [15:0] credit = view[27:12];
-      wire [7:0] rtt = view[11:4];
-      wire [3:0] ecn = view[3:0];
+      wire write_debit = s_w_same & w_taken[g];
+      wire write_update = s_u_same & u_enable[g];
+      wire [15:0] bank_credit = s_view[28*g+12 +: 16];
+      wire [16:0] bank_left = {1'b0, bank_credit} - {8'd0, s_debit};
+      wire [16:0] bank_chain = {1'b0, bank_credit} - {7'd0, debit_pair};
+      wire [16:0] left = (write_update & u_fields[3]) ? u_left : write_debit ? w_left : bank_left;
+      wire [16:0] chain = (write_update & u_fields[3]) ? u_chain : write_debit ? w_chain : bank_chain;
+      wire [7:0] rtt = (write_update & u_fields[2]) ? u_record[15:8] : s_view[28*g+4 +: 8];
+      wire [3:0] ecn = (write_update & u_fields[1]) ? u_record[7:4] : s_view[28*g +: 4];
       wire [2:0] state = plane_state[3*g +: 3];
       wire [8:0] cost = {1'b0, rtt} + ({5'd0, ecn} << ecn_shift);
       wire [2:0] place = PLANE - rotation;
-      wire [16:0] left = {1'b0, credit} - {8'd0, s_debit};
       wire [8:0] ring = ring_free[9*g +: 9];
       wire [2:0] skid = skid_free[3*g +: 3];
       assign s_key[13*g +: 13] = {state == 3'd1, cost, place};
       assign s_base_ok[g] = (state[2:1] == 2'd0) & ~s_mask[g];
       assign s_credit_now[g] = ~left[16];
-      assign s_credit_after[g] = s_same_previous ? ({1'b0, credit} >= {7'd0, debit_pair}) : ~left[16];
+      assign s_credit_after[g] = s_same_previous ? ~chain[16] : ~left[16];
       assign s_space_now[g] = (ring != 9'd0) & (skid != 3'd0);
       assign s_space_after[g] = (ring[8:1] != 8'd0) & (skid[2:1] != 2'd0);
       assign s_update_hit[g] = s_next_update & (lx_plane == PLANE);
       assign s_combine_plane[g] = s_combine & (ls_plane == PLANE);
       assign s_credit_left[16*g +: 16] = left[15:0];
-      assign s_chain_left[16*g +: 16] = credit - {6'd0, debit_pair};
+      assign s_chain_left[16*g +: 16] = chain[15:0];
     end
   endgenerate
 
@@ -572,6 +599,10 @@ module psb_select #(
     x_space_after <= s_space_after;
     x_update_hit <= s_update_hit;
     x_combine <= s_combine_plane;
+    x_pass_now <= s_base_ok & ~s_update_hit & s_credit_now & s_space_now;
+    x_pass_after <= s_base_ok & ~s_update_hit & s_credit_after & s_space_after;
+    x_hit_now <= s_base_ok & s_update_hit & s_space_now;
+    x_hit_after <= s_base_ok & s_update_hit & s_space_after;
     x_credit_left <= s_credit_left;
     x_chain_left <= s_chain_left;
     x_update_left_alone <= s_update_left_alone;
@@ -596,11 +627,15 @@ module psb_select #(
   assign x_entry = x_entry_reg;
 
   // X stage, late eligibility from the previous decision
-  wire [7:0] previous = w_debit_valid ? (8'd1 << w_plane) : 8'd0;
+  wire [7:0] previous = w_taken;
   wire update_covers = u_joint ? x_update_covers_joint : x_update_covers_alone;
+  wire [7:0] eligible_now = x_pass_now | (x_hit_now & {8{update_covers}});
+  wire [7:0] eligible_after = x_pass_after | (x_hit_after & {8{update_covers}});
+  wire [7:0] eligible = {8{x_valid_reg}} & ((previous & eligible_after) | (~previous & eligible_now));
+
+  // the wake term is off the loop and keeps the plain form
   wire [7:0] credit_ok = (x_update_hit & {8{update_covers}}) | (~x_update_hit & previous & x_credit_after) | (~x_update_hit & ~previous & x_credit_now);
   wire [7:0] space_ok = (previous & x_space_after) | (~previous & x_space_now);
-  wire [7:0] eligible = {8{x_valid_reg}} & x_base_ok & credit_ok & space_ok;
   wire [7:0] space_only = {8{x_valid_reg}} & x_base_ok & credit_ok & ~space_ok;
 
   // flat argmax
@@ -618,6 +653,7 @@ module psb_select #(
 
   wire order_block = x_block_base | (x_block_if_prev_parked & ~w_debit_valid);
   wire dispatch = (eligible != 8'd0) & ~order_block;
+  wire [7:0] taken = (x_valid_reg & dispatch) ? win : 8'd0;
 
   // lane record merge at X and its update
   wire lx_w_debit = lx_after_debit & w_debit_valid & (w_plane == lx_plane);
@@ -712,13 +748,17 @@ module psb_select #(
     if (rst) begin
       w_valid <= 1'b0;
       w_dispatched <= 1'b0;
+      w_taken <= 8'd0;
       w_space_wake <= 1'b0;
       u_valid <= 1'b0;
+      u_enable <= 8'd0;
     end else begin
       w_valid <= x_valid_reg;
       w_dispatched <= x_valid_reg & dispatch;
+      w_taken <= taken;
       w_space_wake <= x_valid_reg & ~dispatch & (space_only != 8'd0);
       u_valid <= lx_valid & (lx_fields != 4'd0);
+      u_enable <= (lx_valid & (lx_fields != 4'd0)) ? (8'd1 << lx_plane) : 8'd0;
     end
   end
 
@@ -736,12 +776,12 @@ module psb_select #(
     u_joint <= joint;
   end
 
-  assign debit_en = w_debit_valid ? (8'd1 << w_plane) : 8'd0;
+  assign debit_en = w_taken;
   assign debit_macro = w_macro;
   assign debit_row = w_conn[7:1];
   assign debit_half = w_conn[0];
   assign debit_credit = w_credit;
-  assign update_en = u_valid ? (8'd1 << u_plane) : 8'd0;
+  assign update_en = u_enable;
   assign update_macro = u_macro;
   assign update_row = u_conn[7:1];
   assign update_half = u_conn[0];
@@ -760,7 +800,20 @@ module psb_select #(
   end
 
   // reservations and tails
-  wire [7:0] taken = (x_valid_reg & dispatch) ? win : 8'd0;
+  // both next counts are formed ahead of the late taken bit
+  reg [71:0] ring_keep;
+  reg [71:0] ring_take;
+  reg [23:0] skid_keep;
+  reg [23:0] skid_take;
+
+  always @(*) begin
+    for (p = 0; p < 8; p = p + 1) begin
+      ring_keep[9*p +: 9] = ring_free[9*p +: 9] + {8'd0, tr_retire[p]};
+      ring_take[9*p +: 9] = ring_free[9*p +: 9] - {8'd0, ~tr_retire[p]};
+      skid_keep[3*p +: 3] = skid_free[3*p +: 3] + {2'd0, disp_free[p]};
+      skid_take[3*p +: 3] = skid_free[3*p +: 3] - {2'd0, ~disp_free[p]};
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -771,8 +824,8 @@ module psb_select #(
       end
     end else begin
       for (p = 0; p < 8; p = p + 1) begin
-        ring_free[9*p +: 9] <= ring_free[9*p +: 9] - {8'd0, taken[p]} + {8'd0, tr_retire[p]};
-        skid_free[3*p +: 3] <= skid_free[3*p +: 3] - {2'd0, taken[p]} + {2'd0, disp_free[p]};
+        ring_free[9*p +: 9] <= taken[p] ? ring_take[9*p +: 9] : ring_keep[9*p +: 9];
+        skid_free[3*p +: 3] <= taken[p] ? skid_take[3*p +: 3] : skid_keep[3*p +: 3];
         if (taken[p])
           tail[9*p +: 9] <= tail[9*p +: 9] + 9'd1;
       end
