@@ -136,7 +136,8 @@ module psb_select #(
   reg [7:0] w_taken;
   reg w_macro;
   reg u_valid;
-  reg [7:0] u_enable;
+  reg [7:0] debit_enable;
+  reg [7:0] update_enable;
   reg [2:0] u_plane;
   reg [8:0] u_conn;
   reg u_macro;
@@ -348,7 +349,7 @@ module psb_select #(
       g_view = gather[28*p +: 28];
       g_view = merge_view(g_view, g_h2_debit & (h2_debit_plane == p[2:0]), h2_debit_credit, g_h2_update & (h2_update_plane == p[2:0]), h2_update_fields[3:1], h2_update_record[31:4]);
       g_view = merge_view(g_view, g_h1_debit & (h1_debit_plane == p[2:0]), h1_debit_credit, g_h1_update & (h1_update_plane == p[2:0]), h1_update_fields[3:1], h1_update_record[31:4]);
-      g_view = merge_view(g_view, g_w_same & w_taken[p], w_credit, g_u_same & u_enable[p], u_fields[3:1], u_record[31:4]);
+      g_view = merge_view(g_view, g_w_same & w_taken[p], w_credit, g_u_same & u_valid & (u_plane == p[2:0]), u_fields[3:1], u_record[31:4]);
       g_merged[28*p +: 28] = g_view;
     end
   end
@@ -357,7 +358,7 @@ module psb_select #(
   wire lg_h2_update = h2_update_valid & (h2_update_conn == lg_conn) & (h2_update_plane == lg_plane);
   wire lg_h1_debit = h1_debit_valid & (h1_debit_conn == lg_conn) & (h1_debit_plane == lg_plane);
   wire lg_h1_update = h1_update_valid & (h1_update_conn == lg_conn) & (h1_update_plane == lg_plane);
-  wire lg_w_debit = w_debit_valid & (w_conn == lg_conn) & (w_plane == lg_plane);
+  wire lg_w_debit = w_taken[lg_plane] & (w_conn == lg_conn);
   wire lg_w_update = u_valid & (u_conn == lg_conn) & (u_plane == lg_plane);
 
   reg [31:0] lg_merged;
@@ -446,7 +447,7 @@ module psb_select #(
   reg lx_macro;
   reg [31:0] lx_data;
   reg [31:0] lx_record;
-  reg lx_after_debit;
+  reg [7:0] lx_debit_planes;
   reg lx_after_update;
   reg lx_use_update;
   reg [3:0] lx_fields;
@@ -507,7 +508,7 @@ module psb_select #(
     for (g = 0; g < 8; g = g + 1) begin : g_score
       localparam [2:0] PLANE = g;
       wire write_debit = s_w_same & w_taken[g];
-      wire write_update = s_u_same & u_enable[g];
+      wire write_update = s_u_same & u_valid & (u_plane == PLANE);
       wire [15:0] bank_credit = s_view[28*g+12 +: 16];
       wire [16:0] bank_left = {1'b0, bank_credit} - {8'd0, s_debit};
       wire [16:0] bank_chain = {1'b0, bank_credit} - {7'd0, debit_pair};
@@ -548,8 +549,16 @@ module psb_select #(
   end
 
   // lane record merge at S
-  wire ls_w_debit = w_debit_valid & (w_conn == ls_conn) & (w_plane == ls_plane);
-  wire ls_w_update = u_valid & (u_conn == ls_conn) & (u_plane == ls_plane);
+  reg ls_w_same;
+  reg ls_u_same;
+
+  always @(posedge clk) begin
+    ls_w_same <= x_conn == lg_conn;
+    ls_u_same <= (lx_conn == lg_conn) & (lx_plane == lg_plane);
+  end
+
+  wire ls_w_debit = ls_w_same & w_taken[ls_plane];
+  wire ls_w_update = u_valid & ls_u_same;
   wire [31:0] ls_merged = merge_record(ls_record, ls_w_debit, w_credit, ls_w_update, u_fields, u_record);
 
   // lane credit for each base the event can meet at X
@@ -616,7 +625,7 @@ module psb_select #(
     lx_macro <= ^ls_conn;
     lx_data <= ls_data;
     lx_record <= ls_merged;
-    lx_after_debit <= x_valid_reg & (x_conn == ls_conn);
+    lx_debit_planes <= (x_valid_reg & (x_conn == ls_conn)) ? (8'd1 << ls_plane) : 8'd0;
     lx_after_update <= lx_valid & (lx_kind != KIND_READ) & (lx_conn == ls_conn) & (lx_plane == ls_plane);
     lx_use_update <= lx_valid & (lx_kind != KIND_READ) & (lx_conn == ls_conn) & (lx_plane == ls_plane) & lx_fields[3];
     lx_alone_choice <= ls_alone_choice;
@@ -653,14 +662,18 @@ module psb_select #(
 
   wire order_block = x_block_base | (x_block_if_prev_parked & ~w_debit_valid);
   wire dispatch = (eligible != 8'd0) & ~order_block;
-  wire [7:0] taken = (x_valid_reg & dispatch) ? win : 8'd0;
+  wire [7:0] taken = win & {8{~order_block}};
 
   // lane record merge at X and its update
-  wire lx_w_debit = lx_after_debit & w_debit_valid & (w_plane == lx_plane);
+  wire lx_w_debit = (lx_debit_planes & w_taken) != 8'd0;
   wire [31:0] lx_base = merge_record(lx_record, lx_w_debit, w_credit, lx_after_update & u_valid, u_fields, u_record);
-  wire [1:0] lx_base_choice = lx_use_update ? {1'b1, u_joint} : {1'b0, lx_w_debit};
-  assign alone_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_alone_choice[16*lx_base_choice +: 16];
-  assign joint_credit = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_joint_choice[16*lx_base_choice +: 16];
+
+  // the debit match picks last, the other choices are settled from older registers
+  wire lx_debit_pick = ~lx_use_update & (lx_kind != KIND_WRITE) & lx_w_debit;
+  wire [15:0] alone_early = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_use_update ? lx_alone_choice[16*{1'b1, u_joint} +: 16] : lx_alone_choice[15:0];
+  wire [15:0] joint_early = (lx_kind == KIND_WRITE) ? lx_data[31:16] : lx_use_update ? lx_joint_choice[16*{1'b1, u_joint} +: 16] : lx_joint_choice[15:0];
+  assign alone_credit = lx_debit_pick ? lx_alone_choice[31:16] : alone_early;
+  assign joint_credit = lx_debit_pick ? lx_joint_choice[31:16] : joint_early;
   wire joint = dispatch & ((x_combine & win) != 8'd0);
   /* verilator lint_off UNUSEDSIGNAL */
   wire [8:0] rtt_sum = {1'b0, lx_base[15:8]} + {1'b0, lx_data[7:0]} + 9'd1;
@@ -728,7 +741,11 @@ module psb_select #(
     end
   end
 
-  assign lane_debit_base = plane_left[16*ls_plane +: 16];
+  // lane base from the X debit, with the joint credit entering at the last mux
+  wire [15:0] lane_chain_left = x_chain_left[16*ls_plane +: 16];
+  wire [15:0] lane_credit_left = x_credit_left[16*ls_plane +: 16];
+  wire [15:0] lane_rest = x_update_hit[ls_plane] ? update_left : (previous[ls_plane] & x_same_previous) ? lane_chain_left : lane_credit_left;
+  assign lane_debit_base = x_combine[ls_plane] ? joint_credit : lane_rest;
 
   always @(*) begin
     credit_out = 16'd0;
@@ -749,16 +766,18 @@ module psb_select #(
       w_valid <= 1'b0;
       w_dispatched <= 1'b0;
       w_taken <= 8'd0;
+      debit_enable <= 8'd0;
       w_space_wake <= 1'b0;
       u_valid <= 1'b0;
-      u_enable <= 8'd0;
+      update_enable <= 8'd0;
     end else begin
       w_valid <= x_valid_reg;
       w_dispatched <= x_valid_reg & dispatch;
       w_taken <= taken;
+      debit_enable <= (x_valid_reg & dispatch) ? win : 8'd0;
       w_space_wake <= x_valid_reg & ~dispatch & (space_only != 8'd0);
       u_valid <= lx_valid & (lx_fields != 4'd0);
-      u_enable <= (lx_valid & (lx_fields != 4'd0)) ? (8'd1 << lx_plane) : 8'd0;
+      update_enable <= (lx_valid & (lx_fields != 4'd0)) ? (8'd1 << lx_plane) : 8'd0;
     end
   end
 
@@ -776,12 +795,15 @@ module psb_select #(
     u_joint <= joint;
   end
 
-  assign debit_en = w_taken;
+  // the bank write enables have registers of their own, away from the selection's
+  // loads, because they drive the write-back bus across the die. debit_enable has
+  // other input logic than w_taken, so synthesis keeps the two apart.
+  assign debit_en = debit_enable;
   assign debit_macro = w_macro;
   assign debit_row = w_conn[7:1];
   assign debit_half = w_conn[0];
   assign debit_credit = w_credit;
-  assign update_en = u_enable;
+  assign update_en = update_enable;
   assign update_macro = u_macro;
   assign update_row = u_conn[7:1];
   assign update_half = u_conn[0];
