@@ -213,3 +213,22 @@ Cases found on the netlist and the layout
        cells). Run signoff-4 misses setup by nearly as much in the trackers, the
        intake entries and selection, so the change waits for a fix of those.
      - signoff slack (fails)
+   * - G3
+     - serious
+     - The selection's one-cycle loop decodes the registered decision (``w_plane``)
+       and compares the W and update connections against S before the credit merge,
+       the lane base choice and the saturating lane adders. Run signoff-4 misses
+       setup in ``u_pipe.u_select`` by 58.5 ps after routing (192 endpoints). At
+       placement on main's RTL the unit misses by 64.7 ps at 112 endpoints
+       (``w_plane`` to ``lx_alone_choice``, ``u_conn`` to ``x_credit_left``,
+       ``w_dispatched`` to ``u_record`` and ``tail``).
+     - The decision is also held one-hot (``w_taken``), and the connection matches
+       of S and of the lane record are registered a cycle early from the registers
+       that load both sides. The credit is subtracted from each source before the
+       pick, eligibility is folded into now and after terms in S, both next ring and
+       skid counts are formed ahead of the taken bit, and the debit match is the
+       last mux of the lane base. The bank write enables have registers of their
+       own. Outputs are unchanged cycle for cycle. At placement the unit misses by
+       10.2 ps at 15 endpoints (``u_fields`` to ``lx_alone_choice``), before the
+       bank enable registers were split off, which is not yet measured.
+     - all bench runs; signoff slack (fails)
