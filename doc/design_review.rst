@@ -229,6 +229,7 @@ Cases found on the netlist and the layout
        skid counts are formed ahead of the taken bit, and the debit match is the
        last mux of the lane base. The bank write enables have registers of their
        own. Outputs are unchanged cycle for cycle. At placement the unit misses by
-       10.2 ps at 15 endpoints (``u_fields`` to ``lx_alone_choice``), before the
-       bank enable registers were split off, which is not yet measured.
-     - all bench runs; signoff slack (fails)
+       10.2 ps at 15 endpoints (``u_fields`` to ``lx_alone_choice``) with 772
+       more cells, measured before the bank enable registers were split off. The
+       split and the clock tree are not yet measured.
+     - all bench runs (pass); signoff slack (fails)
