@@ -5,7 +5,7 @@ The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
-checks and runs of the netlist and layout found G1 to G7 (G4 in the sign-off's
+checks and runs of the netlist and layout found G1 to G8 (G4 in the sign-off's
 reseeded workload). The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
@@ -331,3 +331,23 @@ Cases found on the netlist and the layout
        stays parked longer than 4 cycles, against 112 before.
      - bench run ``test=credit`` with the core clock started 0.8 ns late (passes,
        not yet a run of the bench); all bench runs (pass)
+   * - G8
+     - serious
+     - The selection's one-cycle loop decodes the registered decision (``w_plane``)
+       and compares the W and update connections against S before the credit merge,
+       the lane base choice and the saturating lane adders. Run signoff-4 misses
+       setup in ``u_pipe.u_select`` by 58.5 ps after routing (192 endpoints). At
+       placement on main's RTL the unit misses by 64.7 ps at 112 endpoints
+       (``w_plane`` to ``lx_alone_choice``, ``u_conn`` to ``x_credit_left``,
+       ``w_dispatched`` to ``u_record`` and ``tail``).
+     - The decision is also held one-hot (``w_taken``), and the connection matches
+       of S and of the lane record are registered a cycle early from the registers
+       that load both sides. The credit is subtracted from each source before the
+       pick, eligibility is folded into now and after terms in S, both next ring and
+       skid counts are formed ahead of the taken bit, and the debit match is the
+       last mux of the lane base. The bank write enables have registers of their
+       own. Outputs are unchanged cycle for cycle. At placement the unit misses by
+       10.2 ps at 15 endpoints (``u_fields`` to ``lx_alone_choice``) with 772
+       more cells, measured before the bank enable registers were split off. The
+       split and the clock tree are not yet measured.
+     - all bench runs (pass); signoff slack (fails)
