@@ -22,24 +22,36 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     exit 1
   fi
 
-  # the router stops on the first pin without an access point: clear that instance's nets and route again
+  # The router stops on a pin without an access point (DRT-1231), which it can meet in a late pass
+  # on a net that the ECO did not touch. That instance's nets are cleared and routing runs once more,
+  # if the first attempt left time for it. Otherwise the routed database goes on without this round.
   clear=""
-  for attempt in 1 2 3 4 5 6; do
+  routed_ok=0
+  for attempt in 1 2; do
+    start=$(date +%s)
     status=0
     ECO_INPUT=$placed ECO_OUTPUT=$routed ECO_CLEAR_INSTS="$clear" \
       $ECO_ROUTE_OPENROAD $FLOW_DIR/eco_route.tcl > $log.route$attempt.log 2>&1 || status=$?
     grep -E "^eco_route|Number of violations" $log.route$attempt.log | tail -3
-    [ $status -eq 0 ] && break
+    if [ $status -eq 0 ]; then
+      routed_ok=1
+      break
+    fi
     pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $log.route$attempt.log | head -1)
     if [ -z "$pin" ]; then
       tail -20 $log.route$attempt.log
       exit 1
     fi
-    inst=${pin%/*}
-    echo "eco$round: $pin has no access point, its instance's nets are routed again"
-    clear="$clear $inst"
+    echo "eco$round: $pin has no access point (attempt $attempt, $(( $(date +%s) - start )) s)"
+    if [ $(( $(date +%s) - start )) -gt 2700 ]; then
+      break
+    fi
+    clear="$clear ${pin%/*}"
   done
-  [ $status -eq 0 ] || exit 1
+  if [ $routed_ok -eq 0 ]; then
+    echo "eco$round: routing did not finish, so $input goes on without this round's repairs"
+    break
+  fi
   input=$routed
 done
 
