@@ -178,8 +178,9 @@ Cases found by the protocol models
        raised plane port must hold its word until it is taken. A restore epoch on
        the word would not help either, because an ACK carries only the tag.
      - plane-protocol model, run ``plane.port`` (passes) and ``plane.port.fault``
-       without the fix (fails); bench test from ``tests/cases/m4_port_register_trace.txt``
-       (not yet written)
+       without the fix (fails); bench run ``test=port_held``, which builds the case of
+       ``tests/cases/m4_port_register_trace.txt`` on plane 2 (passes; fails on the RTL
+       before the fix)
 
 Cases found on the netlist and the layout
 -----------------------------------------
@@ -329,8 +330,9 @@ Cases found on the netlist and the layout
        The order rule at X holds back each one behind an older one that parks
        again. With the clock started 0.8 ns late, no descriptor of the connection
        stays parked longer than 4 cycles, against 112 before.
-     - bench run ``test=credit`` with the core clock started 0.8 ns late (passes,
-       not yet a run of the bench); all bench runs (pass)
+     - bench run ``test=credit_one_plane``, which drives 240 descriptors of a
+       connection with credit on one plane only (passes, 481 selections per kcycle;
+       fails on the RTL before the fix); all bench runs (pass)
    * - G8
      - serious
      - The selection's one-cycle loop decodes the registered decision (``w_plane``)

@@ -52,11 +52,15 @@ taps or fill.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 056ed21, whose last change (case G1 of the design
+The RTL was frozen as of commit 056ed21, whose last change (case G1 of the design
 review) came from the gate-level reset check. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is entered in the
-design review. The outline that 52% starting utilization at 1.8:1 gives on the frozen
-RTL, measured on the floorplan of run signoff-3:
+design review. The changes since the freeze came in one batch, each from the routed
+timing of run signoff-4 or a failing run: cases G2, G3, G5, G6 and G8 (setup in the
+feedback unit, trackers, intake and selection), G4 and G7 (rates) and M4. The outline
+stays as it was fixed at the freeze, and the utilization rises with the added cells.
+The outline that 52% starting utilization at 1.8:1 gives on the frozen RTL, measured
+on the floorplan of run signoff-3:
 
 .. list-table::
    :header-rows: 1
