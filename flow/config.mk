@@ -34,8 +34,9 @@ export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L ENA:CLK:GCLK
 export CLOCK_GATE_MIN_FLOPS ?= 4
 
 # floorplan
-export CORE_UTILIZATION ?= 52
-export ASPECT_RATIO ?= 1.8
+# the outline of the RTL freeze: a core of 266.71 x 146.34 um and a die of 271.03 x 150.66 um
+export CORE_SITES ?= 4939
+export CORE_ROWS ?= 542
 export CORE_MARGIN ?= 2.16
 export MACRO_HALO ?= 2.0
 export BANK_CHANNEL_MIN ?= 10.0

@@ -13,7 +13,8 @@ swap_scan_flops $block
 tie_gate_enables $block
 
 # outline
-# the core holds the cells and macros at the starting utilization, and the die keeps the aspect ratio
+# The die was fixed at the RTL freeze, where 52% starting utilization at 1.8:1 gave 4,939 sites by
+# 542 rows. It stays so while cells are added, and the utilization moves instead.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,19 +26,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-
-# (aspect * h - 2m) (h - 2m) = core area, solved for the die height h
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
+set core_width [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, aspect %.4f" \

@@ -1,8 +1,7 @@
 # floorplan and scan targets
-set target_utilization 52.0
-set utilization_tolerance 1.0
-set target_aspect 1.8
-set aspect_tolerance 0.02
+set frozen_die {271.03 150.66}
+# above this the macro channels of the plan were never shown to route (final utilization 58% in run signoff-4)
+set max_utilization 60.0
 set min_channel 10.0
 set min_keepout 1.99
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -40,10 +39,10 @@ verdict [expr {$::env(MAX_ROUTING_LAYER) eq [lindex $signal_layers end]}] routin
 verdict [expr {$::env(MIN_ROUTING_LAYER) in $signal_layers && $::env(MIN_CLOCK_ROUTING_LAYER) in $signal_layers}] routing_layers_low \
   "lowest signal layer $::env(MIN_ROUTING_LAYER), lowest clock layer $::env(MIN_CLOCK_ROUTING_LAYER)"
 
-# outline
+# outline, as fixed at the RTL freeze
 set aspect [expr {$die_width / $die_height}]
-verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect \
-  [format "die %.2f x %.2f um, aspect %.4f, target %.2f +- %.2f" $die_width $die_height $aspect $target_aspect $aspect_tolerance]
+verdict [expr {abs($die_width - [lindex $frozen_die 0]) < 0.005 && abs($die_height - [lindex $frozen_die 1]) < 0.005}] outline \
+  [format "die %.2f x %.2f um, aspect %.4f, frozen %.2f x %.2f um" $die_width $die_height $aspect {*}$frozen_die]
 
 # starting utilization, from the synthesized netlist with its flops on their scan twins
 set scan_twin {}
@@ -74,9 +73,9 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 give %.2f%%, target %.0f +- %.0f" \
-    $cell_area $macro_area $core_area $utilization $target_utilization $utilization_tolerance]
+verdict [expr {$utilization <= $max_utilization}] utilization \
+  [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 give %.2f%%, at most %.0f%%" \
+    $cell_area $macro_area $core_area $utilization $max_utilization]
 
 # macros
 set macros {}
