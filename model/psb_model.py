@@ -165,8 +165,9 @@ class Tracker:
 
 
 class PsbModel:
-    def __init__(self, config=None):
+    def __init__(self, config=None, keep_held_space=True):
         self.config = config or Config()
+        self.keep_held_space = keep_held_space
         self.sent = [[] for _ in range(PLANES)]
         self.mac_ready = [True] * PLANES
         self.dropped = []
@@ -184,6 +185,8 @@ class PsbModel:
         self.loss_count = [0] * PLANES
         self.trackers = [Tracker() for _ in range(PLANES)]
         self.skid = [deque() for _ in range(PLANES)]
+        self.held = [False] * PLANES
+        self.withheld = [0] * PLANES
         self.entries = []
         self.port = deque()
         self.events = deque()
@@ -265,6 +268,9 @@ class PsbModel:
             if self.trackers[plane].retire():
                 self._wake_space()
             self._drain_step(plane)
+            if self.withheld[plane] and not self.held[plane]:
+                self.withheld[plane] -= 1
+                self._wake_space()
         if self.ready:
             self._intake()
         self._mac()
@@ -378,10 +384,13 @@ class PsbModel:
         tracker.drain_ptr = tracker.head
         tracker.drain_end = None
         if self.skid[plane]:
-            for word in list(self.skid[plane])[1:]:
-                self.dropped.append((plane, word))
+            behind = list(self.skid[plane])[1:]
+            self.dropped.extend((plane, word) for word in behind)
             self.skid[plane] = deque([self.skid[plane][0]])
-            self._wake_space()
+            if self.held[plane]:
+                self.withheld[plane] += len(behind)
+            else:
+                self._wake_space()
 
     def _start_restore(self, plane, was):
         tracker = self.trackers[plane]
@@ -433,8 +442,10 @@ class PsbModel:
                 self._select(self._allocate(desc, mask))
                 return
 
+        # re-entry waits only for older entries of the connection that are still parked
+        parked = {id(entry) for entry in self.entries if entry.parked}
         for entry in sorted(self.entries, key=lambda e: e.order):
-            if entry.parked and entry.woken and not entry.blockers:
+            if entry.parked and entry.woken and not entry.blockers & parked:
                 entry.parked = False
                 entry.woken = False
                 self._select(entry)
@@ -463,7 +474,8 @@ class PsbModel:
         terms = []
         for plane in range(PLANES):
             credit_ok = self.records[plane][desc.conn].credit >= desc.debit
-            space_ok = self.trackers[plane].count < RING and len(self.skid[plane]) < self.config.skid_depth
+            skid_used = len(self.skid[plane]) + self.withheld[plane]
+            space_ok = self.trackers[plane].count < RING and skid_used < self.config.skid_depth
             live = self._live(plane) and not entry.mask >> plane & 1
             terms.append((live and credit_ok and space_ok, live and credit_ok, space_ok))
         return terms
@@ -494,9 +506,19 @@ class PsbModel:
 
     def _mac(self):
         for plane in range(PLANES):
-            if self.skid[plane] and self.mac_ready[plane]:
-                tag, desc = self.skid[plane].popleft()
-                self.sent[plane].append((tag, desc))
+            if not self.skid[plane]:
+                continue
+            if not self.mac_ready[plane]:
+                if self.state[plane] == RESTORING and self.keep_held_space:
+                    self.held[plane] = True
+                continue
+            tag, desc = self.skid[plane].popleft()
+            self.sent[plane].append((tag, desc))
+            # a held word's own entry joins the withheld ones, which return one a cycle from the next cycle
+            if self.held[plane]:
+                self.held[plane] = False
+                self.withheld[plane] += 1
+            else:
                 self._wake_space()
 
     # views

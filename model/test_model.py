@@ -132,6 +132,43 @@ def test_r3_parked_connection_keeps_order_while_others_flow():
     assert [desc for _, desc in model.sent[1] if desc.conn == 4] == [first, second]
 
 
+def test_g7_parked_descriptors_reenter_one_a_cycle_in_age_order():
+    model = ready_model()
+    only_plane(model, 4, 1, 0)
+    descs = [model.send(4, 64) for _ in range(6)]
+    model.step(10)
+    assert model.parked() == descs
+
+    model.feedback(ack(1, 4, 0, credit=6, ack_map=0))
+    tails = []
+    for _ in range(12):
+        model.step(1)
+        tails.append(model.trackers[1].tail)
+    steps = [now - last for last, now in zip(tails, tails[1:])]
+    first = steps.index(1)
+    assert steps[first:first + 5] == [1] * 5 and sum(steps) == 5
+    assert [desc for _, desc in model.sent[1]] == descs
+
+
+def test_g7_younger_waits_while_an_older_one_parks_again():
+    model = ready_model()
+    only_plane(model, 4, 1, 0)
+    large = model.send(4, 640)
+    small = model.send(4, 64)
+    only_plane(model, 8, 2, 5)
+    model.step(6)
+    model.feedback(ack(1, 4, 0, credit=1, ack_map=0))
+    model.send(8, 64)
+    model.step(2)
+    assert model.trackers[2].tail == 1
+    assert model.parked() == [large, small] and model.credit(1, 4) == 1
+
+    model.feedback(ack(1, 4, 0, credit=10, ack_map=0))
+    model.step(6)
+    assert [desc for _, desc in model.sent[1]] == [large, small]
+    assert model.credit(1, 4) == 0
+
+
 def test_r4_ring_never_holds_more_than_256():
     model = ready_model(init_credit=1000)
     for plane in range(1, PLANES):
@@ -407,29 +444,70 @@ def test_counterexample_3_credit_floor_lasts_two_laps():
     assert model.credit(0, 0) == before
 
 
-def test_counterexample_4_port_register_across_restores():
-    # listed weakness of the specification, reproduced as specified
-    model = ready_model(init_credit=2000, skid_depth=6)
+def held_word_over_restores(model, rounds, stop=None):
+    depth = model.config.skid_depth
     for plane in range(2, PLANES):
         model.state[plane] = DOWN
+    model.records[1][0].rtt = 100
     model.records[1][7].rtt = 100
     model.mac_ready[0] = False
-    model.send(0, 64)
-    model.step(3)
-    held_tag, _ = model.skid[0][0]
+    for _ in range(depth):
+        model.send(0, 64)
+    model.step(depth + 2)
+    held_tag = model.skid[0][0][0]
     tracker = model.trackers[0]
-    restores = 0
-    while not (held_tag - tracker.floor) % TAGS < tracker.issued_since_restore or not restores:
+
+    spans = []
+    for _ in range(rounds):
         model.command(0, "drain")
         model.step(20)
         restore(model, 0)
-        restores += 1
-        for _ in range(5):
+        for _ in range(depth - 1):
             model.send(7, 0)
         model.step(8)
         model.feedback(ack(1, 7, model.trackers[1].head, credit=0, ack_map=(1 << 24) - 1))
-        assert restores < 200
-    assert restores > 2 and model.skid[0][0][0] == held_tag
+        spans.append((tracker.tail - held_tag) % TAGS)
+        if stop and stop(tracker, held_tag):
+            break
+    assert model.skid[0][0][0] == held_tag
+    return held_tag, spans
+
+
+def in_floor_window(tracker, tag):
+    return (tag - tracker.floor) % TAGS < tracker.issued_since_restore
+
+
+def test_counterexample_4_held_word_returns_no_credit():
+    model = ready_model(init_credit=2000, skid_depth=6)
+    held_tag, spans = held_word_over_restores(model, 120, stop=in_floor_window)
+    tracker = model.trackers[0]
+    assert max(spans) <= 2 * model.config.skid_depth - 1
+    assert not in_floor_window(tracker, held_tag)
+
+    model.mac_ready[0] = True
+    model.step(2)
+    assert model.sent[0][0][0] == held_tag
+    model.feedback(ack(0, 0, held_tag, credit=1))
+    model.step(3)
+    assert model.credit(0, 0) == model.config.init_credit
+    assert tracker.slots[held_tag % RING] is None
+
+    # the withheld entries come back once the word is taken
+    model.step(model.config.skid_depth)
+    assert model.withheld[0] == 0
+    before = tracker.tail
+    for _ in range(model.config.skid_depth):
+        model.send(7, 0)
+    model.step(8)
+    assert (tracker.tail - before) % TAGS == model.config.skid_depth
+
+
+def test_counterexample_4_without_withheld_entries():
+    model = ready_model(init_credit=2000, skid_depth=6)
+    model.keep_held_space = False
+    held_tag, spans = held_word_over_restores(model, 200, stop=in_floor_window)
+    tracker = model.trackers[0]
+    assert in_floor_window(tracker, held_tag) and len(spans) > 2
 
     model.mac_ready[0] = True
     model.step(2)
