@@ -7,13 +7,14 @@ const
   WAITMAX: 5;
   NO_X_MERGE: false;
   NO_LATE_TERM: false;
+  NO_REENTRY_HOLD: false;
   NO_FEEDBACK_TERM: false;
   LANE_TERM_ONLY: false;
   IDLE_EVENTS: 1;
 
 type
-  plane_t: 0..PLANES-1;
-  desc_t: 0..1;
+  plane_t: scalarset(PLANES);
+  desc_t: scalarset(2);
   credit_t: -1..4;
   space_t: -1..SPACE;
   conn_t: 0..0;
@@ -131,15 +132,23 @@ end;
 function arrival_ok(a: 0..1): boolean;
 begin
   if a = 1 then return true; endif;
-  return entry[0].state = D_FREE | entry[1].state = D_FREE;
+  return exists d: desc_t do entry[d].state = D_FREE endexists;
 end;
 
-function event_ok(f: 0..5): boolean;
+function event_ok(f: 0..3; p: plane_t): boolean;
 begin
-  if f >= 1 & f <= 2 then return owed[f - 1][0] > 0; endif;
-  if f >= 3 & f <= 4 then return cmd_left > 0; endif;
-  if f = 5 then return idle_left > 0; endif;
+  if f = 1 then return owed[p][0] > 0; endif;
+  if f = 2 then return cmd_left > 0; endif;
+  if f = 3 then return idle_left > 0; endif;
   return true;
+end;
+
+function other_of(d: desc_t): desc_t;
+begin
+  for o: desc_t do
+    if o != d then return o; endif;
+  endfor;
+  return d;
 end;
 
 function write_pending(): boolean;
@@ -182,7 +191,7 @@ begin
     undefine entry[d];
     entry[d].state := D_FREE;
   endfor;
-  oldest := 0;
+  undefine oldest;
   undefine stage_i; stage_i.valid := false;
   undefine stage_r; stage_r.valid := false;
   for s: stage_t do
@@ -203,11 +212,79 @@ begin
   fb_last := false;
 end;
 
+-- eligibility at X
+function x_credit_ok(p: plane_t): boolean;
+var
+  c: conn_t;
+  v: credit_t;
+  late_feedback: boolean;
+begin
+  c := entry[sel[3].desc].conn;
+  v := sel[3].credit_s[p];
+  -- a feedback write at E+4 on this record replaces the S value, because a record write can lower the credit
+  late_feedback := false;
+  for i: write_t do
+    if wnow[i].valid & wnow[i].plane = p & wnow[i].rec = c & wnow[i].feedback & !NO_FEEDBACK_TERM &
+       (i = 2 | !LANE_TERM_ONLY) then
+      v := wnow[i].value;
+      late_feedback := true;
+    endif;
+  endfor;
+  if !late_feedback & wnow[0].valid & wnow[0].plane = p & wnow[0].rec = c & !NO_LATE_TERM then
+    v := v - 1;
+  endif;
+  return v >= 1;
+end;
+
+function x_space_ok(p: plane_t): boolean;
+var v: credit_t;
+begin
+  v := sel[3].space_s[p];
+  if wnow[0].valid & wnow[0].plane = p & !NO_LATE_TERM then v := v - 1; endif;
+  return v >= 1;
+end;
+
+function x_blocked(): boolean;
+var d: desc_t; other: desc_t;
+begin
+  d := sel[3].desc;
+  other := other_of(d);
+  return entry[d].blocker &
+         (entry[other].state = D_PARKED | (entry[other].state = D_PIPE & entry[other].retry & !NO_REENTRY_HOLD));
+end;
+
+function x_dispatches(): boolean;
+begin
+  return sel[3].valid & !x_blocked() & exists p: plane_t do x_credit_ok(p) & x_space_ok(p) endexists;
+end;
+
+-- choices of a plane that has no effect are tied to another plane choice, so that each
+-- successor is fired once. only a cycle without dispatch, event or retire fires twice.
+function choice_ok(pick: plane_t; fb: 0..3; fb_plane: plane_t; retire: boolean; retire_plane: plane_t): boolean;
+begin
+  if x_dispatches() then return x_credit_ok(pick) & x_space_ok(pick); endif;
+  if fb > 0 then return pick = fb_plane; endif;
+  if retire then return pick = retire_plane; endif;
+  return true;
+end;
+
+-- a read at the edge of a write returns either value, which matters only when a record of
+-- the busy connection is read
+function late_read_ok(): boolean;
+begin
+  return write_pending() &
+         (stage_r.valid | exists q: slot_t do fbq[q].valid & fbq[q].event.rec < 1 endexists);
+end;
+
 -- arrival 0 a new descriptor, 1 none
--- event 0 none, 1..2 ACK on plane 0 or 1, 3..4 record write, 5 score event on an idle row
-ruleset arrival: 0..1; fb: 0..5; retire: 0..PLANES; pick: plane_t; late_read: boolean do
+-- event 0 none, 1 ACK, 2 record write, 3 score event on an idle row, each on plane fb_plane
+-- planes and descriptors are scalarsets, so rumur merges states that differ only in their numbering
+ruleset arrival: 0..1; fb: 0..3; fb_plane: plane_t; retire: boolean; retire_plane: plane_t; pick: plane_t;
+        late_read: boolean do
 rule "cycle"
-  arrival_ok(arrival) & event_ok(fb) & (fb = 0 | !fb_last) & (!late_read | write_pending()) & (retire = PLANES | reserved[retire] > 0)
+  (fb = 0 -> fb_plane = pick) & (!retire -> retire_plane = pick) & (fb = 0 | !fb_last) &
+  (!retire | reserved[retire_plane] > 0) & event_ok(fb, fb_plane) & arrival_ok(arrival) &
+  (!late_read | late_read_ok()) & choice_ok(pick, fb, fb_plane, retire, retire_plane)
 ==>
 var
   x: selop_t;
@@ -228,7 +305,6 @@ var
   wake_conn: array [conn_t] of boolean;
   wake_space: boolean;
   wake_order: boolean;
-  late_feedback: boolean;
   issue: 0..QDEPTH;
   can_share: boolean;
   can_lane: boolean;
@@ -261,7 +337,7 @@ begin
   if x.valid then
     d := x.desc;
     c := entry[d].conn;
-    other := 1 - d;
+    other := other_of(d);
     any_eligible := false;
     for p: plane_t do
       if NO_X_MERGE then
@@ -269,23 +345,8 @@ begin
       else
         base[p] := merged(x.value[p], p, c, wnow);
       endif;
-      -- a feedback write at E+4 on this record replaces the S value, because a record write can lower the credit
-      v := x.credit_s[p];
-      late_feedback := false;
-      for i: write_t do
-        if wnow[i].valid & wnow[i].plane = p & wnow[i].rec = c & wnow[i].feedback & !NO_FEEDBACK_TERM &
-           (i = 2 | !LANE_TERM_ONLY) then
-          v := wnow[i].value;
-          late_feedback := true;
-        endif;
-      endfor;
-      if !late_feedback & wnow[0].valid & wnow[0].plane = p & wnow[0].rec = c & !NO_LATE_TERM then
-        v := v - 1;
-      endif;
-      credit_ok[p] := v >= 1;
-      v := x.space_s[p];
-      if wnow[0].valid & wnow[0].plane = p & !NO_LATE_TERM then v := v - 1; endif;
-      space_ok[p] := v >= 1;
+      credit_ok[p] := x_credit_ok(p);
+      space_ok[p] := x_space_ok(p);
       eligible[p] := credit_ok[p] & space_ok[p];
       if eligible[p] then any_eligible := true; endif;
     endfor;
@@ -295,16 +356,11 @@ begin
           "shared event merged value differs from the record";
       endif;
     endif;
-    blocked := entry[d].blocker &
-               (entry[other].state = D_PARKED | (entry[other].state = D_PIPE & entry[other].retry));
+    blocked := x_blocked();
 
     if any_eligible & !blocked then
       target := pick;
-      if !eligible[target] then
-        for p: plane_t do
-          if eligible[p] & !eligible[target] then target := p; endif;
-        endfor;
-      endif;
+      assert eligible[target] "picked plane not eligible";
       assert !entry[d].blocker "descriptor overtakes an older one of its connection";
       assert base[target] = ref[target][c] "merged credit differs from the record";
       assert ref[target][c] >= 1 "debit overdraws the credit";
@@ -320,6 +376,7 @@ begin
       wnext[0].feedback := false;
       undefine entry[d];
       entry[d].state := D_FREE;
+      oldest := other;
       if entry[other].state != D_FREE & entry[other].blocker then
         entry[other].blocker := false;
         wake_order := true;
@@ -374,8 +431,8 @@ begin
   endif;
 
   -- ring and skid retire
-  if retire < PLANES then
-    reserved[retire] := reserved[retire] - 1;
+  if retire then
+    reserved[retire_plane] := reserved[retire_plane] - 1;
     wake_space := true;
   endif;
 
@@ -460,19 +517,24 @@ begin
   -- intake: parked before new, one a cycle
   undefine next_i;
   next_i.valid := false;
+  chosen := false;
   if !skip then
-    chosen := false;
     for k: 0..1 do
-      if k = 0 then cand := oldest; else cand := 1 - oldest; endif;
-      if !chosen & entry[cand].state = D_PARKED & entry[cand].woken & !entry[cand].blocker then
-        if !(parked_now & cand = parked_desc) then
-          chosen := true;
-          next_i.valid := true;
-          next_i.desc := cand;
-          entry[cand].state := D_PIPE;
-          entry[cand].retry := true;
-          entry[cand].woken := false;
-          entry[cand].credit_seen := false;
+      if !isundefined(oldest) then
+        if k = 0 then cand := oldest; else cand := other_of(oldest); endif;
+        -- a woken entry re-enters once no older entry of its connection is parked
+        if !chosen & entry[cand].state = D_PARKED & entry[cand].woken &
+           !(entry[cand].blocker & entry[other_of(cand)].state = D_PARKED) then
+          if !(parked_now & cand = parked_desc) then
+            chosen := true;
+            next_i.valid := true;
+            next_i.desc := cand;
+            entry[cand].state := D_PIPE;
+            entry[cand].retry := true;
+            entry[cand].woken := false;
+            entry[cand].space_reason := false;
+            entry[cand].credit_seen := false;
+          endif;
         endif;
       endif;
     endfor;
@@ -482,7 +544,7 @@ begin
           chosen := true;
           next_i.valid := true;
           next_i.desc := dd2;
-          other := 1 - dd2;
+          other := other_of(dd2);
           entry[dd2].state := D_PIPE;
           entry[dd2].conn := arrival;
           entry[dd2].retry := false;
@@ -502,14 +564,15 @@ begin
   fb_last := fb > 0 & count < QDEPTH;
   if fb > 0 & count < QDEPTH then
     undefine e;
-    if fb <= 2 then
-      e.kind := EV_ACK; e.plane := fb - 1; e.rec := 0;
+    e.plane := fb_plane;
+    if fb = 1 then
+      e.kind := EV_ACK; e.rec := 0;
       owed[e.plane][0] := owed[e.plane][0] - 1;
-    elsif fb <= 4 then
-      e.kind := EV_CMD; e.plane := fb - 3; e.rec := 0;
+    elsif fb = 2 then
+      e.kind := EV_CMD; e.rec := 0;
       cmd_left := 0;
     else
-      e.kind := EV_ECN; e.plane := 0; e.rec := 2;
+      e.kind := EV_ECN; e.rec := 2;
       idle_left := idle_left - 1;
     endif;
     fbq[count].valid := true;
@@ -604,5 +667,5 @@ end;
 invariant "every parked descriptor can still be woken"
   forall dd: desc_t do
     (entry[dd].state = D_PARKED & !entry[dd].woken) ->
-      (wake_pending(dd) | (entry[dd].blocker & entry[1 - dd].state != D_FREE))
+      (wake_pending(dd) | (entry[dd].blocker & entry[other_of(dd)].state != D_FREE))
   endforall;

@@ -23,6 +23,7 @@ port_edits="s/RESTORES: 1;/RESTORES: 3;/;s/DRAIN_COMMAND: false/DRAIN_COMMAND: t
 runs=()
 if [ "$mode" = fault ]; then
   runs+=("pipe.fault|pipe|fail|s/NO_LATE_TERM: false/NO_LATE_TERM: true/")
+  runs+=("pipe.order.fault|pipe|fail|s/NO_REENTRY_HOLD: false/NO_REENTRY_HOLD: true/")
   runs+=("plane.fault|plane|fail|s/CUMULATIVE_ACK: false/CUMULATIVE_ACK: true/")
   runs+=("plane.port.fault|plane|fail|$port_edits;s/KEEP_HELD_SPACE: true/KEEP_HELD_SPACE: false/")
 else
