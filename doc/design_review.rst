@@ -180,7 +180,9 @@ Cases found by the protocol models
      - plane-protocol model, run ``plane.port`` (passes) and ``plane.port.fault``
        without the fix (fails); bench run ``test=port_held``, which builds the case of
        ``tests/cases/m4_port_register_trace.txt`` on plane 2 (passes; fails on the RTL
-       before the fix)
+       before the fix); reference model test
+       ``test_counterexample_4_held_word_returns_no_credit`` (passes; fails on the
+       model before the fix)
 
 Cases found on the netlist and the layout
 -----------------------------------------
@@ -332,7 +334,9 @@ Cases found on the netlist and the layout
        stays parked longer than 4 cycles, against 112 before.
      - bench run ``test=credit_one_plane``, which drives 240 descriptors of a
        connection with credit on one plane only (passes, 481 selections per kcycle;
-       fails on the RTL before the fix); all bench runs (pass)
+       fails on the RTL before the fix); all bench runs (pass); bank-pipeline model
+       (passes), and run ``pipe.order.fault``, in which X holds a descriptor back
+       only behind a parked blocker (fails)
    * - G8
      - serious
      - The selection's one-cycle loop decodes the registered decision (``w_plane``)

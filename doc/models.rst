@@ -28,15 +28,17 @@ of 300 s. A time-out counts as a failure.
      - the same runs
      - 0 when all three pass, and 1 also for a run listed as a known weakness
    * - ``formal/run.sh --fault``
-     - the models with one seeded fault each
-     - 0 when all three runs fail
+     - the models with one seeded fault in each run
+     - 0 when all four runs fail
 
 A run can be listed as a known weakness, with the invariant that reports it. It
 then prints ``KNOWN`` instead of ``FAIL`` when only that invariant fails, unless
 ``--strict`` is given. No run is listed now. The seeded faults are the removal of
-the late eligibility term at X (``pipe.fault``), a cumulative ACK that marks every
-slot from the head up to its tag (``plane.fault``), and a port register word whose
-dispatch returns its freed entries at once (``plane.port.fault``).
+the late eligibility term at X (``pipe.fault``), an order rule at X that holds a
+descriptor back only behind a parked blocker and not behind one that re-entered
+(``pipe.order.fault``), a cumulative ACK that marks every slot from the head up to
+its tag (``plane.fault``), and a port register word whose dispatch returns its
+freed entries at once (``plane.port.fault``).
 
 Bank pipeline model
 -------------------
@@ -55,7 +57,10 @@ and the space term the previous selection's reservation on the same plane. The
 written credit starts from the fully merged value. A parked entry is woken by a
 credit return on its connection, by the dispatch of its blocker and, when it
 parked for space, by a freed slot. A wake that arrives while the descriptor is
-between I and X is kept and applied when it parks.
+between I and X is kept and applied when it parks. A woken entry re-enters the
+intake as soon as no older entry of its connection is parked, oldest first, and
+the order rule at X holds it back while its blocker is parked or re-entered behind
+it.
 
 The model has two planes and two descriptors of one connection that are recycled
 after dispatch. The connection's record lies in macro 0, row 0. A second record in
@@ -64,8 +69,14 @@ the lane and forces the skipped intake cycle. Credit is 1 unit a plane, and ring
 skid space are merged into one slot a plane. The feedback queue has 2 entries, the
 skip wait is scaled from 16 to 2 cycles, and at most one event arrives every two
 cycles. One record write command (credit set to 0) and one score event on the idle
-row may occur in a run. The cost order is replaced by a free choice among eligible
-planes, so every tie-break is covered.
+row, each on either plane, may occur in a run. The cost order is replaced by a free
+choice among eligible planes, so every tie-break is covered.
+
+The wait counter counts every cycle that an entry waits, which was the rule before
+review case G4. Every descriptor of the model reads macro 0, so the macro of the
+idle row is never reached, and under the present rule the count would only start
+two cycles later. That is a skip wait of 4 instead of 2, and the scaled value stands
+for both. The counting of runs after a reached macro is not checked.
 
 A ghost copy of each record is updated atomically when an operation passes X. The
 model checks that:
@@ -81,6 +92,53 @@ model checks that:
 
 The last property stands in for deadlock freedom. Rumur's own liveness check did
 not finish within the limit.
+
+With the present re-entry rule and no reduction, the run took 9,114,186 states and
+358 s, over the limit. Three reductions bring it within the limit without
+removing any behaviour:
+
+* planes and descriptors are scalarsets, so Rumur keeps one of the states that
+  differ only in the numbering of planes or of descriptors;
+* a plane choice that has no effect (the plane of an absent event or retire, or the
+  picked plane when no descriptor is dispatched) is tied to another choice, and a
+  picked plane must be eligible, so a successor is fired once, or twice in a cycle
+  without dispatch, event or retire;
+* a descriptor that is dispatched hands the oldest mark to the other descriptor,
+  and one that re-enters clears its space reason, which is not read again before
+  it parks.
+
+The second leaves the states as the first reduced them, as the equal state counts
+below show. The third merges states that differ only in a value that is never
+read. The idle row's score event, which was on plane 0 only, may now come on either
+plane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduction
+     - States
+     - Rules fired
+     - Time
+   * - none
+     - 9,114,186
+     - 83,003,820
+     - 358 s
+   * - scalarsets
+     - 3,563,948
+     - 82,979,096
+     - 291 s
+   * - and each successor fired once
+     - 3,563,948
+     - 19,403,146
+     - 103 s
+   * - and unread values cleared
+     - 2,514,711
+     - 13,893,061
+     - 71 s
+
+These runs used 4 threads on the shared machine at a load of 15 to 25, so the
+times compare only roughly. With symmetry reduction off, the reduced model passes
+in 9,292,944 states and 241 s, so the scalarsets hide no failure.
 
 Plane protocol model
 --------------------
@@ -143,7 +201,8 @@ arithmetic, a second busy connection, row sharing with the other half of a row
 (connections c and c^0x101), and credit above one unit a plane. More than one score
 event on the idle row would exceed the time limit, so the wait bound is checked with
 one forced skip. With one unit a plane, a missing X merge is masked by the S-value
-eligibility.
+eligibility. With two descriptors, re-entry is checked for one entry behind one
+older entry, and not for a chain of entries re-entering one a cycle.
 
 The plane model leaves out the suspect state and loss thresholds, the quiescing
 period, the feedback queue timing, rings larger than two slots and maps wider than
@@ -272,7 +331,7 @@ Counterexamples
 ---------------
 
 The models found four faults in an earlier form of the specification. Each sequence
-below is also a test of the reference model, and the first three are bench tests.
+below is also a test of the reference model and a bench test.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +363,8 @@ below is also a test of the reference model, and the first three are bench tests
        that holds the same tag.
      - Fixed by withholding the freed skid entries of a held word until it is taken.
        ``plane.port`` passes, and ``plane.port.fault`` finds the case without the fix.
-       The trace is kept in ``tests/cases/m4_port_register_trace.txt``.
+       The trace is kept in ``tests/cases/m4_port_register_trace.txt``. The
+       reference model withholds the entries too.
 
 Reference model
 ---------------
@@ -322,14 +382,35 @@ latency, and it has no pipeline hazards. It covers:
 * the trackers with ack map, lap, retire, drain, reissue and the two-lap credit
   floor;
 * the health state machine with thresholds, loss window and commands;
-* the skid buffers and port registers, and the startup and quiesce sequence.
+* the skid buffers and port registers, with the entries withheld while a word is
+  held over a restore, and the startup and quiesce sequence.
 
-Feedback is applied at one event a cycle with no queue timing, ``fb_ready`` and the
-skipped intake cycle are not modelled, and the AHB crossing is reduced to the reset
-of the configuration. A plane reaches down on the first cycle its ring is empty.
+A word is held when its MAC does not take it in a cycle while its plane is
+restoring. Entries dropped behind it, and its own entry when it is taken, are
+counted as withheld and return one a cycle from the cycle after it is taken.
+``PsbModel(keep_held_space=False)`` removes the withheld count, which is the design
+before case M4 was fixed.
 
-``model/test_model.py`` runs the findings R1 to R8 and P1 to P6 of the design review
-and the four counterexamples (30 tests, about 1 s). The reference model does not
-withhold the freed skid entries of a word held over a restore. Its test of the port
-register case still checks the earlier rule, under which the held word's ACK
-returns credit once and marks the newer packet's slot.
+A woken parked entry takes the intake when no older entry of its connection is
+parked, and the oldest such entry goes first. Because the model decides the
+selection in the intake cycle, an entry is either parked or gone at the end of a
+cycle, and no entry can follow an older one into the pipeline. The rule therefore
+gives the outcome of the pipeline (the order and plane of every descriptor, one
+re-entry a cycle) but not the intake cycles that the pipeline spends on entries
+that park again at X.
+
+Feedback is applied at one event a cycle with no queue timing, so the feedback
+queue, its wait count, ``fb_ready`` and the skipped intake cycle are not modelled,
+and the AHB crossing is reduced to the reset of the configuration. A plane reaches
+down on the first cycle its ring is empty.
+
+``model/test_model.py`` runs the findings R1 to R8 and P1 to P6 of the design review,
+the re-entry rate of case G7 and the four counterexamples (33 tests, about 1 s).
+The port register case is run twice over the same sequence of drains and restores.
+With the withheld entries, the tail stays within ``2 * SKID_DEPTH - 1`` tags of the
+held word's tag through 120 restores, the held word's ACK returns no credit and
+finds its slot retired, and after the word is taken the plane accepts
+``SKID_DEPTH`` words again. Without them, the held tag enters the floor window
+after 102 restores, and the ACK returns credit once and marks the newer packet's
+slot. The first of these tests fails on the model before the fix, on the tail
+bound (511 tags) and, with that check removed, on the credit (2001 against 2000).

@@ -258,8 +258,8 @@ begin
   return sel[3].valid & !x_blocked() & exists p: plane_t do x_credit_ok(p) & x_space_ok(p) endexists;
 end;
 
--- choices of a plane that has no effect are tied to another plane choice, so that each
--- successor is fired once. only a cycle without dispatch, event or retire fires twice.
+-- a plane choice without effect is tied to another plane choice, so that a successor is
+-- fired once, or twice in a cycle without dispatch, event or retire
 function choice_ok(pick: plane_t; fb: 0..3; fb_plane: plane_t; retire: boolean; retire_plane: plane_t): boolean;
 begin
   if x_dispatches() then return x_credit_ok(pick) & x_space_ok(pick); endif;
