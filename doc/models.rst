@@ -288,7 +288,7 @@ Results
 -------
 
 ``formal/run.sh --strict`` and then ``formal/run.sh --fault`` were run on 4 threads,
-beside a placement run of the flow.
+beside a layout run of the flow, at a load of 16 to 22 on the 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -299,33 +299,37 @@ beside a placement run of the flow.
      - Time
    * - ``pipe``
      - passes
-     - 6,230,886
-     - 229 s
+     - 2,514,711
+     - 73 s
    * - ``plane``
      - passes
      - 4,874,501
-     - 96 s
+     - 67 s
    * - ``plane.port``
      - passes
      - 4,455,908
-     - 75 s
+     - 55 s
    * - ``pipe.fault``
      - fails as required, debit overdraws the credit
-     - 64
+     - 152
+     - 0 s
+   * - ``pipe.order.fault``
+     - fails as required, descriptor overtakes an older one of its connection
+     - 17,254
      - 0 s
    * - ``plane.fault``
      - fails as required, slot retired for an undelivered packet
-     - 49
+     - 286
      - 0 s
    * - ``plane.port.fault``
      - fails as required, on the port register invariant
-     - 1,290,561
-     - 18 s
+     - 2,662,333
+     - 31 s
 
 Both commands exit 0. A failing run stops at the first violation, so its state count
 depends on the order in which the threads meet it. Run times were taken on a shared
-15-core machine and vary with its load. Under a heavier load the ``pipe`` run has
-also timed out at 300 s, so its margin is small.
+15-core machine and vary with its load. The ``pipe`` run has taken between 71 s and
+73 s at loads of 14 to 22.
 
 Counterexamples
 ---------------
