@@ -127,7 +127,7 @@ plane.
      - 3,563,948
      - 82,979,096
      - 291 s
-   * - and each successor fired once
+   * - and duplicate firings removed
      - 3,563,948
      - 19,403,146
      - 103 s
