@@ -151,21 +151,23 @@ The test command, which `.ci/run` calls as `make -j 4 -k --output-sync=target ci
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,goals,coverage,mutants`,
-the flow through global placement, the floorplan check and `signoff run --early`
-on the placed database. The function checks (7 jobs, at nice 10) run beside the
-flow (8 threads), and every check runs even after another has failed. Other
-targets:
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through placement, the floorplan check and `signoff run --early` on the
+globally placed database, and then the goals (`signoff run --only design,bench,placement,goals`
+with the placed database as the layout, whose outline is the final one). The function
+checks (7 jobs, at nice 10) run beside the flow (8 threads), and every check runs
+even after another has failed. A clean run of commit 5ca0cbd took 11 min 35 s with
+an empty HOME, on a machine shared with a layout run. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, cell and SLVT count |
-| `make floorplan` | scan flops, die from the netlist, macros, pins, power grid |
+| `make floorplan` | scan flops, the die of the RTL freeze, macros, pins, power grid |
 | `make global_place`, `make place` | placement with timing repair |
 | `make stitch` | 16 scan chains by location, link repair |
-| `make cts` | clock trees, macro clock pins on the register tree, setup and hold repair at SS and FF |
+| `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
-| `make eco` | timing ECO on the routed database: slew, setup and hold repair on extracted parasitics, legalization of the new and resized cells, routing of the touched nets |
+| `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, routing of the touched nets |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
