@@ -104,6 +104,12 @@ signoff-5's first attempt stopped. The stage now clears that instance's nets and
 routes once more if the first attempt took under 45 minutes, and otherwise goes on
 with the routed database and says so.
 
+A second attempt of eco-1, with that flop's nets cleared, passed the third pass
+without DRT-1231 (20,372, 1,419 and 1,322 violations after the first three passes,
+about 70 minutes). It was stopped in its fourth pass to leave the memory to the
+detailed routing of signoff-6, so whether it ends clean, and the timing it gives, are
+not known. Each pass held about 36 GB.
+
 Outline
 -------
 
