@@ -2373,11 +2373,34 @@ module torugart_psb_tb;
       check_record(p, conn[p], "maps across the ring end");
   endtask
 
+  // cycles from the first new word on a plane to its count-th, NEVER if it does
+  // not come within the limit
+  task automatic time_words(int p, int count, int limit, output int span);
+    int base;
+    int first;
+    int start;
+    base = plane_appear_count[p];
+    start = cycle;
+    first = -1;
+    span = NEVER;
+    while (cycle - start < limit) begin
+      @(negedge core_clk);
+      if (first < 0 && plane_appear_count[p] > base)
+        first = cycle;
+      if (plane_appear_count[p] - base >= count) begin
+        span = cycle - first;
+        return;
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int count3;
     int first_id;
     int counts [8];
     int id;
+    int fill_span;
+    int refill_span;
     logic [63:0] event_word;
     bring_up(32, 0);
     order_conn_on = 1'b1;
@@ -2401,7 +2424,8 @@ module torugart_psb_tb;
     count3 = plane_appear_count[3];
     for (int i = 0; i < 300; i++)
       void'(push_desc(rnd_range(0, 15), rnd_range(1, 64), 8'h08));
-    wait_cycles(800);
+    time_words(3, 244, 700, fill_span);
+    wait_cycles(100);
     if (((tag_tail[3] - tag_head[3]) & 511) != 256)
       fail($sformatf("plane 3 holds %0d unacknowledged words, expected a full ring of 256", (tag_tail[3] - tag_head[3]) & 511));
     if (plane_appear_count[3] - count3 + 12 < 256)
@@ -2412,6 +2436,26 @@ module torugart_psb_tb;
     wait_cycles(200);
     if (((tag_tail[3] - tag_head[3]) & 511) != 256)
       fail($sformatf("after one acknowledgement plane 3 holds %0d words, expected 256 again", (tag_tail[3] - tag_head[3]) & 511));
+
+    // whole ring acknowledged at once
+    // the head retires a slot every cycle while the new words land behind it, which is
+    // faster than the skid buffer passes them, so the ring refills at the pace of the
+    // first fill. the allowance covers the acknowledgements' way to the tracker.
+    for (int i = 0; i < 256; i++)
+      void'(push_desc(rnd_range(0, 15), rnd_range(1, 64), 8'h08));
+    wait_cycles(100);
+    while (build_ack(3, -1, event_word))
+      push_event(event_word);
+    time_words(3, 244, 1000, refill_span);
+    note($sformatf("244 words on plane 3 in %0d cycles into an empty ring, %0d into a ring of acknowledged slots",
+                   fill_span, refill_span));
+    if (refill_span > fill_span + 24)
+      fail($sformatf("plane 3 took %0d cycles for 244 words behind a retiring ring, %0d into an empty one",
+                     refill_span, fill_span));
+    wait_cycles(100);
+    if (((tag_tail[3] - tag_head[3]) & 511) != 256)
+      fail($sformatf("after the whole ring was acknowledged plane 3 holds %0d words, expected 256 again",
+                     (tag_tail[3] - tag_head[3]) & 511));
     fbgen_mode = 3;
     ack_delay = 4;
     wait_quiet(3000, "ring");
