@@ -2544,6 +2544,42 @@ module torugart_psb_tb;
     restore_plane(down);
   endtask
 
+  // events that enter the queue while their plane is up and are still waiting when it
+  // fails are dropped. traffic on connection 0 holds them for at least 16 cycles, and
+  // the PLANE_DOWN right behind them takes effect within a few.
+  task automatic feedback_behind_failure(int p);
+    logic [31:0] start;
+    logic [31:0] value;
+    int conn [3];
+    start = record_value(1000, 40, 5, 2);
+    for (int n = 0; n < 3; n++) begin
+      conn[n] = partner_conn(n + 8);
+      record_write(p, conn[n], start);
+    end
+    record_write(p, 0, record_value(65535, 0, 0, 0));
+
+    traffic(0, 0, 1, 64, -1);
+    wait_cycles(50);
+    push_event(make_event(EV_ACK, p, conn[0], 0, 0, 9));
+    push_event(make_event(EV_ECN, p, conn[1], 0, 0, 1));
+    push_event(make_event(EV_RTT, p, conn[2], 0, 0, 100));
+    push_plane_down(p);
+    drain_feedback(3000, "feedback behind a failure");
+    stop_traffic();
+    wait_quiet(2000, "feedback behind a failure");
+    ack_everything("feedback behind a failure");
+    wait_plane_state(p, ST_DOWN, 1000, "feedback behind a failure");
+
+    for (int n = 0; n < 3; n++) begin
+      record_read(p, conn[n], value);
+      n_exact_records++;
+      if (value !== start)
+        fail($sformatf("event queued before plane %0d failed: record (%0d, %0d) reads %08h, expected %08h unchanged",
+                       p, p, conn[n], value, start));
+    end
+    restore_plane(p);
+  endtask
+
   // plane 1 drains a full ring while a stream of ACKs covers slots 128 ahead of
   // the drain engine. those slots are skipped and every other word is reissued.
   task automatic ack_ahead_of_drain();
@@ -2629,6 +2665,7 @@ module torugart_psb_tb;
     // feedback on each plane of a pair while the other is down
     partner_feedback(6);
     partner_feedback(3);
+    feedback_behind_failure(5);
 
     // acknowledgements half a ring ahead of the drain engine
     ack_ahead_of_drain();
