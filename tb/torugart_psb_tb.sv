@@ -2373,11 +2373,34 @@ module torugart_psb_tb;
       check_record(p, conn[p], "maps across the ring end");
   endtask
 
+  // cycles from the first new word on a plane to its count-th, NEVER if it does
+  // not come within the limit
+  task automatic time_words(int p, int count, int limit, output int span);
+    int base;
+    int first;
+    int start;
+    base = plane_appear_count[p];
+    start = cycle;
+    first = -1;
+    span = NEVER;
+    while (cycle - start < limit) begin
+      @(negedge core_clk);
+      if (first < 0 && plane_appear_count[p] > base)
+        first = cycle;
+      if (plane_appear_count[p] - base >= count) begin
+        span = cycle - first;
+        return;
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int count3;
     int first_id;
     int counts [8];
     int id;
+    int fill_span;
+    int refill_span;
     logic [63:0] event_word;
     bring_up(32, 0);
     order_conn_on = 1'b1;
@@ -2401,7 +2424,8 @@ module torugart_psb_tb;
     count3 = plane_appear_count[3];
     for (int i = 0; i < 300; i++)
       void'(push_desc(rnd_range(0, 15), rnd_range(1, 64), 8'h08));
-    wait_cycles(800);
+    time_words(3, 244, 700, fill_span);
+    wait_cycles(100);
     if (((tag_tail[3] - tag_head[3]) & 511) != 256)
       fail($sformatf("plane 3 holds %0d unacknowledged words, expected a full ring of 256", (tag_tail[3] - tag_head[3]) & 511));
     if (plane_appear_count[3] - count3 + 12 < 256)
@@ -2412,6 +2436,26 @@ module torugart_psb_tb;
     wait_cycles(200);
     if (((tag_tail[3] - tag_head[3]) & 511) != 256)
       fail($sformatf("after one acknowledgement plane 3 holds %0d words, expected 256 again", (tag_tail[3] - tag_head[3]) & 511));
+
+    // whole ring acknowledged at once
+    // the head retires a slot every cycle while the new words land behind it, which is
+    // faster than the skid buffer passes them, so the ring refills at the pace of the
+    // first fill. the allowance covers the acknowledgements' way to the tracker.
+    for (int i = 0; i < 256; i++)
+      void'(push_desc(rnd_range(0, 15), rnd_range(1, 64), 8'h08));
+    wait_cycles(100);
+    while (build_ack(3, -1, event_word))
+      push_event(event_word);
+    time_words(3, 244, 1000, refill_span);
+    note($sformatf("244 words on plane 3 in %0d cycles into an empty ring, %0d into a ring of acknowledged slots",
+                   fill_span, refill_span));
+    if (refill_span > fill_span + 24)
+      fail($sformatf("plane 3 took %0d cycles for 244 words behind a retiring ring, %0d into an empty one",
+                     refill_span, fill_span));
+    wait_cycles(100);
+    if (((tag_tail[3] - tag_head[3]) & 511) != 256)
+      fail($sformatf("after the whole ring was acknowledged plane 3 holds %0d words, expected 256 again",
+                     (tag_tail[3] - tag_head[3]) & 511));
     fbgen_mode = 3;
     ack_delay = 4;
     wait_quiet(3000, "ring");
@@ -2500,6 +2544,42 @@ module torugart_psb_tb;
     restore_plane(down);
   endtask
 
+  // events that enter the queue while their plane is up and are still waiting when it
+  // fails are dropped. traffic on connection 0 holds them for at least 16 cycles, and
+  // the PLANE_DOWN right behind them takes effect within a few.
+  task automatic feedback_behind_failure(int p);
+    logic [31:0] start;
+    logic [31:0] value;
+    int conn [3];
+    start = record_value(1000, 40, 5, 2);
+    for (int n = 0; n < 3; n++) begin
+      conn[n] = partner_conn(n + 8);
+      record_write(p, conn[n], start);
+    end
+    record_write(p, 0, record_value(65535, 0, 0, 0));
+
+    traffic(0, 0, 1, 64, -1);
+    wait_cycles(50);
+    push_event(make_event(EV_ACK, p, conn[0], 0, 0, 9));
+    push_event(make_event(EV_ECN, p, conn[1], 0, 0, 1));
+    push_event(make_event(EV_RTT, p, conn[2], 0, 0, 100));
+    push_plane_down(p);
+    drain_feedback(3000, "feedback behind a failure");
+    stop_traffic();
+    wait_quiet(2000, "feedback behind a failure");
+    ack_everything("feedback behind a failure");
+    wait_plane_state(p, ST_DOWN, 1000, "feedback behind a failure");
+
+    for (int n = 0; n < 3; n++) begin
+      record_read(p, conn[n], value);
+      n_exact_records++;
+      if (value !== start)
+        fail($sformatf("event queued before plane %0d failed: record (%0d, %0d) reads %08h, expected %08h unchanged",
+                       p, p, conn[n], value, start));
+    end
+    restore_plane(p);
+  endtask
+
   // plane 1 drains a full ring while a stream of ACKs covers slots 128 ahead of
   // the drain engine. those slots are skipped and every other word is reissued.
   task automatic ack_ahead_of_drain();
@@ -2585,6 +2665,7 @@ module torugart_psb_tb;
     // feedback on each plane of a pair while the other is down
     partner_feedback(6);
     partner_feedback(3);
+    feedback_behind_failure(5);
 
     // acknowledgements half a ring ahead of the drain engine
     ack_ahead_of_drain();
