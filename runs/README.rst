@@ -164,6 +164,22 @@ Records.
      - 0
      - 0 after the ECO's routing; sign-off deck as signoff-4
      - 23,119 (59%)
+   * - cts-4
+     - the clock tree of commit 1e83bd5 on cts-3's stitched database: slow leaves split, port registers moved toward the mean arrival
+     - -38.2
+     - -8,156
+     - met after the tree (3,485 functional and 6,108 scan hold buffers)
+     - not run
+     - not run
+     - not recorded
+   * - eco-1
+     - the ECO of commit 1e83bd5 on signoff-4's routed database (Vt swaps and sizing for setup, 6,221 nets routed again); stopped in the fourth routing pass of its second attempt
+     - -62.4 (after repair, before routing)
+     - -5,517
+     - 379 hold buffers put in
+     - not run
+     - 1,322 after the third pass
+     - not recorded
 
 Records
 -------
@@ -177,3 +193,4 @@ Records
 * ``signoff_4.rst``: the first routed database and GDS, and the first whole sign-off run (signoff-4).
 * ``grid_and_tree.rst``: the power grid's M8 straps, the clock leaves and the scan ports after signoff-4 (cts-3).
 * ``signoff_5.rst``: the timing ECO on signoff-4's routed database (signoff-5).
+* ``tree_and_eco.rst``: port registers on the tree and split leaves (cts-4), the ECO that routes only what it touched (eco-1), and the fixed outline.
