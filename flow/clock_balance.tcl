@@ -54,6 +54,24 @@ proc net_driver {net} {
   return ""
 }
 
+# the gate or port above a clock net, through the tree's buffers and inverters
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      return ""
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -155,12 +173,15 @@ proc balance_port_registers {clock tolerance radius max_sinks} {
 
   set leaves {}
   set leaf_size {}
+  set leaf_domain {}
   dict for {name arrivals} $leaf_pins {
     set net [$block findNet $name]
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend leaves [list $net $average {*}[$driver getLocation]]
+    set domain [clock_domain $net]
+    dict set leaf_domain $name $domain
+    lappend leaves [list $net $average $domain {*}[$driver getLocation]]
     dict set leaf_size $name [sink_count $net]
   }
 
@@ -179,12 +200,18 @@ proc balance_port_registers {clock tolerance radius max_sinks} {
     if {abs($error) <= $tolerance} continue
     incr off
 
-    # the wire from a leaf buffer adds about 0.5 ps a micron at the slow corner
+    # A register moves only to a leaf below the same clock gate, or the same free-running
+    # root, because another leaf would change when it loads. The wire from a leaf buffer adds
+    # about 0.5 ps a micron at the slow corner.
+    set current [[$clock_pin getNet] getName]
+    if {![dict exists $leaf_domain $current]} continue
+    set domain [dict get $leaf_domain $current]
     lassign [$inst getLocation] x y
     set best ""
     set best_error $error
     foreach leaf $leaves {
-      lassign $leaf net average leaf_x leaf_y
+      lassign $leaf net average leaf_domain_name leaf_x leaf_y
+      if {$leaf_domain_name ne $domain} continue
       set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
       if {$distance > $radius || [dict get $leaf_size [$net getName]] >= $max_sinks} continue
       set predicted [expr {$average - $mean + 0.5 * $distance}]

@@ -257,15 +257,21 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
   set suffix [string map {[ _ ] ""} $name]
   set buffer [odb::dbInst_create $block $port_buffer "scan_port_$suffix"]
-  set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block "scan_port_${suffix}_net"]
-  $bterm disconnect
-  $bterm connect $port_net
+
+  # The port keeps its net, whose name the netlist gives to the port, and the cells move to a
+  # new inner net. With the port moved instead, the written netlist named the inner net as the
+  # port, so the buffer drove scan_in against its own input (run signoff-6).
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block "scan_port_${suffix}_net"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[string match scan_in* $name]} {
     [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    [$buffer findITerm Y] connect $inner_net
   } else {
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $port_net
   }
   set box [$bterm getBBox]

@@ -27,6 +27,13 @@ name = ["ahb_hrdata*", "ahb_hreadyout", "ahb_hresp"]
 modes = ["func"]
 output_ns = [0.0, 0.9]
 
+# stitching adds the scan ports; in the function mode they keep the smallest functional budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 # scan shift at 10 ns keeps the functional port delays, the smallest of which is 0.45 ns
 [[timing.port]]
 name = ["*"]
