@@ -180,6 +180,14 @@ Records.
      - not run
      - 1,322 after the third pass
      - not recorded
+   * - signoff-6
+     - make signoff on a clean checkout of 5ca0cbd (closure batch RTL, fixed outline, cts-4's tree steps, the ECO with retry); the ECO stopped twice on DRT-1231 and passed the routed database on; SIGNOFF FAIL (function lost through two flow faults)
+     - -66.3 (sign-off, SS)
+     - -2,213
+     - -151.5 (sign-off, FF, 3,030 endpoints)
+     - 0
+     - 0 after 9 router passes; no judged sign-off DRC marker
+     - 23,993 (61%)
 
 Records
 -------
@@ -193,4 +201,5 @@ Records
 * ``signoff_4.rst``: the first routed database and GDS, and the first whole sign-off run (signoff-4).
 * ``grid_and_tree.rst``: the power grid's M8 straps, the clock leaves and the scan ports after signoff-4 (cts-3).
 * ``signoff_5.rst``: the timing ECO on signoff-4's routed database (signoff-5).
+* ``signoff_6.rst``: the closure batch of RTL changes routed, and the two flow faults that broke its final netlist (signoff-6).
 * ``tree_and_eco.rst``: port registers on the tree and split leaves (cts-4), the ECO that routes only what it touched (eco-1), and the fixed outline.

@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Routing of run signoff-4 from its GDS: M2 and M3 blue, M4 orange, M5 green, M6 purple, M7 red; the bank row (lower) and tracker row (upper) show as the lighter blocks](runs/signoff4_routed.png)
+![Placement of run signoff-6 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff6_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,126 +18,156 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Bench, coverage and mutant
-figures are from the whole sign-off run of signoff-4 (the frozen RTL of 056ed21
-with the bench of 2957537). Layout and timing figures are from run signoff-4, the
-first routed database: `make gds` on a clean checkout of 05b5651 and the whole
-`signoff run` on a clean checkout of 894126b, which left every flow stage unchanged
-(runs/signoff_4.rst). Timing figures rest on typical-only models of the SRAM macros
-and are estimates.
+Figures come from the runs named in the last column. Run signoff-6 is
+`make signoff` on a clean checkout of commit 5ca0cbd, the RTL of the closure batch
+(runs/signoff_6.rst). Its final netlist lost function through two flow faults that
+commit 7827fee fixes, so its gate-level, equivalence, power and drop figures are not
+usable and no layout run since has been routed. Bench figures come from the bench of
+commit e285100 on the same RTL. Timing figures rest on typical-only models of the
+SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Selection rate, uniform workload | at least 1000 per kcycle | 1000 | bench `test=workload` |
 | Feedback rate, uniform workload | at least 500 per kcycle | 500 | bench `test=workload` |
-| Selection rate, workload from another seed | at least 1000 per kcycle | **999 (open)** | bench `test=workload +seed=3` |
+| Selection rate, workloads from other seeds and the low-range run | at least 1000 per kcycle | 1000, 1000 and 1000 (seeds 3 and 5, low range) | bench `test=workload +seed=3 +then=workload +then_seed=5`, `test=credit +then=rate` |
 | Descriptor latency, uncontended | at most 9 cycles | 8 | bench `test=directed` |
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | sign-off mutants |
-| Bench on the synthesized and routed netlists | passes from every start | **20 of 24 (open)**: `credit` and `rate` fail from two starts | signoff-4 gatesim |
-| Cells | about 50,000 planned, 100,000 ceiling | 71,462 after synthesis, 90,028 in the final database (taps, fill and decap aside) | signoff-4 |
-| Starting utilization and outline | 52% at 1.8:1 | 51.98% at 1.7989, die 271.03 x 150.66 um | signoff-4 |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 785 to 790 core flops, one of 317 AHB flops), no lockup needed | signoff-4 |
-| Setup slack, SS with 5% OCV, extracted | not negative | **-71.6 ps, 1,524 endpoints (open)** | signoff-4 slack |
-| Hold slack, FF, extracted | not negative | **-45.8 ps on 844 scan links (open)** | signoff-4 slack |
-| Slew, clock pin slew, port-register skew | Liberty's 320 ps; 60 ps at TT; 5% of the period | **1,459 pins over at SS; 536 clock pins up to 163 ps; 90 port registers at 70.9 ps (open)** | signoff-4 electrical, clocks |
-| Routing and LVS | no short or open | **one VDD-to-VSS short on M8 (open)** | signoff-4 routing, lvs |
-| DRC | no rule beyond a stock block's | **7,010 markers in M8.S.1, V8.AUX.1, V8.S.1-2 (open)** | signoff-4 drc |
-| Static IR drop | at most 3% | **VDD 12.5%, VSS 4.9% (open)** | signoff-4 ir |
-| Power | measured on the workload | 175 mW | signoff-4 power |
-| Equivalence and RTL match | proved | proved (16 of 42,014 compare points by 20,000 random cycles) | signoff-4 equiv, rtl |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist: every control output known 3.3 ns after the clock starts (AHB 12.3 ns); all 12,105 flops on 16 chains shift | signoff-4 `make own-checks` |
+| Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-6 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 (bench of e285100); signoff-6, with the bench of 5ca0cbd: 27 of 30 and 19 of 20 | sign-off mutants |
+| Bench on the synthesized and routed netlists | passes from every start | **synthesized: 12 of 12; final: 0 of 12 (open)**, the flow faults above | signoff-6 gatesim |
+| Equivalence and RTL match | proved | **399 registers differ on the final netlist (open)**; proved on the fixed tree stage's netlist | signoff-6 equiv, rtl; structure and equiv on the tree stage of 7827fee |
+| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis, 97,981 placed in the final database | signoff-6 |
+| Outline and starting utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um, 54.36% | signoff-6 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed | signoff-6 |
+| Setup slack, SS with 5% OCV, extracted | not negative | **-66.3 ps on 109 endpoints, 2.2 ns in all (open)**; signoff-4: -71.6 ps on 1,524, 35.9 ns | signoff-6 slack |
+| Hold slack, FF, extracted | not negative | **-151.5 ps on 3,030 endpoints (open)**, the gate tree's routed delay | signoff-6 slack |
+| Slew | Liberty's 320 ps | **58 pins over at SS, 7 at TT and FF (open)**; signoff-4: 1,459 | signoff-6 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **92 pins up to 104.7 ps; 301 port registers up to 94.3 ps (open)** | signoff-6 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-6 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-6 drc |
+| Static IR drop | at most 3% | **not measured (open)**: the workload failed on the final netlist; 1.41% and 1.29% on a placed copy of the grid | signoff-6 ir |
+| Power | measured on the workload | **not measured (open)**; signoff-4: 175 mW | signoff-6 power |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | not run on signoff-6 (its sign-off failed first); both passed on signoff-4's final netlist | signoff-4 `make own-checks` |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/spec.rst, RTL freeze), and
-`make signoff` runs the flow from the frozen RTL to GDS and then the whole sign-off.
-Run signoff-4 is the first to reach a routed database and GDS: detailed routing
-ended with no violation after 9 passes (77 minutes on 14 threads), and the whole
-`signoff run` judged every check in both modes. Its verdict is SIGNOFF OPEN, with
-every miss in `signoff/pending` with its figure. The misses fall in four groups:
+The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS
+and then the whole sign-off and the project's own checks. Run signoff-6, the first
+with the closure batch of RTL changes, routed clean with no overflow and no router
+violation, and its power grid has no short and no judged DRC marker. Setup is close
+(-66.3 ps on 109 endpoints against -71.6 ps on 1,524 in signoff-4). Its verdict is
+SIGNOFF FAIL, because two flow faults broke the final netlist's function (scan port
+nets, and registers moved across clock gates by the port-register balance), and the
+ECO stopped twice on DRT-1231 and left the routed database unrepaired. Both faults
+are fixed in commit 7827fee, whose tree stage passes the sign-off's structure and
+equivalence checks, but it has not been routed (runs/signoff_6.rst). Every miss is
+in `signoff/pending` with its figure.
 
-- Setup misses by up to 71.6 ps in four units about equally (trackers, intake
-  entries, feedback unit, selection). The feedback unit's credit rule is review
-  case G2. A fix of G2 alone does not close setup.
-- The routed parasitics undo repairs made on global-route estimates: slew on
-  fanout buffers, the 4 ps hold margin of the scan links, and the register tree's
-  leaf slew and port-register skew.
-- The power grid has one VDD-to-VSS short on M8 near the die's lower-left corner,
-  7,010 DRC markers in its M8 and V8 shapes, and a static drop of 12.5% at the bank
-  macros.
-- Scan ports: stitching joins the chains to 32 scan ports that the function-mode
-  SDC left without delays and that had no port buffer.
+The RTL changed after the freeze in one batch, each change entered in the design
+review with the report that called for it (doc/design_review.rst, cases G2 to G8
+and M4). The outline stayed as fixed at the freeze (271.03 x 150.66 um), so the
+starting utilization rose from 51.98% to 54.36% with 77,454 cells after synthesis.
 
-The flow has changed since signoff-4, and no run has yet routed all of the changes
-together (runs/grid_and_tree.rst, runs/signoff_5.rst):
+- Setup: the feedback unit's credit rule (G2) and issue (G3), the trackers' walk and
+  head (G5), the intake's park table (G6) and the selection's previous-plane and
+  write-back terms (G8) now start from registered state. With the other units on
+  the frozen RTL, each unit's worst setup slack after the tree was -0.5 ps (feedback),
+  +3.0 ps (trackers) and -27.0 ps (intake), and the selection's was -10.2 ps at
+  placement. Together, run signoff-6 gave -3.5 ps at placement, -31.5 ps after the
+  tree and -26.4 ps at global route, against -45.3 and -61.9 ps in signoff-4. The
+  worst path after the tree is now a port path: `plane*_ready` (610 ps of input
+  delay) through the dispatch's ready logic to `pending`, into a register clocked
+  60 ps before the mean arrival.
+- Rates: an event counts its wait only in cycles that end a run of three without
+  its macro being reached (G4), so the reseeded workloads give 1000 selections per
+  kcycle (seeds 3 and 5, and the low-range run). A woken parked descriptor re-enters
+  as soon as no older one of its connection is parked, one a cycle (G7), so a
+  connection with one eligible plane drains at 481 selections per kcycle
+  (`test=credit_one_plane`) instead of one every 8 cycles.
+- Case M4: a word held in the port register over a restore keeps its plane's freed
+  skid entries until it is taken, so the credit floor refuses its credit
+  (`test=port_held`, `formal/run.sh --strict`).
+- `SKID_DEPTH` stays at 4. With every MAC taking words at 200 Gb/s line rate
+  (`test=line_rate`), the block makes 1000 selections per kcycle at a depth of 4 and
+  999 at 2 with all planes eligible, and 996 against 944 with connections confined
+  to one or two planes (doc/spec.rst, Dispatch).
 
-- The power grid's M8 straps are narrowed onto rails and macro pins of their own
-  net. On the floorplan and a placed copy this leaves no supply overlap and no
-  judged DRC marker, and the drop falls to 1.41% (VDD) and 1.29% (VSS).
-- The clock tree's leaves take at most 16 sinks within 25 um, slew is repaired at
-  global route with a 20% margin, and the scan ports get buffers and function-mode
-  delays. After the tree, setup TNS falls from -31.7 to -8.0 ns and the functional
-  hold buffers from 4,520 to 10 (run cts-3).
-- A timing ECO stage (`make eco`) repairs slew, setup and hold on the routed
-  database's extraction and routes the touched nets again, with the nets of the
-  changed cells' neighbours, since its first routing stopped on DRT-1231. On
-  signoff-4's database (run signoff-5) it routed clean and the sign-off found 221
-  pins over the slew limit instead of 1,459 and 439 hold misses at FF instead of
-  844, but setup got worse, -123.0 ps instead of -71.6 ps, because 40% of the nets
-  were routed again after the repair. The README's table stays on signoff-4.
+The flow changed with it (runs/tree_and_eco.rst):
+
+- The die is the one of the RTL freeze, 4,939 sites by 542 rows, and the floorplan
+  check tests the outline.
+- After the tree, slow leaves get a second buffer and port registers move to a leaf
+  nearer the mean arrival (run cts-4: no register clock pin over 70 ps at SS, from
+  243, and 223 port registers more than 20 ps from the mean, from 783).
+- The ECO swaps Vt and sizes cells in place for setup, and routes only the nets on
+  new, resized or moved cells (6,221 nets on signoff-4's database, against 37,411 in
+  signoff-5). A pin that the router finds without an access point gets its
+  instance's nets cleared and one more attempt.
 
 Known misses and weaknesses:
 
-- The cell count is 71,462 against the planned 50,000. Most of it is the trackers'
-  256-slot acknowledge vectors and their mark logic (eight of them), the 16-entry
-  park queue that the second review called for, and the 1,152 through-bus flops.
-  `SKID_DEPTH` stays at the planned 4: a depth of 2 would save about 1,500 cells but
-  lets a connection that is limited to one or two planes fall to 4 words in 5 cycles
-  (doc/spec.rst, Dispatch).
-- The uniform workload from seed 3 loses one selection in 4,000 cycles, when a
-  feedback event finds its macro busy for 16 cycles and the intake skips a cycle.
-  The goal is listed in `signoff/pending`.
-- The bench's `core_clk` has no initial value, so the gate-level runs from the
-  seed-2 and all-ones starts shift its random stimulus. Under that stimulus
-  `test=credit` leaves 13 descriptors of a one-plane connection parked past the
-  bench's quiet limit, and `test=rate` meets the rare intake skip. Both fail the
-  same way on the RTL, and both stay in as listed misses.
-- Both Murphi models pass `make model`, the plane-protocol model only after deep
-  cuts that doc/models.rst lists (plane 1 never fails, plane 0 fails at most once).
-  A word held in the port register through several restores can return credit once
-  after the credit floor lapses (case M4 of doc/design_review.rst); it is not fixed,
-  and `formal/run.sh --strict` reports it.
-- Two mutants survive, and no test of the specified behaviour catches them. With
-  plane 1's tracker macro clock inverted, every access comes half a cycle early
-  from inputs that rising-edge flops hold steady, so nothing changes at the ports
-  in zero-delay simulation. A configuration copy that repeats moves the time at
-  which a write takes effect, but within the interface's bound of 16 core and
-  4 AHB cycles (worst case 21.6 ns, the same as the RTL's own). A cycle-by-cycle
-  hash of every output over all 12 bench runs is the same for both mutants as
-  for the RTL. The ring run now sends acknowledge maps across the end of the ring
-  on every plane, and the park run checks that a restore wakes no parked entry
-  before its plane is up, which catch the other two earlier survivors.
+- Hold at FF misses by 151.5 ps on 3,030 endpoints in signoff-6. The tree builder
+  matches the gate tree's latency to the register tree with delay buffers whose nets
+  fan out over up to 100 um, and these route far slower than the tree's estimate
+  with M5's resistance, so gated branches arrive up to 216 ps after the register
+  tree. The ECO's hold repair reached only -102.5 ps on its estimates.
+- The ECO's routing stopped on DRT-1231 at a scan-enable pin in both attempts of
+  signoff-6 (368 s and 559 s in), and on a flop's D pin 75 minutes in on signoff-4's
+  database. It then goes on with the routed database, so its repairs are lost.
+- The port-register balance, now kept below each register's own clock gate, leaves
+  539 port registers more than 20 ps from the mean arrival on the tree stage of
+  7827fee (593 before it), because most port registers sit behind clock gates with
+  few leaves. Balancing the gates' own inputs is not done.
+- Setup's worst path is a port path: `plane*_ready`, with 610 ps of input delay,
+  through the dispatch's ready logic to `pending`.
+- The cell count is 77,454 after synthesis against the planned 50,000 (ceiling
+  100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
+  lookahead and mark logic, the 16-entry park queue, the registered copies that the
+  setup cases added, and the 1,152 through-bus flops.
+- Hold repair after the tree put in 14,522 buffers in signoff-6 (9,193 in the
+  functional pass, 5,329 on scan links), against 10,887 in signoff-4, and the
+  utilization reached 61% before global routing. Moving port registers to other
+  leaves costs hold buffers on the paths into them (run cts-4: 10 to 3,485 on the
+  frozen RTL).
 - The input and output budgets of the through-bus allow a change at the mean clock
-  arrival, so hold repair puts about 4,800 buffers on its port paths, which the
-  flow keeps inside the station slabs.
+  arrival, so hold repair puts about 3,600 buffers on its port paths whatever the
+  stations' place on the tree (3,512 in cts-3, 3,352 in cts-4, 3,628 in
+  signoff-6), which the flow keeps inside the station slabs.
+- The ECO's detailed route passes over the whole die (about 36 GB and over an hour
+  on 8 threads for 6,221 nets), and setup repair without buffers gains little
+  (-84.9 to -62.4 ps on signoff-4's database).
+- Both Murphi models pass `make model` and `formal/run.sh --strict`, the
+  plane-protocol model only after the cuts that doc/models.rst lists. The reference
+  model has no feedback queue timing, so the wait rule of G4 and the intake skip
+  are checked by the bench and the pipeline model only.
+- Two mutants of the frozen RTL survive, and no test of the specified behaviour
+  catches them. With plane 1's tracker macro clock inverted, every access comes
+  half a cycle early from inputs that rising-edge flops hold steady, so nothing
+  changes at the ports in zero-delay simulation. A configuration copy that repeats
+  moves the time at which a write takes effect, but within the interface's bound of
+  16 core and 4 AHB cycles (worst case 21.6 ns, the same as the RTL's own). A
+  cycle-by-cycle hash of every output over all 12 bench runs is the same for both
+  mutants as for the RTL. The RTL of the closure batch brought two more survivors
+  (25, a tracker's lookahead bit, and 92, the feedback queue's drop), which the ring
+  run now catches by timing plane 3's refill behind a ring acknowledged at once, and
+  the drain run by checking that events queued when their plane fails are dropped.
+- The bench checks a connection's order where descriptors appear at the ports, so
+  with MACs that push back (`test=line_rate`) it checks the order on each plane
+  only. Its credit model counts tags after a restore from port appearances, so
+  `test=port_held` reads the record directly.
 - `scripts/check_floorplan.tcl` runs in CI on the placed database and in
-  `make own-checks` on the stitched one. Its layer test decodes each net's wire.
-  Run by hand on signoff-4's final database it passed every test, with every
-  signal wire on M1 to M7, and it rejects a signal wire on M8 that
-  `tests/cases/signal_on_m8.tcl` adds to a copy of a database. Its grid test
-  checks that each supply is connected, not that the two are apart, so it passed
-  the grid with the short on M8.
+  `make own-checks` on the stitched one. Its layer test decodes each net's wire and
+  rejects a signal wire on M8 that `tests/cases/signal_on_m8.tcl` adds to a copy of a
+  database. Its grid test checks that each supply is connected, not that the two are
+  apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
   clock-to-output arc, the late one. On signoff-5's views a top would read hold at
   the block's outputs up to 35 ps (SS) and 20 ps (FF) better than the flat block
   has it, and the reset pins' bound 124 to 307 ps away from it
   (doc/integration.rst, Model check).
-- CI's `goals` check stops on `die_area_um2`, the outline goal of the locked
-  limits, because the function checks in CI measure no layout. CI runs every other
-  check and then fails on it.
 
 ## Using the repository
 
@@ -156,8 +186,10 @@ the flow through placement, the floorplan check and `signoff run --early` on the
 globally placed database, and then the goals (`signoff run --only design,bench,placement,goals`
 with the placed database as the layout, whose outline is the final one). The function
 checks (7 jobs, at nice 10) run beside the flow (8 threads), and every check runs
-even after another has failed. A clean run of commit 5ca0cbd took 11 min 35 s with
-an empty HOME, on a machine shared with a layout run. Other targets:
+even after another has failed. With an empty HOME, a clean run of commit 5ca0cbd
+took 11 min 35 s beside the clock-tree and global-route stages of a layout run, and
+one of e285100 took 18 min 2 s beside its detailed routing on 14 threads. The
+statement of work aims at 20 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
