@@ -188,6 +188,14 @@ Records.
      - 0
      - 0 after 9 router passes; no judged sign-off DRC marker
      - 23,993 (61%)
+   * - signoff-7
+     - stitch to global route of commit 01c8ac9 on signoff-6's placement (scan ports on their own nets, port registers kept below their own clock gates)
+     - -30.5 (global route)
+     - -44
+     - met after the tree (9,113 functional and 5,262 scan hold buffers)
+     - 0
+     - not run
+     - not recorded
 
 Records
 -------

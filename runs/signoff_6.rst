@@ -152,5 +152,7 @@ stitched database of signoff-6 the corrected tree stage gives setup -30.7 ps and
 balance), because most port registers sit behind clock gates with few leaves to
 choose from. On that database the sign-off's structure and equiv checks pass
 (``signoff run --only structure,equiv -D layout=build/cts.odb``: 7 of 7 and 6 of 6
-items). It has not been routed. The gate tree's long delay nets, the ECO's
+items). Run signoff-7 carried the same stages of commit 01c8ac9 on to global route:
+no overflow, 979 slew violations repaired with 2,087 buffers, setup -30.5 ps with a
+TNS of -43.6 ps. It has not been routed in detail. The gate tree's long delay nets, the ECO's
 stops on scan-enable pins and the dispatch's ready path are open.
