@@ -1,5 +1,5 @@
 # registers on the data ports: the first behind each data input and the last before each output
-proc port_registers {} {
+proc port_register_sides {} {
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -13,21 +13,27 @@ proc port_registers {} {
     }
   }
 
-  set registers {}
+  set input_side {}
   foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     if {[get_property $pin direction] eq "input"} {
-      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      dict set input_side [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
+  set output_side {}
   foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                  -endpoint_path_count 100000 -unique_paths_to_endpoint] {
     set pin [get_property $end startpoint]
     if {[get_property $pin direction] eq "output"} {
-      dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      dict set output_side [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
-  return [dict keys $registers]
+  return [list [dict keys $input_side] [dict keys $output_side]]
+}
+
+proc port_registers {} {
+  lassign [port_register_sides] input_side output_side
+  return [lsort -unique [concat $input_side $output_side]]
 }
 
 proc clock_pin_key {iterm} {
@@ -72,6 +78,15 @@ proc clock_domain {net} {
   return ""
 }
 
+# a pin's place, or its instance's where the pin has no shape
+proc sink_location {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -80,6 +95,70 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+
+# A leaf buffer gets a second buffer of the same size, fed from the same net, which takes the
+# half of the sinks on the far side of the leaf's spread. Returns 1 if the leaf was split.
+proc split_leaf {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set buffer [net_driver $net]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [sink_location $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} { return 0 }
+
+  # halves at the median of the longer side of the sinks' box; the far half moves
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set origin [lindex [$buffer getLocation] [expr {$axis - 1}]]
+  if {abs([lindex $low 0 $axis] - $origin) < abs([lindex $high end $axis] - $origin)} {
+    set moving $high
+  } else {
+    set moving $low
+  }
+
+  set index 0
+  while {[$block findInst "[$buffer getName]_split$index"] ne "NULL" ||
+         [$block findNet "${name}_split$index"] ne "NULL"} {
+    incr index
+  }
+  set new_buffer [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
+  set new_net [odb::dbNet_create $block "${name}_split$index"]
+  $new_net setSigType CLOCK
+  [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
+  [$new_buffer findITerm Y] connect $new_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moving {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $new_buffer setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
+  $new_buffer setPlacementStatus PLACED
+  # the first buffer goes to the middle of the half that stays
+  set sum_x 0
+  set sum_y 0
+  set staying [expr {$moving eq $high ? $low : $high}]
+  foreach sink $staying {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $staying]}] [expr {$sum_y / [llength $staying]}]
+  return 1
 }
 
 # slow leaves
@@ -99,55 +178,7 @@ proc split_slow_leaves {clock slew_limit} {
   set split 0
   dict for {name worst} $leaves {
     if {$worst <= $slew_limit} continue
-    set net [$block findNet $name]
-    set buffer [net_driver $net]
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {[llength $sinks] < 4} continue
-
-    # halves at the median of the longer side of the sinks' box; the far half moves
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set origin [lindex [$buffer getLocation] [expr {$axis - 1}]]
-    if {abs([lindex $low 0 $axis] - $origin) < abs([lindex $high end $axis] - $origin)} {
-      set moving $high
-    } else {
-      set moving $low
-    }
-
-    set index 0
-    while {[$block findInst "[$buffer getName]_split$index"] ne "NULL" ||
-           [$block findNet "${name}_split$index"] ne "NULL"} {
-      incr index
-    }
-    set new_buffer [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
-    set new_net [odb::dbNet_create $block "${name}_split$index"]
-    $new_net setSigType CLOCK
-    [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
-    [$new_buffer findITerm Y] connect $new_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $moving {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $new_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $new_buffer setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
-    $new_buffer setPlacementStatus PLACED
-    incr split
+    incr split [split_leaf [$block findNet $name]]
   }
   puts [format "clock: %d leaves of %s over %.0f ps split" $split $clock $slew_limit]
 }
@@ -231,4 +262,119 @@ proc balance_port_registers {clock tolerance radius max_sinks} {
     incr moved
   }
   puts [format "clock: mean arrival %.1f ps, %d port registers beyond %.0f ps, %d moved" $mean $off $tolerance $moved]
+}
+
+# early port registers behind a delay
+# A port register that no leaf of its own gate brings near the mean, and that is clocked early,
+# is hung with the others of its leaf on a short chain of tree buffers from that leaf. Each
+# buffer adds about one stage of the tree (step, in ps at the slow corner). A late register is
+# left as it is: no leaf of its gate is earlier within reach.
+proc delay_early_port_registers {clock tolerance step} {
+  set block [ord::get_db_block]
+  set timing [clock_pin_timing $clock]
+  set sum 0.0
+  dict for {key entry} $timing {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set mean [expr {$sum / [dict size $timing]}]
+
+  # Early registers grouped by leaf and by the number of buffers that brings them nearest the
+  # mean. An input's budget counts from the mean late arrival and its register captures on the
+  # early one, which the SDC's derates put about a tenth below the late arrival: a register behind
+  # an input is judged on that early arrival (plane4_ready into the dispatch's pending[1], run
+  # signoff-6, missed setup by 43 ps so with its late arrival 17 ps before the mean).
+  lassign [port_register_sides] input_side output_side
+  set early_factor [expr {$::env(CLOCK_DERATE_EARLY) / $::env(CLOCK_DERATE_LATE)}]
+  set groups {}
+  set early 0
+  foreach name [lsort -unique [concat $input_side $output_side]] {
+    set inst [$block findInst $name]
+    set factor [expr {$name in $input_side ? $early_factor : 1.0}]
+    foreach iterm [$inst getITerms] {
+      set key [clock_pin_key $iterm]
+      if {![dict exists $timing $key]} continue
+      set error [expr {$factor * [lindex [dict get $timing $key] 0] - $mean}]
+      if {$error >= -$tolerance} continue
+      incr early
+      set stages [expr {min(3, max(1, round(-$error / $step)))}]
+      set net [$iterm getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      dict lappend groups "[$net getName] $stages" $iterm
+    }
+  }
+
+  set buffers 0
+  set delayed 0
+  dict for {group pins} $groups {
+    lassign $group name stages
+    set net [$block findNet $name]
+    set master [[net_driver $net] getMaster]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [sink_location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set input $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set index 0
+      while {[$block findInst "${name}_port_delay$index"] ne "NULL" ||
+             [$block findNet "${name}_port_delay$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "${name}_port_delay$index"]
+      set output [odb::dbNet_create $block "${name}_port_delay$index"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input $output
+      incr buffers
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $input
+      incr delayed
+    }
+  }
+  puts [format "clock: mean arrival %.1f ps, %d port registers early by over %.0f ps, %d hung behind %d delay buffers" \
+          $mean $early $tolerance $delayed $buffers]
+}
+
+# wide leaves
+# A leaf whose sinks spread over more than the span (half perimeter, um) is split the same way.
+# The placer spreads the registers of one clock gate, and a leaf over 80 um of them routed at
+# twice the tree's estimate (run signoff-6).
+proc split_wide_leaves {clock span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  dict for {key entry} [clock_pin_timing $clock] {
+    dict set leaves [[lindex $entry 2] getName] 1
+  }
+  set split 0
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [sink_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 4} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$width <= $span} continue
+    incr split [split_leaf $net]
+  }
+  puts [format "clock: %d leaves of %s wider than %.0f um split" $split $clock $span]
 }

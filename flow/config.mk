@@ -75,6 +75,14 @@ export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 25
 # leaf clock slew at SS, about 0.77 of the typical corner's in run signoff-4, judged at 60 ps there
 export CLOCK_LEAF_SLEW ?= 50
+# longest clock tree wire (um) and widest leaf (half perimeter of its sinks, um)
+export CLOCK_MAX_WIRE ?= 40
+export CLOCK_LEAF_SPAN ?= 30
+# delay of one tree buffer at the slow corner (ps), for port registers clocked early
+export PORT_DELAY_STEP ?= 20
+# the function-mode SDC's derates on cell and net delays, early and late
+export CLOCK_DERATE_EARLY ?= 0.95
+export CLOCK_DERATE_LATE ?= 1.05
 # port registers within 20 ps of the mean arrival after the tree, against 55.5 ps at sign-off
 export PORT_SKEW_TOLERANCE ?= 20
 export PORT_RETAP_RADIUS ?= 40
@@ -99,6 +107,10 @@ export ECO_ROUNDS ?= 1
 export ECO_SLEW_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
+# routing attempts of a round, each after clearing the nets at a pin that the router found without
+# access, and the time after which no further attempt starts (s)
+export ECO_ROUTE_ATTEMPTS ?= 6
+export ECO_ROUTE_BUDGET ?= 3000
 
 # finishing
 # fillers and decaps of each Vt, since the filler placer matches each row segment's implant

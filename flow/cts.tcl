@@ -41,6 +41,10 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+# The gate tree's nets span up to 280 um, and routed they were up to 70 ps slower each than the
+# tree's estimate, so gated branches arrived up to 216 ps late (run signoff-6). Long tree nets
+# get buffers along them.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 
 # the clock net that a root drives now, after the tree builder put its buffers behind it
 proc root_net {root} {
@@ -124,12 +128,14 @@ estimate_parasitics -placement
 
 # leaves and port registers, each step timed on the one before
 source $::env(FLOW_DIR)/clock_balance.tcl
-foreach pass {1 2} {
-  split_slow_leaves core_clk $::env(CLOCK_LEAF_SLEW)
-  estimate_parasitics -placement
-}
 foreach pass {1 2 3} {
   balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) $::env(PORT_RETAP_RADIUS) $::env(CTS_CLUSTER_SIZE)
+  estimate_parasitics -placement
+}
+# The moves above take registers up to the radius from their new leaf buffer, so the wide and the
+# slow leaves are split after them.
+foreach pass {1 2 3} {
+  split_wide_leaves core_clk $::env(CLOCK_LEAF_SPAN)
   estimate_parasitics -placement
 }
 foreach pass {1 2} {
@@ -137,6 +143,9 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 read_flow_sdc
+balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) 0 0
+delay_early_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) $::env(PORT_DELAY_STEP)
+estimate_parasitics -placement
 balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) 0 0
 report_stage cts_built
 report_clock_skew >> $::env(REPORT_DIR)/cts_built.rpt

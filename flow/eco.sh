@@ -23,11 +23,14 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   fi
 
   # The router stops on a pin without an access point (DRT-1231), which it can meet in a late pass
-  # on a net that the ECO did not touch. That instance's nets are cleared and routing runs once more,
-  # if the first attempt left time for it. Otherwise the routed database goes on without this round.
+  # on a net that the ECO did not touch: in run signoff-6 each of two attempts stopped so, at a
+  # different pin. The named instances' nets are cleared and routing runs again, up to
+  # ECO_ROUTE_ATTEMPTS attempts while the time since the first is under ECO_ROUTE_BUDGET seconds.
+  # Otherwise the routed database goes on without this round, and the log says so.
   clear=""
   routed_ok=0
-  for attempt in 1 2; do
+  first=$(date +%s)
+  for attempt in $(seq 1 "$ECO_ROUTE_ATTEMPTS"); do
     start=$(date +%s)
     status=0
     ECO_INPUT=$placed ECO_OUTPUT=$routed ECO_CLEAR_INSTS="$clear" \
@@ -43,7 +46,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       exit 1
     fi
     echo "eco$round: $pin has no access point (attempt $attempt, $(( $(date +%s) - start )) s)"
-    if [ $(( $(date +%s) - start )) -gt 2700 ]; then
+    if [ $(( $(date +%s) - first )) -gt "$ECO_ROUTE_BUDGET" ]; then
       break
     fi
     clear="$clear ${pin%/*}"
