@@ -68,7 +68,16 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Hold repair stopped after one pass with 521 buffers and hold still at -102.5 ps (RSZ-0064,
+# run signoff-6), so it is called again while each call gains.
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+for {set call 1} {$call <= 4} {incr call} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco%d: hold repair call %d, %.1f to %.1f ps" $round $call $hold_before $hold_after]
+  if {$hold_after >= $::env(ECO_HOLD_MARGIN) || $hold_after < $hold_before + 1.0} break
+  set hold_before $hold_after
+}
 rename design_is_routed ""
 rename design_is_routed_block design_is_routed
 join_stations
