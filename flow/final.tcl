@@ -1,6 +1,24 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(BUILD_DIR)/eco.odb
+set block [ord::get_db_block]
+
+# An instance with a net's name reads as that net's node in a SPEF (STA-1652 in the ECO of run
+# signoff-8, on the tree's port-delay buffers, which commit 13f725f names after their output net),
+# and clashes with the net in the netlist. Such an instance takes a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  set index 0
+  while {[$block findInst "${name}_buf$index"] ne "NULL" || [$block findNet "${name}_buf$index"] ne "NULL"} {
+    incr index
+  }
+  $inst rename "${name}_buf$index"
+  incr renamed
+}
+puts "final: $renamed instances renamed apart from the nets of the same name"
+
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
