@@ -40,16 +40,19 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       routed_ok=1
       break
     fi
-    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $log.route$attempt.log | head -1)
-    if [ -z "$pin" ]; then
+    # every pin that the router named before it stopped (two at once in run signoff-8)
+    pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $log.route$attempt.log)
+    if [ -z "$pins" ]; then
       tail -20 $log.route$attempt.log
       exit 1
     fi
-    echo "eco$round: $pin has no access point (attempt $attempt, $(( $(date +%s) - start )) s)"
+    for pin in $pins; do
+      echo "eco$round: $pin has no access point (attempt $attempt, $(( $(date +%s) - start )) s)"
+      clear="$clear ${pin%/*}"
+    done
     if [ $(( $(date +%s) - first )) -gt "$ECO_ROUTE_BUDGET" ]; then
       break
     fi
-    clear="$clear ${pin%/*}"
   done
   if [ $routed_ok -eq 0 ]; then
     echo "eco$round: routing did not finish, so $input goes on without this round's repairs"
