@@ -196,6 +196,30 @@ Records.
      - 0
      - not run
      - not recorded
+   * - gr-a
+     - tree and global route of signoff-7's tree stage, no repair (study of the clock wires)
+     - -209.7 (global route, before repair)
+     - -14,929
+     - -80.1 (global route, FF)
+     - not recorded
+     - not run
+     - not recorded
+   * - gr-c2
+     - gr-a with tree wires buffered over 40 um and leaves split over 30 um
+     - -152.7 (global route, before repair)
+     - -12,369
+     - -50.7 (global route, FF)
+     - not recorded
+     - not run
+     - not recorded
+   * - signoff-8
+     - make signoff on a clean checkout, stages from the tree on at db13dc5 (clock-wire changes, early port registers delayed, hold repair repeated); the ECO stopped twice on DRT-1231 and passed the routed database on; SIGNOFF FAIL on slack, clocks and electrical only
+     - -78.5 (sign-off, SS)
+     - -2,533
+     - -65.3 (sign-off, FF, 841 endpoints)
+     - 0
+     - 0 after the router's passes; no judged sign-off DRC marker
+     - 24,190 (62%, global route)
 
 Records
 -------
@@ -211,3 +235,5 @@ Records
 * ``signoff_5.rst``: the timing ECO on signoff-4's routed database (signoff-5).
 * ``signoff_6.rst``: the closure batch of RTL changes routed, and the two flow faults that broke its final netlist (signoff-6).
 * ``tree_and_eco.rst``: port registers on the tree and split leaves (cts-4), the ECO that routes only what it touched (eco-1), and the fixed outline.
+* ``clock_wires.rst``: why gated branches routed late, and the tree changes judged at global route (gr-a, gr-b, gr-c1, gr-c2).
+* ``signoff_8.rst``: the fixed tree and scan ports routed; function, equivalence, power and drop pass (signoff-8).

@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Placement of run signoff-6 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff6_layout.png)
+![Placement of run signoff-8 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff8_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,13 +18,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-6 is
-`make signoff` on a clean checkout of commit 5ca0cbd, the RTL of the closure batch
-(runs/signoff_6.rst). Its final netlist lost function through two flow faults that
-commit 7827fee fixes, so its gate-level, equivalence, power and drop figures are not
-usable and no layout run since has been routed. Bench figures come from the bench of
-commit e285100 on the same RTL. Timing figures rest on typical-only models of the
-SRAM macros and are estimates.
+Figures come from the runs named in the last column. Run signoff-8 is
+`make signoff` on a clean checkout whose stages from the clock tree on ran at commit
+db13dc5; the stages before it have the same inputs in the RTL of the closure batch
+and were kept by their hashes (runs/signoff_8.rst). Bench figures come from that
+run's sign-off, which ran the bench of its commit. Timing figures rest on
+typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -35,36 +34,36 @@ SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-6 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 (bench of e285100); signoff-6, with the bench of 5ca0cbd: 27 of 30 and 19 of 20 | sign-off mutants |
-| Bench on the synthesized and routed netlists | passes from every start | **synthesized: 12 of 12; final: 0 of 12 (open)**, the flow faults above | signoff-6 gatesim |
-| Equivalence and RTL match | proved | **399 registers differ on the final netlist (open)**; proved on the fixed tree stage's netlist | signoff-6 equiv, rtl; structure and equiv on the tree stage of 7827fee |
-| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis, 97,981 placed in the final database | signoff-6 |
-| Outline and starting utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um, 54.36% | signoff-6 |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed | signoff-6 |
-| Setup slack, SS with 5% OCV, extracted | not negative | **-66.3 ps on 109 endpoints, 2.2 ns in all (open)**; signoff-4: -71.6 ps on 1,524, 35.9 ns | signoff-6 slack |
-| Hold slack, FF, extracted | not negative | **-151.5 ps on 3,030 endpoints (open)**, the gate tree's routed delay | signoff-6 slack |
-| Slew | Liberty's 320 ps | **58 pins over at SS, 7 at TT and FF (open)**; signoff-4: 1,459 | signoff-6 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **92 pins up to 104.7 ps; 301 port registers up to 94.3 ps (open)** | signoff-6 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-6 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-6 drc |
-| Static IR drop | at most 3% | **not measured (open)**: the workload failed on the final netlist; 1.41% and 1.29% on a placed copy of the grid | signoff-6 ir |
-| Power | measured on the workload | **not measured (open)**; signoff-4: 175 mW | signoff-6 power |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | not run on signoff-6 (its sign-off failed first); both passed on signoff-4's final netlist | signoff-4 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-8 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-8 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-8 gatesim |
+| Equivalence and RTL match | proved | all 13,260 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-8 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis | signoff-8 |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 52.96% at the start and 61.98% in the final database (`make reports`) | signoff-8 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist | signoff-8, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | **-78.5 ps on 132 endpoints, 2.5 ns in all (open)**; the ECO's repair (-57.8 ps) was lost with its routing; signoff-6: -66.3 ps on 109 | signoff-8 slack |
+| Hold slack, FF, extracted | not negative | **-65.3 ps on 841 endpoints (open)**, scan links across the register tree; the ECO's repair (+5.0 ps) was lost with its routing; signoff-6: -151.5 ps on 3,030 | signoff-8 slack |
+| Slew | Liberty's 320 ps | **30 pins over at SS, 11 at TT, 6 at FF (open)**; signoff-6: 58, signoff-4: 1,459 | signoff-8 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **10 pins up to 103.1 ps; 10 port registers up to 83.1 ps at SS (open)**; signoff-6: 92 pins, 301 registers | signoff-8 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-8 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-8 drc |
+| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-8 ir |
+| Power | measured on the workload | 179.7 mW at TT on `test=workload` | signoff-8 power |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-8 `make own-checks` |
 
 ## Status
 
 The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS
-and then the whole sign-off and the project's own checks. Run signoff-6, the first
-with the closure batch of RTL changes, routed clean with no overflow and no router
-violation, and its power grid has no short and no judged DRC marker. Setup is close
-(-66.3 ps on 109 endpoints against -71.6 ps on 1,524 in signoff-4). Its verdict is
-SIGNOFF FAIL, because two flow faults broke the final netlist's function (scan port
-nets, and registers moved across clock gates by the port-register balance), and the
-ECO stopped twice on DRT-1231 and left the routed database unrepaired. Both faults
-are fixed in commit 7827fee, whose tree stage passes the sign-off's structure and
-equivalence checks, but it has not been routed (runs/signoff_6.rst). Every miss is
-in `signoff/pending` with its figure.
+and then the whole sign-off and the project's own checks. In run signoff-8 the final
+netlist keeps its function: the bench passes on it from every start, it is proved
+equivalent to the synthesized netlist, and the scan-port nets are clean. Power
+(179.7 mW) and static drop (1.41% and 1.29%) are measured with the workload, and
+routing, DRC and LVS are clean. Its verdict is SIGNOFF FAIL on three checks, all
+timing: setup -78.5 ps on 132 endpoints, hold -65.3 ps on 841 scan links, 30 pins
+over the slew limit, and 10 clock pins and 10 port registers over the clock limits.
+The ECO repaired setup to -57.8 ps and hold to +5.0 ps on the extraction, but both of
+its routing attempts stopped on DRT-1231 and the routed database went on without the
+repairs (runs/signoff_8.rst). Every miss is in `signoff/pending` with its figure.
 
 The RTL changed after the freeze in one batch, each change entered in the design
 review with the report that called for it (doc/design_review.rst, cases G2 to G8
@@ -95,50 +94,58 @@ starting utilization rose from 51.98% to 54.36% with 77,454 cells after synthesi
   999 at 2 with all planes eligible, and 996 against 944 with connections confined
   to one or two planes (doc/spec.rst, Dispatch).
 
-The flow changed with it (runs/tree_and_eco.rst):
+The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 - The die is the one of the RTL freeze, 4,939 sites by 542 rows, and the floorplan
   check tests the outline.
-- After the tree, slow leaves get a second buffer and port registers move to a leaf
-  nearer the mean arrival (run cts-4: no register clock pin over 70 ps at SS, from
-  243, and 223 port registers more than 20 ps from the mean, from 783).
-- The ECO swaps Vt and sizes cells in place for setup, and routes only the nets on
-  new, resized or moved cells (6,221 nets on signoff-4's database, against 37,411 in
-  signoff-5). A pin that the router finds without an access point gets its
-  instance's nets cleared and one more attempt.
+- After the tree, port registers move to a leaf nearer the mean arrival below their
+  own clock gate; tree wires over 40 um get buffers, and leaves wider than 30 um or
+  slower than 50 ps at SS get a second buffer. Registers behind an input are judged
+  on their early arrival, and port registers more than 20 ps early are hung behind
+  one to three tree buffers. The gate tree, which set hold at -151.5 ps in
+  signoff-6, no longer sets it, and 10 port registers are beyond the skew limit
+  against 301.
+- The ECO swaps Vt and sizes cells in place for setup, repeats hold repair while it
+  gains, and routes only the nets on new, resized or moved cells (5,264 nets in
+  signoff-8). The pins that the router finds without an access point get their
+  instances' nets cleared, for up to six attempts within 3,000 s.
 
 Known misses and weaknesses:
 
-- Hold at FF misses by 151.5 ps on 3,030 endpoints in signoff-6. The tree builder
-  matches the gate tree's latency to the register tree with delay buffers whose nets
-  fan out over up to 100 um, and these route far slower than the tree's estimate
-  with M5's resistance, so gated branches arrive up to 216 ps after the register
-  tree. The ECO's hold repair reached only -102.5 ps on its estimates.
-- The ECO's routing stopped on DRT-1231 at a scan-enable pin in both attempts of
-  signoff-6 (368 s and 559 s in), and on a flop's D pin 75 minutes in on signoff-4's
-  database. It then goes on with the routed database, so its repairs are lost.
-- The port-register balance, now kept below each register's own clock gate, leaves
-  539 port registers more than 20 ps from the mean arrival on the tree stage of
-  7827fee (593 before it), because most port registers sit behind clock gates with
-  few leaves. Balancing the gates' own inputs is not done.
-- Setup's worst path is a port path: `plane*_ready`, with 610 ps of input delay,
-  through the dispatch's ready logic to `pending`.
+- Hold at FF misses by 65.3 ps on 841 endpoints in signoff-8, all scan links. The
+  worst is captured on a branch of the register tree that passes a buffer added by
+  the 40 um wire repair (`max_length9366`, 61 ps into 21 fF); the repair picks
+  small buffers for long loads. The ECO's repair reached +5.0 ps on the extraction.
+- The ECO's routing stopped on DRT-1231 in both attempts of signoff-8 (2,063 s and
+  2,104 s in) and of signoff-6, at scan-enable and scan-input pins of flops that it
+  did not change. The first attempt of signoff-8 named two pins and the stage
+  cleared only the first; it now clears all. No ECO routing has finished on a
+  sign-off database, so the repairs are lost and the routed database goes on.
+- The tree stage names each port-delay buffer after its output net, which the ECO's
+  SPEF then reads as instance pins (STA-1652 on 239 nets in signoff-8, so the ECO
+  timed those clock nets without their wires). The final stage renames them before
+  anything is written; the tree stage itself still names them so.
+- Judging registers behind inputs on their early arrival delayed 741 port registers
+  and raised the through-bus port-path hold buffers from 3,628 to 4,615.
+- Setup's worst path in signoff-8 is inside the selection
+  (`u_pipe.u_select.ld_conn[0]` to `lg_record[0]`); the `plane*_ready` paths into
+  the dispatch's `pending`, worst in signoff-6, now capture later.
 - The cell count is 77,454 after synthesis against the planned 50,000 (ceiling
   100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
   lookahead and mark logic, the 16-entry park queue, the registered copies that the
   setup cases added, and the 1,152 through-bus flops.
-- Hold repair after the tree put in 14,522 buffers in signoff-6 (9,193 in the
-  functional pass, 5,329 on scan links), against 10,887 in signoff-4, and the
-  utilization reached 61% before global routing. Moving port registers to other
-  leaves costs hold buffers on the paths into them (run cts-4: 10 to 3,485 on the
-  frozen RTL).
+- Hold repair after the tree put in 11,931 buffers in signoff-8 (6,901 in the
+  functional pass, 5,030 on scan links), against 14,522 in signoff-6, and the
+  utilization reached 62% at global route. Moving port registers to other leaves
+  costs hold buffers on the paths into them (run cts-4: 10 to 3,485 on the frozen
+  RTL).
 - The input and output budgets of the through-bus allow a change at the mean clock
   arrival, so hold repair puts about 3,600 buffers on its port paths whatever the
   stations' place on the tree (3,512 in cts-3, 3,352 in cts-4, 3,628 in
-  signoff-6), which the flow keeps inside the station slabs.
-- The ECO's detailed route passes over the whole die (about 36 GB and over an hour
-  on 8 threads for 6,221 nets), and setup repair without buffers gains little
-  (-84.9 to -62.4 ps on signoff-4's database).
+  signoff-6, 4,615 in signoff-8 with the west station delayed), which the flow keeps
+  inside the station slabs.
+- The ECO's detailed route passes over the whole die: about 39 GB on 14 threads for
+  5,264 nets in signoff-8, where each attempt ran about 35 minutes before it stopped.
 - Both Murphi models pass `make model` and `formal/run.sh --strict`, the
   plane-protocol model only after the cuts that doc/models.rst lists. The reference
   model has no feedback queue timing, so the wait rule of G4 and the intake skip
