@@ -171,10 +171,13 @@ Known misses and weaknesses:
   database. Its grid test checks that each supply is connected, not that the two are
   apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
-  clock-to-output arc, the late one. On signoff-5's views a top would read hold at
-  the block's outputs up to 35 ps (SS) and 20 ps (FF) better than the flat block
-  has it, and the reset pins' bound 124 to 307 ps away from it
-  (doc/integration.rst, Model check).
+  clock-to-output arc, the late one. On signoff-8's views a top would read hold at
+  the block's outputs up to 34 ps (SS) and 18 ps (FF) better than the flat block
+  has it, and the reset pins' bound 168 to 335 ps away from it.
+- `make handoff-check` fails on signoff-8's views at SS: `plane6_ready` is 16.4 ps
+  (late) and 15.7 ps (early) apart between the model and the flat block, against a
+  15 ps tolerance. All other 1,885 data ports agree at SS, and all 1,886 at FF. The
+  cause has not been traced (doc/integration.rst, Model check).
 
 ## Using the repository
 
