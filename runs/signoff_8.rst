@@ -135,10 +135,22 @@ into 21 fF, and a leaf of 16 sinks after it (39 ps). The gate tree no longer set
 hold. The ECO's repair had hold at +5.0 ps and setup at -57.8 ps on the extraction;
 both were lost with its routing.
 
+ECO routing with both pins cleared (eco-2)
+------------------------------------------
+
+Run eco-2 routed signoff-8's ECO input (``eco1_placed.odb``) once more with
+flow/eco_route.tcl of commit 2fc80ba, with the nets of both named instances cleared
+(10 nets), on 14 threads. It stopped at the same point, after the pass that leaves
+about 1,190 violations (about 35 minutes in), on a third pin:
+``u_pipe.u_select.w_word[47]/D``, a functional input of a flop that the ECO did not
+change. Each attempt thus meets a new pin, and clearing the named instances one
+attempt at a time does not converge within the stage's budget.
+
 What is not known
 -----------------
 
-* Whether the ECO's routing completes once both named pins are cleared, and how much
-  setup and hold it keeps once routed. No attempt has finished on this database.
+* Whether a route that destroys every wire and keeps the guides completes on this
+  database, and what setup and hold it keeps. On this block that is a full detailed
+  route (about 75 minutes and 40 GB on 14 threads). It has not been tried.
 * Whether the wire repair's buffers should be sized for their load: the slowest
   register-tree stages are the BUFx6f and BUFx4f that ``repair_clock_nets`` chose.

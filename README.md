@@ -119,8 +119,10 @@ Known misses and weaknesses:
 - The ECO's routing stopped on DRT-1231 in both attempts of signoff-8 (2,063 s and
   2,104 s in) and of signoff-6, at scan-enable and scan-input pins of flops that it
   did not change. The first attempt of signoff-8 named two pins and the stage
-  cleared only the first; it now clears all. No ECO routing has finished on a
-  sign-off database, so the repairs are lost and the routed database goes on.
+  cleared only the first; it now clears all, but a third attempt with both cleared
+  (run eco-2) stopped on a third pin at the same point. No ECO routing has finished
+  on a sign-off database, so the repairs are lost and the routed database goes on.
+  A route that destroys every wire and keeps the guides has not been tried.
 - The tree stage names each port-delay buffer after its output net, which the ECO's
   SPEF then reads as instance pins (STA-1652 on 239 nets in signoff-8, so the ECO
   timed those clock nets without their wires). The final stage renames them before
