@@ -220,6 +220,14 @@ Records.
      - 0
      - 0 after the router's passes; no judged sign-off DRC marker
      - 24,190 (62%, global route)
+   * - eco-2
+     - signoff-8's ECO routing again with both named pins cleared (flow/eco_route.tcl of 2fc80ba)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - stopped on DRT-1231 at a third pin about 35 minutes in
+     - not recorded
 
 Records
 -------
