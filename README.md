@@ -201,8 +201,8 @@ checks (7 jobs, at nice 10) run beside the flow (8 threads), and every check run
 even after another has failed. With an empty HOME, a clean run of commit 5ca0cbd
 took 11 min 35 s beside the clock-tree and global-route stages of a layout run, and
 one of e285100 took 18 min 2 s beside its detailed routing on 14 threads, and one of
-01c8ac9 took 5 min 17 s beside a clock-tree stage. The statement of work aims at 20
-minutes. Other targets:
+01c8ac9 took 5 min 17 s beside a clock-tree stage, and one of b1d362b took 5 min 29 s
+on an otherwise idle machine, all passing. The statement of work aims at 20 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
