@@ -228,6 +228,14 @@ Records.
      - not run
      - stopped on DRT-1231 at a third pin about 35 minutes in
      - not recorded
+   * - eco-3
+     - signoff-8's ECO input with every signal wire taken off and routed again (study script)
+     - -65.8 (sign-off, SS)
+     - -1,430
+     - -34.8 (sign-off, FF, 422 endpoints)
+     - not recorded
+     - 0 after the router's passes; 138 slew misses at SS
+     - not recorded
 
 Records
 -------

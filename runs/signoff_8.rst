@@ -146,11 +146,44 @@ about 1,190 violations (about 35 minutes in), on a third pin:
 change. Each attempt thus meets a new pin, and clearing the named instances one
 attempt at a time does not converge within the stage's budget.
 
+ECO routing of every net (eco-3)
+-------------------------------
+
+Run eco-3 routed the same ECO input with every signal wire taken off (98,608 nets)
+and a new global route, on 14 threads (a study copy of flow/eco_route.tcl, not
+committed). It passed the point where eco-2 and signoff-8's attempts stopped and
+finished with no violation in 74 minutes (peak 41.0 GB). The final stage of commit
+2fc80ba then wrote its database, and the sign-off ran
+``--only slack,electrical,clocks`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-8 (routed, ECO lost)
+     - eco-3 (ECO rerouted in full)
+   * - setup at SS
+     - -78.5 ps on 132 endpoints (2.5 ns)
+     - -65.8 ps on 104 endpoints (1.4 ns)
+   * - hold at FF
+     - -65.3 ps on 841 endpoints
+     - -34.8 ps on 422 endpoints
+   * - hold at SS
+     - -63.5 ps on 299 endpoints
+     - -23.7 ps on 50 endpoints
+   * - slew over 320 ps at SS
+     - 30 pins (393.6 ps)
+     - 138 pins (670.9 ps)
+
+Routing every net again completes, and keeps about half of what the ECO repaired in
+setup and hold. It loses the slew repair and adds more misses, up to 671 ps: the
+new routes of the repaired nets are longer than the estimates that the repair used.
+The ECO's repair reached setup -57.8 ps and hold +5.0 ps on those estimates.
+
 What is not known
 -----------------
 
-* Whether a route that destroys every wire and keeps the guides completes on this
-  database, and what setup and hold it keeps. On this block that is a full detailed
-  route (about 75 minutes and 40 GB on 14 threads). It has not been tried.
+* Whether a second ECO round on eco-3's database, with routing of the touched nets
+  only, closes what is left, or meets DRT-1231 again.
 * Whether the wire repair's buffers should be sized for their load: the slowest
   register-tree stages are the BUFx6f and BUFx4f that ``repair_clock_nets`` chose.

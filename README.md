@@ -122,7 +122,9 @@ Known misses and weaknesses:
   cleared only the first; it now clears all, but a third attempt with both cleared
   (run eco-2) stopped on a third pin at the same point. No ECO routing has finished
   on a sign-off database, so the repairs are lost and the routed database goes on.
-  A route that destroys every wire and keeps the guides has not been tried.
+  Routing every net again (run eco-3, a study outside the flow) completes in 74
+  minutes and gives setup -65.8 ps and hold -34.8 ps at sign-off, but 138 pins over
+  the slew limit at SS (runs/signoff_8.rst).
 - The tree stage names each port-delay buffer after its output net, which the ECO's
   SPEF then reads as instance pins (STA-1652 on 239 nets in signoff-8, so the ECO
   timed those clock nets without their wires). The final stage renames them before
