@@ -174,6 +174,9 @@ finished with no violation in 74 minutes (peak 41.0 GB). The final stage of comm
    * - slew over 320 ps at SS
      - 30 pins (393.6 ps)
      - 138 pins (670.9 ps)
+   * - clocks
+     - 10 port registers beyond 55.5 ps at SS (83.1 ps); 10 clock pins over 60 ps at TT
+     - 3 port registers beyond 55.5 ps at SS (69.1 ps); clock pin slew passes
 
 Routing every net again completes, and keeps about half of what the ECO repaired in
 setup and hold. It loses the slew repair and adds more misses, up to 671 ps: the
