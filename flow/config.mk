@@ -100,9 +100,12 @@ export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
 # timing ECO on the routed database
-# one round: each detailed route of the ECO passes over the whole die (40 minutes on 8 threads
-# for 6,221 nets of signoff-4's database), so a second round is run only where the first leaves misses
+# One round: it repairs on the routed database's extraction and routes the whole block again
+# (eco_route.tcl), about 75 minutes on 14 threads; a second round would take as long again.
 export ECO_ROUNDS ?= 1
+# a round that touches more nets than this routes every signal net again along the kept guides;
+# routing only the touched nets stopped on DRT-1231 at every size tried (2,649 to 5,264 nets)
+export ECO_REROUTE_NETS ?= 0
 # small margins, since the ECO times on the extraction that sign-off also uses
 export ECO_SLEW_MARGIN ?= 10
 export ECO_SETUP_MARGIN ?= 5

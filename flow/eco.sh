@@ -27,15 +27,23 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   # different pin. The named instances' nets are cleared and routing runs again, up to
   # ECO_ROUTE_ATTEMPTS attempts while the time since the first is under ECO_ROUTE_BUDGET seconds.
   # Otherwise the routed database goes on without this round, and the log says so.
+  # an ECO of many nets routes the whole block again (eco_route.tcl says why)
+  touched=$(cat $placed.touched)
+  reroute_all=0
+  if [ "$touched" -gt "$ECO_REROUTE_NETS" ]; then
+    reroute_all=1
+    echo "eco$round: $touched nets touched, over $ECO_REROUTE_NETS, so every signal net is routed again"
+  fi
+
   clear=""
   routed_ok=0
   first=$(date +%s)
   for attempt in $(seq 1 "$ECO_ROUTE_ATTEMPTS"); do
     start=$(date +%s)
     status=0
-    ECO_INPUT=$placed ECO_OUTPUT=$routed ECO_CLEAR_INSTS="$clear" \
+    ECO_INPUT=$placed ECO_OUTPUT=$routed ECO_CLEAR_INSTS="$clear" ECO_REROUTE_ALL=$reroute_all \
       $ECO_ROUTE_OPENROAD $FLOW_DIR/eco_route.tcl > $log.route$attempt.log 2>&1 || status=$?
-    grep -E "^eco_route|Number of violations" $log.route$attempt.log | tail -3
+    grep -E "^eco_route|Number of violations" $log.route$attempt.log | tail -4
     if [ $status -eq 0 ]; then
       routed_ok=1
       break

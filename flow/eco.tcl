@@ -3,11 +3,16 @@ source $::env(FLOW_DIR)/repair.tcl
 
 set round $::env(ECO_ROUND)
 load_design $::env(ECO_INPUT)
+# The SDC sets the port budgets at the clock arrival of a reference register that it picks from
+# the session's timing, so the extraction is read first. Read before it, on timing without wires,
+# the pick fell on a register clocked about 60 ps after the mean at SS (run eco-4), and the
+# plane*_ready paths came out worst at -92.3 ps where sign-off found -65.8 ps inside the block.
+# With both corners loaded the pick is still a compromise between them (a weakness in the README).
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_spef $::env(ECO_SPEF)
 report_stage eco${round}_routed
 report_worst_slack -min >> $::env(REPORT_DIR)/eco${round}_routed.rpt
 
@@ -82,6 +87,9 @@ rename design_is_routed ""
 rename design_is_routed_block design_is_routed
 join_stations
 report_stage eco${round}_repaired
+puts [format "eco%d: after repair, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_worst_slack -min >> $::env(REPORT_DIR)/eco${round}_repaired.rpt
 
 # unchanged cells stay where they are while the new and resized ones are legalized
@@ -130,4 +138,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco$round: $changed new, resized or moved cells, [dict size $touched] of [llength [$block getNets]] nets to route again"
+set counts [open $::env(ECO_OUTPUT).touched w]
+puts $counts [dict size $touched]
+close $counts
 write_db $::env(ECO_OUTPUT)
