@@ -322,11 +322,13 @@ proc delay_early_port_registers {clock tolerance step} {
     set input $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set index 0
-      while {[$block findInst "${name}_port_delay$index"] ne "NULL" ||
+      # The buffer's name differs from its net's: a netlist cannot hold both under one name, and
+      # the ECO's SPEF read 239 such nets without their wires (run signoff-8).
+      while {[$block findInst "${name}_port_delaybuf$index"] ne "NULL" ||
              [$block findNet "${name}_port_delay$index"] ne "NULL"} {
         incr index
       }
-      set buffer [odb::dbInst_create $block $master "${name}_port_delay$index"]
+      set buffer [odb::dbInst_create $block $master "${name}_port_delaybuf$index"]
       set output [odb::dbNet_create $block "${name}_port_delay$index"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input

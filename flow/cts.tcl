@@ -46,6 +46,47 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
 # get buffers along them.
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
 
+# The repeaters that the wire repairs put on the tree's nets are the resizer's choice: 418 of
+# BUFx3 to BUFx12f in two Vt flavours (run signoff-8). The worst hold capture branch of signoff-8
+# went through one of them (a BUFx6f in SLVT, 61 ps into 21 fF), and a flavour mix spreads the
+# arrivals differently at each corner. Every buffer on the tree becomes the tree's own cell.
+proc uniform_tree_buffers {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set swapped 0
+  set seen {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $name]} continue
+      set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
+      set next [[$inst findITerm $output] getNet]
+      if {$next eq "NULL"} continue
+      lappend queue $next
+      if {[string match BUF* $name] && $name ne $cell} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  puts "cts: $swapped tree buffers made $cell"
+}
+uniform_tree_buffers [lindex $::env(CTS_BUF_LIST) 0]
+
 # the clock net that a root drives now, after the tree builder put its buffers behind it
 proc root_net {root} {
   set block [ord::get_db_block]

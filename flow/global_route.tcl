@@ -1,10 +1,13 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(BUILD_DIR)/cts.odb
+# The SDC sets the port budgets at the clock arrival of a reference register that it picks from
+# the session's timing, so it is read on estimated wires, as the tree stage left them.
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 
 # routing resources
 # M2 and M3 carry the cells' pin access, so they are held back more than the upper layers
