@@ -236,6 +236,38 @@ Records.
      - not recorded
      - 0 after the router's passes; 138 slew misses at SS
      - not recorded
+   * - eco-4
+     - a second ECO round on eco-3's database (flow of 111172a); its SDC was read before the extraction and picked a late reference register
+     - -92.3 (ECO's own timing, SS; sign-off had -65.8)
+     - not recorded
+     - +5.0 after repair (ECO's own timing)
+     - not run
+     - stopped on DRT-1231 in the first pass, 783 s in, routing 2,649 touched nets
+     - not recorded
+   * - eco-5
+     - global route after signoff-8's ECO, then every signal wire taken off (flow/eco_route.tcl of e97282a, stopped at detailed routing)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded; all 1,972 sampled wired nets kept their guides
+     - not run
+     - not recorded
+   * - signoff-9
+     - make signoff on a clean checkout of d76cb96, every stage (uniform tree buffers, SDC read on wires); stopped as the ECO began and went on with ECO_ROUNDS=0, so no ECO; SIGNOFF OPEN on slack, clocks and electrical
+     - -107.3 (sign-off, SS)
+     - -2,003
+     - -65.7 (sign-off, FF, 649 endpoints)
+     - 0
+     - 0 after the router's passes; no judged sign-off DRC marker
+     - 24,240 (62%, global route)
+   * - eco-6
+     - the ECO stage of d76cb96 on signoff-9's routed database, stopped after its repair and the start of its full routing (study)
+     - -35.4 (ECO's own timing of the extraction, SS; -107.3 before)
+     - -100
+     - +5.0 (ECO's own timing, -61.8 before)
+     - not run
+     - not run; 16 slew misses left of 69 on the ECO's estimates
+     - not recorded
 
 Records
 -------
@@ -253,3 +285,4 @@ Records
 * ``tree_and_eco.rst``: port registers on the tree and split leaves (cts-4), the ECO that routes only what it touched (eco-1), and the fixed outline.
 * ``clock_wires.rst``: why gated branches routed late, and the tree changes judged at global route (gr-a, gr-b, gr-c1, gr-c2).
 * ``signoff_8.rst``: the fixed tree and scan ports routed; function, equivalence, power and drop pass (signoff-8).
+* ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4 and eco-5 (signoff-9).

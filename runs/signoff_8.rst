@@ -179,8 +179,10 @@ finished with no violation in 74 minutes (peak 41.0 GB). The final stage of comm
      - 3 port registers beyond 55.5 ps at SS (69.1 ps); clock pin slew passes
 
 Routing every net again completes, and keeps about half of what the ECO repaired in
-setup and hold. It loses the slew repair and adds more misses, up to 671 ps: the
-new routes of the repaired nets are longer than the estimates that the repair used.
+setup and hold. It loses the slew repair and adds more misses, up to 671 ps. (The
+reading first given here, that the repaired nets' new routes were longer than the
+repair's estimates, is not supported: the misses examined are on nets that the
+ECO did not change; see runs/signoff_9.rst.)
 The ECO's repair reached setup -57.8 ps and hold +5.0 ps on those estimates.
 
 What is not known

@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Placement of run signoff-8 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff8_layout.png)
+![Placement of run signoff-9 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff9_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,12 +18,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-8 is
-`make signoff` on a clean checkout whose stages from the clock tree on ran at commit
-db13dc5; the stages before it have the same inputs in the RTL of the closure batch
-and were kept by their hashes (runs/signoff_8.rst). Bench figures come from that
-run's sign-off, which ran the bench of its commit. Timing figures rest on
-typical-only models of the SRAM macros and are estimates.
+Figures come from the runs named in the last column. Run signoff-9 is
+`make signoff` on a clean checkout of commit d76cb96 into an empty build folder,
+every stage from synthesis on, with one departure: it was stopped as its ECO stage
+began and went on with `ECO_ROUNDS=0` on make's command line, so its final database
+is the detailed-routed block without the timing ECO (runs/signoff_9.rst says why).
+Bench figures come from that run's sign-off, which ran the bench of its commit.
+Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -34,36 +35,45 @@ typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-8 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-8 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-8 gatesim |
-| Equivalence and RTL match | proved | all 13,260 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-8 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis | signoff-8 |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 52.96% at the start and 61.98% in the final database (`make reports`) | signoff-8 |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist | signoff-8, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | **-78.5 ps on 132 endpoints, 2.5 ns in all (open)**; the ECO's repair (-57.8 ps) was lost with its routing; signoff-6: -66.3 ps on 109 | signoff-8 slack |
-| Hold slack, FF, extracted | not negative | **-65.3 ps on 841 endpoints (open)**, scan links across the register tree; the ECO's repair (+5.0 ps) was lost with its routing; signoff-6: -151.5 ps on 3,030 | signoff-8 slack |
-| Slew | Liberty's 320 ps | **30 pins over at SS, 11 at TT, 6 at FF (open)**; signoff-6: 58, signoff-4: 1,459 | signoff-8 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **10 pins up to 103.1 ps; 10 port registers up to 83.1 ps at SS (open)**; signoff-6: 92 pins, 301 registers | signoff-8 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-8 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-8 drc |
-| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-8 ir |
-| Power | measured on the workload | 179.7 mW at TT on `test=workload` | signoff-8 power |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-8 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-9 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-9 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-9 gatesim |
+| Equivalence and RTL match | proved | all 13,260 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-9 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis (69,968 without buffers and ties) | signoff-9 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 52.96% at the start and 62.11% in the final database (`make reports`) | signoff-9 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist | signoff-9, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | **-107.3 ps on 103 endpoints, 2.0 ns in all (open)**, inside the selection; no ECO in this run; best: signoff-6 -66.3 ps, and -65.8 ps with the ECO routed in full (study eco-3) | signoff-9 slack |
+| Hold slack, FF, extracted | not negative | **-65.7 ps on 649 endpoints (open)**, scan links across the register tree; no ECO in this run; best: -34.8 ps with the ECO routed in full (study eco-3) | signoff-9 slack |
+| Slew | Liberty's 320 ps | **69 pins over at SS (501.4 ps), 41 at TT, 37 at FF (open)**; best: 30 at SS in signoff-8; signoff-4: 1,459 | signoff-9 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **9 pins up to 97.3 ps; 34 port registers up to 60.8 ps at SS (open)**; signoff-8: 10 pins, 10 registers up to 83.1 ps; signoff-6: 92 pins, 301 registers | signoff-9 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-9 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-9 drc |
+| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-9 ir |
+| Power | measured on the workload | 179.7 mW at TT on `test=workload` | signoff-9 power |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-9 `make own-checks` |
 
 ## Status
 
 The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS
-and then the whole sign-off and the project's own checks. In run signoff-8 the final
-netlist keeps its function: the bench passes on it from every start, it is proved
-equivalent to the synthesized netlist, and the scan-port nets are clean. Power
-(179.7 mW) and static drop (1.41% and 1.29%) are measured with the workload, and
-routing, DRC and LVS are clean. Its verdict is SIGNOFF FAIL on three checks, all
-timing: setup -78.5 ps on 132 endpoints, hold -65.3 ps on 841 scan links, 30 pins
-over the slew limit, and 10 clock pins and 10 port registers over the clock limits.
-The ECO repaired setup to -57.8 ps and hold to +5.0 ps on the extraction, but both of
-its routing attempts stopped on DRT-1231 and the routed database went on without the
-repairs (runs/signoff_8.rst). Every miss is in `signoff/pending` with its figure.
+and then the whole sign-off and the project's own checks. Run signoff-9's verdict is
+SIGNOFF OPEN: 25 checks pass, and what fails is on three checks, all timing, each
+item a row of `signoff/pending`: setup -107.3 ps on 103 endpoints, hold -65.7 ps on
+649 scan links, 69 pins over the slew limit at SS, and 9 clock pins and 34 port
+registers over the clock limits. The final netlist keeps its function (the bench
+passes on it from every start, and it is proved equivalent to the synthesized
+netlist), power (179.7 mW) and static drop (1.41% and 1.29%) are measured with the
+workload, and routing, DRC and LVS are clean.
+
+signoff-9 has no timing ECO: on this machine detailed routing took 12,056 s against
+4,510 s in signoff-8, and the ECO, which now routes the whole block again, would not
+have ended within the working session, so the run went on with `ECO_ROUNDS=0`. The
+ECO stage as committed (one round, then a full routing along the kept guides) has
+not yet run to its end in a flow run. On signoff-9's database the ECO's repair
+reached setup -35.4 ps, hold +5.0 ps and 16 slew misses on its own timing of the
+extraction, which now agrees with sign-off before the repair (study eco-6, stopped
+before its routing finished). On signoff-8's database the same kind of repair
+followed by a full routing (study eco-3) gave setup -65.8 ps, hold -34.8 ps and 138
+slew misses at sign-off (runs/signoff_8.rst, runs/signoff_9.rst).
 
 The RTL changed after the freeze in one batch, each change entered in the design
 review with the report that called for it (doc/design_review.rst, cases G2 to G8
@@ -103,53 +113,70 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   slower than 50 ps at SS get a second buffer. Registers behind an input are judged
   on their early arrival, and port registers more than 20 ps early are hung behind
   one to three tree buffers. The gate tree, which set hold at -151.5 ps in
-  signoff-6, no longer sets it, and 10 port registers are beyond the skew limit
-  against 301.
-- The ECO swaps Vt and sizes cells in place for setup, repeats hold repair while it
-  gains, and routes only the nets on new, resized or moved cells (5,264 nets in
-  signoff-8). The pins that the router finds without an access point get their
-  instances' nets cleared, for up to six attempts within 3,000 s.
+  signoff-6, no longer sets it, and 34 port registers are beyond the skew limit in
+  signoff-9 (worst 60.8 ps), against 301 in signoff-6 (worst 94.3 ps).
+- After the wire repairs, every buffer on the clock tree is swapped to the tree's
+  own cell (BUFx12f, LVT); the repairs had left repeaters of BUFx3 to BUFx12f in two
+  Vt flavours. Port-delay buffers are named apart from their output nets. In
+  signoff-9 hold repair after the tree needed 5,149 buffers (21 functional, 5,128
+  on scan links) against 11,931 in signoff-8, and the setup slack after the tree
+  was -22.4 ps against -26.0 ps.
+- Global route and the ECO read the function-mode SDC only after wires exist
+  (estimated at global route, extracted in the ECO), since the SDC picks the
+  reference register for the port budgets from the mean clock arrival. Read before
+  the extraction, the ECO picked a register 60 ps after the mean at SS (run eco-4).
+- The ECO repairs slew, then setup (Vt swaps, then sizing), and repeats hold repair
+  while it gains, all on the routed database's extraction. A global route then
+  routes the new and changed nets only, every signal wire is taken off, and the
+  detailed router routes the whole block along the kept guides. Routing only the
+  touched nets stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2,
+  eco-4); routing every net finished without a violation in eco-3.
 
 Known misses and weaknesses:
 
-- Hold at FF misses by 65.3 ps on 841 endpoints in signoff-8, all scan links. The
-  worst is captured on a branch of the register tree that passes a buffer added by
-  the 40 um wire repair (`max_length9366`, 61 ps into 21 fF); the repair picks
-  small buffers for long loads. The ECO's repair reached +5.0 ps on the extraction.
-- The ECO's routing stopped on DRT-1231 in both attempts of signoff-8 (2,063 s and
-  2,104 s in) and of signoff-6, at scan-enable and scan-input pins of flops that it
-  did not change. The first attempt of signoff-8 named two pins and the stage
-  cleared only the first; it now clears all, but a third attempt with both cleared
-  (run eco-2) stopped on a third pin at the same point. No ECO routing has finished
-  on a sign-off database, so the repairs are lost and the routed database goes on.
-  Routing every net again (run eco-3, a study outside the flow) completes in 74
-  minutes and gives setup -65.8 ps and hold -34.8 ps at sign-off, but 138 pins over
-  the slew limit at SS (runs/signoff_8.rst).
-- The tree stage names each port-delay buffer after its output net, which the ECO's
-  SPEF then reads as instance pins (STA-1652 on 239 nets in signoff-8, so the ECO
-  timed those clock nets without their wires). The final stage renames them before
-  anything is written; the tree stage itself still names them so.
+- Hold at FF misses by 65.7 ps on 649 endpoints in signoff-9 (65.3 ps on 841 in
+  signoff-8), all scan links, on the same worst path. Its launch register is clocked
+  at 219 ps on a short branch and its capture register at 331 ps on a long one,
+  whose two slowest stages (44 and 63 ps) are long wires into BUFx12f buffers. The
+  uniform tree cell therefore did not change it, and signoff-8's reading that a
+  small repair buffer set it was wrong. Hold is repaired after the tree on
+  estimated clock wires and not at global route (-71.1 ps there); only the ECO
+  repairs it on the extraction, and its repair (+5.0 ps in signoff-8) has not yet
+  reached a routed database in a flow run. Repairing hold at global route is the
+  next change to try.
+- Routing only the nets that the ECO touched stopped on DRT-1231 in every attempt
+  (signoff-6, signoff-8, eco-2 and eco-4, 783 s to 2,104 s in), at pins of flops that
+  the ECO did not change, so the stage now routes every signal net again. Routing
+  every net of signoff-8's ECO (run eco-3, with a new global route) completed in 74
+  minutes and gave setup -65.8 ps and hold -34.8 ps at sign-off, but 138 pins over
+  the slew limit at SS on nets that the ECO did not change.
+- The full routing makes the ECO about as long as detailed routing itself: on the
+  machine of signoff-9 about three hours, which is why signoff-9 ran without it.
+  eco-3 peaked at 41.0 GB of 48 GB, so nothing large can run beside it.
+- Setup's worst path in signoff-8 and signoff-9 is inside the selection: the
+  connection index `u_pipe.u_select.ld_conn[0]` fanned out through five buffer
+  stages to the record multiplexers (`lg_record`), with a capture clock 52 ps
+  earlier than the launch clock at SS. It lost about 68 ps from the global route's
+  estimate (-38.9 ps) to the routed extraction (-107.3 ps).
 - Judging registers behind inputs on their early arrival delayed 741 port registers
-  and raised the through-bus port-path hold buffers from 3,628 to 4,615.
-- Setup's worst path in signoff-8 is inside the selection
-  (`u_pipe.u_select.ld_conn[0]` to `lg_record[0]`); the `plane*_ready` paths into
-  the dispatch's `pending`, worst in signoff-6, now capture later.
+  in signoff-8 and 850 in signoff-9, and raised the through-bus port-path hold
+  buffers from 3,628 (signoff-6) to 4,615 and 4,801.
+- Slew misses rose from 30 pins at SS in signoff-8 to 69 in signoff-9 (worst
+  501.4 ps); with no ECO, the last slew repair is the one at global route, on its
+  estimates.
 - The cell count is 77,454 after synthesis against the planned 50,000 (ceiling
   100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
   lookahead and mark logic, the 16-entry park queue, the registered copies that the
   setup cases added, and the 1,152 through-bus flops.
-- Hold repair after the tree put in 11,931 buffers in signoff-8 (6,901 in the
-  functional pass, 5,030 on scan links), against 14,522 in signoff-6, and the
-  utilization reached 62% at global route. Moving port registers to other leaves
-  costs hold buffers on the paths into them (run cts-4: 10 to 3,485 on the frozen
-  RTL).
+- Hold repair after the tree put in 5,149 buffers in signoff-9, 11,931 in
+  signoff-8 and 14,522 in signoff-6, and the utilization reached 62% at global
+  route. Moving port registers to other leaves costs hold buffers on the paths into
+  them (run cts-4: 10 to 3,485 on the frozen RTL).
 - The input and output budgets of the through-bus allow a change at the mean clock
   arrival, so hold repair puts about 3,600 buffers on its port paths whatever the
   stations' place on the tree (3,512 in cts-3, 3,352 in cts-4, 3,628 in
-  signoff-6, 4,615 in signoff-8 with the west station delayed), which the flow keeps
-  inside the station slabs.
-- The ECO's detailed route passes over the whole die: about 39 GB on 14 threads for
-  5,264 nets in signoff-8, where each attempt ran about 35 minutes before it stopped.
+  signoff-6, 4,615 in signoff-8 and 4,801 in signoff-9 with the west station
+  delayed), which the flow keeps inside the station slabs.
 - Both Murphi models pass `make model` and `formal/run.sh --strict`, the
   plane-protocol model only after the cuts that doc/models.rst lists. The reference
   model has no feedback queue timing, so the wait rule of G4 and the intake skip
@@ -175,13 +202,13 @@ Known misses and weaknesses:
   database. Its grid test checks that each supply is connected, not that the two are
   apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
-  clock-to-output arc, the late one. On signoff-8's views a top would read hold at
-  the block's outputs up to 34 ps (SS) and 18 ps (FF) better than the flat block
-  has it, and the reset pins' bound 168 to 335 ps away from it.
-- `make handoff-check` fails on signoff-8's views at SS: `plane6_ready` is 16.4 ps
-  (late) and 15.7 ps (early) apart between the model and the flat block, against a
-  15 ps tolerance. All other 1,885 data ports agree at SS, and all 1,886 at FF. The
-  cause has not been traced (doc/integration.rst, Model check).
+  clock-to-output arc, the late one. On signoff-9's views a top would read hold at
+  the block's outputs up to 33.7 ps (SS) and 18.0 ps (FF) better than the flat
+  block has it, and the reset pins' bound 167 to 341 ps away from it.
+- `make handoff-check` passes on signoff-9's views at both corners (all 1,886 data
+  ports within 15 ps, worst 10.0 ps at `fb_valid`, SS). On signoff-8's views it
+  failed at SS on `plane6_ready` (16.4 ps late, 15.7 ps early); the cause was not
+  traced, so a port can come out beyond the tolerance on another database.
 
 ## Using the repository
 
@@ -203,8 +230,10 @@ checks (7 jobs, at nice 10) run beside the flow (8 threads), and every check run
 even after another has failed. With an empty HOME, a clean run of commit 5ca0cbd
 took 11 min 35 s beside the clock-tree and global-route stages of a layout run, and
 one of e285100 took 18 min 2 s beside its detailed routing on 14 threads, and one of
-01c8ac9 took 5 min 17 s beside a clock-tree stage, and one of b1d362b took 5 min 29 s
-on an otherwise idle machine, all passing. The statement of work aims at 20 minutes. Other targets:
+01c8ac9 took 5 min 17 s beside a clock-tree stage, one of b1d362b took 5 min 29 s
+on an otherwise idle machine, and one of d76cb96 took 9 min 34 s on a replaced,
+slower machine beside the synthesis-to-placement stages of run signoff-9, all
+passing. The statement of work aims at 20 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -214,7 +243,7 @@ on an otherwise idle machine, all passing. The statement of work aims at 20 minu
 | `make stitch` | 16 scan chains by location, link repair |
 | `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
-| `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, routing of the touched nets |
+| `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the routed database on unchanged |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
