@@ -268,6 +268,14 @@ Records.
      - not run
      - not run; 16 slew misses left of 69 on the ECO's estimates
      - not recorded
+   * - gr-h1
+     - signoff-9's global_route.odb routed globally again, then one hold repair with a 5 ps margin on the global-route parasitics (study)
+     - -84.3 (global route again, before any setup repair)
+     - not recorded
+     - -67.1 to -34.6 (global route, 244 buffers in 1,780 s)
+     - not recorded
+     - not run
+     - 24,422 (63%)
 
 Records
 -------
@@ -285,4 +293,4 @@ Records
 * ``tree_and_eco.rst``: port registers on the tree and split leaves (cts-4), the ECO that routes only what it touched (eco-1), and the fixed outline.
 * ``clock_wires.rst``: why gated branches routed late, and the tree changes judged at global route (gr-a, gr-b, gr-c1, gr-c2).
 * ``signoff_8.rst``: the fixed tree and scan ports routed; function, equivalence, power and drop pass (signoff-8).
-* ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4 and eco-5 (signoff-9).
+* ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4, eco-5, eco-6 and gr-h1 (signoff-9).

@@ -172,6 +172,24 @@ changed 2,098 cells and touched 3,958 of 103,470 nets. The global route of the
 touched nets finished and every signal wire (99,426 nets) was taken off before the
 run was stopped, so whether the routed result keeps these figures is not known.
 
+Hold repair on global routes (gr-h1)
+------------------------------------
+
+Run gr-h1 loaded signoff-9's ``global_route.odb`` in a session of its own, read the
+SDC on estimated wires as the stage does, routed it globally again (916 s), and
+called ``repair_timing -hold -hold_margin 5`` once on the global-route parasitics
+at SS and FF (a study script, not committed). The new global route read setup at
+-84.3 ps and hold at -67.1 ps; its worst hold endpoint is sign-off's,
+``u_plane[4].u_tracker.acked[87]/SI``, so the global routes already show the skew
+that the tree stage's estimates miss. The repair found 1,553 endpoints under the
+margin, ran 1,780 s and ended with 244 hold buffers (+0.8% area, 63% utilization):
+hold -34.6 ps (TNS -146.5 ps), setup unchanged, RSZ-0064 on what it could not
+reach. signoff-3's note that such a pass did not end in 30 minutes no longer holds
+at this size. Whether a second call gains more, and what detailed routing keeps of
+it, was not run. The setup figure of the second global route (-84.3 ps against
+-38.9 ps at the end of the stage) is before the stage's setup repair and its
+incremental routing, so the two are not comparable.
+
 Studies before the run (eco-4, eco-5)
 -------------------------------------
 

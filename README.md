@@ -143,8 +143,9 @@ Known misses and weaknesses:
   estimated clock wires and not at global route (-71.1 ps there); only the ECO
   repairs it on the extraction, and its repair (+5.0 ps in signoff-8) has not yet
   reached a routed database in a flow run. Repairing hold at global route is the
-  next change to try; in signoff-3 that pass had not ended after 30 minutes, since
-  each hold buffer is routed again incrementally.
+  next change to try: in signoff-3 that pass had not ended after 30 minutes, but on
+  signoff-9's global routes one call took hold from -67.1 to -34.6 ps with 244
+  buffers in 1,780 s (study gr-h1, runs/signoff_9.rst).
 - Routing only the nets that the ECO touched stopped on DRT-1231 in every attempt
   (signoff-6, signoff-8, eco-2 and eco-4, 783 s to 2,104 s in), at pins of flops that
   the ECO did not change, so the stage now routes every signal net again. Routing
