@@ -276,6 +276,14 @@ Records.
      - not recorded
      - not run
      - 24,422 (63%)
+   * - signoff-10
+     - make signoff on a clean checkout of cda347d (flow files of d76cb96), stages to detailed routing taken from signoff-9's build by their input hashes; the ECO ran its round and routed every signal net again (12,623 s); SIGNOFF OPEN on slack, clocks and electrical
+     - -67.0 (sign-off, SS)
+     - -1,117
+     - -0.134 (sign-off, FF, 1 endpoint); met at TT and SS
+     - 0
+     - 0 after the ECO's routing; no judged sign-off DRC marker; 27 slew misses at SS
+     - 24,401 (63%, ECO); 62.5% in the final database
 
 Records
 -------
@@ -294,3 +302,4 @@ Records
 * ``clock_wires.rst``: why gated branches routed late, and the tree changes judged at global route (gr-a, gr-b, gr-c1, gr-c2).
 * ``signoff_8.rst``: the fixed tree and scan ports routed; function, equivalence, power and drop pass (signoff-8).
 * ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4, eco-5, eco-6 and gr-h1 (signoff-9).
+* ``signoff_10.rst``: the timing ECO routed in full in a flow run, from signoff-9's detailed routing (signoff-10).

@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Placement of run signoff-9 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff9_layout.png)
+![Placement of run signoff-10 with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff10_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,12 +18,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-9 is
-`make signoff` on a clean checkout of commit d76cb96 into an empty build folder,
-every stage from synthesis on, with one departure: it was stopped as its ECO stage
-began and went on with `ECO_ROUNDS=0` on make's command line, so its final database
-is the detailed-routed block without the timing ECO (runs/signoff_9.rst says why).
-Bench figures come from that run's sign-off, which ran the bench of its commit.
+Figures come from the runs named in the last column. Run signoff-10 is
+`make signoff` on a clean checkout of commit cda347d, whose flow files are those of
+d76cb96. Its build folder was a copy of run signoff-9's (`make signoff` of d76cb96
+on a clean checkout into an empty build folder, every stage from synthesis on), so
+make took synthesis to detailed routing from it by their input hashes, and ran the
+timing ECO (one round, routed in full), final, GDS, the whole sign-off and the own
+checks (runs/signoff_10.rst). Bench figures come from that run's sign-off, which
+ran the bench of its commit.
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -35,45 +37,45 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-9 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-9 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-9 gatesim |
-| Equivalence and RTL match | proved | all 13,260 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-9 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis (69,968 without buffers and ties) | signoff-9 size |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 52.96% at the start and 62.11% in the final database (`make reports`) | signoff-9 |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist | signoff-9, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | **-107.3 ps on 103 endpoints, 2.0 ns in all (open)**, inside the selection; no ECO in this run; best: signoff-6 -66.3 ps, and -65.8 ps with the ECO routed in full (study eco-3) | signoff-9 slack |
-| Hold slack, FF, extracted | not negative | **-65.7 ps on 649 endpoints (open)**, scan links across the register tree; no ECO in this run; best: -34.8 ps with the ECO routed in full (study eco-3) | signoff-9 slack |
-| Slew | Liberty's 320 ps | **69 pins over at SS (501.4 ps), 41 at TT, 37 at FF (open)**; best: 30 at SS in signoff-8; signoff-4: 1,459 | signoff-9 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **9 pins up to 97.3 ps; 34 port registers up to 60.8 ps at SS (open)**; signoff-8: 10 pins, 10 registers up to 83.1 ps; signoff-6: 92 pins, 301 registers | signoff-9 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-9 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-9 drc |
-| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-9 ir |
-| Power | measured on the workload | 179.7 mW at TT on `test=workload` | signoff-9 power |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-9 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-10 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 | signoff-10 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-10 gatesim |
+| Equivalence and RTL match | proved | all 13,260 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-10 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 77,454 after synthesis (69,968 without buffers and ties) | signoff-10 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 52.96% at the start and 62.52% in the final database (`make reports`) | signoff-10 |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist | signoff-10, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | **-67.0 ps on 61 endpoints, 1.117 ns in all (open)**, inside the selection; met at TT and FF; signoff-9 without the ECO: -107.3 ps; best: -65.8 ps (study eco-3) | signoff-10 slack |
+| Hold slack, FF, extracted | not negative | **-0.134 ps on 1 endpoint (open)**, a scan link; met at TT (+6.8 ps) and SS (+14.5 ps); signoff-9 without the ECO: -65.7 ps on 649 | signoff-10 slack |
+| Slew | Liberty's 320 ps | **27 pins over at SS (479.9 ps), 23 at TT, 25 at FF (open)**; signoff-9 without the ECO: 69 at SS; signoff-4: 1,459 | signoff-10 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | **9 pins up to 98.2 ps; 40 port registers up to 62.7 ps at SS (open)**, none at TT and FF; signoff-9: 9 pins, 34 registers; signoff-8: 10 pins, 10 registers up to 83.1 ps; signoff-6: 92 pins, 301 registers | signoff-10 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-10 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-10 drc |
+| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-10 ir |
+| Power | measured on the workload | 179.8 mW at TT on `test=workload` | signoff-10 power |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-10 `make own-checks` |
 
 ## Status
 
 The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS
-and then the whole sign-off and the project's own checks. Run signoff-9's verdict is
-SIGNOFF OPEN: 25 checks pass, and what fails is on three checks, all timing, each
-item a row of `signoff/pending`: setup -107.3 ps on 103 endpoints, hold -65.7 ps on
-649 scan links, 69 pins over the slew limit at SS, and 9 clock pins and 34 port
-registers over the clock limits. The final netlist keeps its function (the bench
-passes on it from every start, and it is proved equivalent to the synthesized
-netlist), power (179.7 mW) and static drop (1.41% and 1.29%) are measured with the
-workload, and routing, DRC and LVS are clean.
+and then the whole sign-off and the project's own checks. Run signoff-10's verdict
+is SIGNOFF OPEN: 25 checks pass, and what fails is on three checks, all timing,
+each item a row of `signoff/pending` with the attempts made on it: setup -67.0 ps
+on 61 endpoints at SS, hold -0.134 ps on one scan link at FF, 27 pins over the
+slew limit at SS (23 at TT, 25 at FF), and 9 clock pins and 40 port registers over
+the clock limits. The final netlist keeps its function (the bench passes on it from
+every start, and it is proved equivalent to the synthesized netlist), power
+(179.8 mW) and static drop (1.41% and 1.29%) are measured with the workload, and
+routing, DRC and LVS are clean.
 
-signoff-9 has no timing ECO: on this machine detailed routing took 12,056 s against
-4,510 s in signoff-8, and the ECO, which now routes the whole block again, would not
-have ended within the working session, so the run went on with `ECO_ROUNDS=0`. The
-ECO stage as committed (one round, then a full routing along the kept guides) has
-not yet run to its end in a flow run. On signoff-9's database the ECO's repair
-reached setup -35.4 ps, hold +5.0 ps and 16 slew misses on its own timing of the
-extraction, which now agrees with sign-off before the repair (study eco-6, stopped
-before its routing finished). On signoff-8's database the same kind of repair
-followed by a full routing (study eco-3) gave setup -65.8 ps, hold -34.8 ps and 138
-slew misses at sign-off (runs/signoff_8.rst, runs/signoff_9.rst).
+signoff-10 is the first flow run in which the timing ECO ran to its end: one round
+of slew, setup and hold repair on the routed database's extraction, then a global
+route of the 3,958 touched nets and a detailed routing of every signal net along
+the kept guides (11,707 s, 0 violations, peak 40.8 GB). Against signoff-9, the same
+database without the ECO, setup went from -107.3 to -67.0 ps, hold at FF from
+-65.7 ps on 649 endpoints to -0.134 ps on one, and slew misses at SS from 69 to 27
+pins. The ECO reached -35.4 ps setup on its own extraction before the routing; the
+new routes cost 31.6 ps of it, and its second setup call had already given back
+10.6 ps (runs/signoff_10.rst).
 
 The RTL changed after the freeze in one batch, each change entered in the design
 review with the report that called for it (doc/design_review.rst, cases G2 to G8
@@ -134,38 +136,39 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 Known misses and weaknesses:
 
-- Hold at FF misses by 65.7 ps on 649 endpoints in signoff-9 (65.3 ps on 841 in
-  signoff-8), all scan links, on the same worst path. Its launch register is clocked
-  at 219 ps on a short branch and its capture register at 331 ps on a long one,
-  whose two slowest stages (44 and 63 ps) are long wires into BUFx12f buffers. The
-  uniform tree cell therefore did not change it, and signoff-8's reading that a
-  small repair buffer set it was wrong. Hold is repaired after the tree on
-  estimated clock wires and not at global route (-71.1 ps there); only the ECO
-  repairs it on the extraction, and its repair (+5.0 ps in signoff-8) has not yet
-  reached a routed database in a flow run. Repairing hold at global route is the
-  next change to try: in signoff-3 that pass had not ended after 30 minutes, but on
-  signoff-9's global routes one call took hold from -67.1 to -34.6 ps with 244
-  buffers in 1,780 s (study gr-h1, runs/signoff_9.rst).
-- Routing only the nets that the ECO touched stopped on DRT-1231 in every attempt
-  (signoff-6, signoff-8, eco-2 and eco-4, 783 s to 2,104 s in), at pins of flops that
-  the ECO did not change, so the stage now routes every signal net again. Routing
-  every net of signoff-8's ECO (run eco-3, with a new global route) completed in 74
-  minutes and gave setup -65.8 ps and hold -34.8 ps at sign-off, but 138 pins over
-  the slew limit at SS on nets that the ECO did not change.
-- The full routing makes the ECO about as long as detailed routing itself: on the
-  machine of signoff-9 about three hours, which is why signoff-9 ran without it.
-  eco-3 peaked at 41.0 GB of 48 GB, so nothing large can run beside it.
-- Setup's worst path in signoff-8 and signoff-9 is inside the selection: the
-  connection index `u_pipe.u_select.ld_conn[0]` fanned out through five buffer
-  stages to the record multiplexers (`lg_record`), with a capture clock 52 ps
-  earlier than the launch clock at SS. It lost about 68 ps from the global route's
-  estimate (-38.9 ps) to the routed extraction (-107.3 ps).
+- Hold at FF misses by 0.134 ps on one scan link in signoff-10
+  (`u_intake.entry[0].desc[17]` to `u_intake.entry[2].desc[17]/SI`, capture
+  clocked 76 ps after launch); it meets at TT and SS. Hold is repaired after the
+  tree on estimated clock wires and not at global route (-71.1 ps there in
+  signoff-9), so the ECO repairs 1,533 endpoints on the extraction with a 5 ps
+  margin (862 buffers), and the new routes took all of that margin on this link.
+  Repairing hold at global route would leave the ECO less to do: on signoff-9's
+  global routes one call took hold from -67.1 to -34.6 ps with 244 buffers in
+  1,780 s (study gr-h1, runs/signoff_9.rst); it is not in the flow.
+- The ECO routes every signal net again, since routing only the nets that it
+  touched stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2 and
+  eco-4, 783 s to 2,104 s in), at pins of flops that the ECO did not change. The
+  full routing makes the ECO about as long as detailed routing itself (11,707 s in
+  signoff-10 against 12,056 s for detailed routing in signoff-9) and peaked at
+  40.8 GB of 47 GB, so nothing large can run beside it, and a second round, which
+  the last hold endpoint and the slew pins would need, costs as much again.
+- The ECO's second setup call (Vt swaps, sizing and pin swaps) ended worse than it
+  started, -24.8 to -35.4 ps on the ECO's extraction in signoff-10, and its result
+  was kept; the stage does not compare the two calls.
+- Setup's worst path in signoff-8, signoff-9 and signoff-10 is inside the
+  selection: the connection index `u_pipe.u_select.ld_conn[0]` fanned out through
+  five buffer stages and a long wire (`wire6396`, 105 ps) to the record
+  multiplexers (`lg_record`), with a capture clock 52 ps earlier than the launch
+  clock at SS. It lost about 68 ps from the global route's estimate (-38.9 ps) to
+  the routed extraction (-107.3 ps) in signoff-9, and 31.6 ps from the ECO's
+  repaired figure (-35.4 ps) to the ECO's new routes (-67.0 ps) in signoff-10.
 - Judging registers behind inputs on their early arrival delayed 741 port registers
   in signoff-8 and 850 in signoff-9, and raised the through-bus port-path hold
   buffers from 3,628 (signoff-6) to 4,615 and 4,801.
-- Slew misses rose from 30 pins at SS in signoff-8 to 69 in signoff-9 (worst
-  501.4 ps); with no ECO, the last slew repair is the one at global route, on its
-  estimates.
+- Slew misses: 27 pins at SS in signoff-10 (69 in signoff-9 without the ECO, 30 in
+  signoff-8). The worst (479.9 ps) are AND3 gates of bank 6's write data at the end
+  of a BUFx16f wire repeater's net with 8 loads (`net6542`), which the ECO's slew
+  repair passed on its estimates before the new routes.
 - The cell count is 77,454 after synthesis against the planned 50,000 (ceiling
   100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
   lookahead and mark logic, the 16-entry park queue, the registered copies that the
@@ -204,11 +207,12 @@ Known misses and weaknesses:
   database. Its grid test checks that each supply is connected, not that the two are
   apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
-  clock-to-output arc, the late one. On signoff-9's views a top would read hold at
-  the block's outputs up to 33.7 ps (SS) and 18.0 ps (FF) better than the flat
+  clock-to-output arc, the late one. On signoff-10's views a top would read hold at
+  the block's outputs up to 33.9 ps (SS) and 18.2 ps (FF) better than the flat
   block has it, and the reset pins' bound 167 to 341 ps away from it.
-- `make handoff-check` passes on signoff-9's views at both corners (all 1,886 data
-  ports within 15 ps, worst 10.0 ps at `fb_valid`, SS). On signoff-8's views it
+- `make handoff-check` passes on signoff-10's views at both corners (all 1,886
+  data ports within 15 ps, worst 13.8 ps at `plane*_data`, FF, and 10.0 ps at
+  `fb_valid`, SS), as it did on signoff-9's. On signoff-8's views it
   failed at SS on `plane6_ready` (16.4 ps late, 15.7 ps early); the cause was not
   traced, so a port can come out beyond the tolerance on another database.
 
