@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -43,7 +43,8 @@ CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CT
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER DROUTE_SEED
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-FINAL_SETTINGS := $(ECO_SETTINGS) FILL_CELLS TAP_CELL
+ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
+FINAL_SETTINGS := $(ECO_VT_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
 
 # from the clock tree on, timing is repaired at the slow and the fast corner together
@@ -83,8 +84,13 @@ ECO_COMMAND := FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" \
 eco: detail_route
 	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
+# Vt swaps on the ECO's routed database, which keep every wire: setup repair, and hold repair by
+# slower Vt on the data paths under the margin
+eco_vt: eco
+	$(call stage,eco_vt,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
+
+final: eco_vt
+	$(call stage,final,$(BUILD_DIR)/eco_vt.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
 
 # the GDS: the final DEF streamed by KLayout with the cells' layouts, through a run-time technology
 # file whose LEF paths are absolute

@@ -114,6 +114,11 @@ export ECO_HOLD_MARGIN ?= 5
 # access, and the time after which no further attempt starts (s)
 export ECO_ROUTE_ATTEMPTS ?= 6
 export ECO_ROUTE_BUDGET ?= 3000
+# Vt ECO after the routed ECO (flow/eco_vt.tcl): setup margin of its Vt swaps, hold margin (ps) to
+# which data paths get slower Vt, and the setup slack (ps) that a cell's output keeps after its swap
+export VT_ECO_SETUP_MARGIN ?= 5
+export VT_ECO_HOLD_MARGIN ?= 3
+export VT_ECO_SETUP_GUARD ?= 50
 
 # finishing
 # fillers and decaps of each Vt, since the filler placer matches each row segment's implant

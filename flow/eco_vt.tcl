@@ -1,0 +1,178 @@
+# Vt ECO on the routed database after the timing ECO: cells change only between Vt flavours, whose
+# layouts differ in their Vt layers alone (every pin shape and obstruction is the same in the L, R
+# and SL LEFs), so every wire stays valid and no net is routed again.
+# Setup: repair_timing with Vt swaps only. Hold: cells on the data path of an endpoint below the
+# margin move to the next slower Vt of the flow's libraries (SL to L; with VT_TAGS = L SL an L cell
+# has none) while the setup slack at their output stays above a guard. A step that leaves setup or
+# hold worse than before it is undone.
+source $::env(FLOW_DIR)/setup.tcl
+
+load_design $::env(ECO_INPUT)
+# the extraction is read before the SDC, as in the ECO (flow/eco.tcl says why)
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc setup_ps {} { return [sta::time_sta_ui [sta::worst_slack_cmd max]] }
+proc hold_ps {} { return [sta::time_sta_ui [sta::worst_slack_cmd min]] }
+
+# a master's layout without its Vt, and its name in another Vt
+proc footprint {name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $name {} base
+  return $base
+}
+proc vt_of {name} {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> vt]} { return $vt }
+  return ""
+}
+proc masters {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+proc restore {cells} {
+  set undone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [dict get $cells $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell $name $master
+      incr undone
+    }
+  }
+  return $undone
+}
+proc changed {from to} {
+  set count 0
+  dict for {name master} $to {
+    if {[dict get $from $name] ne $master} { incr count }
+  }
+  return $count
+}
+
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+set start [masters]
+set start_pins [net_pins]
+set setup0 [setup_ps]
+set hold0 [hold_ps]
+set slew0 [sta::max_slew_violation_count]
+puts [format "eco_vt: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup0 $hold0 $slew0]
+
+# Vt swaps for setup; the resizer works on a routed block only while the block is reported
+# unrouted (RSZ-0074), as in the ECO, and a swap changes no net
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+rename design_is_routed design_is_routed_block
+proc design_is_routed {args} {
+  return 0
+}
+# pin swaps would move a net to another pin of its cell, whose wire then ends at the old one
+repair_timing -setup -setup_margin $::env(VT_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
+  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
+rename design_is_routed ""
+rename design_is_routed_block design_is_routed
+set setup1 [setup_ps]
+set hold1 [hold_ps]
+if {$setup1 < $setup0 || $hold1 < min(0.0, $hold0)} {
+  puts [format "eco_vt: setup swaps gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
+    $setup1 $hold1 [restore $start]]
+} else {
+  puts [format "eco_vt: setup swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d cells" \
+    $setup0 $setup1 $hold0 $hold1 [changed $start [masters]]]
+}
+
+# Vt swaps for hold, one cell at a time along each path below the margin
+set slower {SL L L R}
+set margin $::env(VT_ECO_HOLD_MARGIN)
+set guard $::env(VT_ECO_SETUP_GUARD)
+set before_hold [masters]
+set setup2 [setup_ps]
+set hold2 [hold_ps]
+set swaps 0
+set unmet 0
+# Each path's endpoint and the output pins of its data path are taken before any swap, since a
+# swap updates the timing graph and leaves the found paths dangling (a crash in run vt-2). A
+# path's pins run from its endpoint back to the clock source: the data path ends where a register's
+# output is reached, and the registers at both ends keep their Vt. Slack properties of pins are in
+# the SDC's unit, ps.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set outputs {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin instance] eq "NULL"} break
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  lappend candidates [list [$path_end pin] $outputs]
+}
+foreach candidate $candidates {
+  lassign $candidate endpoint outputs
+  foreach pin $outputs {
+    if {[get_property $endpoint slack_min] >= $margin} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    set vt [vt_of $master]
+    if {![dict exists $slower $vt]} continue
+    set target "[footprint $master]_ASAP7_75t_[dict get $slower $vt]"
+    if {[$db findMaster $target] eq "NULL"} continue
+    if {[get_property $pin slack_max] < $guard} continue
+    replace_cell [$pin instance] $target
+    if {[setup_ps] < $setup2} {
+      replace_cell [$pin instance] $master
+      continue
+    }
+    incr swaps
+  }
+  if {[get_property $endpoint slack_min] < $margin} {
+    incr unmet
+  }
+}
+puts "eco_vt: $unmet endpoints stay under the $margin ps hold margin"
+set setup3 [setup_ps]
+set hold3 [hold_ps]
+if {$setup3 < $setup2 || $hold3 < $hold2} {
+  puts [format "eco_vt: hold swaps gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
+    $setup3 $hold3 [restore $before_hold]]
+} else {
+  puts [format "eco_vt: hold swaps, hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d cells" \
+    $hold2 $hold3 $setup2 $setup3 $swaps]
+}
+
+# the stage changes Vt flavours only: no cell is added, removed or given another layout
+set end [masters]
+if {[dict size $end] != [dict size $start]} {
+  puts "eco_vt: the cell count changed from [dict size $start] to [dict size $end]"
+  exit 1
+}
+dict for {name master} $end {
+  if {[footprint $master] ne [footprint [dict get $start $name]]} {
+    puts "eco_vt: $name changed layout from [dict get $start $name] to $master"
+    exit 1
+  }
+}
+if {[net_pins] ne $start_pins} {
+  puts "eco_vt: a net's pins changed"
+  exit 1
+}
+puts [format "eco_vt: after, setup %.1f ps, hold %.1f ps, %d slew misses, %d cells in another Vt" \
+  [setup_ps] [hold_ps] [sta::max_slew_violation_count] [changed $start $end]]
+write_db $::env(ECO_OUTPUT)

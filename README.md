@@ -250,6 +250,7 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
 | `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the routed database on unchanged |
+| `make eco_vt` | Vt swaps on the ECO's routed database, which keep every wire: setup repair by Vt swaps only (no pin swaps, sizing or buffers), then slower Vt on the data paths of hold endpoints under 3 ps where the flow's libraries have one; the stage stops if a cell changes layout or a net its pins |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
