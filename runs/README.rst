@@ -284,6 +284,22 @@ Records.
      - 0
      - 0 after the ECO's routing; no judged sign-off DRC marker; 27 slew misses at SS
      - 24,401 (63%, ECO); 62.5% in the final database
+   * - vt-1
+     - Vt swaps for setup on signoff-10's ECO database (study; one pin swap made it unusable)
+     - -25.8 (stage's own timing of the extraction, SS)
+     - not recorded
+     - not repaired
+     - not run
+     - not run
+     - not recorded
+   * - vt-2, vt-3
+     - Vt swaps only, no pin swaps, on signoff-10's ECO database, then slower Vt on hold paths (vt-2 crashed in its hold step, vt-3 finished)
+     - -28.7 (stage's own timing, SS)
+     - not recorded
+     - -0.2 (no slower Vt than L in the flow's libraries)
+     - not run
+     - not run; 25 slew misses left of 27
+     - unchanged
 
 Records
 -------

@@ -158,3 +158,42 @@ instead of 34 exceed 5% of the period at SS.
 The ECO's full routing took 11,707 s, about as long as detailed routing itself
 (12,056 s in signoff-9), and peaked at 40.8 GB of 47 GB. A second round to take the
 last hold endpoint and the slew pins would cost as much again.
+
+Release sign-off and hand-off views
+-----------------------------------
+
+``signoff run signoff/torugart_psb.toml --release -j 12`` on signoff-10's database,
+in the same clean checkout and with its own output folder, took 2,325 s and gave
+**SIGNOFF FAIL**: 26 checks passed (the 25 above and the record check, which
+compared the run's figures with ``runs/signoff.csv``), and slack, clocks and
+electrical failed on the same items as above, since the release bars take no open
+item. ``make handoff`` wrote the hand-off views from the database, and
+``make handoff-check`` passed at SS and FF: all 1,886 data ports within 15 ps, the
+largest difference 13.8 ps at ``plane<p>_data`` (FF) and 10.0 ps at ``fb_valid``
+(SS). ``make pin-order`` wrote ``doc/thru_pin_order.csv`` again without a change.
+
+Vt swaps after the ECO (vt-1 to vt-3)
+-------------------------------------
+
+The ASAP7 cells of each Vt flavour have the same pin shapes and obstructions; their
+LEFs differ only in the Vt layers. A swap between flavours therefore needs no
+routing. Three study runs loaded signoff-10's ECO database (``eco.odb``) with its
+own extraction, read the function-mode SDC after it, and swapped Vt flavours on it:
+
+* vt-1: ``repair_timing -setup -sequence vt_swap`` took setup from -67.0 to
+  -25.8 ps (stage's own timing, which agreed with sign-off's -67.0 ps before), with
+  23 Vt swaps and one pin swap. A pin swap moves a net to another input of its cell,
+  whose wire then ends at the old pin, so this result is not usable as it stands.
+  Its hold step found no path, since its margin was given in ns where the SDC's unit
+  is ps.
+* vt-2: with pin swaps, sizing, buffering and cloning off, setup went from -67.0 to
+  -28.7 ps with 33 Vt swaps, and 25 slew misses remained of 27. The hold step then
+  crashed (signal 11): it swapped cells while walking paths found before the swap,
+  which the timing update had freed.
+* vt-3: the hold step takes each path's endpoint and data-path outputs before any
+  swap. Setup -28.7 ps as in vt-2; hold stays at -0.2 ps (the stage's own timing;
+  sign-off -0.134 ps), since the 20 endpoints under 3 ps have no SL cell on their
+  data paths and the flow's libraries (``VT_TAGS = L SL``) have no slower flavour
+  than L. No cell changed layout and no net changed its pins.
+
+Commit 6f08975 adds this as the stage ``eco_vt`` between ``eco`` and ``final``.

@@ -65,7 +65,8 @@ slew limit at SS (23 at TT, 25 at FF), and 9 clock pins and 40 port registers ov
 the clock limits. The final netlist keeps its function (the bench passes on it from
 every start, and it is proved equivalent to the synthesized netlist), power
 (179.8 mW) and static drop (1.41% and 1.29%) are measured with the workload, and
-routing, DRC and LVS are clean.
+routing, DRC and LVS are clean. Release 1.0 (below) is this database, with these
+misses open.
 
 signoff-10 is the first flow run in which the timing ECO ran to its end: one round
 of slew, setup and hold repair on the routed database's extraction, then a global
@@ -215,6 +216,37 @@ Known misses and weaknesses:
   `fb_valid`, SS), as it did on signoff-9's. On signoff-8's views it
   failed at SS on `plane6_ready` (16.4 ps late, 15.7 ps early); the cause was not
   traced, so a port can come out beyond the tolerance on another database.
+
+## Releases
+
+### 1.0: run signoff-10, flow and RTL of commit cda347d
+
+- **Database**: the final database, GDS, netlist and SPEF of run signoff-10,
+  `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean checkout of cda347d.
+  Its build folder held run signoff-9's stages (a clean checkout of d76cb96 built
+  from an empty folder), whose input hashes cda347d leaves unchanged, so synthesis to
+  detailed routing were taken from it; the timing ECO, final, GDS, the whole
+  sign-off and the own checks ran in signoff-10. A build from an empty folder takes
+  about 8.5 hours on the machine of these runs and was not repeated for the release.
+- **Release sign-off**: `signoff run signoff/torugart_psb.toml --release -j 12` on
+  that database gives **SIGNOFF FAIL**: 26 checks pass (the 25 of the run and the
+  record check against `runs/signoff.csv`), and slack, clocks and electrical fail,
+  since the release bars take no open item. The run's own sign-off gave SIGNOFF OPEN
+  with the same three checks open.
+- **Signed off**: nothing as a whole, since neither verdict is SIGNOFF PASS. Passing
+  checks: function (bench, coverage, mutants, gatesim on both netlists, equivalence,
+  RTL match), structure, crossings, constraints and exceptions, placement, size,
+  grid, macros, corners, parasitics, routing, LVS, DRC, power, IR drop and goals.
+- **Open**, each a row of `signoff/pending` with its cause and the attempts made:
+  setup -67.0 ps at SS on 61 endpoints; hold -0.134 ps at FF on one scan link; 27
+  pins over the slew limit at SS (23 at TT, 25 at FF); 40 port registers up to
+  62.7 ps from the mean clock arrival at SS and 9 clock pins up to 98.2 ps of slew
+  at TT.
+- **Hand-off**: `make handoff` wrote the views from that database, and
+  `make handoff-check` passes at SS and FF (1,886 data ports within 15 ps, worst
+  13.8 ps). `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
+- Every figure in the table above comes from signoff-10 or from the bench that its
+  sign-off ran, except the earlier runs named beside a figure for comparison.
 
 ## Using the repository
 
