@@ -156,6 +156,10 @@ Known misses and weaknesses:
 - The ECO's second setup call (Vt swaps, sizing and pin swaps) ended worse than it
   started, -24.8 to -35.4 ps on the ECO's extraction in signoff-10, and its result
   was kept; the stage does not compare the two calls.
+- The `eco_vt` stage stops when a cell changes layout or a net its pins, but these
+  two checks have not yet been seen to fail on a bad input. Its hold step can only
+  move SL cells to L, since the flow's libraries are L and SL, and found none on
+  the 20 hold paths under 3 ps of signoff-10's database (study vt-3).
 - Setup's worst path in signoff-8, signoff-9 and signoff-10 is inside the
   selection: the connection index `u_pipe.u_select.ld_conn[0]` fanned out through
   five buffer stages and a long wire (`wire6396`, 105 ps) to the record
