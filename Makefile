@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order test-eco-vt clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes
@@ -43,7 +43,7 @@ CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CT
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER DROUTE_SEED
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
+ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
 FINAL_SETTINGS := $(ECO_VT_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
 
@@ -215,6 +215,20 @@ test-pin-order:
 	  $(OPENROAD) flow/pin_order.tcl > $(BUILD_DIR)/cases/thru_pin_moved.log 2>&1; then echo "test-pin-order: the moved pin passed"; exit 1; fi
 	@grep "pin order: bit 300 enters" $(BUILD_DIR)/cases/thru_pin_moved.log || { tail -5 $(BUILD_DIR)/cases/thru_pin_moved.log; echo "test-pin-order: failed for another reason"; exit 1; }
 	@echo "test-pin-order: the moved pin was rejected"
+
+# the eco_vt stage on the ECO's database with a layout change and with a moved pin, which it must
+# refuse; no repair is asked for (margins of -1000 ps), so each run only loads, checks and stops
+test-eco-vt:
+	@mkdir -p $(BUILD_DIR)/cases
+	@for fault in resize:"changed layout" pin_move:"a net's pins changed"; do \
+	  name=$${fault%%:*}; expect=$${fault#*:}; log=$(BUILD_DIR)/cases/eco_vt_$$name.log; \
+	  if FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_INPUT=$(BUILD_DIR)/eco.odb ECO_SPEF=$(BUILD_DIR)/eco_vt.spef \
+	    ECO_OUTPUT=$(BUILD_DIR)/cases/eco_vt_$$name.odb VT_ECO_FAULT=tests/cases/eco_vt_$$name.tcl \
+	    VT_ECO_SETUP_MARGIN=-1000 VT_ECO_HOLD_MARGIN=-1000 $(OPENROAD) flow/eco_vt.tcl > $$log 2>&1; then \
+	    echo "test-eco-vt: $$name passed the stage"; exit 1; fi; \
+	  grep "eco_vt: .*$$expect" $$log || { tail -5 $$log; echo "test-eco-vt: $$name failed for another reason"; exit 1; }; \
+	  echo "test-eco-vt: $$name was refused"; \
+	done
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash

@@ -117,6 +117,8 @@ export ECO_ROUTE_BUDGET ?= 3000
 # Vt ECO after the routed ECO (flow/eco_vt.tcl): setup margin of its Vt swaps, hold margin (ps) to
 # which data paths get slower Vt, and the setup slack (ps) that a cell's output keeps after its swap
 export VT_ECO_SETUP_MARGIN ?= 5
+# calls of the Vt swaps for setup, each on the extraction read again, while each gains 1 ps
+export VT_ECO_SETUP_CALLS ?= 3
 export VT_ECO_HOLD_MARGIN ?= 3
 export VT_ECO_SETUP_GUARD ?= 50
 

@@ -75,26 +75,43 @@ set slew0 [sta::max_slew_violation_count]
 puts [format "eco_vt: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup0 $hold0 $slew0]
 
 # Vt swaps for setup; the resizer works on a routed block only while the block is reported
-# unrouted (RSZ-0074), as in the ECO, and a swap changes no net
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
-rename design_is_routed design_is_routed_block
-proc design_is_routed {args} {
-  return 0
+# unrouted (RSZ-0074), as in the ECO, and a swap changes no net. While it works it gives the nets of
+# a swapped cell placement estimates, so after each call the extraction is read again, which is
+# exact here since no wire changed: in run signoff-11 the stage read -28.7 ps after one call on the
+# mixed parasitics where the final stage read -47.7 ps. A call is repeated while it gains 1 ps,
+# and one that loses is undone.
+proc read_extraction {} {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
 }
-# pin swaps would move a net to another pin of its cell, whose wire then ends at the old one
-repair_timing -setup -setup_margin $::env(VT_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
-  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
-rename design_is_routed ""
-rename design_is_routed_block design_is_routed
-set setup1 [setup_ps]
-set hold1 [hold_ps]
-if {$setup1 < $setup0 || $hold1 < min(0.0, $hold0)} {
-  puts [format "eco_vt: setup swaps gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
-    $setup1 $hold1 [restore $start]]
-} else {
-  puts [format "eco_vt: setup swaps, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d cells" \
-    $setup0 $setup1 $hold0 $hold1 [changed $start [masters]]]
+read_extraction
+for {set call 1} {$call <= $::env(VT_ECO_SETUP_CALLS)} {incr call} {
+  set cells [masters]
+  set setup_before [setup_ps]
+  set hold_before [hold_ps]
+  rename design_is_routed design_is_routed_block
+  proc design_is_routed {args} {
+    return 0
+  }
+  # pin swaps would move a net to another pin of its cell, whose wire then ends at the old one
+  repair_timing -setup -setup_margin $::env(VT_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
+    -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
+  rename design_is_routed ""
+  rename design_is_routed_block design_is_routed
+  set estimated [setup_ps]
+  read_extraction
+  set setup_after [setup_ps]
+  set hold_after [hold_ps]
+  if {$setup_after < $setup_before || $hold_after < min(0.0, $hold_before)} {
+    set undone [restore $cells]
+    read_extraction
+    puts [format "eco_vt: setup call %d gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
+      $call $setup_after $hold_after $undone]
+    break
+  }
+  puts [format "eco_vt: setup call %d, setup %.1f to %.1f ps (%.1f ps on its estimates), hold %.1f to %.1f ps, %d cells" \
+    $call $setup_before $setup_after $estimated $hold_before $hold_after [changed $cells [masters]]]
+  if {$setup_after >= $::env(VT_ECO_SETUP_MARGIN) || $setup_after < $setup_before + 1.0} break
 }
 
 # Vt swaps for hold, one cell at a time along each path below the margin
@@ -147,14 +164,22 @@ foreach candidate $candidates {
   }
 }
 puts "eco_vt: $unmet endpoints stay under the $margin ps hold margin"
+read_extraction
 set setup3 [setup_ps]
 set hold3 [hold_ps]
 if {$setup3 < $setup2 || $hold3 < $hold2} {
   puts [format "eco_vt: hold swaps gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
     $setup3 $hold3 [restore $before_hold]]
+  read_extraction
 } else {
   puts [format "eco_vt: hold swaps, hold %.1f to %.1f ps, setup %.1f to %.1f ps, %d cells" \
     $hold2 $hold3 $setup2 $setup3 $swaps]
+}
+
+# make test-eco-vt changes the database here (tests/cases/eco_vt_*.tcl) to see the checks below
+# refuse it
+if {[info exists ::env(VT_ECO_FAULT)]} {
+  source $::env(VT_ECO_FAULT)
 }
 
 # the stage changes Vt flavours only: no cell is added, removed or given another layout

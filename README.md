@@ -156,8 +156,9 @@ Known misses and weaknesses:
 - The ECO's second setup call (Vt swaps, sizing and pin swaps) ended worse than it
   started, -24.8 to -35.4 ps on the ECO's extraction in signoff-10, and its result
   was kept; the stage does not compare the two calls.
-- The `eco_vt` stage stops when a cell changes layout or a net its pins, but these
-  two checks have not yet been seen to fail on a bad input. Its hold step can only
+- The `eco_vt` stage stops when a cell changes layout or a net its pins;
+  `make test-eco-vt` sees both checks refuse a resized buffer and a moved pin
+  (`tests/cases/eco_vt_*.tcl`) on the ECO's database. Its hold step can only
   move SL cells to L, since the flow's libraries are L and SL, and found none on
   the 20 hold paths under 3 ps of signoff-10's database (study vt-3).
 - Setup's worst path in signoff-8, signoff-9 and signoff-10 is inside the
@@ -286,7 +287,7 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
 | `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the routed database on unchanged |
-| `make eco_vt` | Vt swaps on the ECO's routed database, which keep every wire: setup repair by Vt swaps only (no pin swaps, sizing or buffers), then slower Vt on the data paths of hold endpoints under 3 ps where the flow's libraries have one; the stage stops if a cell changes layout or a net its pins |
+| `make eco_vt` | Vt swaps on the ECO's routed database, which keep every wire: setup repair by Vt swaps only (no pin swaps, sizing or buffers), up to three calls each judged on the extraction read again, then slower Vt on the data paths of hold endpoints under 3 ps where the flow's libraries have one; the stage stops if a cell changes layout or a net its pins |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
@@ -294,6 +295,7 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make handoff-check` | the LEF and Liberty under a small top against the flat block's port timing at SS and FF |
 | `make pin-order` | `doc/thru_pin_order.csv` from the final database, stopping if a through-bus bit leaves at another height than it enters |
 | `make test-pin-order`, `make test-handoff-check` | the two checks above on the bad inputs of `tests/cases`, which they must reject |
+| `make test-eco-vt` | the `eco_vt` stage on the ECO's database with a resized buffer and with a moved pin (`tests/cases/eco_vt_*.tcl`), which it must refuse |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
