@@ -300,6 +300,22 @@ Records.
      - not run
      - not run; 25 slew misses left of 27
      - unchanged
+   * - vt-4
+     - eco_vt of 127182f on signoff-10's ECO database: three calls of Vt swaps, each judged on the extraction read again (study)
+     - -35.8 (stage's timing of the extraction, SS)
+     - not recorded
+     - -0.2 (stage's timing)
+     - not run
+     - not run; 27 slew misses
+     - unchanged
+   * - signoff-11
+     - make signoff on a clean checkout of 6f08975 (eco_vt, one call), stages to the ECO taken from signoff-10; SIGNOFF OPEN on slack, clocks and electrical
+     - -47.7 (sign-off, SS)
+     - -478
+     - -0.134 (sign-off, FF, 1 endpoint)
+     - 0
+     - no judged sign-off DRC marker; 27 slew misses at SS
+     - 62.5%
 
 Records
 -------
@@ -319,3 +335,4 @@ Records
 * ``signoff_8.rst``: the fixed tree and scan ports routed; function, equivalence, power and drop pass (signoff-8).
 * ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4, eco-5, eco-6 and gr-h1 (signoff-9).
 * ``signoff_10.rst``: the timing ECO routed in full in a flow run, from signoff-9's detailed routing (signoff-10).
+* ``signoff_11.rst``: Vt swaps after the routed ECO, stage eco_vt (vt-4, signoff-11, signoff-12).

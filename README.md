@@ -78,6 +78,14 @@ pins. The ECO reached -35.4 ps setup on its own extraction before the routing; t
 new routes cost 31.6 ps of it, and its second setup call had already given back
 10.6 ps (runs/signoff_10.rst).
 
+After release 1.0 the flow gained a stage, `eco_vt`, between the ECO and final. It
+swaps Vt flavours only: the L and SL layouts share every pin shape, so no wire
+changes. Run signoff-11 (commit 6f08975, one call of Vt swaps) gave setup -47.7 ps
+on 39 endpoints at sign-off. Everything else was as in signoff-10, and the verdict
+was SIGNOFF OPEN. Commit 127182f judges each call on the extraction read again, and
+reached -35.8 ps on the stage's own timing (runs/signoff_11.rst). These runs are not
+releases, and the table above stays on signoff-10.
+
 The RTL changed after the freeze in one batch, each change entered in the design
 review with the report that called for it (doc/design_review.rst, cases G2 to G8
 and M4). The outline stayed as fixed at the freeze (271.03 x 150.66 um), so the
