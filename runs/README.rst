@@ -316,6 +316,14 @@ Records.
      - 0
      - no judged sign-off DRC marker; 27 slew misses at SS
      - 62.5%
+   * - signoff-12
+     - make signoff on a clean checkout of 127182f (eco_vt, three calls judged on the extraction), stages to the ECO taken from signoff-10; SIGNOFF OPEN on slack, clocks and electrical
+     - -35.8 (sign-off, SS)
+     - -347
+     - -0.134 (sign-off, FF, 1 endpoint)
+     - 0
+     - no judged sign-off DRC marker; 27 slew misses at SS
+     - 62.5%
 
 Records
 -------

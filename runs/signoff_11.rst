@@ -64,4 +64,13 @@ On signoff-10's ECO database (study vt-4, and the stage of signoff-12, 826 s):
 That is 57 cells in another Vt in all. Hold stays at -0.2 ps on the stage's timing,
 and 27 slew misses remain.
 
-The sign-off of signoff-12 had not ended when this record was written.
+At sign-off (2,250 s), signoff-12 reads setup -35.8 ps on 35 endpoints at SS
+(0.347 ns in all). The worst path is still ``ld_conn[0]`` to ``lg_record[15]``, and
+the final stage read the same -35.8 ps. Hold (-0.134 ps on one scan link at FF),
+slew (27, 23 and 25 pins) and clocks (40 port registers, 9 clock pins) are as in
+signoff-10. Power, drop, DRC, routing and LVS pass as before. Verdict:
+**SIGNOFF OPEN**. 25 checks passed, and slack, clocks and electrical stay open.
+``make own-checks`` passed (scan-sim, xcheck, reports, floorplan check), and ``make test-eco-vt`` on its database refused both bad inputs.
+
+The remaining setup misses need more than a Vt swap. The worst path already runs
+through SL cells and long wires, and its capture clock is 52 ps early (runs/signoff_10.rst).
