@@ -16,7 +16,8 @@ CHECK_DB ?= $(BUILD_DIR)/placed.odb
 .PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order test-eco-vt clean-flow
 
 # stage NAME, input files, settings, output, command
-# a stage runs again only when the hash of its inputs and settings changes
+# a stage runs again only when the hash of its inputs and settings changes; its time and peak memory
+# go to logs/stages.log
 define stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@hash=$$( { cat $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum | cut -d' ' -f1 ); \
@@ -24,8 +25,8 @@ define stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(BUILD_DIR)/$(1).hash; start=$$(date +%s); echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
-	  if ! $(5) > $(LOG_DIR)/$(1).log 2>&1; then tail -40 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; fi; \
-	  echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/$(1).log; \
+	  if ! /usr/bin/time -f "%M" -o $(LOG_DIR)/$(1).peak env $(5) > $(LOG_DIR)/$(1).log 2>&1; then tail -40 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s, peak $$(( $$(tail -1 $(LOG_DIR)/$(1).peak) / 1024 )) MB" | tee -a $(LOG_DIR)/$(1).log $(LOG_DIR)/stages.log; \
 	  echo $$hash > $(BUILD_DIR)/$(1).hash; \
 	fi
 endef
@@ -41,7 +42,7 @@ PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT SETUP_SLACK_
 STITCH_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS SCAN_AHB_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
-ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER DROUTE_SEED
+ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SCAN_HOLD_MARGIN DROUTE_END_ITER DROUTE_SEED
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
 FINAL_SETTINGS := $(ECO_VT_SETTINGS) FILL_CELLS TAP_CELL
@@ -72,7 +73,7 @@ cts: stitch
 	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
 
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)

@@ -94,6 +94,9 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # slew and capacitance are repaired at global route with a margin for the detailed routes
 export ROUTE_SLEW_MARGIN ?= 20
 export ROUTE_CAP_MARGIN ?= 20
+# hold margins on the global routes, for functional paths and scan links (ps)
+export ROUTE_HOLD_MARGIN ?= 5
+export ROUTE_SCAN_HOLD_MARGIN ?= 5
 export DROUTE_END_ITER ?= 64
 # detailed routing is most of the run, so it gets more threads, pinned like the rest
 export ROUTE_THREADS := 14

@@ -197,7 +197,7 @@ estimate_parasitics -placement
 
 # timing repair at both corners: setup, then hold with margin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_hold
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

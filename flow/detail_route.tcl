@@ -10,7 +10,8 @@ if {![grt::have_routes]} {
 }
 
 # the routing layers are set_routing_layers' of the settings
-detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
+# the markers of every pass are kept, to show where the router spends its passes
+detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DROUTE_END_ITER) -or_seed $::env(DROUTE_SEED) -verbose 1
 
 # asap7's technology LEF has no antenna rules, so check_antennas has nothing to find; it runs for the record

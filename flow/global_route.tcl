@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 
 load_design $::env(BUILD_DIR)/cts.odb
 # The SDC sets the port budgets at the clock arrival of a reference register that it picks from
@@ -32,10 +33,14 @@ report_stage routed_estimate
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 route_report repair_design
 estimate_parasitics -global_routing
-# hold was repaired with margin after the tree; on global-route parasitics each hold buffer
-# reroutes incrementally, and the pass had not ended after 30 minutes (run signoff-3)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 route_report repair_timing
+estimate_parasitics -global_routing
+
+# Hold again on the global routes, which show the tree's wires that the tree stage estimated:
+# hold read -67.1 ps here after the tree stage's repair to its margins (run gr-h1).
+repair_hold $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SCAN_HOLD_MARGIN)
+route_report repair_hold
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -47,7 +52,7 @@ write_stage global_route
 
 # overflow stops the flow here, with the database written for a look: the router writes
 # its congestion markers only where a layer overflows
-set markers $::env(REPORT_DIR)/congestion_repair_timing.rpt
+set markers $::env(REPORT_DIR)/congestion_repair_hold.rpt
 if {[file exists $markers] && [file size $markers] > 0} {
   error "global_route: overflow remains, markers in $markers"
 }

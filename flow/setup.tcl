@@ -45,6 +45,8 @@ proc write_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
 }
 
+set ::stage_start [clock seconds]
+
 proc report_stage {name} {
   set file $::env(REPORT_DIR)/$name.rpt
   report_tns > $file
@@ -52,6 +54,6 @@ proc report_stage {name} {
   report_worst_slack -max >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -format full_clock_expanded >> $file
   report_design_area >> $file
-  puts "$name: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  puts "$name: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, [expr {[clock seconds] - $::stage_start}] s into the stage"
   report_design_area
 }
