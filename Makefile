@@ -58,40 +58,40 @@ synth:
 	@python3 scripts/count_cells.py $(NETLIST)
 
 floorplan: synth
-	$(call stage,floorplan,$(NETLIST) $(SYNTH_DIR)/stations.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl,$(FLOORPLAN_SETTINGS),$(BUILD_DIR)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,floorplan,$(NETLIST) $(SYNTH_DIR)/stations.tcl flow/setup.tcl flow/layer_rc.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl,$(FLOORPLAN_SETTINGS),$(BUILD_DIR)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 
 global_place: floorplan
-	$(call stage,global_place,$(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/global_place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,global_place,$(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/layer_rc.tcl flow/global_place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
 
 place: global_place
-	$(call stage,place,$(BUILD_DIR)/global_place.odb flow/setup.tcl flow/place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/placed.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/global_place.odb flow/setup.tcl flow/layer_rc.tcl flow/place.tcl flow/flow.sdc constraints/func.sdc,$(PLACE_SETTINGS),$(BUILD_DIR)/placed.odb,$(OPENROAD) flow/place.tcl)
 
 stitch: place
-	$(call stage,stitch,$(BUILD_DIR)/placed.odb flow/setup.tcl flow/stitch.tcl,$(STITCH_SETTINGS),$(BUILD_DIR)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
+	$(call stage,stitch,$(BUILD_DIR)/placed.odb flow/setup.tcl flow/layer_rc.tcl flow/stitch.tcl,$(STITCH_SETTINGS),$(BUILD_DIR)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
 
 cts: stitch
-	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
 
 detail_route: global_route
-	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/layer_rc.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
 # timing ECO on the routed database: rounds of extraction, repair and routing of the touched nets
 ECO_COMMAND := FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" \
   ECO_ROUTE_OPENROAD="openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)" flow/eco.sh
 
 eco: detail_route
-	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
+	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
 
 # Vt swaps on the ECO's routed database, which keep every wire: setup repair, and hold repair by
 # slower Vt on the data paths under the margin
 eco_vt: eco
-	$(call stage,eco_vt,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
+	$(call stage,eco_vt,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
 
 final: eco_vt
-	$(call stage,final,$(BUILD_DIR)/eco_vt.odb flow/setup.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
+	$(call stage,final,$(BUILD_DIR)/eco_vt.odb flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
 
 # the GDS: the final DEF streamed by KLayout with the cells' layouts, through a run-time technology
 # file whose LEF paths are absolute

@@ -28,6 +28,7 @@ proc load_design {db} {
 
 proc apply_settings {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

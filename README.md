@@ -177,6 +177,11 @@ Known misses and weaknesses:
   clock at SS. It lost about 68 ps from the global route's estimate (-38.9 ps) to
   the routed extraction (-107.3 ps) in signoff-9, and 31.6 ps from the ECO's
   repaired figure (-35.4 ps) to the ECO's new routes (-67.0 ps) in signoff-10.
+  The global routes carry 1.6 to 2.9 times fewer cuts than the detailed routes, so
+  `flow/layer_rc.tcl` raises the estimate's M3, M4, M6 and M7 values to the
+  extraction's. On signoff-12's global routes this took the mean slack error of
+  the extraction's worst 200 endpoints from -45.8 to -10.9 ps, but this tree still
+  reads -42.0 ps against -107.3 ps (study rc-1, runs/route_estimate.rst).
 - Judging registers behind inputs on their early arrival delayed 741 port registers
   in signoff-8 and 850 in signoff-9, and raised the through-bus port-path hold
   buffers from 3,628 (signoff-6) to 4,615 and 4,801.
