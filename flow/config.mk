@@ -94,6 +94,9 @@ export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # slew and capacitance are repaired at global route with a margin for the detailed routes
 export ROUTE_SLEW_MARGIN ?= 20
 export ROUTE_CAP_MARGIN ?= 20
+# Setup margin on the global routes: with the fitted layer RC, 90% of the worst 200 endpoints read
+# within 18.6 ps of the extraction (study rc-1).
+export ROUTE_SETUP_MARGIN ?= 20
 # hold margins on the global routes, for functional paths and scan links (ps)
 export ROUTE_HOLD_MARGIN ?= 5
 export ROUTE_SCAN_HOLD_MARGIN ?= 5
