@@ -150,7 +150,7 @@ test-handoff-check:
 
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
-.PHONY: signoff own-checks scan-sim xcheck reports
+.PHONY: signoff own-checks scan-sim xcheck reports route-markers test-route-markers
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
@@ -181,6 +181,18 @@ reports:
 	  status=$$?; grep -E "^($$name|Error)" $(REPORT_DIR)/$$name.log; [ $$status -eq 0 ] || exit 1; \
 	done
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
+
+# where the detailed router's markers fell, pass by pass, on the database it routed
+MARKER_FILES ?= $(sort $(wildcard $(REPORT_DIR)/detail_route_drc*.rpt))
+route-markers:
+	REPORT_DB=$(BUILD_DIR)/global_route.odb MARKER_FILES="$(MARKER_FILES)" $(REPORT_OPENROAD) scripts/reports/route_markers.tcl
+
+# the marker report must stop on a line that it cannot read
+test-route-markers:
+	@if REPORT_DIR=$(BUILD_DIR)/cases REPORT_DB=$(BUILD_DIR)/global_route.odb MARKER_FILES=tests/cases/route_markers_unparsed.rpt \
+	  $(REPORT_OPENROAD) scripts/reports/route_markers.tcl > $(BUILD_DIR)/cases/route_markers.log 2>&1; then echo "test-route-markers: the report passed"; exit 1; fi
+	@grep "line 10 is not a marker line" $(BUILD_DIR)/cases/route_markers.log || { echo "test-route-markers: failed for another reason"; exit 1; }
+	@echo "test-route-markers: the unreadable line was refused"
 
 own-checks:
 	@status=0; for target in scan-sim xcheck reports; do $(MAKE) $$target || status=1; done; \

@@ -17,6 +17,7 @@ run from make, which exports `flow/config.mk`.
 | `slvt_share.tcl` | `REPORT_DB`, `NETLIST` | `slvt_share.txt` |
 | `clock_tree.sh DATABASE [SPEF]` | runs `clock_tree.tcl` once per corner | `clock_tree.txt`, and `clock_tree_slow.txt` and `clock_tree_fast.txt` with their logs |
 | `bus_plan.tcl` | `REPORT_DB`, `REPORT_SPEF`, `REPORT_RUN`, `BUS_PLAN_DOC` | `bus_plan.txt`, and the table in `BUS_PLAN_DOC` |
+| `route_markers.tcl` | `REPORT_DB` (the global route's database), `MARKER_FILES` (the detailed router's reports) | `route_markers.txt` |
 
 `NETLIST` defaults to `$SYNTH_DIR/$DESIGN.v`. `REPORT_SDC` defaults to
 `constraints/func.sdc`, the functional mode that sign-off times.
@@ -73,3 +74,12 @@ launching registers or ports to its capturing ones, stage by stage.
 With `BUS_PLAN_DOC` set (make sets `doc/bus_plan.rst`), the table is also written
 as reStructuredText for doc/integration.rst, and `REPORT_RUN` names the run of the
 database in it, for example `make reports REPORT_RUN=signoff-5`.
+
+## Route markers
+
+`make route-markers` sorts the markers of each detailed-routing pass
+(`detail_route_drc*.rpt`, written after every pass) by layer and by region: the
+station slabs, over a macro, within 3 um of a macro's edge, in a cluster of hold
+buffers (4 or more within 3 um), and the rest of the logic. A line that is not
+part of a marker stops the report, and `make test-route-markers` shows that it
+does.
