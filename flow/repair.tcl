@@ -2,11 +2,17 @@
 # with a smaller one, since each of the 12,104 links would otherwise take a buffer for margin alone
 # the scan links are the SI pins, whose hold checks case analysis on scan_en does not remove
 proc repair_hold {functional_margin scan_margin} {
+  # The kit's hold buffers (HB*xp67) fall under the flow's bar on weak cells, which is meant for
+  # slew. They give two to three times a BUFx2's delay at the fast corner for 0.8 to 1.4 times its
+  # area, so they are let in for hold repair alone.
+  set delay_cells [get_lib_cells */HB*xp67_*]
+  unset_dont_use $delay_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $functional_margin
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin $scan_margin
+  set_dont_use $delay_cells
   join_stations
 }
 
