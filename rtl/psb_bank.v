@@ -54,8 +54,14 @@ module psb_bank (
     d_read_half <= read_half;
     d_lane_read <= lane_read;
     d_lane_macro <= lane_macro;
-    d_lane_half <= lane_half;
   end
+
+  // Kept so that each bank has its own copy next to its record multiplexers.
+  // Unkept, synthesis merges the eight copies with the selection's ld_conn[0]
+  // into one register that drives every bank.
+  (* keep *)
+  always @(posedge clk)
+    d_lane_half <= lane_half;
 
   // gather station
   // the loss count is not needed for selection

@@ -281,10 +281,14 @@ module psb_select #(
     d_debit <= r_debit;
     ld_kind <= lane_kind;
     ld_plane <= lane_plane;
-    ld_conn <= lane_conn;
     ld_shared <= lane_shared;
     ld_data <= lane_data;
   end
+
+  // kept apart from the banks' kept half selects, which would otherwise absorb bit 0
+  (* keep *)
+  always @(posedge clk)
+    ld_conn <= lane_conn;
 
   // G stage, the gather registers sit in the banks
   reg g_valid;
