@@ -53,15 +53,16 @@ module psb_bank (
     d_read_macro <= read_macro;
     d_read_half <= read_half;
     d_lane_read <= lane_read;
-    d_lane_macro <= lane_macro;
   end
 
-  // Kept so that each bank has its own copy next to its record multiplexers.
-  // Unkept, synthesis merges the eight copies with the selection's ld_conn[0]
-  // into one register that drives every bank.
+  // Kept so that each bank has its own copies next to its record multiplexers.
+  // Unkept, synthesis merges the eight banks' copies into one register that
+  // drives every bank, and the half select also with the selection's ld_conn[0].
   (* keep *)
-  always @(posedge clk)
+  always @(posedge clk) begin
+    d_lane_macro <= lane_macro;
     d_lane_half <= lane_half;
+  end
 
   // gather station
   // the loss count is not needed for selection
