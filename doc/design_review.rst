@@ -5,7 +5,7 @@ The plan of Torugart-PSB was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each fault below was shown with
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
-checks and runs of the netlist and layout found G1 to G8 (G4 in the sign-off's
+checks and runs of the netlist and layout found G1 to G9 (G4 in the sign-off's
 reseeded workload). The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
@@ -357,3 +357,32 @@ Cases found on the netlist and the layout
        more cells, measured before the bank enable registers were split off. The
        split and the clock tree are not yet measured.
      - all bench runs (pass); signoff slack (fails)
+   * - G9
+     - serious
+     - The worst setup path of signoff-10 and signoff-12 runs from
+       ``u_pipe.u_select.ld_conn[0]`` through five buffer stages and about 330 ps
+       of wire to the lane record multiplexers of all eight banks and on to
+       ``lg_record`` (-35.8 ps at SS in signoff-12, 8 endpoints under +10 ps).
+       Each bank registers its lane half select (``d_lane_half``) from
+       ``lane_conn[0]`` on the same edge as ``ld_conn``, so Yosys merged the nine
+       equal registers into one that drove 513 loads across the die. The eight
+       banks' ``d_lane_macro`` were merged into bank 0's in the same way.
+     - Both bank registers are in a process with a ``keep`` attribute, and so is
+       ``ld_conn``. Yosys 0.69 leaves equal registers apart when both carry
+       ``keep``, but merges an unkept one into a kept one, so without the keep on
+       ``ld_conn`` its bit 0 would be taken from one bank's copy. Each bank's
+       copies now drive only its own multiplexers (64 loads for the half
+       select, 128 for the macro select), and ``ld_conn[0]`` drives only
+       ``lg_conn[0]``. Synthesis gives 13,275 registers (15 more) and 77,537
+       cells against 77,454 (study sel-2). With the half select kept alone (study
+       sel-1), bank 0's merged macro select limited the same endpoints at
+       placement (+157.9 ps). Other registers that synthesis merges across units
+       keep their margin at sign-off in signoff-12: the read half select
+       (+118.5 ps), the read macro select (+206.4 ps), the read valid (+651.4 ps)
+       and the feedback unit's ``insert_seen_plane`` with the selection's
+       ``h1_debit_plane`` (+252.3 ps).
+     - all bench runs and the gate-level bench on the synthesized and placed
+       netlists (pass); equivalence and RTL match against the placed netlist
+       (pass), all in study sel-2. At placement the 32 ``lg_record`` endpoints
+       have +441.4 ps with ideal clocks, against +151.1 ps on the placed database
+       of signoff-12. Slack after the clock tree and routing is not yet measured.

@@ -324,6 +324,22 @@ Records.
      - 0
      - no judged sign-off DRC marker; 27 slew misses at SS
      - 62.5%
+   * - sel-1
+     - make synth and make place of 064041c (each bank's half select kept), 4 threads
+     - -7.6 (placement, ideal clocks)
+     - -7.6
+     - not run
+     - not run
+     - not run
+     - 78,097 cells, 14.3% SLVT
+   * - sel-2
+     - make synth and make place of e9167e8 (each bank's half and macro selects kept), 1 thread
+     - -2.0 (placement, ideal clocks)
+     - -3.0
+     - not run
+     - not run
+     - not run
+     - 77,537 cells, 14.6% SLVT
 
 Records
 -------
@@ -344,3 +360,4 @@ Records
 * ``signoff_9.rst``: every stage on a replaced machine with the uniform tree buffers, without the ECO; studies eco-4, eco-5, eco-6 and gr-h1 (signoff-9).
 * ``signoff_10.rst``: the timing ECO routed in full in a flow run, from signoff-9's detailed routing (signoff-10).
 * ``signoff_11.rst``: Vt swaps after the routed ECO, stage eco_vt (vt-4, signoff-11, signoff-12).
+* ``select_copies.rst``: registers that synthesis merged across banks, each bank's own lane selects, and the classes of signoff-12's endpoints under +10 ps (sel-1, sel-2).

@@ -182,6 +182,11 @@ Known misses and weaknesses:
   extraction's. On signoff-12's global routes this took the mean slack error of
   the extraction's worst 200 endpoints from -45.8 to -10.9 ps, but this tree still
   reads -42.0 ps against -107.3 ps (study rc-1, runs/route_estimate.rst).
+  The register was the banks' lane half select as well, since synthesis had merged
+  the nine equal registers. Each bank now keeps its own half and macro selects
+  (design review G9, study sel-2), which at placement takes the record endpoints
+  from +151.1 to +441.4 ps with ideal clocks. No layout run has measured it after
+  the clock tree.
 - Judging registers behind inputs on their early arrival delayed 741 port registers
   in signoff-8 and 850 in signoff-9, and raised the through-bus port-path hold
   buffers from 3,628 (signoff-6) to 4,615 and 4,801.
