@@ -557,8 +557,11 @@ both domains. Both resets must be at least 16 ns long.
 synchronized reset directly) and enables every clock gate. Registers with an enable
 are clock gated by gates with a test enable.
 
-Full scan uses 16 chains, stitched by location after placement. Every flop is an
-SDFHx1, whose only output is inverted, so each stage of a chain inverts.
+Full scan uses 16 chains, stitched by location after placement. After the clock
+tree is built, the flops of each domain are ordered again leaf buffer by leaf
+buffer and cut into the same chains with the same lengths, so that most links
+launch and capture on one buffer. Every flop is an SDFHx1, whose only output is
+inverted, so each stage of a chain inverts.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 load_design $::env(BUILD_DIR)/stitched.odb
 read_flow_sdc
@@ -190,6 +191,7 @@ estimate_parasitics -placement
 balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) 0 0
 report_stage cts_built
 report_clock_skew >> $::env(REPORT_DIR)/cts_built.rpt
+order_scan_chains
 
 # legalization of the tree buffers
 detailed_placement

@@ -303,7 +303,7 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make floorplan` | scan flops, the die of the RTL freeze, macros, pins, power grid |
 | `make global_place`, `make place` | placement with timing repair |
 | `make stitch` | 16 scan chains by location, link repair |
-| `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, setup and hold repair at SS and FF |
+| `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, scan chains ordered by leaf buffer, setup and hold repair at SS and FF |
 | `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
 | `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the routed database on unchanged |
 | `make eco_vt` | Vt swaps on the ECO's routed database, which keep every wire: setup repair by Vt swaps only (no pin swaps, sizing or buffers), up to three calls each judged on the extraction read again, then slower Vt on the data paths of hold endpoints under 3 ps where the flow's libraries have one; the stage stops if a cell changes layout or a net its pins |

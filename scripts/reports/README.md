@@ -16,6 +16,7 @@ run from make, which exports `flow/config.mk`.
 | `utilization.tcl` | `REPORT_DB`, `FLOORPLAN_DB` (default `$BUILD_DIR/floorplan.odb`), `NETLIST` | `utilization.txt` |
 | `slvt_share.tcl` | `REPORT_DB`, `NETLIST` | `slvt_share.txt` |
 | `clock_tree.sh DATABASE [SPEF]` | runs `clock_tree.tcl` once per corner | `clock_tree.txt`, and `clock_tree_slow.txt` and `clock_tree_fast.txt` with their logs |
+| `scan_links.tcl` | `REPORT_DB`, `REPORT_SPEF`, `REPORT_CORNER` (default `fast`) | `scan_links_CORNER.txt` with each link's row in `scan_links_CORNER.tsv` |
 | `bus_plan.tcl` | `REPORT_DB`, `REPORT_SPEF`, `REPORT_RUN`, `BUS_PLAN_DOC` | `bus_plan.txt`, and the table in `BUS_PLAN_DOC` |
 | `route_markers.tcl` | `REPORT_DB` (the global route's database), `MARKER_FILES` (the detailed router's reports) | `route_markers.txt` |
 
@@ -75,6 +76,7 @@ With `BUS_PLAN_DOC` set (make sets `doc/bus_plan.rst`), the table is also writte
 as reStructuredText for doc/integration.rst, and `REPORT_RUN` names the run of the
 database in it, for example `make reports REPORT_RUN=signoff-5`.
 
+<<<<<<< HEAD
 ## Route markers
 
 `make route-markers` sorts the markers of each detailed-routing pass
@@ -83,3 +85,13 @@ station slabs, over a macro, within 3 um of a macro's edge, in a cluster of hold
 buffers (4 or more within 3 um), and the rest of the logic. A line that is not
 part of a marker stops the report, and `make test-route-markers` shows that it
 does.
+=======
+## Scan links
+
+A scan link runs from a register's `QN`, a lockup latch or a `scan_in` port
+buffer through buffers to the next `SI` pin. Two registers are on one leaf when
+their clock pins share a net. The arrival difference is the early rise arrival
+of the capture register's clock less the launch register's, so a positive value
+means a later capture. The link length is the Manhattan distance from the `QN`
+pin to the `SI` pin. Hold buffers are the resizer's, named `hold*`.
+>>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
