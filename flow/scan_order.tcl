@@ -1,9 +1,8 @@
 # scan chains by leaf buffer
 # The stitch stage orders the chains by location before the tree exists, so neighbours often hang
-# on different leaf buffers, and each such link took a hold buffer or more (5,089 of the tree
-# stage's 5,149 in run signoff-12). Once the tree is built, each domain's flops are ordered anew,
-# leaf by leaf in the order of the stitched path, and cut into the same chains with the same
-# lengths. Every link inside a leaf has its launch and capture on one buffer.
+# on different leaf buffers, and only such links took hold buffers (5,089 of the tree stage's
+# 5,149 in run signoff-12). Once the tree is built, each domain's flops are ordered again leaf by
+# leaf and cut into the same chains with the same lengths.
 
 proc scan_root_clock {iterm} {
   set net [$iterm getNet]
@@ -61,8 +60,8 @@ proc scan_link_length {from to} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
-# leaves in equal-count strips across x, each walked north along its west half and back south
-# along its east half, so that both ends of a chain stay at the south edge near the test ports
+# leaf walk as the stitch stage's: equal-count strips across x, each north along its west half
+# and back south along its east half
 proc scan_band_walk {leaves band north} {
   set rows {}
   foreach leaf $leaves {

@@ -340,6 +340,14 @@ Records.
      - not run
      - not run
      - 77,537 cells, 14.6% SLVT
+   * - scan-1
+     - the tree stage of 824fd75 on signoff-12's stitched database, scan chains ordered by clock leaf (study)
+     - -26.1 (tree, SS)
+     - -378
+     - 4.0 (tree, FF); 18 functional and 1,203 scan hold buffers
+     - not run
+     - not run
+     - 23,640 (61%)
 
 Records
 -------
@@ -361,3 +369,4 @@ Records
 * ``signoff_10.rst``: the timing ECO routed in full in a flow run, from signoff-9's detailed routing (signoff-10).
 * ``signoff_11.rst``: Vt swaps after the routed ECO, stage eco_vt (vt-4, signoff-11, signoff-12).
 * ``select_copies.rst``: registers that synthesis merged across banks, each bank's own lane selects, and the classes of signoff-12's endpoints under +10 ps (sel-1, sel-2).
+* ``scan_order.rst``: scan chains ordered by clock leaf after the tree, and the hold margin that routing took on scan links (scan-1).

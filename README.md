@@ -133,6 +133,13 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   signoff-9 hold repair after the tree needed 5,149 buffers (21 functional, 5,128
   on scan links) against 11,931 in signoff-8, and the setup slack after the tree
   was -22.4 ps against -26.0 ps.
+- After the tree and leaf steps, each domain's scan flops are ordered again leaf
+  buffer by leaf buffer and cut into the same chains with the same lengths
+  (runs/scan_order.rst). On signoff-12's stitched database (study scan-1) the links
+  on one leaf rise from 5,602 to 11,620 of 13,244, and the tree stage's hold
+  buffers fall from 5,149 to 1,221, for 15,329 um more scan link wire and setup at
+  -26.1 ps against -22.4 ps. The order has not yet been through detailed routing,
+  the ECO or sign-off.
 - Global route and the ECO read the function-mode SDC only after wires exist
   (estimated at global route, extracted in the ECO), since the SDC picks the
   reference register for the port budgets from the mean clock arrival. Read before
