@@ -64,7 +64,15 @@ the walk goes leaf by leaf rather than band by band.
 Scan shift simulation passes on a netlist written from scan-1's tree database
 (no routing, no ECO) with the new chain report, and in trial try1, on signoff-12's
 tree database reordered by the same procedure. ``make test-scan-order`` leaves one scan input
-open and sees the reorder refuse it.
+open and sees the reorder refuse it. On scan-1's tree database, signoff's
+structure (7 of 7 items) and crossings (10 of 10) checks pass, and so does the
+early run (lock, sdc, constrained, exceptions and taps), as structure does on
+signoff-12's tree database.
+
+Global route was started on scan-1's tree database and stopped during pin access
+after 24 minutes, since on 4 threads it could not end in the time given. Hold at
+global route, detailed routing, the ECO and sign-off were not run with the new
+order, so how much of its hold gain survives routing is not yet known.
 
 Hold margin of the scan pass
 ----------------------------
