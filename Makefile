@@ -41,14 +41,9 @@ PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY CELL_PAD MAX_FANOUT SETUP_SLACK_
   MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_SETTINGS := $(KIT_SETTINGS) SCAN_CHAINS SCAN_AHB_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_PORT_BUFFER
 CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
-<<<<<<< HEAD
-  CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN
-ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SCAN_HOLD_MARGIN DROUTE_END_ITER DROUTE_SEED
-=======
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN \
   SCAN_CHAINS SCAN_LOCKUP_CELL
-ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER DROUTE_SEED
->>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
+ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SCAN_HOLD_MARGIN DROUTE_END_ITER DROUTE_SEED
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
 FINAL_SETTINGS := $(ECO_VT_SETTINGS) FILL_CELLS TAP_CELL
@@ -76,11 +71,7 @@ stitch: place
 	$(call stage,stitch,$(BUILD_DIR)/placed.odb flow/setup.tcl flow/layer_rc.tcl flow/stitch.tcl,$(STITCH_SETTINGS),$(BUILD_DIR)/stitched.odb,$(OPENROAD) flow/stitch.tcl)
 
 cts: stitch
-<<<<<<< HEAD
-	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
-=======
-	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/repair.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
->>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
+	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
@@ -160,11 +151,7 @@ test-handoff-check:
 
 # sign-off
 # the whole design from a clean checkout to GDS, then the sign-off command and the project's own checks
-<<<<<<< HEAD
-.PHONY: signoff own-checks scan-sim xcheck reports route-markers test-route-markers
-=======
-.PHONY: signoff own-checks scan-sim xcheck reports scan-links
->>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
+.PHONY: signoff own-checks scan-sim xcheck reports route-markers test-route-markers scan-links
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
@@ -196,7 +183,6 @@ reports:
 	done
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
 
-<<<<<<< HEAD
 # where the detailed router's markers fell, pass by pass, on the database it routed
 MARKER_FILES ?= $(sort $(wildcard $(REPORT_DIR)/detail_route_drc*.rpt))
 route-markers:
@@ -208,7 +194,7 @@ test-route-markers:
 	  $(REPORT_OPENROAD) scripts/reports/route_markers.tcl > $(BUILD_DIR)/cases/route_markers.log 2>&1; then echo "test-route-markers: the report passed"; exit 1; fi
 	@grep "line 10 is not a marker line" $(BUILD_DIR)/cases/route_markers.log || { echo "test-route-markers: failed for another reason"; exit 1; }
 	@echo "test-route-markers: the unreadable line was refused"
-=======
+
 # scan links: launch and capture clock arrival, hold slack and buffers on each SI path
 SCAN_LINK_CORNER ?= fast
 scan-links:
@@ -217,7 +203,6 @@ scan-links:
 	  $(REPORT_OPENROAD) scripts/reports/scan_links.tcl > $(REPORT_DIR)/scan_links_$(SCAN_LINK_CORNER).log 2>&1 \
 	  || { tail -5 $(REPORT_DIR)/scan_links_$(SCAN_LINK_CORNER).log; exit 1; }
 	@grep -E "^scan_links_" $(REPORT_DIR)/scan_links_$(SCAN_LINK_CORNER).log
->>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
 
 own-checks:
 	@status=0; for target in scan-sim xcheck reports; do $(MAKE) $$target || status=1; done; \
