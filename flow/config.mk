@@ -87,7 +87,9 @@ export CLOCK_DERATE_LATE ?= 1.05
 export PORT_SKEW_TOLERANCE ?= 20
 export PORT_RETAP_RADIUS ?= 40
 export HOLD_SLACK_MARGIN ?= 15
-export SCAN_HOLD_MARGIN ?= 4
+# With the chains ordered by leaf, routing took up to 2.9 ps of hold from tight links on one leaf
+# and 14.0 ps (95%) from links across leaves (study scan-1), so scan links get the functional margin.
+export SCAN_HOLD_MARGIN ?= 15
 
 # routing
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
