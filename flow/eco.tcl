@@ -67,12 +67,73 @@ proc design_is_routed {args} {
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
+# masters of every cell, so that a setup call can be undone
+proc masters {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+proc restore {cells} {
+  set undone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [[$inst getMaster] getName] ne [dict get $cells $name]} {
+      replace_cell $name [dict get $cells $name]
+      incr undone
+    }
+  }
+  return $undone
+}
+proc changed {cells} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [[$inst getMaster] getName] ne [dict get $cells $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc read_extraction {} {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
+}
+
 # Setup is repaired by Vt swaps first, which keep every cell where it is and its wires as they
 # are, then by sizing. Buffers and clones would move cells and reroute their neighbours' nets,
 # which cost more slack than they won in run signoff-5.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Each call is judged on the extraction read again, and undone when it leaves the worst setup
+# slack lower, or the same with more negative slack in total. The resizer's own figures mislead
+# here, since it gives every net that it touches a placement estimate: in study eco-inc-4 the Vt
+# swaps read -24.8 ps in the session and -85.3 ps on the extraction, and the sizing call after
+# them took the extraction from -85.3 to -39.2 ps. The extraction is exact for a swapped or
+# resized cell but too pessimistic on the nets that repair_design split. Pin swaps are skipped,
+# because the extraction no longer fits a swapped net (STA-1651).
+foreach {label options} {
+  "Vt swap" {-sequence vt_swap}
+  sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+} {
+  read_extraction
+  set cells [masters]
+  set wns_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap {*}$options
+  set estimated [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  read_extraction
+  set wns_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  if {$wns_after < $wns_before || ($wns_after == $wns_before && $tns_after < $tns_before)} {
+    set undone [restore $cells]
+    read_extraction
+    puts [format "eco%d: %s call gave setup %.1f ps (tns %.1f ps) from %.1f ps (tns %.1f ps), so %d cells are put back" \
+      $round $label $wns_after $tns_after $wns_before $tns_before $undone]
+  } else {
+    puts [format "eco%d: %s call, setup %.1f to %.1f ps (%.1f ps on its estimates), tns %.1f to %.1f ps, %d cells" \
+      $round $label $wns_before $wns_after $estimated $tns_before $tns_after [changed $cells]]
+  }
+}
 # Hold repair stopped after one pass with 521 buffers and hold still at -102.5 ps (RSZ-0064,
 # run signoff-6), so it is called again while each call gains.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]

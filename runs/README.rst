@@ -370,3 +370,4 @@ Records
 * ``signoff_11.rst``: Vt swaps after the routed ECO, stage eco_vt (vt-4, signoff-11, signoff-12).
 * ``select_copies.rst``: registers that synthesis merged across banks, each bank's own lane selects, and the classes of signoff-12's endpoints under +10 ps (sel-1, sel-2).
 * ``scan_order.rst``: scan chains ordered by clock leaf after the tree, and the hold margin that routing took on scan links (scan-1).
+* ``eco_incremental.rst``: routing only the ECO's nets on signoff-12's ECO input, not reproduced within 16 GB, and the ECO's setup calls judged on the extraction (eco-inc-1 to eco-inc-6).

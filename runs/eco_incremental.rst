@@ -1,0 +1,122 @@
+Routing only the ECO's nets, and setup calls judged on the extraction (eco-inc-1 to eco-inc-6)
+==============================================================================================
+
+The ECO stage routes every signal net again after its repair (``ECO_REROUTE_NETS=0``),
+which took 11,707 s on 14 threads and 40.8 GB in signoff-12. These studies start from
+signoff-12's ``eco1_placed.odb`` (2,098 changed cells, 3,958 of 103,470 nets without
+wires) in a build folder of their own, on 6 threads and at most 16 GB. They ran while
+other jobs loaded the machine (load average about 16 on 15 cores), so their times are
+longer than the same work on an idle machine.
+
+Changed cells
+-------------
+
+Against ``routed.odb``, the ECO added 2,084 cells (2,020 ``BUFx2``, the rest
+larger buffers), moved 7 and resized 7. A further 70 cells changed only their Vt,
+which keeps the layout, so their nets keep their wires. No cell was removed. In
+the rows, 1,524 unchanged cells abut a changed one.
+
+The access points that ``routed.odb`` stores for its pins (``getPrefAccessPoints``)
+are carried over unchanged into ``eco1_placed.odb``. All 344,602 signal pins of core
+cells in ``routed.odb`` have one. The 4,168 pins of the new cells have none until the
+router computes them.
+
+Routing the touched nets
+------------------------
+
+``flow/eco_route.tcl`` with ``ECO_REROUTE_ALL=0`` did not get far enough to meet
+DRT-1231 within the memory of these studies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Study
+     - Threads
+     - Pin access
+     - Detailed routing
+     - Peak memory
+   * - eco-inc-1
+     - 6
+     - 10:14
+     - 10% of the first pass after 6:26, 0 violations
+     - 17.6 GB (resident) at that point, so it was stopped
+   * - eco-inc-2
+     - 4
+     - about 20 min
+     - first pass under 10% after 12 min
+     - 14.3 GB, stopped at 32 min to leave memory to eco-inc-4 and eco-inc-6
+   * - eco1 of signoff-12 (every net)
+     - 14
+     - 4:33
+     - 10% of the first pass after 1:58, whole pass 42:36
+     - 40.8 GB
+
+The first pass of the touched-nets route ran at about the same rate per thread as the
+full reroute (39 against 28 thread-minutes to 10%), and held about as much memory per
+thread. The router's first pass thus works over the whole die either way, and routing
+only the touched nets saves the later passes at most. That saving was not measured.
+
+The cause of DRT-1231 is therefore not established. Study eco-inc-6 runs
+``pin_access`` alone on ``eco1_placed.odb`` and lists every signal pin without a
+preferred access point, for comparison with the pins that earlier runs named
+(``u_plane[1].u_tracker.rq_word[26]`` D, ``rq_word[18]`` SE,
+``u_plane[6].u_dispatch.entries[51]`` SI, ``u_pipe.u_select.lg_plane[1]`` SE, all
+scan flops). Note that in signoff-5 the first of these kept its place and its
+neighbours, so a rule that clears only the nets of a changed cell's neighbours would
+not have covered it.
+
+Setup calls of the repair
+-------------------------
+
+The ECO's Vt-swap call read -24.8 ps and its sizing call -35.4 ps in signoff-12, so the
+sizing looked harmful. Both figures are the resizer's, on parasitics where every net
+that a call touched carries a placement estimate. Study eco-inc-4 repeated the two
+calls on ``routed.odb`` with ``eco1.spef`` (without the slew repair) and read the
+extraction again after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (eco-inc-4)
+     - Setup, resizer's parasitics
+     - Setup, extraction read again
+   * - start
+     - -107.3 ps (TNS -4,819 ps)
+     - -107.3 ps (TNS -4,819 ps)
+   * - after the Vt swaps
+     - -24.8 ps (TNS -71.3 ps)
+     - -85.3 ps (TNS -1,116 ps)
+   * - after sizing
+     - -35.4 ps (TNS -80.4 ps)
+     - -39.2 ps (TNS -713 ps)
+   * - 22 sized cells put back
+     - -85.0 ps
+     - -85.3 ps
+
+The sizing gains 46 ps on the extraction, and the Vt swaps only 22 ps of the 82 ps
+that the resizer reported. Study eco-inc-3 had judged the calls on the resizer's
+figures and put the sizing call's 9 cells back without any gain (-35.4 ps before and
+after).
+
+``flow/eco.tcl`` now reads the extraction before and after each setup call, and undoes
+a call that leaves the worst slack lower, or the same with more negative slack in
+total (as ``flow/eco_vt.tcl`` does for its Vt swaps). The setup calls skip pin swaps,
+since the extraction no longer fits a swapped net (STA-1651 in eco-inc-4). The
+extraction is too pessimistic on the nets that ``repair_design`` split, which keep
+their old wire in it. Study eco-inc-5 runs the changed script on signoff-12's input.
+
+Open
+----
+
+* DRT-1231 was not reproduced, and its cause is not found. The touched-nets route on
+  this block needs more than 14 GB on 4 threads and more than 16 GB on 6.
+* No fix for the touched-nets route, and no comparison with ``eco1_routed.odb``
+  (timing, slew, ``drt::check_drc``).
+* ``ECO_ROUNDS`` stays 1. A second round is not affordable while every round routes
+  the whole block again. Slew repair with a margin on repeater nets whose routed length
+  exceeds the estimate (``net6542``) was not tried.
+* Hold repair calls are not undone when they lose, since undoing them means removing
+  buffers.
+* The undo step has no test on a bad input. It was seen to act on signoff-12's input
+  (eco-inc-3), and putting 22 cells back restored the extraction's -85.3 ps exactly
+  (eco-inc-4).
