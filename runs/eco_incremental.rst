@@ -56,14 +56,42 @@ full reroute (39 against 28 thread-minutes to 10%), and held about as much memor
 thread. The router's first pass thus works over the whole die either way, and routing
 only the touched nets saves the later passes at most. That saving was not measured.
 
-The cause of DRT-1231 is therefore not established. Study eco-inc-6 runs
-``pin_access`` alone on ``eco1_placed.odb`` and lists every signal pin without a
-preferred access point, for comparison with the pins that earlier runs named
-(``u_plane[1].u_tracker.rq_word[26]`` D, ``rq_word[18]`` SE,
-``u_plane[6].u_dispatch.entries[51]`` SI, ``u_pipe.u_select.lg_plane[1]`` SE, all
-scan flops). Note that in signoff-5 the first of these kept its place and its
-neighbours, so a rule that clears only the nets of a changed cell's neighbours would
-not have covered it.
+The cause of DRT-1231 is therefore not established. Study eco-inc-6 ran
+``pin_access`` alone on ``eco1_placed.odb`` (33:51 on 2 threads, 1.4 GB) and compared
+every pin's preferred access point with the one stored in ``routed.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (eco-inc-6)
+     - Same access point
+     - Access point moved
+   * - on changed cells
+     - 9
+     - 24
+   * - on unchanged cells abutting a changed cell
+     - 4,731
+     - 10
+   * - on other unchanged cells
+     - 339,823
+     - 5
+
+No pin was left without an access point (0 of 348,770). The 15 unchanged pins that
+moved sit on 7 cells, each in an abutting run of cells that gained a new one. For
+example, ``u_pipe.u_select.s_view[6]`` (``SDFHx1``, MX, at 90.234, 46.710 um) kept its
+place and its neighbour ``clkbuf_leaf_13__069978__split1``, and the new
+``load_slew27210`` abuts that buffer on its other side. The flop's CLK access point
+moved from (0.099, 0.189) to (0.099, 0.081) um in the cell and its QN point from
+(1.323, 0.081) to (1.323, 0.045) um, while its nets keep wires that end on the old
+points. The pin access groups a row's abutting cells, so a new cell can change the
+access of a cell that it does not touch. This fits the signoff-5 flop that failed
+with unchanged neighbours. Whether such pins are the ones that DRT-1231 names is not
+shown. Clearing the nets of the 7 cells before routing (about 20 nets) is the next
+test.
+
+Earlier runs named these pins: ``u_plane[1].u_tracker.rq_word[26]`` D,
+``rq_word[18]`` SE, ``u_plane[6].u_dispatch.entries[51]`` SI and
+``u_pipe.u_select.lg_plane[1]`` SE, all on scan flops.
 
 Setup calls of the repair
 -------------------------
@@ -71,8 +99,8 @@ Setup calls of the repair
 The ECO's Vt-swap call read -24.8 ps and its sizing call -35.4 ps in signoff-12, so the
 sizing looked harmful. Both figures are the resizer's, on parasitics where every net
 that a call touched carries a placement estimate. Study eco-inc-4 repeated the two
-calls on ``routed.odb`` with ``eco1.spef`` (without the slew repair) and read the
-extraction again after each.
+calls as signoff-12 made them (with pin swaps) on ``routed.odb`` with ``eco1.spef``,
+without the slew repair, and read the extraction again after each.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +131,39 @@ a call that leaves the worst slack lower, or the same with more negative slack i
 total (as ``flow/eco_vt.tcl`` does for its Vt swaps). The setup calls skip pin swaps,
 since the extraction no longer fits a swapped net (STA-1651 in eco-inc-4). The
 extraction is too pessimistic on the nets that ``repair_design`` split, which keep
-their old wire in it. Study eco-inc-5 runs the changed script on signoff-12's input.
+their old wire in it.
+
+Study eco-inc-5 ran the changed script on signoff-12's input. Both calls were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call (eco-inc-5)
+     - Setup on the extraction
+     - Resizer's figure at the end
+     - Cells
+   * - Vt swaps
+     - -80.1 to -48.6 ps (TNS -1,706 to -533 ps)
+     - -28.1 ps
+     - 44
+   * - sizing
+     - -48.6 to -39.4 ps (TNS -533 to -317 ps)
+     - -28.1 ps
+     - 20
+
+The -80.1 ps at the start already holds the slew repair's 64 buffers, read on the
+extraction with the split nets' old wires. After hold repair the stage read setup
+-39.4 ps, hold +5.0 ps and 28 slew misses (signoff-12: -35.4 ps on the resizer's
+figures, +5.0 ps, 16 misses). The extra slew misses are probably the split nets read
+with their old wires. The round changed 2,088 cells and left 3,941 nets to route, in
+17 min on 2 threads and 3.1 GB. Its result was not routed, so its timing after
+routing is not known.
 
 Open
 ----
 
-* DRT-1231 was not reproduced, and its cause is not found. The touched-nets route on
+* DRT-1231 was not reproduced, and its cause is not found. The pins whose access point
+  moved under the new cells (eco-inc-6) are a lead, not a proof. The touched-nets route on
   this block needs more than 14 GB on 4 threads and more than 16 GB on 6.
 * No fix for the touched-nets route, and no comparison with ``eco1_routed.odb``
   (timing, slew, ``drt::check_drc``).
