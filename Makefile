@@ -44,9 +44,9 @@ CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CT
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP CLOCK_DERATE_EARLY CLOCK_DERATE_LATE PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN \
   SCAN_CHAINS SCAN_LOCKUP_CELL
 ROUTE_SETTINGS := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SCAN_HOLD_MARGIN DROUTE_END_ITER DROUTE_SEED
-ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ECO_VT_SETTINGS := $(ECO_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
-FINAL_SETTINGS := $(ECO_VT_SETTINGS) FILL_CELLS TAP_CELL
+ECO_VT_SETTINGS := $(ROUTE_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
+ECO_SETTINGS := $(ECO_VT_SETTINGS) ECO_ROUNDS ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+FINAL_SETTINGS := $(ECO_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
 
 # from the clock tree on, timing is repaired at the slow and the fast corner together
@@ -79,20 +79,21 @@ global_route: cts
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/layer_rc.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
-# timing ECO on the routed database: rounds of extraction, repair and routing of the touched nets
+# Vt swaps on the routed database, which keep every wire, ahead of the timing ECO: a setup miss that
+# swaps can mend then costs no routing
+eco_vt: detail_route
+	$(call stage,eco_vt,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
+
+# timing ECO on the swapped database: rounds of extraction, repair and routing, which stop at once
+# when nothing misses
 ECO_COMMAND := FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" \
   ECO_ROUTE_OPENROAD="openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)" flow/eco.sh
 
-eco: detail_route
-	$(call stage,eco,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
+eco: eco_vt
+	$(call stage,eco,$(BUILD_DIR)/eco_vt.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES),$(ECO_SETTINGS),$(BUILD_DIR)/eco.odb,$(ECO_COMMAND))
 
-# Vt swaps on the ECO's routed database, which keep every wire: setup repair, and hold repair by
-# slower Vt on the data paths under the margin
-eco_vt: eco
-	$(call stage,eco_vt,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
-
-final: eco_vt
-	$(call stage,final,$(BUILD_DIR)/eco_vt.odb flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco.odb flow/setup.tcl flow/layer_rc.tcl flow/final.tcl $(SDC_FILES),$(FINAL_SETTINGS),$(FINAL_DIR)/$(DESIGN).odb,$(POST_PLACE) flow/final.tcl)
 
 # the GDS: the final DEF streamed by KLayout with the cells' layouts, through a run-time technology
 # file whose LEF paths are absolute
@@ -256,7 +257,7 @@ test-eco-vt:
 	@mkdir -p $(BUILD_DIR)/cases
 	@for fault in resize:"changed layout" pin_move:"a net's pins changed"; do \
 	  name=$${fault%%:*}; expect=$${fault#*:}; log=$(BUILD_DIR)/cases/eco_vt_$$name.log; \
-	  if FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_INPUT=$(BUILD_DIR)/eco.odb ECO_SPEF=$(BUILD_DIR)/eco_vt.spef \
+	  if FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_INPUT=$(BUILD_DIR)/routed.odb ECO_SPEF=$(BUILD_DIR)/eco_vt.spef \
 	    ECO_OUTPUT=$(BUILD_DIR)/cases/eco_vt_$$name.odb VT_ECO_FAULT=tests/cases/eco_vt_$$name.tcl \
 	    VT_ECO_SETUP_MARGIN=-1000 VT_ECO_HOLD_MARGIN=-1000 $(OPENROAD) flow/eco_vt.tcl > $$log 2>&1; then \
 	    echo "test-eco-vt: $$name passed the stage"; exit 1; fi; \

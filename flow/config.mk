@@ -107,9 +107,18 @@ export DROUTE_END_ITER ?= 64
 export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
-# timing ECO on the routed database
-# One round: it repairs on the routed database's extraction and routes the whole block again
-# (eco_route.tcl), about 75 minutes on 14 threads; a second round would take as long again.
+# Vt ECO on the routed database (flow/eco_vt.tcl), ahead of the timing ECO: setup margin of its Vt
+# swaps, hold margin (ps) to which data paths get slower Vt, and the setup slack (ps) that a cell's
+# output keeps after its swap
+export VT_ECO_SETUP_MARGIN ?= 5
+# calls of the Vt swaps for setup, each on the extraction read again, while each gains 1 ps
+export VT_ECO_SETUP_CALLS ?= 3
+export VT_ECO_HOLD_MARGIN ?= 3
+export VT_ECO_SETUP_GUARD ?= 50
+
+# timing ECO on the swapped database, which stops at once when nothing misses
+# One round: it repairs on the extraction and routes the whole block again (eco_route.tcl), which
+# took 11,707 s on 14 threads in signoff-10, as long as the first detailed route.
 export ECO_ROUNDS ?= 1
 # a round that touches more nets than this routes every signal net again along the kept guides;
 # routing only the touched nets stopped on DRT-1231 at every size tried (2,649 to 5,264 nets)
@@ -122,13 +131,6 @@ export ECO_HOLD_MARGIN ?= 5
 # access, and the time after which no further attempt starts (s)
 export ECO_ROUTE_ATTEMPTS ?= 6
 export ECO_ROUTE_BUDGET ?= 3000
-# Vt ECO after the routed ECO (flow/eco_vt.tcl): setup margin of its Vt swaps, hold margin (ps) to
-# which data paths get slower Vt, and the setup slack (ps) that a cell's output keeps after its swap
-export VT_ECO_SETUP_MARGIN ?= 5
-# calls of the Vt swaps for setup, each on the extraction read again, while each gains 1 ps
-export VT_ECO_SETUP_CALLS ?= 3
-export VT_ECO_HOLD_MARGIN ?= 3
-export VT_ECO_SETUP_GUARD ?= 50
 
 # finishing
 # fillers and decaps of each Vt, since the filler placer matches each row segment's implant

@@ -2,7 +2,7 @@
 # timing ECO rounds on the routed database: extraction, repair, routing of the touched nets
 set -euo pipefail
 
-input=$BUILD_DIR/routed.odb
+input=$BUILD_DIR/eco_vt.odb
 for round in $(seq 1 "$ECO_ROUNDS"); do
   spef=$BUILD_DIR/eco${round}.spef
   placed=$BUILD_DIR/eco${round}_placed.odb

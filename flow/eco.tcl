@@ -137,6 +137,9 @@ foreach {label options} {
 # Hold repair stopped after one pass with 521 buffers and hold still at -102.5 ps (RSZ-0064,
 # run signoff-6), so it is called again while each call gains.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# the kit's hold buffers, as in repair_hold
+set delay_cells [get_lib_cells */HB*xp67_*]
+unset_dont_use $delay_cells
 for {set call 1} {$call <= 4} {incr call} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -144,6 +147,7 @@ for {set call 1} {$call <= 4} {incr call} {
   if {$hold_after >= $::env(ECO_HOLD_MARGIN) || $hold_after < $hold_before + 1.0} break
   set hold_before $hold_after
 }
+set_dont_use $delay_cells
 rename design_is_routed ""
 rename design_is_routed_block design_is_routed
 join_stations

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-load_design $::env(BUILD_DIR)/eco_vt.odb
+load_design $::env(BUILD_DIR)/eco.odb
 set block [ord::get_db_block]
 
 # An instance with a net's name reads as that net's node in a SPEF (STA-1652 in the ECO of run
