@@ -1,4 +1,4 @@
-# Vt ECO on the routed database after the timing ECO: cells change only between Vt flavours, whose
+# Vt ECO on the routed database, ahead of the timing ECO: cells change only between Vt flavours, whose
 # layouts differ in their Vt layers alone (every pin shape and obstruction is the same in the L, R
 # and SL LEFs), so every wire stays valid and no net is routed again.
 # Setup: repair_timing with Vt swaps only. Hold: cells on the data path of an endpoint below the
