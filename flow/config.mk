@@ -68,8 +68,17 @@ export SCAN_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 # clock tree, and timing repair at both corners from here on
 export POST_PLACE_CORNERS := slow fast
 export CLOCK_RC_LAYER ?= M5
-export CTS_ROOT_BUF ?= BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF ?= BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST ?= BUFx12f_ASAP7_75t_L
+# H-tree levels under each clock's root, each of four branches: 64 taps of about 33 x 18 um for the core clock
+export CLOCK_TRUNK_LEVELS ?= core_clk 3 ahb_clk 1
+export CLOCK_TRUNK_BUF ?= BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_BUF ?= BUFx24_ASAP7_75t_L
+export CLOCK_TAP_FANOUT ?= 12
+# the cell of every clock gate, each of which drives one leaf of registers
+export CLOCK_LEAF_GATE ?= ICGx5_ASAP7_75t_L
+# a gate's registers on one tap share a leaf up to this span (um), to keep the taps' loads down
+export CLOCK_GATE_LEAF_SPAN ?= 30
 # leaves of 30 sinks over 50 um reached 163 ps of clock slew at TT after routing (run signoff-4), against 60
 export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 25

@@ -12,9 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 
 # SRAM clock pins
-# The tree builder puts the macros on a tree of their own and clocks them well ahead of the
-# registers that read them. Their clock pins leave the tree here and join the register tree
-# once it is built, each on the nearest leaf buffer of the clock that fed it.
+# The macros leave the tree while it is built and join it afterwards, each on the nearest leaf
+# buffer of the clock that fed it, so they are clocked with the registers that read them.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -39,18 +38,19 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
 # tree
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
-# The gate tree's nets span up to 280 um, and routed they were up to 70 ps slower each than the
-# tree's estimate, so gated branches arrived up to 216 ps late (run signoff-6). Long tree nets
-# get buffers along them.
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_trunk.tcl
+foreach {port levels} $::env(CLOCK_TRUNK_LEVELS) {
+  build_clock_tree $port $levels $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)
+}
+# The trunk keeps its wires under CLOCK_MAX_WIRE by its own repeaters, and the leaves are held
+# to their span. The resizer's wire repair is left out because it takes the trunk's repeaters
+# out and buffers the branches again unevenly.
 
 # The repeaters that the wire repairs put on the tree's nets are the resizer's choice: 418 of
 # BUFx3 to BUFx12f in two Vt flavours (run signoff-8). The worst hold capture branch of signoff-8
 # went through one of them (a BUFx6f in SLVT, 61 ps into 21 fF), and a flavour mix spreads the
-# arrivals differently at each corner. Every buffer on the tree becomes the tree's own cell.
+# arrivals differently at each corner. Every buffer below the trunk becomes the tree's own cell.
 proc uniform_tree_buffers {cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -78,7 +78,7 @@ proc uniform_tree_buffers {cell} {
       set next [[$inst findITerm $output] getNet]
       if {$next eq "NULL"} continue
       lappend queue $next
-      if {[string match BUF* $name] && $name ne $cell} {
+      if {[string match BUF* $name] && $name ne $cell && ![string match clkbuf_trunk_* [$inst getName]]} {
         $inst swapMaster $master
         incr swapped
       }
@@ -168,8 +168,12 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# Each gate's clones share its enable and test enable nets, which then reach gates across the
+# gate's whole spread, so those nets are buffered again before the tree is timed.
+repair_design
+estimate_parasitics -placement
+
 # leaves and port registers, each step timed on the one before
-source $::env(FLOW_DIR)/clock_balance.tcl
 foreach pass {1 2 3} {
   balance_port_registers core_clk $::env(PORT_SKEW_TOLERANCE) $::env(PORT_RETAP_RADIUS) $::env(CTS_CLUSTER_SIZE)
   estimate_parasitics -placement
