@@ -536,9 +536,16 @@ handshake is left half done.
    * - Both
      - As ``core_rst_n`` alone, with the AHB registers at their reset values.
 
-The clock tree of ``core_clk`` is built from leaves of at most 16 sinks within
-25 um, driven by BUFx12f buffers. The SRAM clock pins are kept off the tree builder's
-own macro tree and are connected to the nearest leaf, so that a memory is clocked
+The clock tree of ``core_clk`` starts at a BUFx24 root beside the clock port and
+runs to the middle of the sinks' box, where an H-tree of three levels, each of four
+branches, ends in 64 taps of about 33 x 18 um. No tree wire is longer than 40 um,
+so the trunk has repeaters of its own, and a tap with more than 12 loads gets a
+second buffer. Each tap drives leaves of at most 16 sinks within 25 um. A leaf of
+free-running registers is driven by a BUFx12f buffer and a leaf of gated registers
+by a copy of its clock gate (ICGx5) with the same enable and test enable, placed at
+the leaf's centre. Every register is therefore the same number of stages from the
+root, and no gate drives a tree of its own. ``ahb_clk`` is built the same way with
+one level of four taps. The SRAM clock pins are connected to the nearest leaf, so that a memory is clocked
 with the registers that read it. After the tree is built, a leaf whose slowest clock
 pin is over 50 ps at the slow corner gets a second buffer on the same net, which
 takes the far half of its sinks. The port budgets count from the mean clock arrival,
