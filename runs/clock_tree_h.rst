@@ -116,15 +116,21 @@ are late (derated) on placement estimates, from the same study script on
      - 900 s
      - 972 s at 4 threads
 
-The worst setup path is now ``plane0_ready`` into ``u_plane[0].u_dispatch.pending[1]``
+On the global routes, before their repair (``routed_estimate`` of the global-route
+stage), setup was -191.6 ps with a TNS of -16,176 ps in h_tree, against -205.1 ps
+and -17,823 ps in signoff-12. The worst path in both is
+``u_pipe.u_select.w_dispatched`` to ``u_health.drain_start[1]``, a data path.
+
+The worst setup path after the tree stage is now ``plane0_ready`` into ``u_plane[0].u_dispatch.pending[1]``
 (-22.6 ps). The selection's ``ls_plane[0]`` to ``lx_joint_choice[16]`` went from
 -22.4 to -12.4 ps.
 
 Open
 ----
 
-The runs stop at the tree stage. Nothing here was routed or extracted, so the
-sign-off measures (port registers per corner with propagated clocks, slew at TT)
+The global-route stage of h_tree had not finished when this record was written, so
+only its figures before repair are given. Nothing was routed in detail or
+extracted, and the sign-off measures (port registers per corner with propagated clocks, slew at TT)
 were not run. The port registers that are delayed for their early arrival now set
 the largest distance from the mean (u_thru_west up to 50.8 ps at SS). In
 h_tree, 1,672 hold buffers are off the through-bus, against 348 in signoff-12. The
