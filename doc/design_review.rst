@@ -386,3 +386,85 @@ Cases found on the netlist and the layout
        (pass), all in study sel-2. At placement the 32 ``lg_record`` endpoints
        have +441.4 ps with ideal clocks, against +151.1 ps on the placed database
        of signoff-12. Slack after the clock tree and routing is not yet measured.
+
+Cases of the full-size flow
+---------------------------
+
+These cases come from the runs signoff-9 to signoff-12, which left the block open
+on setup, hold, slew and the clock tree, and took about 8.5 hours from an empty
+build folder. Each fix names the study that measured it. signoff-13 is the first
+flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Hold repair put 15,457 BUFx2 into signoff-12, about 15% of its 105,005
+       instances: on the memories' write inputs and the through-bus port paths,
+       which need several buffers each, and 5,128 on scan links. They cost area
+       in a frozen outline and routing time (detailed routing 12,056 s in
+       signoff-9, with 44,272 markers after its first pass).
+     - Hold repair takes the kit's hold buffers (HB*xp67), which the flow's bar on
+       weak cells had kept out. An HB4xp67 gives about 2.6 times a BUFx2's delay
+       at FF for 1.4 times its area.
+     - study hb-1: 6,123 hold buffers after the tree stage, 95,671 instances, 60%
+       utilization (61% before); run cts-13a with the scan order below: 4,659
+   * - F2
+     - serious
+     - The scan chains were stitched by location before the tree, so 7,642 of
+       13,244 links joined registers on different leaf buffers, and every one of
+       the 5,089 hold buffers on scan inputs sat on such a link. The last hold miss
+       at sign-off (-0.134 ps at FF, signoff-10) is a scan link whose capture
+       register is clocked 76 ps after its launch register.
+     - After the tree the chains are ordered leaf by leaf, with the same
+       membership, lengths and ports (``flow/scan_order.tcl``). Scan links are
+       repaired to 15 ps of hold, the margin that routing took on 95% of the links
+       across leaves.
+     - study scan-1: 11,620 links on one leaf, 1,221 hold buffers after the tree
+       stage (5,149 before); ``make scan-sim`` passes on its netlist;
+       ``make test-scan-order`` (fails on an open scan input)
+   * - F3
+     - serious
+     - Global route repaired setup with no margin on estimates that read the worst
+       path at -38.9 ps, while the extraction of the routed block read -107.3 ps
+       (signoff-9). The detailed routes carry 1.6 to 2.9 times the cuts of the
+       global routes, and the loss grows with fanout.
+     - The estimate's M3, M4, M6 and M7 values are fitted to the extraction
+       (``flow/layer_rc.tcl``), and global route repairs setup to 20 ps, which
+       covers 90% of the worst 200 endpoints' remaining error. Hold is repaired
+       again on the global routes, to 5 ps.
+     - study rc-1: mean error of the worst 200 endpoints -10.9 ps (-45.8 ps
+       before); the fanout net of G9 kept its error, and G9 removes that net
+   * - F4
+     - serious
+     - Clock gates whose registers spread over the die each drove a deep tree of
+       their own, and the tree builder delayed every other register to the same
+       depth: 11 to 18 cells and 374 ps of mean insertion at SS, with 5% OCV on the
+       unshared part. 40 port registers were more than 55.5 ps from the mean at SS
+       and 9 clock pins over 60 ps of slew at TT (signoff-10).
+     - The flow builds its own tree (``flow/clock_trunk.tcl``): a root at the port,
+       a trunk to the middle of the sinks and an H-tree of 64 taps, leaves of 16
+       sinks within 25 um, and a copy of its clock gate for every gated leaf.
+     - study h_tree: mean arrival at SS 343.0 ps (393.1 ps before), setup skew
+       143.7 ps (273.0 ps), port registers within 55.5 ps at every corner on the
+       tree's estimates; not yet routed
+   * - F5
+     - serious
+     - The routed ECO took 11,707 s (signoff-10), because routing only its own
+       nets stopped on DRT-1231 at untouched flop pins, and every signal net was
+       routed again. Its second setup call looked 10.6 ps worse on the resizer's
+       own figures and was kept.
+     - The Vt swaps run first, on the routed database, and the routed ECO stops at
+       once when nothing misses. Each setup call of the ECO is judged on the
+       extraction read again, and undone when it loses. A fresh pin access after
+       an ECO moved the access points of 15 untouched pins in rows of abutting
+       cells that gained a new cell.
+     - study eco-inc-4: the second call gains 46 ps on the extraction; routing
+       only the ECO's nets is still open (``runs/eco_incremental.rst``)
