@@ -159,12 +159,81 @@ with their old wires. The round changed 2,088 cells and left 3,941 nets to route
 17 min on 2 threads and 3.1 GB. Its result was not routed, so its timing after
 routing is not known.
 
+Clearing the abutting runs
+--------------------------
+
+Study eco-inc-7 takes the wires off the nets of every unchanged cell that shares a run of
+abutting cells with a changed one, so that no wire ends on an access point that the new pin
+access may move. A run is a set of cells in one row whose edges touch. Tap cells were left
+out and end a run, which adds 28 nets fewer than counting them in (7,218). The rule was
+applied to signoff-12's ``eco1_placed.odb`` in a study script (15 s on 2 threads) rather
+than by running the ECO again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco-inc-7
+     - Count
+   * - changed cells (new, resized or moved against ``routed.odb``)
+     - 2,098
+   * - abutting runs that hold a changed cell
+     - 1,892
+   * - unchanged cells in those runs
+     - 3,316
+   * - nets whose wires were taken off in addition
+     - 7,190
+   * - signal nets without wires, before and after
+     - 4,042 and 11,232 of 103,470
+
+The 7 unchanged cells whose access points moved in eco-inc-6 (``_117448_``, ``_117449_``,
+``_127237_``, ``hold12649``, ``hold13544``, ``clkbuf_leaf_13__069978__split1`` and
+``u_pipe.u_select.s_view[6]$_DFF_P_``) are all in the cleared set.
+
+``flow/eco_route.tcl`` then ran on the result with ``ECO_REROUTE_ALL=0``, no named
+instances and 6 threads, under ``/usr/bin/time -v``. It was stopped at 19.4 GB resident
+(19,912,744 kB), at the memory limit of the study, about 10 minutes into the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - eco-inc-7, 6 threads
+     - signoff-12 eco1 (every net), 14 threads
+   * - pin access
+     - 11:50, 58,851 groups
+     - 4:33, 58,851 groups
+   * - track assignment
+     - 0:50
+     - 0:41
+   * - first pass to 10%
+     - 7:07, 0 violations, 15.8 GB
+     - 1:58, 0 violations, 13.3 GB
+   * - whole first pass
+     - not reached
+     - 42:36, 44,805 violations, peak 35.8 GB
+   * - later passes (violations)
+     - not run
+     - 8,405, 6,883, 276, 21, 6, 6, 0
+   * - wall time and peak memory
+     - 24:58 until stopped, 19.4 GB
+     - 11,707 s, 40.8 GB
+
+No DRT-1231 appeared through pin access, track assignment and the part of the first pass
+that ran. The earlier runs met it in the first pass or later, so this does not show that
+the clearing removes it. The first pass again took about as many thread-minutes to 10% as
+the full reroute (43 against 28), and held more memory at 10% on fewer threads, probably
+because the nets that keep their wires stay in the router's memory beside the new routes.
+The clearing is not part of ``flow/eco.tcl``, since its route did not finish, and
+``ECO_REROUTE_NETS`` stays 0. Timing after routing was not compared with
+``eco1_routed.odb``.
+
 Open
 ----
 
 * DRT-1231 was not reproduced, and its cause is not found. The pins whose access point
-  moved under the new cells (eco-inc-6) are a lead, not a proof. The touched-nets route on
-  this block needs more than 14 GB on 4 threads and more than 16 GB on 6.
+  moved under the new cells (eco-inc-6) are a lead, not a proof. Clearing their abutting
+  runs (eco-inc-7) is untested beyond 10 minutes of the first pass. The touched-nets route
+  on this block needs more than 14 GB on 4 threads and more than 19 GB on 6.
 * No fix for the touched-nets route, and no comparison with ``eco1_routed.odb``
   (timing, slew, ``drt::check_drc``).
 * ``ECO_ROUNDS`` stays 1. A second round is not affordable while every round routes
