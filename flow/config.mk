@@ -5,25 +5,28 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export NUM_CORES := 8
 
 # kit
-# the first Vt gives the flops, clock gates and clock buffers, and SLVT is held under 25% of the cells
-export VT_TAGS ?= L SL
+# The first Vt gives the flops, clock gates and clock buffers, and SLVT is held under 25% of the
+# cells. R cells serve only the Vt ECO's hold swaps: barred from synthesis and every repair, they
+# share every pin shape with L and SL, so a swap to R keeps the routes.
+export VT_TAGS ?= L SL R
+export SYNTH_VT_TAGS ?= L SL
 export SITE := asap7sc7p5t
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export STD_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-std_libs = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-export SLOW_LIBS := $(call std_libs,SS)
-export FAST_LIBS := $(call std_libs,FF)
+std_libs = $(foreach vt,$(2),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+export SLOW_LIBS := $(call std_libs,SS,$(VT_TAGS))
+export FAST_LIBS := $(call std_libs,FF,$(VT_TAGS))
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 export MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
 # DFFHQx4 has no scan twin, and SDF and ICG cells are placed only by the flow
-export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # synthesis
-export SYNTH_LIBS = $(SLOW_LIBS)
+export SYNTH_LIBS = $(call std_libs,SS,$(SYNTH_VT_TAGS))
 export DFF_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(firstword $(VT_TAGS))VT_SS_nldm_220123.lib
 export SYNTH_ARGS ?= -noabc
 export ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script

@@ -138,7 +138,7 @@ foreach {label options} {
 # run signoff-6), so it is called again while each call gains.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # the kit's hold buffers, as in repair_hold
-set delay_cells [get_lib_cells */HB*xp67_*]
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $::env(VT_TAGS) 0]]
 unset_dont_use $delay_cells
 for {set call 1} {$call <= 4} {incr call} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -2,9 +2,9 @@
 # layouts differ in their Vt layers alone (every pin shape and obstruction is the same in the L, R
 # and SL LEFs), so every wire stays valid and no net is routed again.
 # Setup: repair_timing with Vt swaps only. Hold: cells on the data path of an endpoint below the
-# margin move to the next slower Vt of the flow's libraries (SL to L; with VT_TAGS = L SL an L cell
-# has none) while the setup slack at their output stays above a guard. A step that leaves setup or
-# hold worse than before it is undone.
+# margin move to the next slower Vt of the flow's libraries (SL to L, L to R) while the setup slack
+# at their output stays above a guard. A step that leaves setup or hold worse than before it is
+# undone.
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(ECO_INPUT)
@@ -134,7 +134,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
   set outputs {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
     if {[$pin instance] eq "NULL"} break
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} break
     if {[get_property $pin direction] eq "output"} {
       lappend outputs $pin
     }

@@ -5,7 +5,7 @@ proc repair_hold {functional_margin scan_margin} {
   # The kit's hold buffers (HB*xp67) fall under the flow's bar on weak cells, which is meant for
   # slew. They give two to three times a BUFx2's delay at the fast corner for 0.8 to 1.4 times its
   # area, so they are let in for hold repair alone.
-  set delay_cells [get_lib_cells */HB*xp67_*]
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_[lindex $::env(VT_TAGS) 0]]
   unset_dont_use $delay_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
