@@ -106,7 +106,10 @@ export SCAN_HOLD_MARGIN ?= 15
 # routing
 export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # slew and capacitance are repaired at global route with a margin for the detailed routes
-export ROUTE_SLEW_MARGIN ?= 20
+# On signoff-12 the routed slew over the fitted estimate reached 1.25 (1.13 at the 95th percentile)
+# on pins over 250 ps, and a repair left nets up to 8% over its target on the routes it made
+# (study slew-1).
+export ROUTE_SLEW_MARGIN ?= 25
 export ROUTE_CAP_MARGIN ?= 20
 # Setup margin on the global routes: with the fitted layer RC, 90% of the worst 200 endpoints read
 # within 18.6 ps of the extraction (study rc-1).

@@ -41,6 +41,14 @@ estimate_parasitics -global_routing
 # hold read -67.1 ps here after the tree stage's repair to its margins (run gr-h1).
 repair_hold $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SCAN_HOLD_MARGIN)
 route_report repair_hold
+estimate_parasitics -global_routing
+
+# Slew is repaired again on the final global routes. signoff-12 ended the stage with 40 pins over
+# the limit on its own estimates after setup and hold repair and the incremental routes, and 62 of
+# the 70 routed misses read over the margin there (study slew-1).
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+join_stations
+route_report repair_slew
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -57,3 +65,4 @@ if {[file exists $markers] && [file size $markers] > 0} {
   error "global_route: overflow remains, markers in $markers"
 }
 puts "global_route: no overflow"
+check_electrical global_route

@@ -56,3 +56,13 @@ proc join_stations {} {
   }
   puts "repair: $joined port-path buffers join their station"
 }
+
+# slew and capacitance at the library limits, on the session's parasitics
+proc check_electrical {stage} {
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "$stage: $slew_misses slew and $cap_misses capacitance misses"
+  if {$slew_misses > 0 || $cap_misses > 0} {
+    error "$stage: $slew_misses slew and $cap_misses capacitance misses remain"
+  }
+}

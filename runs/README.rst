@@ -371,3 +371,4 @@ Records
 * ``select_copies.rst``: registers that synthesis merged across banks, each bank's own lane selects, and the classes of signoff-12's endpoints under +10 ps (sel-1, sel-2).
 * ``scan_order.rst``: scan chains ordered by clock leaf after the tree, and the hold margin that routing took on scan links (scan-1).
 * ``eco_incremental.rst``: routing only the ECO's nets on signoff-12's ECO input, not reproduced within 16 GB, and the ECO's setup calls judged on the extraction (eco-inc-1 to eco-inc-6).
+* ``route_slew.rst``: the routed slew misses read on the global-route estimate, and a second slew repair at the end of the global route stage (slew-1).
