@@ -60,7 +60,7 @@ write_stage global_route
 
 # overflow stops the flow here, with the database written for a look: the router writes
 # its congestion markers only where a layer overflows
-set markers $::env(REPORT_DIR)/congestion_repair_hold.rpt
+set markers $::env(REPORT_DIR)/congestion_repair_slew.rpt
 if {[file exists $markers] && [file size $markers] > 0} {
   error "global_route: overflow remains, markers in $markers"
 }
