@@ -348,6 +348,46 @@ Records.
      - not run
      - not run
      - 23,640 (61%)
+   * - rc-1
+     - global-route estimate of signoff-12's global_route.odb against the extraction of its routed.odb, net by net, with the platform's and with fitted layer RC (study)
+     - -44.5 (global routes, fitted RC; -40.9 platform; extraction -107.3)
+     - -3,434
+     - not run
+     - not run
+     - not run
+     - unchanged
+   * - h_tree
+     - the tree stage of 9e79974 (own H-tree, a gate copy per gated leaf) on signoff-12's stitched database, 4 threads (study)
+     - -22.6 (tree, SS)
+     - -180
+     - 3.8 (tree, FF)
+     - not run
+     - not run
+     - 60%
+   * - hb-1
+     - the tree stage of 2fed2f3 on signoff-12's stitched database with the kit's hold buffers let into hold repair, 3 threads (study)
+     - -22.4 (tree, SS)
+     - -270
+     - +10.9 functional pass end; 6,123 hold buffers (15,457 before)
+     - not run
+     - not run
+     - 23,421 (60%)
+   * - cts-13a
+     - the tree stage of 67d8d73 (stock tree, scan order, hold buffers, bank select copies) on signoff-13's stitched database, 8 threads
+     - -15.8 (tree, SS)
+     - -36
+     - 4,659 hold buffers
+     - not run
+     - not run
+     - 23,335 (60%)
+   * - vt-5
+     - eco_vt's hold step with R cells on signoff-12's ECO database, 10 ps margin, setup calls left out (study)
+     - -67.0 (stage's timing, unchanged)
+     - not recorded
+     - -0.2 to +2.5 (stage's timing), 920 cells to R
+     - not run
+     - not run; 27 slew misses
+     - unchanged
 
 Records
 -------
@@ -372,3 +412,7 @@ Records
 * ``scan_order.rst``: scan chains ordered by clock leaf after the tree, and the hold margin that routing took on scan links (scan-1).
 * ``eco_incremental.rst``: routing only the ECO's nets on signoff-12's ECO input, not reproduced within 16 GB, and the ECO's setup calls judged on the extraction (eco-inc-1 to eco-inc-6).
 * ``route_slew.rst``: the routed slew misses read on the global-route estimate, and a second slew repair at the end of the global route stage (slew-1).
+* ``route_estimate.rst``: the global-route estimate against the routed extraction net by net, and the fitted layer RC (rc-1).
+* ``clock_tree_h.rst``: the tree's structure and the flow's own H-tree with a gate copy per gated leaf (h_tree).
+* ``hold_buffers.rst``: the kit's hold buffers in hold repair (hb-1, cts-13a).
+* ``vt_hold_r.rst``: hold swaps to RVT in the Vt ECO (vt-5).
