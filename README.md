@@ -310,10 +310,10 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make floorplan` | scan flops, the die of the RTL freeze, macros, pins, power grid |
 | `make global_place`, `make place` | placement with timing repair |
 | `make stitch` | 16 scan chains by location, link repair |
-| `make cts` | clock trees, macro clock pins on the register tree, slow leaves split, port registers at the mean arrival, scan chains ordered by leaf buffer, setup and hold repair at SS and FF |
-| `make global_route`, `make detail_route` | routing; global routing stops the flow on any overflow |
-| `make eco` | timing ECO on the routed database: slew, setup (Vt swaps, then sizing) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the routed database on unchanged |
-| `make eco_vt` | Vt swaps on the ECO's routed database, which keep every wire: setup repair by Vt swaps only (no pin swaps, sizing or buffers), up to three calls each judged on the extraction read again, then slower Vt on the data paths of hold endpoints under 3 ps where the flow's libraries have one; the stage stops if a cell changes layout or a net its pins |
+| `make cts` | the flow's own clock trees (`flow/clock_trunk.tcl`: a trunk and H-tree of 64 taps, 16-sink leaves, a copy of the clock gate on every gated leaf), macro clock pins on the register tree, port registers at the mean arrival, scan chains ordered by leaf buffer, setup repair, and hold repair with the kit's hold buffers at SS and FF |
+| `make global_route`, `make detail_route` | routing, with slew, setup (20 ps margin), hold (5 ps) and a last slew repair on the global routes estimated with the fitted layer RC of `flow/layer_rc.tcl`; global routing stops the flow on any overflow or any slew or capacitance miss left on its estimate; detailed routing writes its markers after every pass (`make route-markers` sorts them by layer and region) |
+| `make eco_vt` | Vt swaps on the routed database, which keep every wire: setup repair by Vt swaps only, up to three calls each judged on the extraction read again, then L cells moved to R on the data paths of hold endpoints under 3 ps; the stage stops if a cell changes layout or a net its pins |
+| `make eco` | timing ECO on the swapped database, which passes it on at once when nothing misses: slew, setup (Vt swaps, then sizing, each call judged on the extraction and undone when it loses) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the database on unchanged |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
@@ -321,7 +321,9 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make handoff-check` | the LEF and Liberty under a small top against the flat block's port timing at SS and FF |
 | `make pin-order` | `doc/thru_pin_order.csv` from the final database, stopping if a through-bus bit leaves at another height than it enters |
 | `make test-pin-order`, `make test-handoff-check` | the two checks above on the bad inputs of `tests/cases`, which they must reject |
-| `make test-eco-vt` | the `eco_vt` stage on the ECO's database with a resized buffer and with a moved pin (`tests/cases/eco_vt_*.tcl`), which it must refuse |
+| `make test-eco-vt` | the `eco_vt` stage on the routed database with a resized buffer and with a moved pin (`tests/cases/eco_vt_*.tcl`), which it must refuse |
+| `make test-route-markers` | the marker report on an unreadable line, which it must refuse |
+| `make scan-links`, `make test-scan-order` | each scan link's clock arrivals, hold slack and buffers; the scan order on a chain with an open scan input, which it must refuse |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
