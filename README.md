@@ -57,35 +57,51 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 ## Status
 
 The design is **not signed off**. `make signoff` runs the flow from the RTL to GDS
-and then the whole sign-off and the project's own checks. Run signoff-10's verdict
-is SIGNOFF OPEN: 25 checks pass, and what fails is on three checks, all timing,
-each item a row of `signoff/pending` with the attempts made on it: setup -67.0 ps
-on 61 endpoints at SS, hold -0.134 ps on one scan link at FF, 27 pins over the
-slew limit at SS (23 at TT, 25 at FF), and 9 clock pins and 40 port registers over
-the clock limits. The final netlist keeps its function (the bench passes on it from
-every start, and it is proved equivalent to the synthesized netlist), power
-(179.8 mW) and static drop (1.41% and 1.29%) are measured with the workload, and
-routing, DRC and LVS are clean. Release 1.0 (below) is this database, with these
-misses open.
+and then the whole sign-off and the project's own checks. Release 1.0 (below) is
+run signoff-10's database, whose verdict is SIGNOFF OPEN and whose release verdict
+is SIGNOFF FAIL: setup -67.0 ps on 61 endpoints at SS, hold -0.134 ps on one scan
+link at FF, 27 pins over the slew limit at SS (23 at TT, 25 at FF), and 9 clock
+pins and 40 port registers over the clock limits, each a row of `signoff/pending`.
+The final netlist keeps its function, power (179.8 mW) and static drop (1.41% and
+1.29%) are measured with the workload, and routing, DRC and LVS are clean. Runs
+signoff-11 and signoff-12 added the `eco_vt` stage and took setup to -35.8 ps on
+35 endpoints, with everything else unchanged (runs/signoff_11.rst).
 
-signoff-10 is the first flow run in which the timing ECO ran to its end: one round
-of slew, setup and hold repair on the routed database's extraction, then a global
-route of the 3,958 touched nets and a detailed routing of every signal net along
-the kept guides (11,707 s, 0 violations, peak 40.8 GB). Against signoff-9, the same
-database without the ECO, setup went from -107.3 to -67.0 ps, hold at FF from
--65.7 ps on 649 endpoints to -0.134 ps on one, and slew misses at SS from 69 to 27
-pins. The ECO reached -35.4 ps setup on its own extraction before the routing; the
-new routes cost 31.6 ps of it, and its second setup call had already given back
-10.6 ps (runs/signoff_10.rst).
+### Toward release 1.1
 
-After release 1.0 the flow gained a stage, `eco_vt`, between the ECO and final. It
-swaps Vt flavours only: the L and SL layouts share every pin shape, so no wire
-changes. Run signoff-11 (commit 6f08975, one call of Vt swaps) gave setup -47.7 ps
-on 39 endpoints at sign-off. Everything else was as in signoff-10, and the verdict
-was SIGNOFF OPEN. Commit 127182f judges each call on the extraction read again. Its
-run, signoff-12, gave setup -35.8 ps on 35 endpoints at sign-off, with everything
-else as in signoff-10, and the verdict was SIGNOFF OPEN (runs/signoff_11.rst). These
-runs are not releases, and the table above stays on signoff-10.
+Release 1.1 must pass sign-off from a build in an empty folder within one working
+session; a build took about 8.5 hours, most of it in detailed routing (12,056 s in
+signoff-9) and in the ECO's second full routing (11,707 s in signoff-10). The flow
+and the RTL were changed at the causes that the earlier runs showed, each a case of
+the design review (doc/design_review.rst, G9 and F1 to F5):
+
+- Each bank keeps its own lane half and macro selects (G9). Synthesis had merged
+  them with the selection's `ld_conn[0]`, which then drove 513 loads across the
+  die and set the worst path of signoff-8 to signoff-12 (runs/select_copies.rst).
+- Hold repair takes the kit's hold buffers (HB4xp67), which the bar on weak cells
+  had kept out (F1): 6,123 hold buffers after the tree instead of 15,457 on
+  signoff-12's netlist (runs/hold_buffers.rst).
+- The scan chains are ordered leaf by leaf after the tree (F2), so 11,620 of 13,244
+  links join registers on one leaf, against 5,602 (runs/scan_order.rst). Scan
+  links are repaired to 15 ps of hold, the margin that routing took on 95% of the
+  links across leaves.
+- The global-route estimate uses layer RC fitted to the extraction, and global
+  route repairs setup to 20 ps, hold to 5 ps, and slew again at its end, with a 25%
+  margin (F3; runs/route_estimate.rst, runs/route_slew.rst). The stage stops on any
+  slew or capacitance miss left on its estimate.
+- The flow builds its own clock tree (F4): a trunk and H-tree from the port, 16-sink
+  leaves, and a copy of the clock gate on every gated leaf (runs/clock_tree_h.rst).
+- The Vt ECO runs on the routed database ahead of the timing ECO, which now passes
+  the database on at once when nothing misses, and whose setup calls are judged on
+  the extraction (F5). The Vt ECO can move L cells to R for hold, with R cells
+  barred from synthesis and every repair (runs/vt_hold_r.rst).
+- Each stage's time and peak memory go to `build/logs/stages.log`, and detailed
+  routing keeps its markers after every pass for `make route-markers`.
+
+Run signoff-13 is the first build with these changes, from an empty build folder;
+runs/signoff_13.rst records how far it got and its figures.
+
+### Changes up to release 1.0
 
 The RTL changed after the freeze in one batch, each change entered in the design
 review with the report that called for it (doc/design_review.rst, cases G2 to G8
@@ -151,69 +167,68 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   touched nets stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2,
   eco-4); routing every net finished without a violation in eco-3.
 
-Known misses and weaknesses:
+### Known misses and weaknesses
 
+- None of the changes toward release 1.1 has yet been through detailed routing and
+  sign-off together; runs/signoff_13.rst says how far signoff-13 got. The own
+  clock tree's gate copies are covered only by the gate-level bench and the scan
+  shift simulation of a final netlist, which no run has yet made.
 - Hold at FF misses by 0.134 ps on one scan link in signoff-10
   (`u_intake.entry[0].desc[17]` to `u_intake.entry[2].desc[17]/SI`, capture
-  clocked 76 ps after launch); it meets at TT and SS. Hold is repaired after the
-  tree on estimated clock wires and not at global route (-71.1 ps there in
-  signoff-9), so the ECO repairs 1,533 endpoints on the extraction with a 5 ps
-  margin (862 buffers), and the new routes took all of that margin on this link.
-  Repairing hold at global route would leave the ECO less to do: on signoff-9's
-  global routes one call took hold from -67.1 to -34.6 ps with 244 buffers in
-  1,780 s (study gr-h1, runs/signoff_9.rst); it is not in the flow.
+  clocked 76 ps after launch); it meets at TT and SS. The chains are now ordered by
+  leaf, hold is repaired again on the global routes, and the Vt ECO can swap L
+  cells to R, which on signoff-12's ECO database took hold from -0.2 to +2.5 ps
+  (study vt-5). R cells have not yet been streamed into a GDS, so DRC and LVS of R
+  beside L and SL are not yet seen.
 - The ECO routes every signal net again, since routing only the nets that it
   touched stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2 and
   eco-4, 783 s to 2,104 s in), at pins of flops that the ECO did not change. The
   full routing makes the ECO about as long as detailed routing itself (11,707 s in
   signoff-10 against 12,056 s for detailed routing in signoff-9) and peaked at
-  40.8 GB of 47 GB, so nothing large can run beside it, and a second round, which
-  the last hold endpoint and the slew pins would need, costs as much again.
-- The ECO's second setup call (Vt swaps, sizing and pin swaps) ended worse than it
-  started, -24.8 to -35.4 ps on the ECO's extraction in signoff-10, and its result
-  was kept; the stage does not compare the two calls.
+  40.8 GB of 47 GB. Studies eco-inc-1 to eco-inc-7 did not reach the error within
+  20 GB, and found that the router's first pass over a routed block costs about as
+  much as a full reroute's whatever is cleared, so only the later passes could be
+  saved (runs/eco_incremental.rst). The cause of DRT-1231 is not found. The flow
+  therefore aims to leave the ECO nothing to do: the Vt ECO runs first and the
+  timing ECO passes the database on when nothing misses.
 - The `eco_vt` stage stops when a cell changes layout or a net its pins;
   `make test-eco-vt` sees both checks refuse a resized buffer and a moved pin
-  (`tests/cases/eco_vt_*.tcl`) on the ECO's database. Its hold step can only
-  move SL cells to L, since the flow's libraries are L and SL, and found none on
-  the 20 hold paths under 3 ps of signoff-10's database (study vt-3).
-- Setup's worst path in signoff-8, signoff-9 and signoff-10 is inside the
-  selection: the connection index `u_pipe.u_select.ld_conn[0]` fanned out through
-  five buffer stages and a long wire (`wire6396`, 105 ps) to the record
-  multiplexers (`lg_record`), with a capture clock 52 ps earlier than the launch
-  clock at SS. It lost about 68 ps from the global route's estimate (-38.9 ps) to
-  the routed extraction (-107.3 ps) in signoff-9, and 31.6 ps from the ECO's
-  repaired figure (-35.4 ps) to the ECO's new routes (-67.0 ps) in signoff-10.
-  The global routes carry 1.6 to 2.9 times fewer cuts than the detailed routes, so
-  `flow/layer_rc.tcl` raises the estimate's M3, M4, M6 and M7 values to the
-  extraction's. On signoff-12's global routes this took the mean slack error of
-  the extraction's worst 200 endpoints from -45.8 to -10.9 ps, but this tree still
-  reads -42.0 ps against -107.3 ps (study rc-1, runs/route_estimate.rst).
-  The register was the banks' lane half select as well, since synthesis had merged
-  the nine equal registers. Each bank now keeps its own half and macro selects
-  (design review G9, study sel-2), which at placement takes the record endpoints
-  from +151.1 to +441.4 ps with ideal clocks. No layout run has measured it after
-  the clock tree.
+  (`tests/cases/eco_vt_*.tcl`).
+- Setup's worst path in signoff-8 to signoff-12 is inside the selection: the
+  connection index `u_pipe.u_select.ld_conn[0]` fanned out through five buffer
+  stages and a long wire (`wire6396`, 105 ps) to the record multiplexers
+  (`lg_record`), with a capture clock 52 ps earlier than the launch clock at SS.
+  Synthesis had merged the banks' own lane selects into it (G9); each bank now keeps
+  them, which at placement takes the record endpoints from +151.1 to +441.4 ps with
+  ideal clocks (study sel-2). The global routes carry 1.6 to 2.9 times fewer cuts
+  than the detailed routes; with the fitted layer RC the mean slack error of the
+  extraction's worst 200 endpoints fell from -45.8 to -10.9 ps on signoff-12's
+  global routes (study rc-1).
 - Judging registers behind inputs on their early arrival delayed 741 port registers
   in signoff-8 and 850 in signoff-9, and raised the through-bus port-path hold
   buffers from 3,628 (signoff-6) to 4,615 and 4,801.
 - Slew misses: 27 pins at SS in signoff-10 (69 in signoff-9 without the ECO, 30 in
   signoff-8). The worst (479.9 ps) are AND3 gates of bank 6's write data at the end
   of a BUFx16f wire repeater's net with 8 loads (`net6542`), which the ECO's slew
-  repair passed on its estimates before the new routes.
+  repair passed on its estimates before the new routes. The global route stage
+  already saw 62 of signoff-9's 70 routed misses on its own estimate, but repaired
+  slew only before its setup and hold repairs (study slew-1). It now repairs slew
+  again at its end with a 25% margin, and stops on any miss left; a pin with the
+  worst routed-to-estimate ratio and the worst leftover could still reach 324 ps.
 - The cell count is 77,454 after synthesis against the planned 50,000 (ceiling
   100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
   lookahead and mark logic, the 16-entry park queue, the registered copies that the
   setup cases added, and the 1,152 through-bus flops.
 - Hold repair after the tree put in 5,149 buffers in signoff-9, 11,931 in
-  signoff-8 and 14,522 in signoff-6, and the utilization reached 62% at global
-  route. Moving port registers to other leaves costs hold buffers on the paths into
-  them (run cts-4: 10 to 3,485 on the frozen RTL).
+  signoff-8 and 14,522 in signoff-6 (counted by the resizer; the database of
+  signoff-12 holds 15,457 hold buffers in all), and the utilization reached 62% at
+  global route. With the kit's hold buffers the tree stage left 6,123 on the same
+  netlist (study hb-1).
 - The input and output budgets of the through-bus allow a change at the mean clock
-  arrival, so hold repair puts about 3,600 buffers on its port paths whatever the
-  stations' place on the tree (3,512 in cts-3, 3,352 in cts-4, 3,628 in
-  signoff-6, 4,615 in signoff-8 and 4,801 in signoff-9 with the west station
-  delayed), which the flow keeps inside the station slabs.
+  arrival, so hold repair puts buffers on its port paths whatever the stations'
+  place on the tree (3,512 in cts-3 to 4,801 in signoff-9 with BUFx2; 1,592 in
+  study hb-1 and 1,487 in run cts-13a with HB4xp67), which the flow keeps inside
+  the station slabs.
 - Both Murphi models pass `make model` and `formal/run.sh --strict`, the
   plane-protocol model only after the cuts that doc/models.rst lists. The reference
   model has no feedback queue timing, so the wait rule of G4 and the intake skip
