@@ -388,6 +388,14 @@ Records.
      - not run
      - not run; 27 slew misses
      - unchanged
+   * - signoff-13
+     - make gds of bc292c9 on a clean checkout into an empty build folder (every change toward release 1.1 but the last slew repair, R cells and the new stage order); detailed routing running at the time of this record
+     - -34.8 (global routes, SS)
+     - -345
+     - -33.8 (global routes); 5,328 hold buffers
+     - 0 (global route)
+     - not yet
+     - 23,843 (61%)
 
 Records
 -------
@@ -416,3 +424,4 @@ Records
 * ``clock_tree_h.rst``: the tree's structure and the flow's own H-tree with a gate copy per gated leaf (h_tree).
 * ``hold_buffers.rst``: the kit's hold buffers in hold repair (hb-1, cts-13a).
 * ``vt_hold_r.rst``: hold swaps to RVT in the Vt ECO (vt-5).
+* ``signoff_13.rst``: the first build with the changes toward release 1.1, from an empty folder, stage by stage (signoff-13).

@@ -1,0 +1,92 @@
+The changes toward release 1.1 in one build (signoff-13)
+========================================================
+
+signoff-13 is ``make gds`` of commit bc292c9 on a clean checkout into an empty build
+folder, 8 threads and 14 for detailed routing. Synthesis to scan stitching ran in
+that folder under e1f8f04, and the tree stage once under 67d8d73 (run cts-13a,
+runs/hold_buffers.rst); bc292c9 left the inputs of synthesis to stitching
+unchanged, so make kept them, and ran the tree stage again. The build holds every
+change of the README's "Toward release 1.1" but three that came after it: the last
+slew repair of the global route stage with its stop on electrical misses (study
+slew-1), the R cells for the Vt ECO's hold swaps (study vt-5), and the reordered Vt
+and timing ECO stages, which it has with the stage order of bc292c9.
+
+Stages
+------
+
+Times and peak memory are those of ``build/logs/stages.log``. Slack is from the
+flow's own reports, with both corners loaded: setup at SS, hold as the worst of SS
+and FF, on placement estimates at the tree and on global-route estimates (fitted
+layer RC) at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak (MB)
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - synth
+     - 334
+     - 761
+     - not timed
+     - not timed
+     - 77,537 cells, 13,275 flops, 14.6% SLVT (the bank select copies of G9)
+   * - floorplan, global_place, place, stitch
+     - 41, 135, 114, 94
+     - 644, 752, 961, 1,025
+     - as placement
+     - not timed
+     - 16 chains by location
+   * - cts
+     - 808
+     - 1,870
+     - -28.2 / -311.2
+     - +14.2
+     - own tree: 64 taps, 1,550 leaves, 757 gate copies (10 on ahb_clk); 11,569 of
+       13,259 scan links on one leaf; 3,740 HB4xp67 hold buffers; 92,770
+       instances, 59%
+   * - global_route
+     - 5,868
+     - 3,655
+     - -34.8 / -345.3
+     - -33.8
+     - -356.4 ps before repair; 3,106 buffers on 1,355 nets for slew; setup
+       repair to -9.4 ps; hold repair from -91.8 to -33.3 ps (+0.7% area); 5,328
+       hold buffers, 97,526 instances, 61%; no overflow
+   * - detail_route
+     - running
+     - running
+     - not timed
+     - not timed
+     - markers of every pass in ``reports/``
+
+What the stages show
+--------------------
+
+The tree stage left 3,740 hold buffers against 15,457 in signoff-12, and setup at
+-28.2 ps against -22.4 ps. The global route stage took 5,868 s against 3,035 s
+in signoff-9. Its first slew repair ran 36 minutes on one thread, since the fitted
+layer RC found 1,405 slew misses where signoff-12's estimate found 973, and its
+hold repair took about 30 minutes for 1,600 endpoints. The stage's time is as long
+as the whole budget of the flow allows for global and detailed routing together,
+so the repairs must move earlier or run on fewer nets.
+
+The hold repair on the global routes stopped at -33.3 ps on
+``u_plane[3].u_dispatch.pending[1]``, a register behind ``plane3_ready``, whose
+setup path leaves no room for delay. Read alone at FF on the same database, the
+path misses by 3.8 ps: the port budget's reference register
+(``u_pipe.u_select.g_debit[6]``) is clocked at 247 ps and ``pending[1]`` at
+363 ps, behind a port delay buffer. On the global routes the H-tree's branch
+wires read 30 to 75 ps each at FF (``clkbuf_trunk_core_clk_h_1_2_wire1`` 74.5 ps
+into 7.5 fF), so the two halves of the tree arrive apart, where the tree stage's
+estimate had them close. Setup after the hold repair fell back from -9.4 ps to
+-34.8 ps.
+
+Not run
+-------
+
+Detailed routing was still running when this record was written; the Vt ECO, the
+timing ECO, final, GDS, the sign-off and the own checks of this build have not run.
