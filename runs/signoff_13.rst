@@ -85,6 +85,16 @@ into 7.5 fF), so the two halves of the tree arrive apart, where the tree stage's
 estimate had them close. Setup after the hold repair fell back from -9.4 ps to
 -34.8 ps.
 
+``scripts/reports/clock_tree.sh`` on the global route's database (each corner in a
+session of its own, global-route estimates) reads the register arrivals of
+``core_clk`` at 351.3 to 511.6 ps at SS, mean 417.2 ps, and 224.5 to 361.6 ps at
+FF, mean 276.1 ps; ``report_clock_skew`` gives 220.8 ps of setup skew. The tree
+stage's estimate of the same tree (clock wires at M5's RC) had the mean at about
+343 ps in study h_tree. On the global routes the own tree is thus no earlier than
+the stock tree was at sign-off in signoff-10 (mean 374.3 ps at SS), and its spread
+is as wide. The trunk's taps each drive four branches of up to 40 um as one net,
+whose wire delay the tree stage underestimated.
+
 Not run
 -------
 
