@@ -85,15 +85,32 @@ into 7.5 fF), so the two halves of the tree arrive apart, where the tree stage's
 estimate had them close. Setup after the hold repair fell back from -9.4 ps to
 -34.8 ps.
 
-``scripts/reports/clock_tree.sh`` on the global route's database (each corner in a
-session of its own, global-route estimates) reads the register arrivals of
-``core_clk`` at 351.3 to 511.6 ps at SS, mean 417.2 ps, and 224.5 to 361.6 ps at
-FF, mean 276.1 ps; ``report_clock_skew`` gives 220.8 ps of setup skew. The tree
-stage's estimate of the same tree (clock wires at M5's RC) had the mean at about
-343 ps in study h_tree. On the global routes the own tree is thus no earlier than
-the stock tree was at sign-off in signoff-10 (mean 374.3 ps at SS), and its spread
-is as wide. The trunk's taps each drive four branches of up to 40 um as one net,
-whose wire delay the tree stage underestimated.
+``scripts/reports/clock_tree.sh`` on each global route's database (each corner in
+a session of its own, global-route estimates with the platform's RC) compares the
+own tree with signoff-12's stock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk registers, global routes
+     - signoff-12, stock tree
+     - signoff-13, own tree
+   * - SS: min, mean, max (ps)
+     - 338.2, 423.4, 532.2
+     - 351.3, 417.2, 511.6
+   * - FF: min, mean, max (ps)
+     - 209.4, 263.2, 351.2
+     - 224.5, 276.1, 361.6
+   * - setup skew, ``report_clock_skew`` (ps)
+     - 289.2
+     - 220.8
+
+The own tree is narrower, but on the global routes it is not earlier, while the tree
+stage had estimated its mean at about 343 ps (study h_tree). The trunk's taps each
+drive four branches of up to 40 um as one net, whose wire delay the tree stage's
+estimate (clock wires at M5's RC) understates. In signoff-10 the stock tree's mean
+read 374.3 ps at sign-off, against 423.4 ps on these estimates, so both trees read
+later on the global routes than on the extraction.
 
 Not run
 -------
