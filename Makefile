@@ -184,8 +184,9 @@ reports:
 	done
 	scripts/reports/clock_tree.sh $(REPORT_DB) $(REPORT_SPEF)
 
-# where the detailed router's markers fell, pass by pass, on the database it routed
-MARKER_FILES ?= $(sort $(wildcard $(REPORT_DIR)/detail_route_drc*.rpt))
+# where the detailed router's markers fell, pass by pass (the router names each pass's report
+# detail_route_drc.rpt-N.rpt), on the database it routed
+MARKER_FILES ?= $(shell ls -v $(REPORT_DIR)/detail_route_drc.rpt-*.rpt 2>/dev/null) $(wildcard $(REPORT_DIR)/detail_route_drc.rpt)
 route-markers:
 	REPORT_DB=$(BUILD_DIR)/global_route.odb MARKER_FILES="$(MARKER_FILES)" $(REPORT_OPENROAD) scripts/reports/route_markers.tcl
 

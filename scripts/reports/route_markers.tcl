@@ -94,7 +94,7 @@ foreach path $marker_files {
   while {[gets $stream line] >= 0} {
     incr line_number
     if {[regexp {^\s*$} $line] || [regexp {^\s*(violation type|srcs|comment):} $line]} continue
-    if {![regexp {^\s*bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    if {![regexp {^\s*bbox = \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) - \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
       close $stream
       fail "$path line $line_number is not a marker line: $line"
     }
