@@ -192,6 +192,7 @@ route-markers:
 
 # the marker report must stop on a line that it cannot read
 test-route-markers:
+	@mkdir -p $(BUILD_DIR)/cases
 	@if REPORT_DIR=$(BUILD_DIR)/cases REPORT_DB=$(BUILD_DIR)/global_route.odb MARKER_FILES=tests/cases/route_markers_unparsed.rpt \
 	  $(REPORT_OPENROAD) scripts/reports/route_markers.tcl > $(BUILD_DIR)/cases/route_markers.log 2>&1; then echo "test-route-markers: the report passed"; exit 1; fi
 	@grep "line 10 is not a marker line" $(BUILD_DIR)/cases/route_markers.log || { echo "test-route-markers: failed for another reason"; exit 1; }
