@@ -2,7 +2,10 @@ set report_name route_markers
 source [file join [file dirname [info script]] common.tcl]
 
 set block [load_database [need_env REPORT_DB]]
-set marker_files [need_env MARKER_FILES]
+set marker_files [string trim [need_env MARKER_FILES]]
+if {[llength $marker_files] == 0} {
+  fail "no marker report given"
+}
 # a marker this close to a macro's edge (um) counts as beside the macro
 set macro_band [env_or MARKER_MACRO_BAND 3.0]
 # a marker with this many hold buffers within the radius (um) counts as in a hold-buffer cluster
@@ -86,7 +89,10 @@ proc marker_class {x y} {
 set classes {station "beside macro" "over macro" "hold cluster" logic}
 set rows [list [concat [list report layer] $classes total]]
 foreach path $marker_files {
-  need_file $path "marker report"
+  # a pass that left no marker writes an empty report
+  if {![file isfile $path] || ![file readable $path]} {
+    fail "marker report $path is missing"
+  }
   set counts {}
   set layers {}
   set stream [open $path]
