@@ -389,12 +389,12 @@ Records.
      - not run; 27 slew misses
      - unchanged
    * - signoff-13
-     - make gds of bc292c9 on a clean checkout into an empty build folder (every change toward release 1.1 but the last slew repair, R cells and the new stage order); detailed routing running at the time of this record
-     - -34.8 (global routes, SS)
-     - -345
-     - -33.8 (global routes); 5,328 hold buffers
+     - make gds of bc292c9 on a clean checkout into an empty build folder (every change toward release 1.1 but the last slew repair and the R cells); detailed routing 3,441 s; the Vt ECO stopped on a fault that 489e2f3 fixes
+     - -37.7 (routed extraction, SS; -34.8 at global route)
+     - not recorded
+     - -7.1 (routed extraction); 5,328 hold buffers
      - 0 (global route)
-     - not yet
+     - 0 (router); 67 slew misses on the extraction
      - 23,843 (61%)
 
 Records

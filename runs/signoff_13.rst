@@ -57,11 +57,19 @@ layer RC) at global route.
        repair to -9.4 ps; hold repair from -91.8 to -33.3 ps (+0.7% area); 5,328
        hold buffers, 97,526 instances, 61%; no overflow
    * - detail_route
-     - running
-     - running
+     - 3,441
+     - 20,170
      - not timed
      - not timed
-     - markers of every pass in ``reports/``
+     - 14 threads; 43,143 markers after the first pass (16 min), 8,221, 6,614,
+       178, 9, 2, 2 and 0 after the next; 1,192,849 um of wire, 1,327,395 vias
+   * - eco_vt
+     - failed
+     - 
+     - -37.7 (extraction)
+     - -7.1 (extraction)
+     - 67 slew misses on the extraction; stopped in the hold step on a path from a
+       port (see below)
 
 What the stages show
 --------------------
@@ -112,8 +120,70 @@ estimate (clock wires at M5's RC) understates. In signoff-10 the stock tree's me
 read 374.3 ps at sign-off, against 423.4 ps on these estimates, so both trees read
 later on the global routes than on the extraction.
 
+Detailed routing
+----------------
+
+Detailed routing took 3,441 s and peaked at 20.2 GB, against 12,056 s and 40.0 GB
+in signoff-9 on 105,005 instances; its first pass took 16 minutes against 45. The
+routed block has 97,526 instances. ``make route-markers`` sorts the markers that
+each pass left (the router writes no report of its first pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Station slabs
+     - Beside a macro
+     - Over a macro
+     - Hold-buffer clusters
+     - Other logic
+     - All
+   * - 1
+     - 25
+     - 531
+     - 50
+     - 1,112
+     - 6,503
+     - 8,221
+   * - 2
+     - 1
+     - 276
+     - 18
+     - 849
+     - 5,470
+     - 6,614
+   * - 3
+     - 1
+     - 4
+     - 0
+     - 31
+     - 142
+     - 178
+
+After pass 1, 77% of the markers lie on M2 and M3 (3,968 and 2,371 of 8,221), 79%
+in the logic away from the macros and the stations, and 14% in clusters of hold
+buffers (4 or more within 3 um), which cover far less of the die.
+The stations, whose port-path hold buffers had overflowed global routing in
+signoff-1, hold almost none.
+
+Global route against the routed extraction
+------------------------------------------
+
+The Vt ECO's extraction of the routed block read setup at -37.7 ps, against
+-34.8 ps at the end of the global route stage on the same netlist: the fitted layer
+RC brought the two within 3 ps, where signoff-9 had them 68 ps apart (-38.9 and
+-107.3 ps). Hold read -7.1 ps and the extraction had 67 slew misses, which the
+global route stage's last slew repair (study slew-1) was not yet in this build to
+catch.
+
+The Vt ECO stage of bc292c9 stopped in its hold step (``invalid command name
+"NULL"``) on a hold path that starts at a port, the fault that study vt-5 found
+and that 489e2f3 fixes. Its setup call had taken setup to -25.8 ps but hold to
+-27.8 ps, so it undid its 48 swaps. The build went on from the Vt ECO with the
+stage's file as fixed in 489e2f3 and the rest of bc292c9 unchanged.
+
 Not run
 -------
 
-Detailed routing was still running when this record was written; the Vt ECO, the
-timing ECO, final, GDS, the sign-off and the own checks of this build have not run.
+The Vt ECO, the timing ECO, final, GDS, the sign-off and the own checks of this
+build were still to run when this record was written.
