@@ -6,7 +6,7 @@ design work, by working concrete cases through it. Each fault below was shown wi
 a failing case, and the plan was fixed. A second reading of the plan and the
 requirements added the cases P1 to P6. The protocol models found M1 to M4, and the
 checks and runs of the netlist and layout found G1 to G9 (G4 in the sign-off's
-reseeded workload). The last column names the test or run that
+reseeded workload), and the runs of the full-size flow F1 to F5. The last column names the test or run that
 covers each fault. A test that has not yet run, or does not yet pass, says so.
 
 Findings of the first review
@@ -415,7 +415,10 @@ flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
        weak cells had kept out. An HB4xp67 gives about 2.6 times a BUFx2's delay
        at FF for 1.4 times its area.
      - study hb-1: 6,123 hold buffers after the tree stage, 95,671 instances, 60%
-       utilization (61% before); run cts-13a with the scan order below: 4,659
+       utilization (61% before); run cts-13a with the scan order below: 4,659;
+       run signoff-13 with every fix: 5,328 after global route, 97,526 instances,
+       detailed routing in 3,441 s with 8,221 markers after its second pass (14%
+       in hold-buffer clusters)
    * - F2
      - serious
      - The scan chains were stitched by location before the tree, so 7,642 of
@@ -441,7 +444,8 @@ flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
        covers 90% of the worst 200 endpoints' remaining error. Hold is repaired
        again on the global routes, to 5 ps.
      - study rc-1: mean error of the worst 200 endpoints -10.9 ps (-45.8 ps
-       before); the fanout net of G9 kept its error, and G9 removes that net
+       before); run signoff-13: setup -34.8 ps at global route and -37.7 ps on the
+       routed extraction of the same netlist
    * - F4
      - serious
      - Clock gates whose registers spread over the die each drove a deep tree of

@@ -98,8 +98,13 @@ the design review (doc/design_review.rst, G9 and F1 to F5):
 - Each stage's time and peak memory go to `build/logs/stages.log`, and detailed
   routing keeps its markers after every pass for `make route-markers`.
 
-Run signoff-13 is the first build with these changes, from an empty build folder;
-runs/signoff_13.rst records how far it got and its figures.
+Run signoff-13 is the first build with these changes (but the last slew repair and
+the R cells), from an empty build folder (runs/signoff_13.rst). Synthesis to
+detailed routing took 10,835 s, of which detailed routing took 3,441 s at a peak of
+20.2 GB (12,056 s and 40.0 GB in signoff-9) and global route 5,868 s (3,035 s), whose
+slew and hold repairs now take most of it. The routed extraction read setup at
+-37.7 ps against -34.8 ps at global route on the same netlist (68 ps apart in
+signoff-9), hold at -7.1 ps and 67 slew misses.
 
 ### Changes up to release 1.0
 
