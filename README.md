@@ -104,7 +104,18 @@ detailed routing took 10,835 s, of which detailed routing took 3,441 s at a peak
 20.2 GB (12,056 s and 40.0 GB in signoff-9) and global route 5,868 s (3,035 s), whose
 slew and hold repairs now take most of it. The routed extraction read setup at
 -37.7 ps against -34.8 ps at global route on the same netlist (68 ps apart in
-signoff-9), hold at -7.1 ps and 67 slew misses.
+signoff-9), hold at -7.1 ps and 67 slew misses. The Vt ECO's setup swaps took setup
+to -25.8 ps but hold to -27.8 ps, so it undid them, and its hold step found no SL
+cell to slow; the timing ECO then had misses to repair.
+
+Open for release 1.1: no build has yet ended within 5 hours, and the global route
+stage (5,868 s) is now the longest; the own tree is no earlier than the stock tree
+on the global routes, since each of its taps drives four long branches as one net;
+hold at global route stops at -33.3 ps on `plane3_ready` into
+`u_plane[3].u_dispatch.pending[1]`, whose register is clocked 116 ps after the
+port budget's reference register at FF; the last slew repair and the R cells have
+not yet been through a build; and the ECO, when it must route, still routes every
+net, since the cause of DRT-1231 is not found.
 
 ### Changes up to release 1.0
 
