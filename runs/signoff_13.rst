@@ -182,8 +182,29 @@ and that 489e2f3 fixes. Its setup call had taken setup to -25.8 ps but hold to
 -27.8 ps, so it undid its 48 swaps. The build went on from the Vt ECO with the
 stage's file as fixed in 489e2f3 and the rest of bc292c9 unchanged.
 
+The Vt and timing ECOs
+----------------------
+
+With the hold step fixed, the Vt ECO ran in 621 s (3.0 GB). Its setup call again
+gave setup -25.8 ps and hold -27.8 ps and was undone, and its hold step moved 14 SL
+cells to L, which left hold at -7.1 ps; the R cells that study vt-5 used are not in
+this build. The timing ECO then repaired on the extraction:
+
+.. code-block:: text
+
+   eco1: setup -37.7 ps, hold -7.1 ps, 67 slew and 0 capacitance misses
+   eco1: Vt swap call, setup -37.7 to -25.8 ps (-24.1 ps on its estimates), tns -786.5 to -223.7 ps, 47 cells
+   eco1: sizing call, setup -25.8 to -19.2 ps (-19.2 ps on its estimates), tns -223.7 to -57.9 ps, 14 cells
+   eco1: hold repair call 1, -27.8 to 5.0 ps
+   eco1: after repair, setup -19.2 ps, hold 5.0 ps, 26 slew and 0 capacitance misses
+   eco1: 155 new, resized or moved cells, 304 of 92418 nets to route again
+
+Both setup calls gained on the extraction and were kept. The repair touched only 304
+nets, but since routing only them is still open, the stage routes every signal net
+again, which costs about as much as the first detailed route.
+
 Not run
 -------
 
-The Vt ECO, the timing ECO, final, GDS, the sign-off and the own checks of this
+The timing ECO's routing, final, GDS, the sign-off and the own checks of this
 build were still to run when this record was written.
