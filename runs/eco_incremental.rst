@@ -231,7 +231,7 @@ Open
 ----
 
 * DRT-1231 was not reproduced, and its cause is not found. The pins whose access point
-  moved under the new cells (eco-inc-6) are a lead, not a proof. Clearing their abutting
+  moved under the new cells (eco-inc-6) are a clue, not a proof. Clearing their abutting
   runs (eco-inc-7) is untested beyond 10 minutes of the first pass. The touched-nets route
   on this block needs more than 14 GB on 4 threads and more than 19 GB on 6.
 * No fix for the touched-nets route, and no comparison with ``eco1_routed.odb``
