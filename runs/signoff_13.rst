@@ -64,8 +64,8 @@ layer RC) at global route.
      - 14 threads; 43,143 markers after the first pass (16 min), 8,221, 6,614,
        178, 9, 2, 2 and 0 after the next; 1,192,849 um of wire, 1,327,395 vias
    * - eco_vt
-     - failed
-     - 
+     - failed, then 621
+     - 3,045
      - -37.7 (extraction)
      - -7.1 (extraction)
      - 67 slew misses on the extraction; stopped in the hold step on a path from a
@@ -203,8 +203,18 @@ Both setup calls gained on the extraction and were kept. The repair touched only
 nets, but since routing only them is still open, the stage routes every signal net
 again, which costs about as much as the first detailed route.
 
+The routing of every signal net took the stage to 4,231 s in all (peak 19.3 GB),
+with 42,873 markers after its first pass and none after the eighth. The final stage
+(257 s) read setup at -34.7 ps (TNS -96.6 ps) on the new routes, so they took
+15.5 ps of the ECO's -19.2 ps, as signoff-10's took 31.6 ps. GDS took 33 s.
+
+.. figure:: signoff13_layout.png
+
+   The final DEF of signoff-13 drawn by ``scripts/layout_picture.py`` with its M7
+   wires in grey: tracker row (orange), bank row (red), through-bus stations (green).
+
 Not run
 -------
 
-The timing ECO's routing, final, GDS, the sign-off and the own checks of this
-build were still to run when this record was written.
+The sign-off and the own checks of this build were still running when this record
+was written.
