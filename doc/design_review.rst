@@ -432,7 +432,8 @@ flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
        across leaves.
      - study scan-1: 11,620 links on one leaf, 1,221 hold buffers after the tree
        stage (5,149 before); ``make scan-sim`` passes on its netlist;
-       ``make test-scan-order`` (fails on an open scan input)
+       ``make test-scan-order`` (fails on an open scan input); run signoff-13: hold
+       met at every corner at sign-off, +1.5 ps at FF
    * - F3
      - serious
      - Global route repaired setup with no margin on estimates that read the worst
@@ -457,8 +458,11 @@ flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
        a trunk to the middle of the sinks and an H-tree of 64 taps, leaves of 16
        sinks within 25 um, and a copy of its clock gate for every gated leaf.
      - study h_tree: mean arrival at SS 343.0 ps (393.1 ps before), setup skew
-       143.7 ps (273.0 ps), port registers within 55.5 ps at every corner on the
-       tree's estimates; not yet routed
+       143.7 ps (273.0 ps) on the tree's estimates; run signoff-13 at sign-off:
+       every register clock pin under 60 ps at TT (48.7 ps), the gate-level bench
+       passes with the gate copies, but 79 port registers at SS (16 at TT, 15 at
+       FF) are more than 55.5 ps from the mean, the worst 81.3 ps behind a port
+       delay buffer (open)
    * - F5
      - serious
      - The routed ECO took 11,707 s (signoff-10), because routing only its own

@@ -389,13 +389,13 @@ Records.
      - not run; 27 slew misses
      - unchanged
    * - signoff-13
-     - make gds of bc292c9 on a clean checkout into an empty build folder (every change toward release 1.1 but the last slew repair and the R cells); detailed routing 3,441 s; the Vt ECO stopped on a fault that 489e2f3 fixes
-     - -37.7 (routed extraction, SS; -34.8 at global route)
-     - not recorded
-     - -7.1 (routed extraction); 5,328 hold buffers
-     - 0 (global route)
-     - 0 (router); 67 slew misses on the extraction
-     - 23,843 (61%)
+     - make gds and make signoff of bc292c9 on a clean checkout into an empty build folder (every change toward release 1.1 but the last slew repair and the R cells; the Vt ECO's hold-step fix of 489e2f3 taken in after its first attempt stopped); 15,977 s to the GDS; SIGNOFF FAIL on the record check, slack, clocks and electrical open
+     - -34.7 (sign-off, SS, 12 endpoints)
+     - -141
+     - +1.5 (sign-off, FF); met at every corner
+     - 0
+     - no judged sign-off DRC marker; 23 slew misses at each corner
+     - 61.1%
 
 Records
 -------

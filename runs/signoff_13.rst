@@ -1,8 +1,8 @@
 The changes toward release 1.1 in one build (signoff-13)
 ========================================================
 
-signoff-13 is ``make gds`` of commit bc292c9 on a clean checkout into an empty build
-folder, 8 threads and 14 for detailed routing. Synthesis to scan stitching ran in
+signoff-13 is ``make gds`` and then ``make signoff`` of commit bc292c9 on a clean
+checkout into an empty build folder, 8 threads and 14 for detailed routing. Synthesis to scan stitching ran in
 that folder under e1f8f04, and the tree stage once under 67d8d73 (run cts-13a,
 runs/hold_buffers.rst); bc292c9 left the inputs of synthesis to stitching
 unchanged, so make kept them, and ran the tree stage again. The build holds every
@@ -70,6 +70,18 @@ layer RC) at global route.
      - -7.1 (extraction)
      - 67 slew misses on the extraction; stopped in the hold step on a path from a
        port (see below)
+   * - eco
+     - 4,231
+     - 19,277
+     - -19.2 (ECO's extraction)
+     - +5.0 (ECO's extraction)
+     - 155 cells changed, 304 nets touched, every signal net routed again
+   * - final, gds
+     - 257, 33
+     - 2,525, 965
+     - -34.7 / -96.6
+     - not read
+     - 
 
 What the stages show
 --------------------
@@ -213,8 +225,62 @@ with 42,873 markers after its first pass and none after the eighth. The final st
    The final DEF of signoff-13 drawn by ``scripts/layout_picture.py`` with its M7
    wires in grey: tracker row (orange), bank row (red), through-bus stations (green).
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="-j 12"`` then ran the whole sign-off on the final
+database in 2,598 s. Its verdict is **SIGNOFF FAIL**: 25 checks pass, slack,
+clocks and electrical are open on the rows of ``signoff/pending`` (which name
+signoff-10's figures), and the record check fails, since this run did not record
+its figures and ``runs/signoff.csv`` holds signoff-10's (setup -0.0670 ns recorded
+against -0.0347 ns, and four more figures). Make stopped after the failed command,
+and ``make own-checks`` was started by hand after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-10 (release 1.0)
+     - signoff-13
+   * - setup at SS
+     - -67.0 ps on 61 endpoints
+     - -34.7 ps on 12 of 30,316 endpoints (0.141 ns in all), ``u_joint`` to
+       ``u_pipe.u_select.ring_free[53]``; met at TT (+104.7 ps) and FF
+   * - hold
+     - -0.134 ps at FF on one scan link
+     - met at every corner: +21.8 ps at SS, +11.8 ps at TT, +1.5 ps at FF
+   * - slew over 320 ps
+     - 27 pins at SS, 23 at TT, 25 at FF
+     - 23 pins at each corner, worst 439.6 ps at SS on ``u_thru_east.q[418]/D``
+   * - port registers beyond 55.5 ps of the mean arrival
+     - 40 at SS (62.7 ps), none at TT and FF
+     - 79 at SS (81.3 ps), 16 at TT, 15 at FF, worst
+       ``u_plane[3].u_dispatch.pending[0]``, behind a port delay buffer
+   * - register clock pin slew at TT
+     - 9 pins up to 98.2 ps
+     - met, 48.7 ps at worst
+   * - gatesim, equiv, rtl, lvs, drc, routing
+     - pass
+     - pass (24 of 24 gate-level runs, with the gate copies of the own tree)
+   * - power, drop, utilization
+     - 179.8 mW, 1.41%, 62.5%
+     - 181.4 mW, 1.58%, 61.1%
+
+The flow's setup at the final stage (-34.7 ps) equals sign-off's. Hold is met at
+every corner for the first time, with the chains ordered by leaf and hold repaired
+on the global routes and by the ECO; its 1.5 ps at FF is little margin. The own
+tree brought every register clock pin under 60 ps of slew at TT, but the port
+registers that the tree stage hangs behind delay buffers now arrive too late: the
+worst is 81.3 ps after the mean at SS. The slew misses are those that the last slew
+repair of the global route stage (study slew-1), which this build lacks, is meant
+to catch.
+
+From an empty folder to the GDS the build took 15,977 s (4.4 hours, the failed
+first Vt ECO attempt left out), and the sign-off 2,598 s more, 5.2 hours in all
+before the own checks.
+
 Not run
 -------
 
-The sign-off and the own checks of this build were still running when this record
-was written.
+The own checks of this build were still running when this record was written, and
+the hand-off views were not made.

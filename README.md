@@ -108,7 +108,19 @@ signoff-9), hold at -7.1 ps and 67 slew misses. The Vt ECO's setup swaps took se
 to -25.8 ps but hold to -27.8 ps, so it undid them, and its hold step found no SL
 cell to slow; the timing ECO then had misses to repair.
 
-Open for release 1.1: no build has yet ended within 5 hours, and the global route
+signoff-13 then ran the timing ECO (4,231 s, every net routed again for 304
+touched nets), final and GDS, 15,977 s from the empty folder to the GDS, and the
+whole sign-off in 2,598 s more. Its verdict is SIGNOFF FAIL: the record check fails
+because `runs/signoff.csv` holds release 1.0's figures, and slack, clocks and
+electrical are open. Setup is -34.7 ps on 12 endpoints at SS, the best of any run
+(met at TT and FF); hold is met at every corner for the first time (+1.5 ps at FF);
+23 pins miss the slew limit at each corner (439.6 ps worst); every register clock
+pin is under 60 ps at TT, but 79 port registers at SS (16 at TT, 15 at FF) are more
+than 55.5 ps from the mean arrival, the worst 81.3 ps behind a port delay buffer.
+Function, equivalence, LVS, DRC, routing, power (181.4 mW) and drop (1.58%) pass
+(runs/signoff_13.rst).
+
+Open for release 1.1: no build has yet ended within 5 hours with its sign-off, and the global route
 stage (5,868 s) is now the longest; the own tree is no earlier than the stock tree
 on the global routes, since each of its taps drives four long branches as one net;
 hold at global route stops at -33.3 ps on `plane3_ready` into
