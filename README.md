@@ -197,16 +197,17 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ### Known misses and weaknesses
 
-- None of the changes toward release 1.1 has yet been through detailed routing and
-  sign-off together; runs/signoff_13.rst says how far signoff-13 got. The own
-  clock tree's gate copies are covered only by the gate-level bench and the scan
-  shift simulation of a final netlist, which no run has yet made.
+- signoff-13 lacks two of the changes toward release 1.1, the last slew repair of
+  the global route stage and the R cells, and its Vt ECO onward ran with that
+  stage's file as fixed in 489e2f3 (runs/signoff_13.rst). The own clock tree's gate
+  copies pass the gate-level bench of its final netlist.
 - Hold at FF misses by 0.134 ps on one scan link in signoff-10
   (`u_intake.entry[0].desc[17]` to `u_intake.entry[2].desc[17]/SI`, capture
   clocked 76 ps after launch); it meets at TT and SS. The chains are now ordered by
   leaf, hold is repaired again on the global routes, and the Vt ECO can swap L
   cells to R, which on signoff-12's ECO database took hold from -0.2 to +2.5 ps
-  (study vt-5). R cells have not yet been streamed into a GDS, so DRC and LVS of R
+  (study vt-5). signoff-13, without the R cells, meets hold at every corner, with
+  +1.5 ps at FF. R cells have not yet been streamed into a GDS, so DRC and LVS of R
   beside L and SL are not yet seen.
 - The ECO routes every signal net again, since routing only the nets that it
   touched stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2 and
