@@ -282,5 +282,9 @@ before the own checks.
 Not run
 -------
 
-The own checks of this build were still running when this record was written, and
-the hand-off views were not made.
+``make own-checks`` then passed: the scan shift simulation through all 16 chains of
+the final netlist (the order by leaf, 13,275 flops), the four-state reset check,
+the reports (utilization 53.00% at the start and 61.13% in the final database;
+SLVT 14.6% of the synthesized netlist's cells and 7.9% of the final database's,
+against 25%) and the floorplan check on the stitched database. The hand-off views
+of this build were not made, and ``make pin-order`` was not run on it.
