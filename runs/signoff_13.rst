@@ -266,7 +266,11 @@ and ``make own-checks`` was started by hand after it.
      - 179.8 mW, 1.41%, 62.5%
      - 181.4 mW, 1.58%, 61.1%
 
-The flow's setup at the final stage (-34.7 ps) equals sign-off's. Hold is met at
+The own checks' clock report on the final database and its SPEF reads the
+``core_clk`` registers at 350.5 to 526.4 ps at SS (mean 422.4 ps), against a mean of
+374.3 ps for the stock tree in signoff-10: the own tree is narrower at its leaves
+but about 48 ps later, which the 5% derate charges to setup. The flow's setup at the
+final stage (-34.7 ps) equals sign-off's. Hold is met at
 every corner for the first time, with the chains ordered by leaf and hold repaired
 on the global routes and by the ECO; its 1.5 ps at FF is little margin. The own
 tree brought every register clock pin under 60 ps of slew at TT, but the port

@@ -122,7 +122,9 @@ Function, equivalence, LVS, DRC, routing, power (181.4 mW) and drop (1.58%) pass
 
 Open for release 1.1: no build has yet ended within 5 hours with its sign-off, and the global route
 stage (5,868 s) is now the longest; the own tree is no earlier than the stock tree
-on the global routes, since each of its taps drives four long branches as one net;
+on the global routes, since each of its taps drives four long branches as one net,
+and at sign-off its mean register arrival at SS is 422.4 ps against the stock
+tree's 374.3 ps in signoff-10;
 hold at global route stops at -33.3 ps on `plane3_ready` into
 `u_plane[3].u_dispatch.pending[1]`, whose register is clocked 116 ps after the
 port budget's reference register at FF; the last slew repair and the R cells have
