@@ -41,15 +41,46 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
   wire port_open = ~port_valid | take;
   wire port_fill = (held != 3'd0) | accept;
   wire [63:0] port_next = (held != 3'd0) ? head_word : word;
-  wire shift = port_open & (held != 3'd0);
-  wire to_back = accept & ~(port_open & (held == 3'd0));
+  // drain start can free several entries in one cycle (see free pulses below)
+  wire [3:0] dropped_back = drain_start ? {1'b0, fill} : 4'd0;
+
+  // next state for either value of take
+  // port_ready arrives late in the cycle (its input budget leaves under half the period), so the
+  // state after the port register is computed for both values of take and take selects between
+  // them last. Kept apart, synthesis cannot fold port_ready back into the counters' adders.
+  function [15:0] after;
+    input took;
+    reg opened;
+    reg shifted;
+    reg backed;
+    reg [3:0] owed_next;
+    reg released;
+    begin
+      opened = ~port_valid | took;
+      shifted = opened & (held != 3'd0);
+      backed = accept & ~(opened & (held == 3'd0));
+      owed_next = pending + dropped_back + {3'd0, took} + {3'd0, drop};
+      released = ~stale & (owed_next != 4'd0);
+      after[15] = opened ? port_fill : port_valid;
+      after[14:12] = shifted ? advance(head) : head;
+      after[11:9] = backed ? advance(write_index) : (drain_start ? head : tail);
+      after[8:6] = held - {2'd0, shifted} + {2'd0, backed};
+      after[5] = port_valid & ~took & (stale | restoring);
+      after[4:1] = owed_next - {3'd0, released};
+      after[0] = released;
+    end
+  endfunction
+
+  (* keep *) wire [15:0] after_idle = after(1'b0);
+  (* keep *) wire [15:0] after_take = after(1'b1);
+  wire [15:0] next = take ? after_take : after_idle;
 
   // port register
   always @(posedge clk) begin
     if (rst)
       port_valid <= 1'b0;
-    else if (port_open)
-      port_valid <= port_fill;
+    else
+      port_valid <= next[15];
   end
 
   always @(posedge clk) begin
@@ -87,13 +118,9 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
       tail <= 3'd0;
       fill <= 3'd0;
     end else begin
-      if (shift)
-        head <= advance(head);
-      if (to_back)
-        tail <= advance(write_index);
-      else if (drain_start)
-        tail <= head;
-      fill <= held - {2'd0, shift} + {2'd0, to_back};
+      head <= next[14:12];
+      tail <= next[11:9];
+      fill <= next[8:6];
     end
   end
 
@@ -106,24 +133,19 @@ module psb_dispatch #(parameter SKID_DEPTH = 4) (
     if (rst)
       stale <= 1'b0;
     else
-      stale <= port_valid & ~take & (stale | restoring);
+      stale <= next[5];
   end
 
   // free pulses
   // drain start can free several entries in one cycle. the surplus waits in a counter
   // and leaves one pulse a cycle, so the selection never loses a reservation.
-  wire [3:0] dropped_back = drain_start ? {1'b0, fill} : 4'd0;
-  wire [3:0] freed = dropped_back + {3'd0, take} + {3'd0, drop};
-  wire [3:0] owed = pending + freed;
-  wire release_one = ~stale & (owed != 4'd0);
-
   always @(posedge clk) begin
     if (rst) begin
       pending <= 4'd0;
       free <= 1'b0;
     end else begin
-      free <= release_one;
-      pending <= owed - {3'd0, release_one};
+      free <= next[0];
+      pending <= next[4:1];
     end
   end
 
