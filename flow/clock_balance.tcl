@@ -269,6 +269,12 @@ proc balance_port_registers {clock tolerance radius max_sinks} {
 # is hung with the others of its leaf on a short chain of tree buffers from that leaf. Each
 # buffer adds about one stage of the tree (step, in ps at the slow corner). A late register is
 # left as it is: no leaf of its gate is earlier within reach.
+# Registers are judged on their late arrival, as the port skew limit judges them, and a register
+# gets only as many buffers as keep it short of the mean (the count is rounded down). Input-side
+# registers were once judged on their early arrival, a tenth below the late one, so that the
+# plane*_ready paths into the dispatch counters met setup; that put them behind two or three
+# buffers, up to 81.3 ps after the mean at SS (run signoff-13). The dispatch now takes
+# port_ready through one multiplexer (design review, case G10), so those paths need no delay.
 proc delay_early_port_registers {clock tolerance step} {
   set block [ord::get_db_block]
   set timing [clock_pin_timing $clock]
@@ -278,25 +284,20 @@ proc delay_early_port_registers {clock tolerance step} {
   }
   set mean [expr {$sum / [dict size $timing]}]
 
-  # Early registers grouped by leaf and by the number of buffers that brings them nearest the
-  # mean. An input's budget counts from the mean late arrival and its register captures on the
-  # early one, which the SDC's derates put about a tenth below the late arrival: a register behind
-  # an input is judged on that early arrival (plane4_ready into the dispatch's pending[1], run
-  # signoff-6, missed setup by 43 ps so with its late arrival 17 ps before the mean).
-  lassign [port_register_sides] input_side output_side
-  set early_factor [expr {$::env(CLOCK_DERATE_EARLY) / $::env(CLOCK_DERATE_LATE)}]
+  # early registers grouped by leaf and by the number of buffers that brings them nearest the
+  # mean without passing it
   set groups {}
   set early 0
-  foreach name [lsort -unique [concat $input_side $output_side]] {
+  foreach name [port_registers] {
     set inst [$block findInst $name]
-    set factor [expr {$name in $input_side ? $early_factor : 1.0}]
     foreach iterm [$inst getITerms] {
       set key [clock_pin_key $iterm]
       if {![dict exists $timing $key]} continue
-      set error [expr {$factor * [lindex [dict get $timing $key] 0] - $mean}]
+      set error [expr {[lindex [dict get $timing $key] 0] - $mean}]
       if {$error >= -$tolerance} continue
       incr early
-      set stages [expr {min(3, max(1, round(-$error / $step)))}]
+      set stages [expr {min(3, int(floor(-$error / $step)))}]
+      if {$stages < 1} continue
       set net [$iterm getNet]
       set driver [net_driver $net]
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
@@ -379,4 +380,95 @@ proc split_wide_leaves {clock span} {
     incr split [split_leaf $net]
   }
   puts [format "clock: %d leaves of %s wider than %.0f um split" $split $clock $span]
+}
+
+# trunk taps at one arrival, on the global routes
+# The tree stage places the H-tree's nodes at the middle of their boxes and times its wires at
+# M5's RC, where its branches look alike. Their global routes differ: in run signoff-13 the
+# left half's branch nets detoured up to 109 um for a 31 um hop, and the registers below the
+# left taps arrived 70 to 90 ps after those of the right half at sign-off (own check of the
+# final SPEF: 419.7 and 440.6 ps against 366.0 and 350.7 ps). A tap whose registers arrive on
+# the global routes more than half a step before the target is fed through a short chain of
+# trunk buffers at its own place; the target is a high percentile of the taps' mean arrivals,
+# since a late tap cannot be made early.
+proc tap_sink_keys {tap timing} {
+  set keys {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set key [clock_pin_key $iterm]
+      if {[dict exists $timing $key]} {
+        lappend keys $key
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $keys
+}
+
+proc balance_trunk_taps {clock levels step percentile max_stages} {
+  set block [ord::get_db_block]
+  set timing [clock_pin_timing $clock]
+  set pattern "^clkbuf_trunk_${clock}_h(_\[0-9\]+)\{$levels\}\$"
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set keys [tap_sink_keys $inst $timing]
+      if {[llength $keys] == 0} continue
+      set sum 0.0
+      foreach key $keys {
+        set sum [expr {$sum + [lindex [dict get $timing $key] 0]}]
+      }
+      lappend taps [list $inst [expr {$sum / [llength $keys]}] [llength $keys]]
+    }
+  }
+  if {[llength $taps] == 0} {
+    error "clock: no trunk taps of $clock found"
+  }
+  set means [lsort -real [lmap tap $taps {lindex $tap 1}]]
+  set target [lindex $means [expr {min([llength $means] - 1, int($percentile / 100.0 * [llength $means]))}]]
+
+  set buffers 0
+  set delayed 0
+  foreach tap $taps {
+    lassign $tap inst mean count
+    set stages [expr {min($max_stages, int(round(($target - $mean) / $step)))}]
+    if {$stages < 1} continue
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUF)]
+    lassign [$inst getLocation] x y
+    set net $input
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set index 0
+      while {[$block findInst "${name}_delaybuf$index"] ne "NULL" ||
+             [$block findNet "${name}_delay$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "${name}_delaybuf$index"]
+      set output [odb::dbNet_create $block "${name}_delay$index"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr buffers
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    incr delayed
+  }
+  puts [format "clock: %d taps of %s, mean arrivals %.1f to %.1f ps, target %.1f ps; %d taps behind %d buffers" \
+          [llength $taps] $clock [lindex $means 0] [lindex $means end] $target $delayed $buffers]
 }

@@ -92,11 +92,12 @@ export CLOCK_MAX_WIRE ?= 40
 export CLOCK_LEAF_SPAN ?= 30
 # delay of one tree buffer at the slow corner (ps), for port registers clocked early
 export PORT_DELAY_STEP ?= 20
-# the function-mode SDC's derates on cell and net delays, early and late
-export CLOCK_DERATE_EARLY ?= 0.95
-export CLOCK_DERATE_LATE ?= 1.05
 # port registers within 20 ps of the mean arrival after the tree, against 55.5 ps at sign-off
 export PORT_SKEW_TOLERANCE ?= 20
+# trunk taps on the global routes: those whose registers arrive before this percentile of the
+# taps' mean arrivals get up to this many trunk buffers, one per PORT_DELAY_STEP short
+export CLOCK_TAP_PERCENTILE ?= 90
+export CLOCK_TAP_MAX_STAGES ?= 6
 export PORT_RETAP_RADIUS ?= 40
 export HOLD_SLACK_MARGIN ?= 15
 # With the chains ordered by leaf, routing took up to 2.9 ps of hold from tight links on one leaf
@@ -135,6 +136,8 @@ export VT_ECO_SETUP_GUARD ?= 50
 # One round: it repairs on the extraction and routes the whole block again (eco_route.tcl), which
 # took 11,707 s on 14 threads in signoff-10, as long as the first detailed route.
 export ECO_ROUNDS ?= 1
+# 1: a setup miss alone starts the routed ECO (flow/eco.tcl says why it does not)
+export ECO_FOR_SETUP ?= 0
 # a round that touches more nets than this routes every signal net again along the kept guides;
 # routing only the touched nets stopped on DRT-1231 at every size tried (2,649 to 5,264 nets)
 export ECO_REROUTE_NETS ?= 0
