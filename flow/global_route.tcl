@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 load_design $::env(BUILD_DIR)/cts.odb
 # The SDC sets the port budgets at the clock arrival of a reference register that it picks from
@@ -28,6 +29,21 @@ global_route -congestion_iterations 100 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage routed_estimate
 
+# trunk taps balanced on the global routes (flow/clock_balance.tcl says why), in two passes, each
+# routed and timed again; the SDC then picks its reference register on the balanced tree
+foreach pass {1 2} {
+  foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
+    balance_trunk_taps $clock $levels $::env(PORT_DELAY_STEP) $::env(CLOCK_TAP_PERCENTILE) \
+      $::env(CLOCK_TAP_MAX_STAGES)
+  }
+  route_report tap_balance$pass
+  estimate_parasitics -global_routing
+}
+read_flow_sdc
+set_propagated_clock [all_clocks]
+report_stage tap_balance
+report_clock_skew >> $::env(REPORT_DIR)/tap_balance.rpt
+
 # repair on the global routes, at both corners
 # fanout buffers sized here without margin ended 238 ps over the slew limit at SS once routed (run signoff-4)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
@@ -51,6 +67,17 @@ join_stations
 route_report repair_slew
 check_placement -verbose
 estimate_parasitics -global_routing
+set last_route repair_slew
+# once more where the incremental route left a pin over the limit, before the check below stops
+# the stage
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  join_stations
+  route_report repair_slew2
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  set last_route repair_slew2
+}
 
 report_stage global_route
 report_worst_slack -min >> $::env(REPORT_DIR)/global_route.rpt
@@ -60,7 +87,7 @@ write_stage global_route
 
 # overflow stops the flow here, with the database written for a look: the router writes
 # its congestion markers only where a layer overflows
-set markers $::env(REPORT_DIR)/congestion_repair_slew.rpt
+set markers $::env(REPORT_DIR)/congestion_$last_route.rpt
 if {[file exists $markers] && [file size $markers] > 0} {
   error "global_route: overflow remains, markers in $markers"
 }
