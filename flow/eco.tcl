@@ -26,6 +26,13 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses ==
   puts "eco$round: nothing to repair"
   exit 3
 }
+# A setup miss alone does not start the routed ECO unless ECO_FOR_SETUP is 1: in run signoff-13
+# its repair took setup from -37.7 to -19.2 ps on its estimates, but the block routed again read
+# -34.7 ps, 3.0 ps gained for 4,231 s of the flow's time.
+if {!$::env(ECO_FOR_SETUP) && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "eco$round: setup misses alone, left to sign-off (ECO_FOR_SETUP is 0)"
+  exit 3
+}
 
 proc net_pins {net} {
   set pins {}

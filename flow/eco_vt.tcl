@@ -98,6 +98,20 @@ for {set call 1} {$call <= $::env(VT_ECO_SETUP_CALLS)} {incr call} {
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down
   rename design_is_routed ""
   rename design_is_routed_block design_is_routed
+  # The Vt swap move can also take another size (INVx6 to INVx8 in study vt-6), whose pins
+  # differ from the routes: each such cell is put back to its own master.
+  set resized 0
+  dict for {name master} [masters] {
+    if {![dict exists $cells $name]} continue
+    set old [dict get $cells $name]
+    if {$master ne $old && [footprint $master] ne [footprint $old]} {
+      replace_cell $name $old
+      incr resized
+    }
+  }
+  if {$resized > 0} {
+    puts "eco_vt: setup call $call resized $resized cells, which are put back"
+  }
   set estimated [setup_ps]
   read_extraction
   set setup_after [setup_ps]
