@@ -30,13 +30,18 @@ estimate_parasitics -global_routing
 report_stage routed_estimate
 
 # trunk taps balanced on the global routes (flow/clock_balance.tcl says why), in two passes, each
-# routed and timed again; the SDC then picks its reference register on the balanced tree
+# routed and timed again; the SDC then picks its reference register on the balanced tree.
+# The router is in incremental mode before the new buffers and nets are made, so that it follows
+# them: made before it, they stopped detailed placement in the router's callback (a crash in
+# study tb-1).
 foreach pass {1 2} {
+  global_route -start_incremental
   foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
     balance_trunk_taps $clock $levels $::env(PORT_DELAY_STEP) $::env(CLOCK_TAP_PERCENTILE) \
       $::env(CLOCK_TAP_MAX_STAGES)
   }
-  route_report tap_balance$pass
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_tap_balance$pass.rpt
   estimate_parasitics -global_routing
 }
 read_flow_sdc
