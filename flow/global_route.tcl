@@ -46,6 +46,9 @@ foreach pass {1 2} {
 }
 read_flow_sdc
 set_propagated_clock [all_clocks]
+# the SDC's port loads leave their nets' parasitics stale, which repair on global-route
+# parasitics refuses (EST-0104, run signoff-14's first global route), so they are estimated again
+estimate_parasitics -global_routing
 report_stage tap_balance
 report_clock_skew >> $::env(REPORT_DIR)/tap_balance.rpt
 
