@@ -386,6 +386,24 @@ Cases found on the netlist and the layout
        (pass), all in study sel-2. At placement the 32 ``lg_record`` endpoints
        have +441.4 ps with ideal clocks, against +151.1 ps on the placed database
        of signoff-12. Slack after the clock tree and routing is not yet measured.
+   * - G10
+     - serious
+     - The ``plane*_ready`` inputs reach the dispatch's ``pending`` counter and
+       ``free`` pulse through the owed adder, its zero test and the decrement: 12
+       cells and 380 ps from the port at SS, after an input budget of 610 ps. In
+       signoff-13, ``plane4_ready`` to ``u_plane[4].u_dispatch.pending[2]`` misses
+       setup by 20.1 ps at sign-off with three more input endpoints under zero, and
+       the tree stage delays these registers to gain setup, which puts them beyond
+       the port skew limit (F7).
+     - The dispatch computes the state after its port register for both values of
+       ``take`` as kept wires and selects with ``take`` last, so ``port_ready``
+       reaches each register through one multiplexer. Outputs are unchanged cycle
+       for cycle.
+     - Yosys equivalence of the module against the previous one (proved); bench 16
+       of 16, coverage and mutants (pass; one new survivor on an index bit that is
+       always 0), study lat-1 (runs/taps_and_ports.rst); the tree stage of the new
+       netlist delays no port register and ends at -13.4 ps of setup (-28.2 ps in
+       signoff-13); sign-off in run signoff-14 (runs/signoff_14.rst)
 
 Cases of the full-size flow
 ---------------------------
@@ -393,7 +411,8 @@ Cases of the full-size flow
 These cases come from the runs signoff-9 to signoff-12, which left the block open
 on setup, hold, slew and the clock tree, and took about 8.5 hours from an empty
 build folder. Each fix names the study that measured it. signoff-13 is the first
-flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
+flow run with F1 to F5, and ``runs/signoff_13.rst`` gives how far it got; F6 and F7
+come from its reports, and signoff-14 is the first run with them.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +492,37 @@ flow run with all of them, and ``runs/signoff_13.rst`` gives how far it got.
        once when nothing misses. Each setup call of the ECO is judged on the
        extraction read again, and undone when it loses. A fresh pin access after
        an ECO moved the access points of 15 untouched pins in rows of abutting
-       cells that gained a new cell.
+       cells that gained a new cell. After signoff-13, the Vt ECO puts back any
+       size change of its setup calls (study vt-6 found one, which its layout check
+       refused), and a setup miss alone no longer starts the routed ECO, which in
+       signoff-13 gained 3.0 ps of setup for 4,231 s.
      - study eco-inc-4: the second call gains 46 ps on the extraction; routing
        only the ECO's nets is still open (``runs/eco_incremental.rst``)
+   * - F6
+     - serious
+     - The H-tree's branches look alike to the tree stage, which times them at M5's
+       RC along their Manhattan length, but their global routes differ: in
+       signoff-13 a 31 um hop of the left half routed 108.6 um, and at sign-off the
+       registers below the left half arrive 70 to 90 ps after those below the right
+       half (means 419.7 and 440.6 ps against 366.0 and 350.7 ps at SS). 734
+       registers are more than 55.5 ps after the mean, and the worst setup path
+       (-34.7 ps) is launched 137.7 ps after its capture.
+     - Right after its first global route, the global route stage feeds every tap
+       whose registers arrive more than half a step before the 90th percentile of
+       the taps' mean arrivals through a chain of trunk buffers at its own place, in
+       two passes, each routed and timed again, and reads the SDC again on the
+       balanced tree.
+     - studies tb-0 and tb-1 (runs/taps_and_ports.rst); run signoff-14
+       (runs/signoff_14.rst)
+   * - F7
+     - serious
+     - The tree stage judged a register behind an input on its early arrival, a
+       tenth below its late one, so input registers at the mean got two or three
+       delay buffers: 748 registers behind 192 buffers in signoff-13, whose worst
+       port register (``u_plane[3].u_dispatch.pending[0]``) arrives 81.3 ps after
+       the mean at SS, and whose global route left hold at -33.3 ps on
+       ``plane3_ready`` into ``pending[1]``.
+     - Port registers are judged on their late arrival, as the port skew limit
+       judges them, and get only the buffers that keep them short of the mean
+       (rounded down). G10 gives the input paths the setup that the delay bought.
+     - study lat-1: no port register delayed; run signoff-14 (runs/signoff_14.rst)

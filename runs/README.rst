@@ -396,6 +396,30 @@ Records.
      - 0
      - no judged sign-off DRC marker; 23 slew misses at each corner
      - 61.1%
+   * - lat-1
+     - the tree stage of 6f75b0b (dispatch taking port_ready last, port delay by late arrival) from an empty folder, 8 threads (study)
+     - -13.4 (tree, SS)
+     - -76
+     - +13.9 (tree, both corners); no port register delayed
+     - not run
+     - not run
+     - 23,079 (59%)
+   * - tb-1
+     - the global route stage of f939a68 up to the tap balance, on signoff-13's tree database, 4 threads (study)
+     - -356.4 (first global route, before repair)
+     - -85,849
+     - not measured; taps' means 363.3 to 515.8 ps at SS
+     - not recorded
+     - stopped: segmentation fault in the router's callback
+     - not recorded
+   * - vt-6
+     - eco_vt of fcc785b on signoff-13's routed database, as it is and with a setup call kept (study)
+     - -37.7 as it is; -25.8 with the call kept
+     - not recorded
+     - -7.1 as it is; -20.1 with the call kept
+     - not run
+     - the kept call resized a cell, refused by the stage
+     - unchanged
 
 Records
 -------
@@ -425,3 +449,4 @@ Records
 * ``hold_buffers.rst``: the kit's hold buffers in hold repair (hb-1, cts-13a).
 * ``vt_hold_r.rst``: hold swaps to RVT in the Vt ECO (vt-5).
 * ``signoff_13.rst``: the first build with the changes toward release 1.1, from an empty folder, stage by stage (signoff-13).
+* ``taps_and_ports.rst``: the tree's late left half and the port registers of signoff-13, the dispatch taking port_ready last, the taps balanced on the global routes, and the Vt ECO's hidden resize (lat-1, tb-0, tb-1, vt-6).
