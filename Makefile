@@ -74,7 +74,7 @@ cts: stitch
 	$(call stage,cts,$(BUILD_DIR)/stitched.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/cts.tcl $(SDC_FILES),$(CTS_SETTINGS),$(BUILD_DIR)/cts.odb,$(POST_PLACE) flow/cts.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,$(POST_PLACE) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD_DIR)/cts.odb flow/setup.tcl flow/layer_rc.tcl flow/repair.tcl flow/clock_balance.tcl flow/tap_balance.tcl flow/global_route.sh flow/global_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/global_route.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ROUTE_OPENROAD="$(OPENROAD)" flow/global_route.sh)
 
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/global_route.odb flow/setup.tcl flow/layer_rc.tcl flow/detail_route.tcl $(SDC_FILES),$(ROUTE_SETTINGS),$(BUILD_DIR)/routed.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)

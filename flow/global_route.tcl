@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
-source $::env(FLOW_DIR)/clock_balance.tcl
 
-load_design $::env(BUILD_DIR)/cts.odb
+# the tree stage's database with its taps balanced on a first global route (flow/tap_balance.tcl)
+load_design $::env(BUILD_DIR)/tap_balanced.odb
 # The SDC sets the port budgets at the clock arrival of a reference register that it picks from
 # the session's timing, so it is read on estimated wires, as the tree stage left them.
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
@@ -28,29 +28,6 @@ global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/congestion_global_route.rpt
 estimate_parasitics -global_routing
 report_stage routed_estimate
-
-# trunk taps balanced on the global routes (flow/clock_balance.tcl says why), in two passes, each
-# routed and timed again; the SDC then picks its reference register on the balanced tree.
-# The router is in incremental mode before the new buffers and nets are made, so that it follows
-# them: made before it, they stopped detailed placement in the router's callback (a crash in
-# study tb-1).
-foreach pass {1 2} {
-  global_route -start_incremental
-  foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
-    balance_trunk_taps $clock $levels $::env(PORT_DELAY_STEP) $::env(CLOCK_TAP_PERCENTILE) \
-      $::env(CLOCK_TAP_MAX_STAGES)
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_tap_balance$pass.rpt
-  estimate_parasitics -global_routing
-}
-read_flow_sdc
-set_propagated_clock [all_clocks]
-# the SDC's port loads leave their nets' parasitics stale, which repair on global-route
-# parasitics refuses (EST-0104, run signoff-14's first global route), so they are estimated again
-estimate_parasitics -global_routing
-report_stage tap_balance
-report_clock_skew >> $::env(REPORT_DIR)/tap_balance.rpt
 
 # repair on the global routes, at both corners
 # fanout buffers sized here without margin ended 238 ps over the slew limit at SS once routed (run signoff-4)
