@@ -419,18 +419,29 @@ proc tap_sink_keys {tap timing} {
 proc balance_trunk_taps {clock levels step percentile max_stages} {
   set block [ord::get_db_block]
   set timing [clock_pin_timing $clock]
-  set pattern "^clkbuf_trunk_${clock}_h(_\[0-9\]+)\{$levels\}\$"
-  set taps {}
+  # A tap that the tree stage split has siblings of the same input net (name_split0,
+  # name_split0_split1, ...); a tap is judged and delayed with all of them. The first version
+  # took the named tap alone, and in signoff-13's tree 8,273 of 12,958 registers sit below such
+  # siblings (run signoff-14 ran with that version).
+  set pattern "^(clkbuf_trunk_${clock}_h(_\[0-9\]+)\{$levels\})(_split\[0-9\]+)*\$"
+  set members {}
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      set keys [tap_sink_keys $inst $timing]
-      if {[llength $keys] == 0} continue
-      set sum 0.0
-      foreach key $keys {
-        set sum [expr {$sum + [lindex [dict get $timing $key] 0]}]
-      }
-      lappend taps [list $inst [expr {$sum / [llength $keys]}] [llength $keys]]
+    if {[regexp $pattern [$inst getName] -> base]} {
+      dict lappend members $base $inst
     }
+  }
+  set taps {}
+  dict for {base insts} $members {
+    set keys {}
+    foreach inst $insts {
+      lappend keys {*}[tap_sink_keys $inst $timing]
+    }
+    if {[llength $keys] == 0} continue
+    set sum 0.0
+    foreach key $keys {
+      set sum [expr {$sum + [lindex [dict get $timing $key] 0]}]
+    }
+    lappend taps [list $insts [expr {$sum / [llength $keys]}] [llength $keys]]
   }
   if {[llength $taps] == 0} {
     error "clock: no trunk taps of $clock found"
@@ -441,9 +452,10 @@ proc balance_trunk_taps {clock levels step percentile max_stages} {
   set buffers 0
   set delayed 0
   foreach tap $taps {
-    lassign $tap inst mean count
+    lassign $tap insts mean count
     set stages [expr {min($max_stages, int(round(($target - $mean) / $step)))}]
     if {$stages < 1} continue
+    set inst [lindex $insts 0]
     set name [$inst getName]
     set input [[$inst findITerm A] getNet]
     set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUF)]
@@ -465,8 +477,10 @@ proc balance_trunk_taps {clock levels step percentile max_stages} {
       set net $output
       incr buffers
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $net
+    foreach member $insts {
+      [$member findITerm A] disconnect
+      [$member findITerm A] connect $net
+    }
     incr delayed
   }
   puts [format "clock: %d taps of %s, mean arrivals %.1f to %.1f ps, target %.1f ps; %d taps behind %d buffers" \
