@@ -510,10 +510,12 @@ come from its reports, and signoff-14 is the first run with them.
      - Right after its first global route, the global route stage feeds every tap
        whose registers arrive more than half a step before the 90th percentile of
        the taps' mean arrivals through a chain of trunk buffers at its own place, in
-       two passes, each routed and timed again, and reads the SDC again on the
-       balanced tree.
-     - studies tb-0 and tb-1 (runs/taps_and_ports.rst); run signoff-14
-       (runs/signoff_14.rst)
+       two passes, each routed and timed again, in a session of its own ahead of
+       the stage's global route and repairs (a repair in the same session stopped
+       on EST-0104). Each tap is balanced with the siblings that the tree stage
+       split off it; the version in signoff-14 took the named taps alone.
+     - studies tb-0 and tb-1 (runs/taps_and_ports.rst); run signoff-14 with the
+       named taps alone (runs/signoff_14.rst)
    * - F7
      - serious
      - The tree stage judged a register behind an input on its early arrival, a

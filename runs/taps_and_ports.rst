@@ -14,9 +14,9 @@ Sign-off's clock report of signoff-13 (``timing/func/SS``, from the final SPEF) 
 each ``core_clk`` register clock pin's arrival at SS: 12,958 pins, mean 392.7 ps, 734
 pins more than 55.5 ps after the mean and 255 more than 55.5 ps before it. A study
 script walked each register's clock net up through the tree's buffers and gate copies
-of the final netlist to its H-tree tap; it traced 4,685 of the 12,958 pins (the
-others were not traced, and are not in the figures below). By the first level of the
-H-tree:
+of the final netlist to its H-tree tap; it traced 4,685 of the 12,958 pins, since it
+took the named taps alone and missed their split siblings, which hold the other
+8,273 (they are not in the figures below). By the first level of the H-tree:
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,25 @@ buffers at its own place, up to 6, in two passes, each routed and timed again.
   buffers and nets had been made before the router entered incremental mode. The
   stage now enters it first (commit 472f340).
 
+* The release build's global route then stopped twice on EST-0104 (``inconsistent
+  parasitics state``) at its first repair after the balance, once with the SDC read
+  again after the balance and once with the parasitics estimated again after that.
+  The estimate keeps its own list of nets changed by instance and net creation and
+  pin connection (its callbacks ``inDbInstCreate``, ``inDbNetCreate`` and
+  ``inDbITermPostConnect``), which a repair command on global-route parasitics
+  refuses to take outside its own incremental mode. The balance now runs in a
+  session of its own that writes ``tap_balanced.odb``, and the stage's global route
+  and repairs run in a second session on it (commit 07a4df8), at the cost of a
+  second pin access and global route (about 27 minutes in signoff-14).
+* tb-0, run again on the procedure of a later commit, judges and delays each tap
+  with the siblings that the tree stage split off it (same input net). The
+  procedure of 07a4df8 took the named tap alone; signoff-13's netlist has 8,273 of
+  its 12,958 ``core_clk`` registers below such siblings, which the study script
+  first missed as well. With placement estimates the first pass takes the taps'
+  means from 313.8 to 362.3 ps to 326.2 to 359.1 ps (38 taps behind 43 buffers).
+
 The release build's global route (runs/signoff_14.rst) is the first run of the
-procedure through the whole stage.
+procedure through the whole stage, with the named taps alone.
 
 Study vt-6: the Vt ECO on signoff-13's routed database
 -------------------------------------------------------

@@ -1,0 +1,99 @@
+Release 1.1 build (signoff-14) and the build without the tap balance (signoff-14a)
+==================================================================================
+
+signoff-14 is ``make signoff SIGNOFF_FLAGS="--record -j 12"`` on a clean checkout in
+an empty build folder (``/var/cache/torugart-psb/release-1.1/build``, linked as
+``build``), with every change of runs/taps_and_ports.rst: the dispatch taking
+``port_ready`` last (G10), port delay by late arrival (F7), the taps balanced on the
+global routes (F6), the last slew repair of the global route stage, R cells for the
+Vt ECO's hold swaps, the Vt ECO's size check on its setup calls, and no routed ECO
+for a setup miss alone.
+
+How the build ran
+-----------------
+
+The checkout was made at ddec13b at 03:57 and make started in the empty folder.
+The global route stage of ddec13b would have stopped on the fault that study tb-1
+found, so the checkout moved to 472f340 while the tree stage ran, before global
+route started. That global route stopped 1,744 s in, on EST-0104 (``inconsistent
+parasitics state``) at the first repair after the tap balance; the checkout moved to
+f5bb5fc, whose global route stopped in the same place after 1,743 s. The tap
+balance then moved into a session of its own (07a4df8, ``flow/tap_balance.tcl`` and
+``flow/global_route.sh``), and make went on in the same folder from 05:34. Each
+restart took the stages before global route from the folder by their input
+hashes, which none of these commits changes: synthesis to the tree stage ran once,
+from the empty folder, on the files that 07a4df8 also has. 07a4df8 is the commit
+that built the database from global route on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (MB)
+   * - synth
+     - 349
+     - 771
+   * - floorplan
+     - 43
+     - 742
+   * - global_place
+     - 131
+     - 904
+   * - place
+     - 147
+     - 974
+   * - stitch
+     - 105
+     - 1,133
+   * - cts
+     - 887
+     - 1,977
+   * - global_route (tap balance 1,741 s, then global route and repairs 5,534 s)
+     - 7,275
+     - 3,779
+
+The three stopped global routes took about 5,500 s of the session (04:27 to 05:34).
+From 05:34 to 07:35 a second build ran beside this one (signoff-14a, below), and
+the tap balance's first global route shared the machine with it.
+
+Global route
+------------
+
+The tap balance's own global route read the taps' mean arrivals at SS from 373.9 to
+460.9 ps. Its first pass fed 39 taps through 59 trunk buffers (target 429.5 ps), its
+second 23 taps through 25 (target 432.4 ps), after which the named taps ran from
+389.1 to 460.9 ps. The procedure of 07a4df8 takes each named tap alone: the
+siblings that the tree stage split off a tap, which share its input net, keep their
+arrival, and in signoff-13's tree 8,273 of 12,958 registers sit below such
+siblings. The balance in this build is therefore partial. A later commit balances
+each tap with its siblings; it is not in this build.
+
+The stage's own global route then read -282.6 ps (TNS -28,983.6 ps) before repair,
+against -289.1 ps on the unbalanced tree. Its repairs:
+
+* slew and capacitance: 1,618 and 35 misses, 3,301 buffers in 1,432 nets;
+* setup to a 20 ps margin: 513 endpoints, ended at -5.9 ps on 22 endpoints;
+* hold to 5 ps: 547 functional endpoints (91 hold buffers), then 38 scan links (40);
+* the last slew repair: 72 misses (92 buffers), then 16 (18 buffers) in its second call;
+* at the end: setup -7.5 ps (TNS -46.2 ps), no overflow, no slew or capacitance miss
+  on the estimate.
+
+signoff-14a: the same build without the tap balance
+---------------------------------------------------
+
+Because the tap balance had stopped the stage twice, a second build ran from 05:34
+as a fallback: a local commit on 07a4df8 whose global route stage loads the tree
+database directly (no tap balance), in a folder whose stages up to the tree were
+copied from signoff-14's. It is a study, not a candidate for the release, since its
+stages were copied and its commit is not on main.
+
+Its global route read -289.1 ps before repair; slew repair found 1,591 misses (3,267
+buffers), setup repair 894 endpoints and ended at +20.0 ps, hold repair 70
+functional endpoints (7 hold buffers) and 14 scan links (17), and the last slew
+repair 83 and then 23 misses. The stage ended at +13.5 ps of setup (TNS 0) in
+5,319 s. Its detailed routing was suspended at 07:39, 32 minutes in, so that
+signoff-14's had the machine.
+
+On the global routes, the partial tap balance cost setup: -7.5 ps against +13.5 ps,
+and 547 hold endpoints against 70.
