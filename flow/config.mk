@@ -133,9 +133,12 @@ export VT_ECO_HOLD_MARGIN ?= 3
 export VT_ECO_SETUP_GUARD ?= 50
 
 # timing ECO on the swapped database, which stops at once when nothing misses
-# One round: it repairs on the extraction and routes the whole block again (eco_route.tcl), which
-# took 11,707 s on 14 threads in signoff-10, as long as the first detailed route.
-export ECO_ROUNDS ?= 1
+# A round repairs on the extraction and routes the whole block again (eco_route.tcl), which
+# took 11,707 s on 14 threads in signoff-10, as long as the first detailed route, and 4,231 s in
+# signoff-13. The build's 5 hours from an empty folder, sign-off included, leave no room for it:
+# synthesis to the Vt ECO took 13,643 s in signoff-14. So no round runs by default, and what the
+# Vt ECO leaves is sign-off's to judge; ECO_ROUNDS=1 runs one.
+export ECO_ROUNDS ?= 0
 # 1: a setup miss alone starts the routed ECO (flow/eco.tcl says why it does not)
 export ECO_FOR_SETUP ?= 0
 # a round that touches more nets than this routes every signal net again along the kept guides;
