@@ -16,16 +16,16 @@ torugart_psb,bench_selections_per_kcycle,1000
 torugart_psb,bench_thru_latency_cycles,2
 torugart_psb,bench_worst_feedback_per_kcycle,333
 torugart_psb,bench_worst_selections_per_kcycle,667
-torugart_psb,cell_area_um2,14069.1
+torugart_psb,cell_area_um2,13338.7
 torugart_psb,core_area_um2,39029.8
 torugart_psb,die_area_um2,40832.8
-torugart_psb,excepted_endpoints,8682
+torugart_psb,excepted_endpoints,8736
 torugart_psb,exceptions,16
-torugart_psb,hold_slack_ns,-0.000134
+torugart_psb,hold_slack_ns,-0.00917
 torugart_psb,max_delays_ns,13.111
 torugart_psb,period_ns,1.111
-torugart_psb,power_mw,179.803
-torugart_psb,setup_slack_ns,-0.067043
-torugart_psb,synth_cells,77454
-torugart_psb,timed_endpoints,61332
-torugart_psb,wire_length_um,1.16783e+06
+torugart_psb,power_mw,179.514
+torugart_psb,setup_slack_ns,-0.020837
+torugart_psb,synth_cells,78027
+torugart_psb,timed_endpoints,62716
+torugart_psb,wire_length_um,1.18506e+06

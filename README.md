@@ -356,10 +356,10 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make floorplan` | scan flops, the die of the RTL freeze, macros, pins, power grid |
 | `make global_place`, `make place` | placement with timing repair |
 | `make stitch` | 16 scan chains by location, link repair |
-| `make cts` | the flow's own clock trees (`flow/clock_trunk.tcl`: a trunk and H-tree of 64 taps, 16-sink leaves, a copy of the clock gate on every gated leaf), macro clock pins on the register tree, port registers at the mean arrival, scan chains ordered by leaf buffer, setup repair, and hold repair with the kit's hold buffers at SS and FF |
-| `make global_route`, `make detail_route` | routing, with slew, setup (20 ps margin), hold (5 ps) and a last slew repair on the global routes estimated with the fitted layer RC of `flow/layer_rc.tcl`; global routing stops the flow on any overflow or any slew or capacitance miss left on its estimate; detailed routing writes its markers after every pass (`make route-markers` sorts them by layer and region) |
-| `make eco_vt` | Vt swaps on the routed database, which keep every wire: setup repair by Vt swaps only, up to three calls each judged on the extraction read again, then L cells moved to R on the data paths of hold endpoints under 3 ps; the stage stops if a cell changes layout or a net its pins |
-| `make eco` | timing ECO on the swapped database, which passes it on at once when nothing misses: slew, setup (Vt swaps, then sizing, each call judged on the extraction and undone when it loses) and hold repair on extracted parasitics, legalization of the new and resized cells, a global route of the changed nets, then every signal net routed again along the kept guides; `ECO_ROUNDS=0` passes the database on unchanged |
+| `make cts` | the flow's own clock trees (`flow/clock_trunk.tcl`: a trunk and H-tree of 64 taps, 16-sink leaves, a copy of the clock gate on every gated leaf), macro clock pins on the register tree, port registers at the mean arrival (an early one behind the delay buffers that keep it short of the mean), scan chains ordered by leaf buffer, setup repair, and hold repair with the kit's hold buffers at SS and FF |
+| `make global_route`, `make detail_route` | routing in two sessions: the H-tree's taps balanced on a first global route (`flow/tap_balance.tcl`), then the stage's own global route with slew, setup (20 ps margin), hold (5 ps) and a last slew repair (called again if a miss is left) on the global routes estimated with the fitted layer RC of `flow/layer_rc.tcl`; global routing stops the flow on any overflow or any slew or capacitance miss left on its estimate; detailed routing writes its markers after every pass (`make route-markers` sorts them by layer and region) |
+| `make eco_vt` | Vt swaps on the routed database, which keep every wire: setup repair by Vt swaps only (any resize that the swap move makes is put back), up to three calls each judged on the extraction read again, then cells moved to the next slower Vt (SL to L, L to R) on the data paths of hold endpoints under 3 ps; the stage stops if a cell changes layout or a net its pins |
+| `make eco` | timing ECO on the swapped database, off by default (`ECO_ROUNDS=0` passes the database on unchanged, since a round's full reroute does not fit the 5-hour build); with `ECO_ROUNDS=1` it passes the database on at once when nothing misses, or when setup alone misses unless `ECO_FOR_SETUP=1`, and otherwise repairs slew, setup (Vt swaps, then sizing, each call judged on the extraction and undone when it loses) and hold on extracted parasitics, legalizes the new and resized cells, routes the changed nets globally and then every signal net again along the kept guides |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
