@@ -403,7 +403,10 @@ Cases found on the netlist and the layout
        of 16, coverage and mutants (pass; one new survivor on an index bit that is
        always 0), study lat-1 (runs/taps_and_ports.rst); the tree stage of the new
        netlist delays no port register and ends at -13.4 ps of setup (-28.2 ps in
-       signoff-13); sign-off in run signoff-14 (runs/signoff_14.rst)
+       signoff-13); run signoff-14 at sign-off: every input path meets setup at SS
+       but ``plane5_ready`` to ``u_plane[5].u_dispatch.head[0]`` (-5.1 ps, against
+       -20.1 ps worst in signoff-13), and the function checks pass
+       (runs/signoff_14.rst)
 
 Cases of the full-size flow
 ---------------------------
@@ -515,7 +518,12 @@ come from its reports, and signoff-14 is the first run with them.
        on EST-0104). Each tap is balanced with the siblings that the tree stage
        split off it; the version in signoff-14 took the named taps alone.
      - studies tb-0 and tb-1 (runs/taps_and_ports.rst); run signoff-14 with the
-       named taps alone (runs/signoff_14.rst)
+       named taps alone: at sign-off the four level-1 branches' traced registers
+       arrive at 387.7, 397.2, 396.2 and 409.9 ps at SS, 1 register is more than
+       55.5 ps after the mean and 7 before it (734 and 257 in signoff-13), 4 port
+       registers exceed the limit at SS by up to 0.55 ps (open), and the worst setup
+       path runs between two split siblings that the balance left out
+       (runs/signoff_14.rst)
    * - F7
      - serious
      - The tree stage judged a register behind an input on its early arrival, a
@@ -527,4 +535,6 @@ come from its reports, and signoff-14 is the first run with them.
      - Port registers are judged on their late arrival, as the port skew limit
        judges them, and get only the buffers that keep them short of the mean
        (rounded down). G10 gives the input paths the setup that the delay bought.
-     - study lat-1: no port register delayed; run signoff-14 (runs/signoff_14.rst)
+     - study lat-1 and run signoff-14: no port register delayed; at sign-off 4 of
+       2,036 port registers exceed the limit at SS (79 in signoff-13), the worst
+       early by 56.1 ps, and none at TT and FF (runs/signoff_14.rst)

@@ -420,6 +420,22 @@ Records.
      - not run
      - the kept call resized a cell, refused by the stage
      - unchanged
+   * - signoff-14a
+     - the global route stage of a local commit on 07a4df8 without the tap balance, in a folder with signoff-14's stages up to the tree copied; detailed routing suspended and stopped (fallback, study)
+     - +13.5 (global route, SS)
+     - 0
+     - +5.0 functional pass end; 7 and 17 hold buffers
+     - 0
+     - not run
+     - not recorded
+   * - signoff-14
+     - make signoff of 8529cba on a clean checkout into an empty build folder (release 1.1; the checkout moved from ddec13b through three stopped global routes, no stage copied); 13,978 s of stages to the GDS; SIGNOFF FAIL on the electrical check's stale pending row, slack and clocks open
+     - -20.8 (sign-off, SS, 14 endpoints)
+     - -96
+     - -9.2 (sign-off, FF, 14 endpoints); met at SS and TT
+     - 0
+     - no judged sign-off DRC marker; no slew or capacitance miss at any corner
+     - 60.6%
 
 Records
 -------
@@ -450,3 +466,4 @@ Records
 * ``vt_hold_r.rst``: hold swaps to RVT in the Vt ECO (vt-5).
 * ``signoff_13.rst``: the first build with the changes toward release 1.1, from an empty folder, stage by stage (signoff-13).
 * ``taps_and_ports.rst``: the tree's late left half and the port registers of signoff-13, the dispatch taking port_ready last, the taps balanced on the global routes, and the Vt ECO's hidden resize (lat-1, tb-0, tb-1, vt-6).
+* ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).

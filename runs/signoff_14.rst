@@ -154,3 +154,66 @@ kept their Vt swaps and put back the resizes that the swap move made, the fault
 that study vt-6 found. The hold step moved cells to R and took hold from -22.3 to
 -8.6 ps. The final stage read -31.3 ps of setup on its own extraction with both
 corners loaded.
+
+Sign-off
+--------
+
+``signoff run`` with ``--record -j 12`` took 2,438 s and gave SIGNOFF FAIL: 25
+checks pass, electrical fails only on its pending row (nothing fails under it), and
+slack and clocks are open. The pending row for electrical then went (9bcbc88).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-13
+     - signoff-14
+   * - setup at SS
+     - -34.7 ps on 12 endpoints
+     - -20.8 ps on 14 endpoints (95.9 ps in all), ``u_pipe.u_select.ls_plane[0]``
+       to ``lx_joint_choice[17]``; TT +145.5 ps, FF +213.0 ps
+   * - hold
+     - met at every corner (+1.5 ps at FF)
+     - -9.2 ps at FF on 14 endpoints, ``u_cdc.cfg_init_credit[11]`` to bank 5's
+       SRAM ``wdata_in[59]``; SS +14.6 ps, TT +12.8 ps
+   * - slew and capacitance
+     - 23 slew pins at each corner (439.6 ps)
+     - met at every corner (290.5 ps at SS)
+   * - port registers beyond 55.55 ps of the mean arrival
+     - 79 at SS, 16 at TT, 15 at FF
+     - 4 at SS (56.1 ps, ``u_plane[2].u_dispatch.pending[1]`` early), none at TT
+       (50.5 ps) and FF (47.0 ps)
+   * - register clock pin slew at TT
+     - 48.7 ps
+     - 51.7 ps
+   * - mean ``core_clk`` arrival at SS
+     - 392.7 ps
+     - 390.5 ps
+   * - gatesim, equiv, rtl, lvs, drc, routing
+     - pass
+     - pass (R cells in the GDS)
+   * - power, drop, utilization
+     - 181.4 mW, 1.58%, 61.1%
+     - 179.5 mW, 1.41%, 60.6%
+
+The worst setup path is launched at 439.1 ps below
+``clkbuf_trunk_core_clk_h_0_2_3_split0_split0_split0`` and captured at 371.8 ps
+below ``clkbuf_trunk_core_clk_h_2_0_0_split0_split0``: both are split siblings of
+taps, which the balance of this build did not reach. The study script of
+runs/taps_and_ports.rst, which also follows named taps only, traced 5,157 of the
+12,958 ``core_clk`` registers at sign-off: the four level-1 branches' means are
+387.7, 397.2, 396.2 and 409.9 ps at SS (419.7, 440.6, 366.0 and 350.7 ps in
+signoff-13); over all 12,958, one register is more than 55.5 ps after the mean and
+7 before it (734 and 257 in signoff-13).
+
+Hand-off and pin order
+----------------------
+
+``make handoff`` wrote the views. ``make handoff-check`` fails at SS with 6 errors
+on 3 ports (``fb_data[63]`` late slack 507.3 ps flat against 491.6 ps in the model,
+``fb_valid`` 497.8 against 480.6 ps, ``plane4_ready`` 458.2 against 441.8 ps, and
+the same ports' early slacks) and passes at FF (1,886 ports, no error).
+``make test-handoff-check`` rejected its shifted model at ``thru_in[7]``, but with
+the 6 errors beside it, so its expected count did not match and it reports
+"rejected for another reason". ``make pin-order`` wrote ``doc/thru_pin_order.csv``
+unchanged, and ``make test-pin-order`` rejected the moved pin.
