@@ -41,8 +41,8 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Equivalence and RTL match | proved | all 13,275 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-14 equiv, rtl |
 | Cells | about 50,000 planned, 100,000 ceiling | 78,027 after synthesis (70,301 without buffers and ties) | signoff-14 size |
 | Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.6% in the final database (sign-off's figure) | signoff-14 |
-| SLVT share | at most 25% of the cells | SLVT_SHARE | signoff-14, `make own-checks` (reports) |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; SCAN_RESULT | signoff-14, `make own-checks` |
+| SLVT share | at most 25% of the cells | 7.2% of the final database's cells (5.1% of their area; 147 RVT cells, 0.2%), 14.2% of the synthesized netlist's | signoff-14, `make own-checks` (reports) |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,275 flops) | signoff-14, `make own-checks` |
 | Setup slack, SS with 5% OCV, extracted | not negative | **-20.8 ps on 14 endpoints, 95.9 ps in all (open)**, the selection's one-cycle loop (`ls_plane[0]` to `lx_joint_choice[17]`); met at TT (+145.5 ps) and FF (+213.0 ps); signoff-13: -34.7 ps; signoff-10: -67.0 ps | signoff-14 slack |
 | Hold slack, FF, extracted | not negative | **-9.2 ps on 14 endpoints, 34.3 ps in all (open)**, configuration registers into bank 5's SRAM write data; met at SS (+14.6 ps) and TT (+12.8 ps); signoff-13, with the routed ECO: met at every corner | signoff-14 slack |
 | Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 290.5 ps at SS) | signoff-14 electrical |
@@ -52,7 +52,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-14 ir |
 | Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-14 power |
 | Build time | `make signoff` from an empty folder within 5 hours on this machine | 13,978 s (3.9 h) of stages to the GDS and 2,438 s of sign-off; the session's clock read 5.15 h to the GDS with three stopped global routes | signoff-14 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | XCHECK_RESULT | signoff-14 `make own-checks` |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-14 `make own-checks` |
 
 ## Status
 
@@ -318,7 +318,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 - **Open**, each a row of `signoff/pending` with its cause and the attempts made:
   setup -20.8 ps at SS on 14 endpoints; hold -9.2 ps at FF on 14 endpoints; 4 port
   registers up to 56.1 ps from the mean clock arrival at SS (limit 55.55 ps). SLVT
-  share: SLVT_SHARE_REL.
+  share: 7.2% of the final database's cells against the 25% limit (`make reports`).
 - **Hand-off**: `make handoff` wrote the views from that database;
   `make handoff-check` fails at SS on 3 ports (6 errors, up to 17.2 ps against
   15 ps) and passes at FF (1,886 data ports). `make pin-order` leaves
