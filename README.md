@@ -57,7 +57,8 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 ## Status
 
 The design is **not signed off**. Release 1.1 (below) is run signoff-14's database,
-built from an empty folder in one session. Its sign-off gave SIGNOFF FAIL, whose
+built from an empty folder in one session, with its checkout moved during the build
+(first item of Known misses). Its sign-off gave SIGNOFF FAIL, whose
 only failing check was the electrical check's pending row: no pin misses a slew or
 capacitance limit at any corner, so the row had to go, and `signoff/pending` no
 longer has it. Slack and clocks are open, each a row of `signoff/pending`: setup
