@@ -161,6 +161,10 @@ Sign-off
 ``signoff run`` with ``--record -j 12`` took 2,438 s and gave SIGNOFF FAIL: 25
 checks pass, electrical fails only on its pending row (nothing fails under it), and
 slack and clocks are open. The pending row for electrical then went (9bcbc88).
+``signoff run --release -j 12`` on the same database from a checkout of 9bcbc88, with
+its own output folder, gave SIGNOFF FAIL in 2,316 s: 27 checks pass, electrical and
+the record check against ``runs/signoff.csv`` among them, and slack and clocks fail
+with the same figures.
 
 .. list-table::
    :header-rows: 1

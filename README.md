@@ -310,7 +310,11 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   check failed only on its pending row, since nothing misses a slew or capacitance
   limit, and slack and clocks were open. `runs/signoff.csv` was recorded by this
   run. The row went in 9bcbc88 (`signoff/pending` only).
-- **Release sign-off**: RELEASE_VERDICT
+- **Release sign-off**: `signoff run signoff/torugart_psb.toml --release -j 12` on
+  that database, from a checkout of 9bcbc88 (8529cba with the pending list
+  updated), gives **SIGNOFF FAIL**: 27 checks pass, among them electrical and the
+  record check against `runs/signoff.csv`, and slack and clocks fail, since the
+  release bars take no open item (2,316 s).
 - **Signed off**: nothing as a whole, since no verdict is SIGNOFF PASS. Passing
   checks: function (bench, coverage, mutants, gatesim on both netlists, equivalence,
   RTL match), structure, crossings, constraints and exceptions, placement, size,
