@@ -71,7 +71,8 @@ that built the database from global route on.
      - 13,978
      -
 
-The three stopped global routes took about 5,500 s of the session (04:27 to 05:34).
+The two stopped global routes and their restarts took about 4,000 s of the session
+(04:27 to 05:34).
 After the Vt ECO (08:57) the timing ECO began a round for the hold miss that the Vt
 ECO left; the round's full reroute (4,231 s in signoff-13) would have ended the
 build past the 5 hours, so make was stopped during its extraction, and commit

@@ -51,7 +51,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | DRC | no rule beyond a stock block's | no judged marker | signoff-14 drc |
 | Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-14 ir |
 | Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-14 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | 13,978 s (3.9 h) of stages to the GDS and 2,438 s of sign-off; the session's clock read 5.15 h to the GDS with three stopped global routes | signoff-14 |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | 13,978 s (3.9 h) of stages to the GDS and 2,438 s of sign-off; the session's clock read 5.15 h to the GDS with two stopped global routes | signoff-14 |
 | Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-14 `make own-checks` |
 
 ## Status
@@ -192,8 +192,9 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 - Release 1.1's database was not built by one checkout from start to end. make
   started on a clean checkout of ddec13b in an empty folder; the checkout moved to
-  472f340, f5bb5fc and 07a4df8 as global route stopped (once on a fault found by a
-  study before the stage began, twice on EST-0104 after the tap balance), and to
+  472f340 before global route began (for a fault that a study had found), to
+  f5bb5fc and 07a4df8 as global route stopped twice on EST-0104 after the tap
+  balance, and to
   8529cba when the timing ECO round was turned off after the Vt ECO. Each restart
   took the earlier stages from the folder by their input hashes, which the later
   commits leave unchanged, so no stage was copied and every stage ran once on the
