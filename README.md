@@ -194,11 +194,10 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   started on a clean checkout of ddec13b in an empty folder; the checkout moved to
   472f340 before global route began (for a fault that a study had found), to
   f5bb5fc and 07a4df8 as global route stopped twice on EST-0104 after the tap
-  balance, and to
-  8529cba when the timing ECO round was turned off after the Vt ECO. Each restart
+  balance, and to 8529cba when the timing ECO round was turned off after the Vt ECO. Each restart
   took the earlier stages from the folder by their input hashes, which the later
-  commits leave unchanged, so no stage was copied and every stage ran once on the
-  files of 8529cba, but the session's clock read 5.15 hours from the empty folder to
+  commits leave unchanged, so no stage was copied and every stage that made the
+  database ran on files identical to 8529cba's, but the session's clock read 5.15 hours from the empty folder to
   the GDS (runs/signoff_14.rst). A build of 8529cba without stops would take the
   stages' 13,978 s, 2,438 s of sign-off and the own checks; this has not been run.
 - The tap balance of signoff-14 took each named tap alone, not the siblings that
