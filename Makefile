@@ -102,7 +102,7 @@ gds: final
 
 # hand-off views: abstract LEF, Liberty models at SS and FF, SDC of each mode, netlist, SPEF and GDS
 # each Liberty model is written in a session of its own, since with both corners loaded the fast model
-# takes the slow clock-to-output
+# takes the slow clock-to-output, after a session that measures the input transitions of the corner
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/handoff.tcl
 
@@ -117,6 +117,7 @@ handoff-views:
 	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$mode.log; exit 1; }; \
 	done
 	for corner in $(POST_PLACE_CORNERS); do \
+	  HANDOFF_VIEW=inputs HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(LOG_DIR)/handoff_inputs_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_inputs_$$corner.log; exit 1; }; \
 	  HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) > $(LOG_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/

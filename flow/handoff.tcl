@@ -96,7 +96,7 @@ if {$view eq "lef"} {
   exit 0
 }
 
-set corner [expr {$view eq "liberty" ? $::env(HANDOFF_CORNER) : "slow"}]
+set corner [expr {$view in {inputs liberty} ? $::env(HANDOFF_CORNER) : "slow"}]
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -114,27 +114,80 @@ if {$view eq "sdc"} {
   exit 0
 }
 
-# timing model of the function mode, one corner a session
-# write_timing_model adds the clock port's driving cell to every arc, so the model is written from a copy
-# of the function-mode SDC without set_driving_cell on the clock ports. It leaves the derates out of the
-# arcs, so the model is nominal.
-set source [open $out/${design}_func.sdc]
-set sdc [open $out/model_$corner.sdc w]
-set dropped 0
-while {[gets $source line] >= 0} {
-  if {[regexp {^set_driving_cell .*\[get_ports \{?(core_clk|ahb_clk)\}?\]$} $line]} {
-    incr dropped
-    continue
+# port constraints of the timing model, one corner a session
+# write_timing_model adds the clock port's driving cell to every arc, so model_<corner>.sdc is a copy of the
+# function-mode SDC without set_driving_cell on the clock ports. The hand-off check times both of its views
+# on that copy.
+if {$view eq "inputs"} {
+  set source [open $out/${design}_func.sdc]
+  set sdc [open $out/model_$corner.sdc w]
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set_driving_cell .*\[get_ports \{?(core_clk|ahb_clk)\}?\]$} $line]} {
+      incr dropped
+      continue
+    }
+    puts $sdc $line
   }
-  puts $sdc $line
+  close $source
+  close $sdc
+  if {$dropped != 2} {
+    puts stderr "handoff: expected a driving cell on each of the two clock ports of ${design}_func.sdc, found $dropped"
+    exit 1
+  }
+  source $out/model_$corner.sdc
+  read_spef $::env(FINAL_DIR)/$design.spef
+
+  # write_timing_model also counts a data input's driving cell into that input's setup and hold arcs,
+  # while a top times the same driver again into the pin's capacitance. The arcs are therefore written
+  # with each driving cell replaced by the transition it gives at the port, measured here because
+  # OpenSTA cannot take a driving cell off again.
+  set source [open $out/model_$corner.sdc]
+  set sdc [open $out/model_${corner}_arcs.sdc w]
+  set driven {}
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set_driving_cell } $line]} {
+      if {![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+        puts stderr "handoff: cannot read the ports of '$line'"
+        exit 1
+      }
+      lappend driven {*}$names
+      continue
+    }
+    puts $sdc $line
+  }
+  close $source
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach clock_source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $clock_source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    lappend inputs $name
+    foreach edge {rise fall} {
+      foreach limit {max min} {
+        set slew [get_property $port slew_${limit}_$edge]
+        puts $sdc "set_input_transition -$edge -$limit [format %.4f $slew] \[get_ports {$name}\]"
+      }
+    }
+  }
+  close $sdc
+  if {[lsort $driven] ne [lsort $inputs]} {
+    puts stderr "handoff: the driving cells of model_$corner.sdc are on [llength $driven] ports, not on the [llength $inputs] data inputs"
+    exit 1
+  }
+  puts "handoff: $out/model_$corner.sdc, and $out/model_${corner}_arcs.sdc with the transitions of [llength $inputs] inputs"
+  exit 0
 }
-close $source
-close $sdc
-if {$dropped != 2} {
-  puts stderr "handoff: expected a driving cell on each of the two clock ports of ${design}_func.sdc, found $dropped"
-  exit 1
-}
-source $out/model_$corner.sdc
+
+# timing model of the function mode
+# write_timing_model leaves the derates out of the arcs, so the model is nominal.
+source $out/model_${corner}_arcs.sdc
 # the model is timed on the SPEF that the SDC's loads were set after
 read_spef $::env(FINAL_DIR)/$design.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
