@@ -467,3 +467,4 @@ Records
 * ``signoff_13.rst``: the first build with the changes toward release 1.1, from an empty folder, stage by stage (signoff-13).
 * ``taps_and_ports.rst``: the tree's late left half and the port registers of signoff-13, the dispatch taking port_ready last, the taps balanced on the global routes, and the Vt ECO's hidden resize (lat-1, tb-0, tb-1, vt-6).
 * ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).
+* ``handoff_ports.rst``: the input driver counted twice in the hand-off models, and models written with the driver's transition instead (ho-1).

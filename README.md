@@ -219,12 +219,15 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   that the router's first pass over a routed block costs about as much as a full
   reroute's whatever is cleared (runs/eco_incremental.rst). The cause of DRT-1231
   is not found, and the round is off by default.
-- `make handoff-check` fails on signoff-14's views at SS: 6 errors on 3 ports
-  (`fb_data[63]`, `fb_valid` and `plane4_ready`, model up to 17.2 ps off the flat
-  block against the 15 ps tolerance), while all 1,886 data ports pass at FF.
-  `make test-handoff-check` then reports "rejected for another reason": its shifted
-  model is rejected at `thru_in[7]` as meant, but with the 6 errors of the
-  unshifted views beside it, so the test's count does not match.
+- Release 1.1's hand-off models were written with the SDC's driving cell on the
+  data inputs, which `write_timing_model` counts into each input's setup and hold
+  arcs, so a top that drives the pins counts it twice. `make handoff-check` fails
+  on them at SS on the three inputs of largest pin capacitance (`fb_data[63]`,
+  `fb_valid` and `plane4_ready`, 10.2 to 12.0 fF, up to 18.2 ps off the flat block
+  against 15 ps). The flow now writes the models with each driving cell replaced
+  by its transition at the port, and views of signoff-14's database written so
+  pass the check at SS and FF (study ho-1, runs/handoff_ports.rst). Release 1.1's
+  own hand-off folder has not been written again.
 - Mutant 102 of signoff-14 survives: bit 2 of the dispatch's `advance` result held
   at 0 in `after_take` (G10). With a skid depth of 4 the ring indices run from 0 to
   2, so that bit is never 1 and no test can see the change; the check's prover did
@@ -285,15 +288,17 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   database. Its grid test checks that each supply is connected, not that the two are
   apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
-  clock-to-output arc, the late one. On signoff-10's views a top would read hold at
-  the block's outputs up to 33.9 ps (SS) and 18.2 ps (FF) better than the flat
-  block has it, and the reset pins' bound 167 to 341 ps away from it.
-- `make handoff-check` passed on signoff-10's views at both corners (all 1,886
-  data ports within 15 ps, worst 13.8 ps at `plane*_data`, FF, and 10.0 ps at
-  `fb_valid`, SS), as it did on signoff-9's. On signoff-8's views it
-  failed at SS on `plane6_ready` (16.4 ps late, 15.7 ps early), and on signoff-14's
-  at SS on three ports (above); the cause was not traced, so a port can come out
-  beyond the tolerance on another database.
+  clock-to-output arc, the late one. On the views of study ho-1 a top would read
+  hold at the block's outputs up to 39.6 ps (SS) and 21.3 ps (FF) better than the
+  flat block has it, hold at `fb_valid` 7.5 ps better (its port wire is counted
+  both as a lumped load and in the arc), and the reset pins' bound 113 to 369 ps
+  away from it.
+- `make handoff-check` passes on the views of study ho-1 at both corners (all
+  1,886 data ports within 15 ps, worst 13.6 ps at `plane*_valid`, FF, and 7.5 ps at
+  `fb_valid`, SS). It passed on signoff-9's and signoff-10's views, which were
+  written with the driving cells on the data inputs, and failed on signoff-8's at
+  SS on `plane6_ready` (16.4 ps late, 15.7 ps early), the signature of that double
+  count, which was not traced on that database.
 
 ## Releases
 
@@ -325,8 +330,9 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   registers up to 56.1 ps from the mean clock arrival at SS (limit 55.55 ps). SLVT
   share: 7.2% of the final database's cells against the 25% limit (`make reports`).
 - **Hand-off**: `make handoff` wrote the views from that database;
-  `make handoff-check` fails at SS on 3 ports (6 errors, up to 17.2 ps against
-  15 ps) and passes at FF (1,886 data ports). `make pin-order` leaves
+  `make handoff-check` fails at SS on 3 ports (6 errors, up to 18.2 ps against
+  15 ps) and passes at FF (1,886 data ports), because the models count the input
+  driver twice (runs/handoff_ports.rst). `make pin-order` leaves
   `doc/thru_pin_order.csv` unchanged.
 - Every figure in the table above comes from signoff-14 or from the bench that its
   sign-off ran, except the earlier runs named beside a figure for comparison.
