@@ -76,7 +76,6 @@ With `BUS_PLAN_DOC` set (make sets `doc/bus_plan.rst`), the table is also writte
 as reStructuredText for doc/integration.rst, and `REPORT_RUN` names the run of the
 database in it, for example `make reports REPORT_RUN=signoff-5`.
 
-<<<<<<< HEAD
 ## Route markers
 
 `make route-markers` sorts the markers of each detailed-routing pass
@@ -85,7 +84,7 @@ station slabs, over a macro, within 3 um of a macro's edge, in a cluster of hold
 buffers (4 or more within 3 um), and the rest of the logic. A line that is not
 part of a marker stops the report, and `make test-route-markers` shows that it
 does.
-=======
+
 ## Scan links
 
 A scan link runs from a register's `QN`, a lockup latch or a `scan_in` port
@@ -94,4 +93,3 @@ their clock pins share a net. The arrival difference is the early rise arrival
 of the capture register's clock less the launch register's, so a positive value
 means a later capture. The link length is the Manhattan distance from the `QN`
 pin to the `SI` pin. Hold buffers are the resizer's, named `hold*`.
->>>>>>> 824fd75 (cts: order the scan chains by clock leaf buffer after the tree, before hold repair)
