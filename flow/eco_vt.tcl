@@ -140,24 +140,33 @@ set unmet 0
 # Each path's endpoint and the output pins of its data path are taken before any swap, since a
 # swap updates the timing graph and leaves the found paths dangling (a crash in run vt-2). A
 # path's pins run from its endpoint back to the clock source: the data path ends where a register's
-# output is reached, and the registers at both ends keep their Vt. Slack properties of pins are in
-# the SDC's unit, ps.
+# output is reached. The launching register comes last, for an endpoint that its data path's swaps
+# leave under the margin, such as a scan link from QN straight to the next SI (signoff-15's worst
+# hold miss); the capture register keeps its Vt. Slack properties of pins are in the SDC's unit, ps.
 set candidates {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
                     -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
   set outputs {}
+  set launch {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
     if {[$pin instance] eq "NULL"} break
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} break
+    if {$inst eq "NULL"} break
+    if {[[$inst getMaster] isSequential]} {
+      set launch $pin
+      break
+    }
     if {[get_property $pin direction] eq "output"} {
       lappend outputs $pin
     }
   }
-  lappend candidates [list [$path_end pin] $outputs]
+  lappend candidates [list [$path_end pin] $outputs $launch]
 }
 foreach candidate $candidates {
-  lassign $candidate endpoint outputs
+  lassign $candidate endpoint outputs launch
+  if {$launch ne ""} {
+    lappend outputs $launch
+  }
   foreach pin $outputs {
     if {[get_property $endpoint slack_min] >= $margin} break
     set inst [sta::sta_to_db_inst [$pin instance]]
