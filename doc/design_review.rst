@@ -499,8 +499,14 @@ come from its reports, and signoff-14 is the first run with them.
        size change of its setup calls (study vt-6 found one, which its layout check
        refused), and a setup miss alone no longer starts the routed ECO, which in
        signoff-13 gained 3.0 ps of setup for 4,231 s.
+       The hold swaps end with the launching register of an endpoint that its
+       data path's swaps leave under the margin: signoff-15's worst hold miss at
+       FF (-2.9 ps) was a scan link from ``acked[194]`` QN straight to
+       ``acked[210]`` SI, with no cell between them to swap.
      - study eco-inc-4: the second call gains 46 ps on the extraction; routing
-       only the ECO's nets is still open (``runs/eco_incremental.rst``)
+       only the ECO's nets is still open (``runs/eco_incremental.rst``); run
+       signoff-15: the Vt ECO of ea6bfd6 took hold on its extraction from -14.4
+       to +3.0 ps with 33 cells (hold +2.7 ps at FF at the release sign-off; runs/signoff_15.rst)
    * - F6
      - serious
      - The H-tree's branches look alike to the tree stage, which times them at M5's
@@ -523,7 +529,12 @@ come from its reports, and signoff-14 is the first run with them.
        55.5 ps after the mean and 7 before it (734 and 257 in signoff-13), 4 port
        registers exceed the limit at SS by up to 0.55 ps (open), and the worst setup
        path runs between two split siblings that the balance left out
-       (runs/signoff_14.rst)
+       (runs/signoff_14.rst); run signoff-15 with the siblings: every port register
+       within 39.2 ps of the mean at SS, setup +8.5 ps at SS at sign-off.
+       Studies gx-1 and tk-1 found that the stage's second session routes the
+       trunk afresh, so the spread of the taps' means grew from 36.9 ps on the
+       balance's routes to 69.6 ps at the end of the stage in signoff-15
+       (runs/estimate_gap.rst, runs/tap_balance_routes.rst; open)
    * - F7
      - serious
      - The tree stage judged a register behind an input on its early arrival, a

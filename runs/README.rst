@@ -436,6 +436,14 @@ Records.
      - 0
      - no judged sign-off DRC marker; no slew or capacitance miss at any corner
      - 60.6%
+   * - signoff-15
+     - make signoff of fb6def6 on a clean checkout into an empty build folder, to the GDS in 14,179 s and through sign-off in 4.84 h; then the Vt ECO, final and GDS of ea6bfd6 in the same folder and the release sign-off (release 1.2)
+     - +8.5 (release sign-off, SS)
+     - 0
+     - +2.7 (release sign-off, FF); -2.9 at the first sign-off, before the second Vt ECO
+     - 0
+     - no judged sign-off DRC marker; no slew or capacitance miss at any corner
+     - 60.7%
 
 Records
 -------
@@ -468,3 +476,4 @@ Records
 * ``taps_and_ports.rst``: the tree's late left half and the port registers of signoff-13, the dispatch taking port_ready last, the taps balanced on the global routes, and the Vt ECO's hidden resize (lat-1, tb-0, tb-1, vt-6).
 * ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).
 * ``handoff_ports.rst``: the input driver counted twice in the hand-off models, and models written with the driver's transition instead (ho-1).
+* ``signoff_15.rst``: release 1.2's build of one commit from an empty folder, its first sign-off, the Vt ECO's launching-register swaps and the release sign-off (signoff-15).

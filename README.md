@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Layout of run signoff-14 (release 1.1) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff14_layout.png)
+![Layout of run signoff-15 (release 1.2) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff15_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,12 +18,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-14 is release
-1.1's build: `make signoff SIGNOFF_FLAGS="--record -j 12"` on a clean checkout into
-an empty build folder, whose database was built by commit 8529cba (the stages up to
-the tree by the files of ddec13b, which 8529cba leaves unchanged; runs/signoff_14.rst
-says how the checkout moved during the build). Bench figures come from that run's
-sign-off, which ran the bench of its commit.
+Figures come from the runs named in the last column. Run signoff-15 is release
+1.2's build: `make signoff` of commit fb6def6 on a clean checkout into an empty
+build folder, to the GDS in one run, then the Vt ECO, final and GDS stages again in
+the same folder from ea6bfd6, whose other stages' inputs are those of fb6def6
+(runs/signoff_15.rst). Figures marked signoff-15 come from the release sign-off of
+that final database, which also ran the bench of its commit.
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -35,37 +35,53 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-14 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-14 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-14 gatesim |
-| Equivalence and RTL match | proved | all 13,275 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-14 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 78,027 after synthesis (70,301 without buffers and ties) | signoff-14 size |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.6% in the final database (sign-off's figure) | signoff-14 |
-| SLVT share | at most 25% of the cells | 7.2% of the final database's cells (5.1% of their area; 147 RVT cells, 0.2%), 14.2% of the synthesized netlist's | signoff-14, `make own-checks` (reports) |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,275 flops) | signoff-14, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | **-20.8 ps on 14 endpoints, 95.9 ps in all (open)**, the selection's one-cycle loop (`ls_plane[0]` to `lx_joint_choice[17]`); met at TT (+145.5 ps) and FF (+213.0 ps); signoff-13: -34.7 ps; signoff-10: -67.0 ps | signoff-14 slack |
-| Hold slack, FF, extracted | not negative | **-9.2 ps on 14 endpoints, 34.3 ps in all (open)**, configuration registers into bank 5's SRAM write data; met at SS (+14.6 ps) and TT (+12.8 ps); signoff-13, with the routed ECO: met at every corner | signoff-14 slack |
-| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 290.5 ps at SS) | signoff-14 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | pin slew met (51.7 ps); **4 of 2,036 port registers up to 56.1 ps from the mean at SS (open)**, met at TT (50.5 ps) and FF (47.0 ps); signoff-13: 79 at SS; signoff-10: 40 at SS and 9 clock pins | signoff-14 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-14 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-14 drc |
-| Static IR drop | at most 3% | VDD 1.41%, VSS 1.29% with the workload's activity | signoff-14 ir |
-| Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-14 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | 13,978 s (3.9 h) of stages to the GDS and 2,438 s of sign-off; the session's clock read 5.15 h to the GDS with two stopped global routes | signoff-14 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-14 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-15 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-15 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-15 gatesim |
+| Equivalence and RTL match | proved | all 13,275 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-15 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 78,027 after synthesis (70,301 without buffers and ties) | signoff-15 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.7% in the final database (sign-off's figure) | signoff-15 |
+| SLVT share | at most 25% of the cells | 7.2% of the final database's cells (5.2% of their area; 33 RVT cells), 14.2% of the synthesized netlist's | signoff-15, `make reports` |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,275 flops) | signoff-15, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | met: +8.5 ps (`u_health.state[11]` to `u_plane[3].u_tracker.drain_depth[3]`); +161.5 ps at TT and +224.1 ps at FF; signoff-14: -20.8 ps; signoff-10: -67.0 ps | signoff-15 slack |
+| Hold slack, FF, extracted | not negative | met: +2.7 ps (`u_plane[1].u_dispatch.entries[14]` to `port_data[14]`); +14.0 ps at TT and +16.7 ps at SS; signoff-14: -9.2 ps | signoff-15 slack |
+| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 306.6 ps at FF, 287.7 ps at SS) | signoff-15 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 51.1 ps; every port register within 39.2 ps of the mean at SS (35.8 ps at TT and FF); signoff-14: 4 port registers at SS; signoff-10: 40 at SS and 9 clock pins | signoff-15 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-15 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-15 drc |
+| Static IR drop | at most 3% | VDD 1.42%, VSS 1.29% with the workload's activity | signoff-15 ir |
+| Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-15 power |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | 4.84 h from the empty folder to the end of sign-off, own checks included: 14,179 s of stages to the GDS, 892 s of own checks and 2,576 s of sign-off (fb6def6); the Vt ECO, final and GDS stages of ea6bfd6 took 998 s against fb6def6's 876 s | signoff-15 |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-15 `make own-checks` |
 
 ## Status
 
-The design is **not signed off**. Release 1.1 (below) is run signoff-14's database,
-built from an empty folder in one session, with its checkout moved during the build
-(first item of Known misses). Its sign-off gave SIGNOFF FAIL, whose
-only failing check was the electrical check's pending row: no pin misses a slew or
-capacitance limit at any corner, so the row had to go, and `signoff/pending` no
-longer has it. Slack and clocks are open, each a row of `signoff/pending`: setup
--20.8 ps at SS on 14 endpoints of the selection's one-cycle loop, hold -9.2 ps at FF
-on 14 configuration-to-SRAM endpoints, and 4 of 2,036 port registers up to 56.1 ps
-from the mean clock arrival at SS against 55.55 ps. Function, equivalence, LVS, DRC,
-routing, power (179.5 mW) and drop (1.41%) pass.
+Release 1.2 (below) is **signed off**: `signoff run --release` on run
+signoff-15's final database gives SIGNOFF PASS. Setup meets at SS by 8.5 ps, hold
+at FF by 2.7 ps, every port register lies within 39.2 ps of the mean clock arrival
+(limit 55.55 ps), and no pin misses a slew or capacitance limit at any corner.
+Function, equivalence, LVS, DRC, routing, power (179.5 mW) and drop (1.42%) pass,
+and `signoff/pending` is empty. The database was built from an empty folder by one
+checkout of fb6def6 to the GDS, and its last three stages ran again from ea6bfd6 in
+the same folder (first item of Known misses).
+
+### Changes in release 1.2
+
+Release 1.2 has the RTL of release 1.1 and three flow changes, each at a cause that
+signoff-14 showed:
+
+- Each H-tree tap is balanced together with the siblings that the tree stage split
+  off it (F6). In signoff-14 the worst setup path ran between two such siblings,
+  which that build's balance left out.
+- The Vt ECO can move the launching register of a hold miss to R when its data path
+  has nothing left to swap (F5). signoff-15's worst hold miss at FF was a scan link
+  from one register's QN straight to the next one's SI.
+- The hand-off models take each data input's transition instead of its driving cell
+  (runs/handoff_ports.rst), so that a top no longer counts the driver twice.
+
+Run signoff-15 (runs/signoff_15.rst) built release 1.2 from an empty folder to the
+GDS on one commit without a stop, and its sign-off ended 4.84 hours after make
+started.
 
 ### Changes in release 1.1
 
@@ -190,28 +206,33 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ### Known misses and weaknesses
 
-- Release 1.1's database was not built by one checkout from start to end. make
-  started on a clean checkout of ddec13b in an empty folder; the checkout moved to
-  472f340 before global route began (for a fault that a study had found), to
-  f5bb5fc and 07a4df8 as global route stopped twice on EST-0104 after the tap
-  balance, and to 8529cba when the timing ECO round was turned off after the Vt ECO. Each restart
-  took the earlier stages from the folder by their input hashes, which the later
-  commits leave unchanged, so no stage was copied and every stage that made the
-  database ran on files identical to 8529cba's, but the session's clock read 5.15 hours from the empty folder to
-  the GDS (runs/signoff_14.rst). A build of 8529cba without stops would take the
-  stages' 13,978 s, 2,438 s of sign-off and the own checks; this has not been run.
-- The tap balance of signoff-14 took each named tap alone, not the siblings that
-  the tree stage split off it (in signoff-13's tree 8,273 of 12,958 registers sit
-  below such siblings). Setup's worst path at SS runs between two such siblings,
-  captured 67.3 ps before its launch. The fix is on main after the release commit
-  and has only been run with placement estimates (study tb-0).
-- Hold misses at FF by 9.2 ps on 14 endpoints in signoff-14, configuration
-  registers (`u_cdc.cfg_init_credit`) into bank 5's SRAM write data; it meets at TT
-  and SS. The Vt ECO's R swaps took the routed extraction from -22.3 to -8.6 ps.
-  signoff-13 met hold at every corner after a routed ECO round, which release 1.1
-  no longer runs by default because its full reroute (4,231 s) does not fit the
-  5-hour build. R cells (169 cells in another Vt, most of them R) are in the GDS,
-  and DRC and LVS pass with them.
+- Release 1.2's database was built from an empty folder by one clean checkout of
+  fb6def6 up to the GDS (runs/signoff_15.rst), and its last three stages (Vt ECO,
+  final, GDS) ran again in the same folder from ea6bfd6, after the first sign-off
+  showed three hold misses that the Vt ECO could not reach. ea6bfd6 leaves every
+  other stage's inputs unchanged, so make took those stages from the folder by their
+  hashes and no stage was copied; but no build of the release commit itself has run
+  from an empty folder. Its time would be signoff-15's with the 998 s of the three
+  stages in place of 876 s: about 4.9 hours with sign-off and own checks, close to
+  the 5-hour budget. Release 1.1 (signoff-14) was built by a checkout that moved
+  four times during the build.
+- The tap balance runs in a session of its own, and the global route stage then
+  routes the balanced database afresh, so the trunk nets take other routes: in
+  signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
+  69.6 ps at the end of the stage (studies gx-1 and tk-1, runs/estimate_gap.rst and
+  runs/tap_balance_routes.rst). Setup at SS met in signoff-15 with the worst
+  paths between taps that happened to lie well; study tk-1 kept the balance through
+  the stage in one session and read -21.8 ps at its end, with its latest tap under
+  the selection loop's launch.
+- Hold at FF is the closest margin of release 1.2 (+2.7 ps at sign-off). The global
+  route stage repairs hold to 5 ps on its estimates, and the routed extraction of
+  signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). The Vt ECO
+  moved 33 cells to R, among them launching registers of scan links with no cell
+  between the two registers. signoff-13 met hold with a routed ECO round, which no
+  longer runs by default because its full reroute (4,231 s) does not fit the 5-hour
+  build. R cells are in the GDS, and DRC and LVS pass with them. A top that times the block flat
+  can read hold misses inside it, since 2.7 ps leaves little for the top's own
+  clock and parasitics.
 - The ECO routes every signal net again when it runs, since routing only the nets
   that it touched stopped on DRT-1231 in every attempt (signoff-6, signoff-8, eco-2
   and eco-4, 783 s to 2,104 s in), at pins of flops that the ECO did not change.
@@ -221,14 +242,13 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   is not found, and the round is off by default.
 - Release 1.1's hand-off models were written with the SDC's driving cell on the
   data inputs, which `write_timing_model` counts into each input's setup and hold
-  arcs, so a top that drives the pins counts it twice. `make handoff-check` fails
-  on them at SS on the three inputs of largest pin capacitance (`fb_data[63]`,
-  `fb_valid` and `plane4_ready`, 10.2 to 12.0 fF, up to 18.2 ps off the flat block
-  against 15 ps). The flow now writes the models with each driving cell replaced
-  by its transition at the port, and views of signoff-14's database written so
-  pass the check at SS and FF (study ho-1, runs/handoff_ports.rst). Release 1.1's
-  own hand-off folder has not been written again.
-- Mutant 102 of signoff-14 survives: bit 2 of the dispatch's `advance` result held
+  arcs, so a top that drives the pins counts it twice, and `make handoff-check`
+  failed on them at SS on `fb_data[63]`, `fb_valid` and `plane4_ready` (up to
+  18.2 ps against 15 ps). The flow now writes the models with each driving cell
+  replaced by its transition at the port (study ho-1, runs/handoff_ports.rst), and
+  release 1.2's views pass the check at SS and FF. Release 1.1's own hand-off
+  folder has not been written again.
+- Mutant 102 survives (signoff-14 and signoff-15): bit 2 of the dispatch's `advance` result held
   at 0 in `after_take` (G10). With a skid depth of 4 the ring indices run from 0 to
   2, so that bit is never 1 and no test can see the change; the check's prover did
   not settle it within its time. The mutant bars pass (28 of 30, 19 of 20).
@@ -237,19 +257,23 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   (`tests/cases/eco_vt_*.tcl`).
 - Setup's worst path in signoff-8 to signoff-12 was inside the selection: the
   connection index `u_pipe.u_select.ld_conn[0]` fanned out to the record
-  multiplexers of every bank (G9). In signoff-14 the worst paths are the
+  multiplexers of every bank (G9). In signoff-14 the worst paths were the
   selection's one-cycle loop (`ls_plane[0]` to `lx_joint_choice`, about 1.0 ns of
-  logic) and, at -5.1 ps, `plane5_ready` into `u_plane[5].u_dispatch.head[0]`. The
-  routed extraction read setup 19.9 ps worse than the global route's last estimate
-  (2.9 ps in signoff-13); the cause is not yet read.
+  logic), launched and captured below different level-1 branches of the tree, so
+  5% derate applies to about 400 ps of unshared insertion (34.4 ps of a 68.2 ps
+  skew in study tk-1). The routed extraction read setup 18.3 ps worse than the
+  global route's last estimate in signoff-15 and 19.9 ps in signoff-14, against the
+  aim of 10 ps: on signoff-14 study gx-1 found 11.1 ps of it on the loop's fanout
+  nets, whose routes carry about twice the global routes' cuts, and 17.2 ps on port
+  paths from a reference register picked on placement estimates.
 - Port registers were once judged on their early arrival behind inputs, which
   delayed 741 port registers in signoff-8, 850 in signoff-9 and 748 in signoff-13;
   F7 ended that, and no register was delayed in signoff-14.
-- Slew: signoff-14 meets the limit at every corner (worst 290.5 ps at SS), the first
-  run to do so; signoff-10 had 27 pins over it at SS and signoff-13 23 at each
+- Slew: signoff-14 and signoff-15 meet the limit at every corner (signoff-15 worst
+  306.6 ps at FF on `wire9553/A`); signoff-10 had 27 pins over it at SS and signoff-13 23 at each
   corner. A pin with the worst routed-to-estimate ratio and the worst leftover of the
   global route's last repair could still reach 324 ps (study slew-1).
-- The cell count is 78,027 after synthesis in signoff-14 against the planned 50,000 (ceiling
+- The cell count is 78,027 after synthesis in signoff-15 against the planned 50,000 (ceiling
   100,000). Most of it is the trackers' 256-slot acknowledge vectors and their
   lookahead and mark logic, the 16-entry park queue, the registered copies that the
   setup cases added, and the 1,152 through-bus flops.
@@ -288,19 +312,50 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   database. Its grid test checks that each supply is connected, not that the two are
   apart. Its outline test rejected the 277.07 x 153.90 um die of a CI run of 6d39b2f.
 - The Liberty models of the hand-off views are nominal and give each output one
-  clock-to-output arc, the late one. On the views of study ho-1 a top would read
-  hold at the block's outputs up to 39.6 ps (SS) and 21.3 ps (FF) better than the
-  flat block has it, hold at `fb_valid` 7.5 ps better (its port wire is counted
-  both as a lumped load and in the arc), and the reset pins' bound 113 to 369 ps
-  away from it.
-- `make handoff-check` passes on the views of study ho-1 at both corners (all
-  1,886 data ports within 15 ps, worst 13.6 ps at `plane*_valid`, FF, and 7.5 ps at
-  `fb_valid`, SS). It passed on signoff-9's and signoff-10's views, which were
+  clock-to-output arc, the late one. On release 1.2's views a top would read hold
+  at the block's outputs up to 38.6 ps (SS) and 21.9 ps (FF) better than the flat
+  block has it, hold at `fb_valid` 7.7 ps and at `plane<p>_ready` 6.8 ps better
+  (a port wire is counted both as a lumped load and in the arc), and the reset
+  pins' bound 174 to 375 ps away from it.
+- `make handoff-check` passes on release 1.2's views at both corners (all 1,886
+  data ports within 15 ps, worst 12.3 ps at `plane*_valid`, FF, and 7.9 ps at
+  `plane*_ready`, SS). It passed on signoff-9's and signoff-10's views, which were
   written with the driving cells on the data inputs, and failed on signoff-8's at
   SS on `plane6_ready` (16.4 ps late, 15.7 ps early), the signature of that double
   count, which was not traced on that database.
 
 ## Releases
+
+### 1.2: run signoff-15, flow and RTL of commit ea6bfd6
+
+- **Database**: the final database, GDS, netlist and SPEF of run signoff-15.
+  `make signoff` of fb6def6 on a clean checkout into an empty build folder built
+  every stage to the GDS in one run (synthesis 343 s, floorplan to scan stitching
+  373 s, tree 828 s, global route 7,262 s, detailed routing 4,497 s, Vt ECO 575 s,
+  final 277 s, GDS 24 s: 14,179 s), and its sign-off with `--record` ended 4.84
+  hours after make started, own checks included. The Vt ECO (718 s), final (258 s)
+  and GDS (22 s) then ran again in the same folder from ea6bfd6, which changes only
+  the Vt ECO's script; no stage was copied (runs/signoff_15.rst).
+- **Release sign-off**: `signoff run signoff/torugart_psb.toml --release -j 12` on
+  that database, from a checkout of c8ee4cd (ea6bfd6 with the pending list emptied),
+  gives **SIGNOFF PASS**: 29 checks pass, the record check against
+  `runs/signoff.csv` among them, and none fails or is open (2,252 s). `runs/signoff.csv` was recorded by signoff-15's first
+  sign-off on the database before the second Vt ECO, and the release run's record
+  check compares against it.
+- **Timing**: setup +8.5 ps at SS (`u_health.state[11]` to
+  `u_plane[3].u_tracker.drain_depth[3]`), +161.5 ps at TT and +224.1 ps at FF; hold
+  +2.7 ps at FF (`u_plane[1].u_dispatch.entries[14]` to `port_data[14]`), +14.0 ps
+  at TT and +16.7 ps at SS; every port register within 39.2 ps of the mean clock
+  arrival; clock pin slew 51.1 ps at TT; no slew or capacitance miss.
+- **SLVT share**: 7.2% of the final database's cells (5.2% of their area; 33 RVT
+  cells), 14.2% of the synthesized netlist's, against the 25% limit (`make reports`).
+- **Hand-off**: `make handoff` wrote the views from that database (from c8ee4cd);
+  `make handoff-check` passes at SS and FF (1,886 data ports within 15 ps, worst
+  12.3 ps), `make test-handoff-check` rejects its shifted model, and
+  `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
+- Every figure in the table above comes from signoff-15's release sign-off or
+  from the bench that it ran, except the earlier runs named beside a figure for
+  comparison.
 
 ### 1.1: run signoff-14, flow and RTL of commit 8529cba
 
@@ -334,8 +389,8 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   15 ps) and passes at FF (1,886 data ports), because the models count the input
   driver twice (runs/handoff_ports.rst). `make pin-order` leaves
   `doc/thru_pin_order.csv` unchanged.
-- Every figure in the table above comes from signoff-14 or from the bench that its
-  sign-off ran, except the earlier runs named beside a figure for comparison.
+- Every figure of this release comes from signoff-14 or from the bench that its
+  sign-off ran.
 
 ### 1.0: run signoff-10, flow and RTL of commit cda347d
 
@@ -363,7 +418,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 - **Hand-off**: `make handoff` wrote the views from that database, and
   `make handoff-check` passes at SS and FF (1,886 data ports within 15 ps, worst
   13.8 ps). `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
-- Every figure in the table above comes from signoff-10 or from the bench that its
+- Every figure of this release comes from signoff-10 or from the bench that its
   sign-off ran, except the earlier runs named beside a figure for comparison.
 
 ## Using the repository
