@@ -436,6 +436,22 @@ Records.
      - 0
      - no judged sign-off DRC marker; no slew or capacitance miss at any corner
      - 60.6%
+   * - gx-1
+     - global-route estimate of signoff-14's global_route.odb against eco_vt.spef on its routed.odb, endpoint by endpoint and tap by tap, then estimated again with the SDC read on the global routes (57d3894, branch study/estimate-gap), 1 and 2 threads (study)
+     - -7.53 (global routes, SDC on placement estimates); -19.95 (SDC on global routes); extraction -27.41
+     - -46; -173; extraction -420
+     - -24.9 (global routes, either order; extraction -22.3); output-port hold at FF +48.7 and +34.6 (extraction +31.4)
+     - not run
+     - not run
+     - unchanged
+   * - tk-1
+     - the global route stage of b6cd9fb (branch study/tap-balance-routes: the taps balanced with insert_buffer in the stage's own session) on signoff-15's tree database, run by hand, 4 threads, 6,654 s and 3,855 MB (study)
+     - -21.8 (global route, SS)
+     - -479
+     - -18.1 (global route, FF); 73 and 25 hold buffers; taps' means 438.6 to 470.6 ps at SS after the balance and at the stage's end
+     - not run
+     - not run
+     - 23,682 (61%)
    * - signoff-15
      - make signoff of fb6def6 on a clean checkout into an empty build folder, to the GDS in 14,179 s and through sign-off in 4.84 h; then the Vt ECO, final and GDS of ea6bfd6 in the same folder and the release sign-off (release 1.2)
      - +8.5 (release sign-off, SS)
@@ -477,3 +493,5 @@ Records
 * ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).
 * ``handoff_ports.rst``: the input driver counted twice in the hand-off models, and models written with the driver's transition instead (ho-1).
 * ``signoff_15.rst``: release 1.2's build of one commit from an empty folder, its first sign-off, the Vt ECO's launching-register swaps and the release sign-off (signoff-15).
+* ``estimate_gap.rst``: signoff-14's global-route estimate against its routed extraction, endpoint by endpoint and tap by tap, and the SDC read on the stage's own global routes (gx-1; the flow change is on branch study/estimate-gap, not on main).
+* ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
