@@ -495,3 +495,4 @@ Records
 * ``signoff_15.rst``: release 1.2's build of one commit from an empty folder, its first sign-off, the Vt ECO's launching-register swaps and the release sign-off (signoff-15).
 * ``estimate_gap.rst``: signoff-14's global-route estimate against its routed extraction, endpoint by endpoint and tap by tap, and the SDC read on the stage's own global routes (gx-1; the flow change is on branch study/estimate-gap, not on main).
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
+* ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).
