@@ -226,7 +226,10 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   the selection loop's launch.
 - Hold at FF is the closest margin of release 1.2 (+2.7 ps at sign-off). The global
   route stage repairs hold to 5 ps on its estimates, and the routed extraction of
-  signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). The Vt ECO
+  signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). Study hd-1 found
+  the cause on signoff-14's stage: its last slew repair turned hold buffers into
+  BUFx2, which left -24.9 ps at the stage's end (runs/hold_ff.rst); a second hold
+  repair after it is on branch study/hold-fix and has not been routed. The Vt ECO
   moved 33 cells to R, among them launching registers of scan links with no cell
   between the two registers. signoff-13 met hold with a routed ECO round, which no
   longer runs by default because its full reroute (4,231 s) does not fit the 5-hour
