@@ -460,6 +460,14 @@ Records.
      - 0
      - no judged sign-off DRC marker; no slew or capacitance miss at any corner
      - 60.7%
+   * - eco-net-1
+     - the eco stage of e8e51a4 on signoff-15's eco_vt.odb, one round with an 8 ps hold margin (the round's test made to use the margins, branch eco-nets-study), 6 threads: 108 hold buffers and 216 nets; routing the touched nets stopped on DRT-1231 at two unchanged scan flops and finished on the third attempt (20:00, 27:12 and 40:44, 18.8 GB) (study)
+     - +8.51 (extraction, SS; +8.51 before)
+     - 0
+     - +7.93 (extraction, FF; +3.02 before); +12.65 at TT
+     - not reported
+     - 0 router violations; no slew or capacitance miss
+     - 23,685 (61%)
 
 Records
 -------
@@ -482,7 +490,7 @@ Records
 * ``signoff_11.rst``: Vt swaps after the routed ECO, stage eco_vt (vt-4, signoff-11, signoff-12).
 * ``select_copies.rst``: registers that synthesis merged across banks, each bank's own lane selects, and the classes of signoff-12's endpoints under +10 ps (sel-1, sel-2).
 * ``scan_order.rst``: scan chains ordered by clock leaf after the tree, and the hold margin that routing took on scan links (scan-1).
-* ``eco_incremental.rst``: routing only the ECO's nets on signoff-12's ECO input, not reproduced within 16 GB, and the ECO's setup calls judged on the extraction (eco-inc-1 to eco-inc-6).
+* ``eco_incremental.rst``: routing only the ECO's nets on signoff-12's ECO input, not reproduced within 16 GB, and the ECO's setup calls judged on the extraction (eco-inc-1 to eco-inc-7); a 108-buffer ECO on signoff-15 routed through the stage's retries, and every net reached on M2 cleared instead (eco-net-1; the flow changes are on branch eco-nets-study, not on main).
 * ``route_slew.rst``: the routed slew misses read on the global-route estimate, and a second slew repair at the end of the global route stage (slew-1).
 * ``route_estimate.rst``: the global-route estimate against the routed extraction net by net, and the fitted layer RC (rc-1).
 * ``clock_tree_h.rst``: the tree's structure and the flow's own H-tree with a gate copy per gated leaf (h_tree).
