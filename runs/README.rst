@@ -468,6 +468,14 @@ Records.
      - not reported
      - 0 router violations; no slew or capacitance miss
      - 23,685 (61%)
+   * - gh-1
+     - the global route stage of branch route-estimate-hold (e8e51a4 with 57d3894 and 4fd8a5f) on signoff-15's tree database, stages up to the tree copied with their hashes, 6 threads, 6,676 s and 3,771 MB; not routed, since setup ended 21.2 ps below signoff-15's stage (study)
+     - -6.1 (global route, SS); signoff-15's netlist +12.55 in the same order
+     - -6
+     - +5.07 (global route, FF; signoff-15's stage -12.91); +6.15 at SS; 20, 32 and 5 hold buffers
+     - 0
+     - not run
+     - 23,651 (61%)
 
 Records
 -------
@@ -504,3 +512,4 @@ Records
 * ``estimate_gap.rst``: signoff-14's global-route estimate against its routed extraction, endpoint by endpoint and tap by tap, and the SDC read on the stage's own global routes (gx-1; the flow change is on branch study/estimate-gap, not on main).
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).
+* ``route_estimate_hold.rst``: the global route stage with the SDC read on its global routes and hold repaired again after the last slew repair, on signoff-15's tree database, against signoff-15's stage (gh-1; not routed).
