@@ -460,6 +460,22 @@ Records.
      - 0
      - no judged sign-off DRC marker; no slew or capacitance miss at any corner
      - 60.7%
+   * - signoff-16
+     - make signoff of e8e51a4 (release 1.2's flow and RTL) on a clean checkout into an empty build folder: 13,799 s to the GDS, release sign-off and own checks ended 4.71 h after make started; SIGNOFF FAIL on slew at FF alone
+     - +5.9 (release sign-off, SS)
+     - 0
+     - +2.6 (release sign-off, FF)
+     - 0
+     - no judged sign-off DRC marker; 3 pins over 320 ps of slew at FF (worst 321.7 ps), none at SS or TT
+     - 60.7%
+   * - sv-1
+     - the Vt ECO of branch study/slew-vt (drivers of data pins over 288 ps moved to the next faster Vt) on signoff-16's routed database, in a folder of its own (study)
+     - +5.9 (extraction, SS)
+     - 0
+     - +2.2 (extraction, FF)
+     - 0
+     - 15 to 11 pins over 288 ps on the flow's extraction, 2 cells swapped; sign-off's failing pin unchanged (driver already BUFx24 in SL)
+     - 60.7%
    * - eco-net-1
      - the eco stage of e8e51a4 on signoff-15's eco_vt.odb, one round with an 8 ps hold margin (the round's test made to use the margins, branch eco-nets-study), 6 threads: 108 hold buffers and 216 nets; routing the touched nets stopped on DRT-1231 at two unchanged scan flops and finished on the third attempt (20:00, 27:12 and 40:44, 18.8 GB) (study)
      - +8.51 (extraction, SS; +8.51 before)
@@ -509,6 +525,7 @@ Records
 * ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).
 * ``handoff_ports.rst``: the input driver counted twice in the hand-off models, and models written with the driver's transition instead (ho-1).
 * ``signoff_15.rst``: release 1.2's build of one commit from an empty folder, its first sign-off, the Vt ECO's launching-register swaps and the release sign-off (signoff-15).
+* ``signoff_16.rst``: release 1.2's files built from an empty folder by one checkout, SIGNOFF FAIL on slew at FF, and a Vt step for slew that cannot reach the failing net (signoff-16, sv-1).
 * ``estimate_gap.rst``: signoff-14's global-route estimate against its routed extraction, endpoint by endpoint and tap by tap, and the SDC read on the stage's own global routes (gx-1; the flow change is on branch study/estimate-gap, not on main).
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).

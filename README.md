@@ -51,7 +51,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | DRC | no rule beyond a stock block's | no judged marker | signoff-15 drc |
 | Static IR drop | at most 3% | VDD 1.42%, VSS 1.29% with the workload's activity | signoff-15 ir |
 | Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-15 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | 4.84 h from the empty folder to the end of sign-off, own checks included: 14,179 s of stages to the GDS, 892 s of own checks and 2,576 s of sign-off (fb6def6); the Vt ECO, final and GDS stages of ea6bfd6 took 998 s against fb6def6's 876 s | signoff-15 |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | 4.84 h from the empty folder to the end of sign-off, own checks included: 14,179 s of stages to the GDS, 892 s of own checks and 2,576 s of sign-off (fb6def6); the Vt ECO, final and GDS stages of ea6bfd6 took 998 s against fb6def6's 876 s. signoff-16, the same files from an empty folder by one checkout: 4.71 h (13,799 s of stages, 2,332 s of release sign-off, 788 s of own checks), with sign-off failing on slew at FF | signoff-15, signoff-16 |
 | Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-15 `make own-checks` |
 
 ## Status
@@ -64,6 +64,14 @@ Function, equivalence, LVS, DRC, routing, power (179.5 mW) and drop (1.42%) pass
 and `signoff/pending` is empty. The database was built from an empty folder by one
 checkout of fb6def6 to the GDS, and its last three stages ran again from ea6bfd6 in
 the same folder (first item of Known misses).
+
+The release's files built from an empty folder by one checkout (run signoff-16,
+commit e8e51a4, whose flow and RTL are those of ea6bfd6) give **SIGNOFF FAIL**:
+three pins read up to 321.7 ps of slew at FF against the 320 ps limit, while every
+other check passes, with setup +5.9 ps at SS and hold +2.6 ps at FF. The two builds
+part at detailed routing, so release 1.2's pass rests on a routing outcome that the
+flow does not hold with margin. `signoff/pending` lists the miss, and the first item
+of Known misses gives its cause as far as it is known.
 
 ### Changes in release 1.2
 
@@ -208,14 +216,18 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 - Release 1.2's database was built from an empty folder by one clean checkout of
   fb6def6 up to the GDS (runs/signoff_15.rst), and its last three stages (Vt ECO,
-  final, GDS) ran again in the same folder from ea6bfd6, after the first sign-off
-  showed three hold misses that the Vt ECO could not reach. ea6bfd6 leaves every
-  other stage's inputs unchanged, so make took those stages from the folder by their
-  hashes and no stage was copied; but no build of the release commit itself has run
-  from an empty folder. Its time would be signoff-15's with the 998 s of the three
-  stages in place of 876 s: about 4.9 hours with sign-off and own checks, close to
-  the 5-hour budget. Release 1.1 (signoff-14) was built by a checkout that moved
-  four times during the build.
+  final, GDS) ran again in the same folder from ea6bfd6. Run signoff-16 then built
+  the same files (e8e51a4) from an empty folder by one checkout in 4.71 hours, sign-off
+  and own checks included, and sign-off failed on slew at FF alone: `wire9553/A`
+  321.7 ps and `_135009__leaf11/SE` 321.6 ps against 320 ps, on a net of scan enable
+  loads driven by `wire9330`, a BUFx24 in SL (runs/signoff_16.rst). signoff-15 read
+  306.6 ps on the same pin. The synthesized netlist and both placements of the two
+  builds are the same byte for byte, the tree databases differ in 3,519 bytes with the
+  same cells, places and nets, the global route stage gives the same figures, and the
+  detailed routes differ. The flow's extraction reads 297.2 ps on the pin, which is
+  sign-off's SS figure, and the flow judges no slew after routing at FF. A Vt step for
+  slew (study sv-1, branch study/slew-vt) cannot reach the net, since its driver is
+  already the strongest SL buffer. No fix at the cause has been built.
 - The tap balance runs in a session of its own, and the global route stage then
   routes the balanced database afresh, so the trunk nets take other routes: in
   signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
@@ -229,7 +241,10 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). Study hd-1 found
   the cause on signoff-14's stage: its last slew repair turned hold buffers into
   BUFx2, which left -24.9 ps at the stage's end (runs/hold_ff.rst); a second hold
-  repair after it is on branch study/hold-fix and has not been routed. The Vt ECO
+  repair after it is on branch study/hold-fix. Study gh-1 ran the global route
+  stage with it and with the SDC read on the global routes (runs/route_estimate_hold.rst):
+  hold at FF ended at +5.07 ps against -12.91 ps, but setup at -6.1 ps against
+  +15.1 ps, lost on register paths in the first hold repair's step. It was not routed. The Vt ECO
   moved 33 cells to R, among them launching registers of scan links with no cell
   between the two registers. signoff-13 met hold with a routed ECO round, which no
   longer runs by default because its full reroute (4,231 s) does not fit the 5-hour
@@ -241,8 +256,13 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   and eco-4, 783 s to 2,104 s in), at pins of flops that the ECO did not change.
   Studies eco-inc-1 to eco-inc-7 did not reach the error within 20 GB, and found
   that the router's first pass over a routed block costs about as much as a full
-  reroute's whatever is cleared (runs/eco_incremental.rst). The cause of DRT-1231
-  is not found, and the round is off by default.
+  reroute's whatever is cleared (runs/eco_incremental.rst). Study eco-net-1 routed
+  a 108-buffer hold ECO on signoff-15 through the stage's retries: two attempts
+  stopped on DRT-1231 at scan enable pins of unchanged flops whose access points had
+  not moved, and the third routed clean after 88 minutes in all, with hold at FF
+  +3.0 to +7.9 ps. Each attempt computes pin access and a first pass over the whole
+  block (18 GB). The cause of DRT-1231 is not found, and the round is off by
+  default.
 - Release 1.1's hand-off models were written with the SDC's driving cell on the
   data inputs, which `write_timing_model` counts into each input's setup and hold
   arcs, so a top that drives the pins counts it twice, and `make handoff-check`
@@ -265,8 +285,8 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   logic), launched and captured below different level-1 branches of the tree, so
   5% derate applies to about 400 ps of unshared insertion (34.4 ps of a 68.2 ps
   skew in study tk-1). The routed extraction read setup 18.3 ps worse than the
-  global route's last estimate in signoff-15 and 19.9 ps in signoff-14, against the
-  aim of 10 ps: on signoff-14 study gx-1 found 11.1 ps of it on the loop's fanout
+  global route's last estimate in signoff-15, 19.8 ps in signoff-16 and 19.9 ps in
+  signoff-14, against the aim of 10 ps: on signoff-14 study gx-1 found 11.1 ps of it on the loop's fanout
   nets, whose routes carry about twice the global routes' cuts, and 17.2 ps on port
   paths from a reference register picked on placement estimates.
 - Port registers were once judged on their early arrival behind inputs, which
