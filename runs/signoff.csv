@@ -21,11 +21,11 @@ torugart_psb,core_area_um2,39029.8
 torugart_psb,die_area_um2,40832.8
 torugart_psb,excepted_endpoints,8736
 torugart_psb,exceptions,16
-torugart_psb,hold_slack_ns,-0.002874
+torugart_psb,hold_slack_ns,0.002591
 torugart_psb,max_delays_ns,13.111
 torugart_psb,period_ns,1.111
-torugart_psb,power_mw,179.543
-torugart_psb,setup_slack_ns,0.008506
+torugart_psb,power_mw,179.548
+torugart_psb,setup_slack_ns,0.005938
 torugart_psb,synth_cells,78027
 torugart_psb,timed_endpoints,62716
 torugart_psb,wire_length_um,1.17763e+06

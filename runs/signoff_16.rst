@@ -184,6 +184,14 @@ is already the strongest buffer in SL. A Vt swap cannot mend this net. The step'
 check that the report's pins match the count of misses was not seen to fail on a
 bad input.
 
+Record
+------
+
+``signoff run --record -j 6`` from the second checkout ended at 00:12:51 with the same
+verdict (27 checks pass, electrical fails on the same 3 pins at FF) and wrote
+``runs/signoff.csv`` from this build: setup +5.9 ps and hold +2.6 ps in place of
+signoff-15's first sign-off (+8.5 and -2.9 ps), power 179.5 mW.
+
 Hand-off and own checks
 -----------------------
 
