@@ -8,7 +8,11 @@ load_design $::env(ECO_INPUT)
 # the pick fell on a register clocked about 60 ps after the mean at SS (run eco-4), and the
 # plane*_ready paths came out worst at -92.3 ps where sign-off found -65.8 ps inside the block.
 # With both corners loaded the pick is still a compromise between them (a weakness in the README).
-read_spef $::env(ECO_SPEF)
+# The extraction is read for each corner. Read once, the fast corner kept a lighter wire load
+# (net9330: 290.4 ps of slew at FF here, 321.7 ps in sign-off, study sl-2).
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -67,7 +71,9 @@ foreach net [$block getNets] {
 # only for unrouted nets (RSZ-0074, or a crash in the global router), so the block is reported
 # unrouted while repair runs.
 estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 rename design_is_routed design_is_routed_block
 proc design_is_routed {args} {
   return 0
@@ -105,7 +111,9 @@ proc changed {cells} {
 }
 proc read_extraction {} {
   estimate_parasitics -placement
-  read_spef $::env(ECO_SPEF)
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
 
 # Setup is repaired by Vt swaps first, which keep every cell where it is and its wires as they

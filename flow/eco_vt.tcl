@@ -9,7 +9,11 @@ source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(ECO_INPUT)
 # the extraction is read before the SDC, as in the ECO (flow/eco.tcl says why)
-read_spef $::env(ECO_SPEF)
+# The extraction is read for each corner. Read once, the fast corner kept a lighter wire load
+# (net9330: 290.4 ps of slew at FF here, 321.7 ps in sign-off, study sl-2).
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -82,7 +86,9 @@ puts [format "eco_vt: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setu
 # and one that loses is undone.
 proc read_extraction {} {
   estimate_parasitics -placement
-  read_spef $::env(ECO_SPEF)
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
 read_extraction
 for {set call 1} {$call <= $::env(VT_ECO_SETUP_CALLS)} {incr call} {

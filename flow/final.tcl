@@ -38,7 +38,9 @@ write_verilog -remove_cells [list {*}$::env(FILL_CELLS) $::env(TAP_CELL)] $::env
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FINAL_DIR)/$::env(DESIGN).spef
-read_spef $::env(FINAL_DIR)/$::env(DESIGN).spef
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $::env(FINAL_DIR)/$::env(DESIGN).spef
+}
 report_stage final
 report_worst_slack -min >> $::env(REPORT_DIR)/final.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORT_DIR)/final.rpt
