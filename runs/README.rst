@@ -476,6 +476,14 @@ Records.
      - 0
      - 15 to 11 pins over 288 ps on the flow's extraction, 2 cells swapped; sign-off's failing pin unchanged (driver already BUFx24 in SL)
      - 60.7%
+   * - sc-1
+     - the Vt ECO, ECO and final stages of 793d6db (extraction read for each corner) on signoff-16's routed database, in a folder of its own, then sign-off's slack and electrical checks (study)
+     - +5.9 (sign-off, SS)
+     - 0
+     - +2.56 (sign-off, FF); the Vt ECO read +3.0 ps after 8 swaps
+     - 0
+     - the flow counts sign-off's 3 slew misses at FF (321.7 ps); not mended
+     - 60.7%
    * - eco-net-1
      - the eco stage of e8e51a4 on signoff-15's eco_vt.odb, one round with an 8 ps hold margin (the round's test made to use the margins, branch eco-nets-study), 6 threads: 108 hold buffers and 216 nets; routing the touched nets stopped on DRT-1231 at two unchanged scan flops and finished on the third attempt (20:00, 27:12 and 40:44, 18.8 GB) (study)
      - +8.51 (extraction, SS; +8.51 before)
@@ -525,7 +533,7 @@ Records
 * ``signoff_14.rst``: release 1.1's build from an empty folder, stage by stage, with the build without the tap balance beside it (signoff-14, signoff-14a).
 * ``handoff_ports.rst``: the input driver counted twice in the hand-off models, and models written with the driver's transition instead (ho-1).
 * ``signoff_15.rst``: release 1.2's build of one commit from an empty folder, its first sign-off, the Vt ECO's launching-register swaps and the release sign-off (signoff-15).
-* ``signoff_16.rst``: release 1.2's files built from an empty folder by one checkout, SIGNOFF FAIL on slew at FF, and a Vt step for slew that cannot reach the failing net (signoff-16, sv-1).
+* ``signoff_16.rst``: release 1.2's files built from an empty folder by one checkout, SIGNOFF FAIL on slew at FF, its cause, a Vt step for slew that cannot reach the failing net, and the extraction read for each corner (signoff-16, sl-2, sv-1, sc-1).
 * ``estimate_gap.rst``: signoff-14's global-route estimate against its routed extraction, endpoint by endpoint and tap by tap, and the SDC read on the stage's own global routes (gx-1; the flow change is on branch study/estimate-gap, not on main).
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).

@@ -165,12 +165,70 @@ at FF alone.
      - pass
      - pass (mutants 28 of 30 and 19 of 20, coverage 100% and 99.3%)
 
-The failing net runs from ``wire9330/Y``, a ``BUFx24_ASAP7_75t_SL``, to the repeater
-``wire9553`` and the scan enable pins of several leaf registers. In signoff-15 the same
-pin read 306.6 ps at FF. The flow's own extraction reads 297.2 ps there, which equals
-sign-off's figure at SS, and the flow counts no slew miss after routing. Study sl-2 is
-reading why FF reads higher than SS on this net and what the global route stage should
-repair it to; its result is not part of this record.
+The failing net (``net9330``) runs from ``wire9330/Y``, a ``BUFx24_ASAP7_75t_SL``, to 67
+scan enable pins of leaf clock gates (``ICGx5``) and 4 repeaters, ``wire9553`` among them.
+It carries ``test_mode``, which ``flow/scan.tcl`` ties to the gates' SE pins, through
+four buffers from the port. Study sl-2 read the net on this database and on
+signoff-15's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew at ``wire9553/A`` (sl-2)
+     - SS (ps)
+     - FF (ps)
+   * - global route stage's estimate, ``global_route.odb``
+     - 207.2
+     - 222.5
+   * - flow's extraction, read once in a two-corner session (as ``eco_vt`` reads it)
+     - 297.2
+     - 290.4
+   * - flow's extraction, read for each corner
+     - 297.2
+     - 321.7
+   * - sign-off (TT 304.7 ps)
+     - 297.2
+     - 321.7
+   * - signoff-15, extraction read for each corner
+     - 283.4
+     - 306.6
+
+Two causes add up. The flow's extraction and sign-off's are the same for this net
+(25.5 fF, 3,833 ohm from the driver to ``wire9553/A``), but ``read_spef`` without
+``-corner`` in a session with two corners left the fast corner with 18.7 fF of wire,
+so ``eco_vt`` and the final stage read FF slew and FF hold on lighter nets than
+sign-off and counted no slew miss. With ``-corner`` for each corner the session gives
+sign-off's figures exactly. FF reads higher than SS on this net because the pins' FF
+capacitance is about 19% higher and the far-end slew is set by the wire's resistance.
+Second, the routed slew is 1.45 times the global route's estimate at FF, over the 1.25
+that ``ROUTE_SLEW_MARGIN`` allows for; the guides use the same layers, and the
+net's 328 cuts carry about half its resistance. At 222.5 ps the net lay under the
+repair's 240 ps target, so it was never rebuffered. The routes of signoff-15 and
+signoff-16 differ by about 15 ps on this net, which had no margin left at FF. Of the
+16 nets with more than 24 loads at global route, 13 carry scan or test controls, and
+their routed-to-estimate ratios run from 0.87 to 1.59. The flow's fanout limit of 24
+is set only in global placement.
+
+The extraction read for each corner (sc-1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit 793d6db makes ``eco_vt``, ``eco`` and ``final`` read the extraction with
+``-corner`` for each corner. Study sc-1 ran those stages of 793d6db on signoff-16's
+routed database in a folder of its own, and sign-off's slack and electrical checks on
+the result (``--only slack,electrical``):
+
+.. code-block:: text
+
+   eco_vt: before, setup -4.7 ps, hold -12.9 ps, 3 slew misses
+   eco_vt: setup call 1, setup -4.7 to 5.9 ps (5.9 ps on its estimates), hold -12.9 to -12.9 ps, 1 cells
+   eco_vt: 0 endpoints stay under the 3 ps hold margin
+   eco_vt: hold swaps, hold -12.9 to 3.0 ps, setup 5.9 to 5.9 ps, 8 cells
+   eco_vt: after, setup 5.9 ps, hold 3.0 ps, 3 slew misses, 9 cells in another Vt
+
+The stage now counts sign-off's three slew misses, and it reached its hold margin with
+8 swaps where it had made 32. Sign-off read setup +5.9 ps at SS and hold +2.56 ps at
+FF (+2.59 ps after the 32 swaps), and the same 3 slew misses at FF. The change finds
+the miss but does not mend it.
 
 A Vt step for slew (sv-1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -206,9 +264,15 @@ cells (5.2% of their area) and 14.2% of the netlist's, against 25%.
 Not done
 --------
 
-* The slew miss at FF is not mended: no flow change at its cause has been made or
-  built, and a release from these files is SIGNOFF FAIL.
+* The slew miss at FF is not mended, and a release from these files is SIGNOFF FAIL.
+  No flow change at its cause has been built: a fanout limit at the global route
+  stage's repairs (16 nets, 13 of them test controls), or a tighter slew target on the
+  test-control nets (their estimate at most 199 ps for a 10% margin at the 1.45 ratio
+  of this net), or a repair judged at FF. A larger ``ROUTE_SLEW_MARGIN`` of 35% would
+  put 10,771 pins over its target on the estimate (sl-2), against 49 now.
 * The cause of the tree database's 3,519 differing bytes was not found, nor whether
   they or the detailed router itself set the different routes.
+* The global route stage and the hand-off views were not judged with the extraction
+  read for each corner, and sc-1 ran only slack and electrical of sign-off.
 * No layout picture was taken of this database, which differs from signoff-15's only
   in its detailed routes and Vt swaps.

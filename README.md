@@ -224,10 +224,14 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   306.6 ps on the same pin. The synthesized netlist and both placements of the two
   builds are the same byte for byte, the tree databases differ in 3,519 bytes with the
   same cells, places and nets, the global route stage gives the same figures, and the
-  detailed routes differ. The flow's extraction reads 297.2 ps on the pin, which is
-  sign-off's SS figure, and the flow judges no slew after routing at FF. A Vt step for
-  slew (study sv-1, branch study/slew-vt) cannot reach the net, since its driver is
-  already the strongest SL buffer. No fix at the cause has been built.
+  detailed routes differ. The net carries `test_mode` to 67 clock gate SE pins, and
+  its routed slew is 1.45 times the global route's estimate (222.5 ps at FF), so it lay
+  under the repair's 240 ps target (study sl-2). Up to 793d6db the flow read the
+  extraction once in a session of two corners, which left the fast corner with 18.7
+  of the net's 25.5 fF and hid the miss; it now reads it for each corner and counts
+  sign-off's three misses (study sc-1). A Vt step for slew (study sv-1, branch
+  study/slew-vt) cannot reach the net, since its driver is already the strongest SL
+  buffer. No fix at the cause has been built.
 - The tap balance runs in a session of its own, and the global route stage then
   routes the balanced database afresh, so the trunk nets take other routes: in
   signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
