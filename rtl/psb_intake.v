@@ -244,7 +244,7 @@ module psb_intake (
   end
 
   // the debit is first registered at R, so it is added after the intake register
-  assign i_debit = {1'b0, i_desc[45:38]} + {8'd0, |i_desc[37:32]};
+  assign i_debit = ({1'b0, i_desc[45:38]} + {8'd0, |i_desc[37:32]}) & {9{~i_waive}};
 
   // last allocation, for the blocker load
   // a reissued word is in the staging register in the cycle after its allocation
@@ -277,6 +277,38 @@ module psb_intake (
   wire [15:0] park_onehot = w_onehot & {16{~w_dispatched}};
   wire [15:0] blocker_load = {15'd0, alloc_load} << alloc_entry;
   wire any_plane_up = |plane_up;
+
+  // debit waiver
+  // Descriptors that wait for credit which never returns can hold every entry, and then nothing
+  // is taken from the port and no reissued word can be staged. Cycles in which the port or a
+  // tracker waits for an entry and none is free are counted until a parked descriptor is
+  // dispatched or none is parked. At WAIVER_WAIT every parked entry is woken, and the first of
+  // them to re-enter, the oldest that no older parked descriptor of its connection holds back,
+  // goes through the pipeline with a debit of 0.
+  localparam [9:0] WAIVER_WAIT = 10'd1023;
+
+  reg [9:0] starved_count;
+  reg waive_armed;
+  reg i_waive;
+  wire waiting = (run & (skid_count != 2'd0)) | (|offer_open);
+  wire starved = ~free_exists & waiting;
+  wire parked_progress = w_valid & w_dispatched & (|(retrying & w_onehot));
+  wire waive_fire = starved & (starved_count == WAIVER_WAIT);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      starved_count <= 10'd0;
+      waive_armed <= 1'b0;
+      i_waive <= 1'b0;
+    end else begin
+      if (parked_progress | ~(|parked) | waive_fire)
+        starved_count <= 10'd0;
+      else if (starved)
+        starved_count <= starved_count + 10'd1;
+      waive_armed <= waive_fire | (waive_armed & ~take_retry);
+      i_waive <= take_retry & waive_armed;
+    end
+  end
 
   // blockers are written the cycle after allocation, from registered
   // state, so every other valid entry is older than the new one
@@ -313,7 +345,7 @@ module psb_intake (
 
       wire credit_hit = staged_onehot[g] ? staged_hit : credit_wake & (desc[54:46] == credit_wake_conn);
       wire blocker_freed = |(blockers & free_onehot);
-      wire event_wake = credit_hit | any_plane_up | blocker_freed;
+      wire event_wake = credit_hit | any_plane_up | blocker_freed | waive_fire;
 
       assign table_desc[g*55 +: 55] = desc;
       assign table_mask[g*8 +: 8] = mask;
