@@ -236,7 +236,13 @@ module psb_cdc (
   reg        cmd_record;
   reg [31:0] cmd_result;
 
-  wire cmd_arrived = (cmd_req_seen != cmd_ack) & ~cmd_active & ~cmd_finish;
+  // A record command that the feedback unit has queued runs to its cmd_done even when an AHB reset
+  // clears the crossing, since only the core reset empties that queue. cmd_queued follows it
+  // under the core reset alone, and a new command waits here until it has returned, so that a
+  // stale cmd_done is never taken for the new command's.
+  reg        cmd_queued;
+
+  wire cmd_arrived = (cmd_req_seen != cmd_ack) & ~cmd_active & ~cmd_finish & ~cmd_queued;
   wire cmd_record_done = cmd_active & cmd_record & ~cmd_issue & cmd_done;
 
   assign ahb_cmd_rdata = cmd_result;
@@ -263,6 +269,16 @@ module psb_cdc (
       if (cmd_finish)
         cmd_ack <= ~cmd_ack;
     end
+  end
+
+  // set with the rising edge of cmd_valid, on which the feedback unit takes the command
+  always @(posedge core_clk) begin
+    if (core_rst)
+      cmd_queued <= 1'b0;
+    else if (cmd_issue & cmd_record & ~ahb_rst_at_core)
+      cmd_queued <= 1'b1;
+    else if (cmd_done)
+      cmd_queued <= 1'b0;
   end
 
   always @(posedge core_clk) begin
