@@ -13,7 +13,7 @@ export FINAL_DIR := $(BUILD_DIR)/final
 EARLY_DB ?= $(BUILD_DIR)/placed.odb
 CHECK_DB ?= $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order test-eco-vt test-scan-order clean-flow
+.PHONY: synth floorplan global_place place stitch cts global_route detail_route eco eco_vt final gds ci-flow ci-check-floorplan ci-early early check-floorplan count-cells pin-order test-pin-order test-eco-vt test-scan-order test-slvt-share clean-flow
 
 # stage NAME, input files, settings, output, command
 # a stage runs again only when the hash of its inputs and settings changes; its time and peak memory
@@ -242,6 +242,15 @@ test-pin-order:
 	  $(OPENROAD) flow/pin_order.tcl > $(BUILD_DIR)/cases/thru_pin_moved.log 2>&1; then echo "test-pin-order: the moved pin passed"; exit 1; fi
 	@grep "pin order: bit 300 enters" $(BUILD_DIR)/cases/thru_pin_moved.log || { tail -5 $(BUILD_DIR)/cases/thru_pin_moved.log; echo "test-pin-order: failed for another reason"; exit 1; }
 	@echo "test-pin-order: the moved pin was rejected"
+
+# the SLVT share report on the final database with every cell moved to SLVT, which it must fail
+test-slvt-share:
+	@mkdir -p $(BUILD_DIR)/cases
+	FAULT_SOURCE=$(FINAL_DIR)/$(DESIGN).odb FAULT_DB=$(BUILD_DIR)/cases/slvt_over.odb $(OPENROAD) tests/cases/slvt_over.tcl
+	@if REPORT_DIR=$(BUILD_DIR)/cases REPORT_DB=$(BUILD_DIR)/cases/slvt_over.odb \
+	  $(REPORT_OPENROAD) scripts/reports/slvt_share.tcl > $(BUILD_DIR)/cases/slvt_over.log 2>&1; then echo "test-slvt-share: the SLVT layout passed"; exit 1; fi
+	@grep "slvt_share: database .* over the limit of 25%" $(BUILD_DIR)/cases/slvt_over.log || { tail -5 $(BUILD_DIR)/cases/slvt_over.log; echo "test-slvt-share: failed for another reason"; exit 1; }
+	@echo "test-slvt-share: the SLVT layout was refused"
 
 # the chain reorder of the tree stage on its own database with one SI pin open, which it must refuse
 test-scan-order:

@@ -88,7 +88,10 @@ foreach {label counts} [list netlist $synthesized database $placed] {
   set share [expr {100.0 * [lookup $counts SL,count 0] / $cells}]
   set area_share [expr {100.0 * [lookup $counts SL,area 0.0] / $area}]
   lappend summary [list $label [format %.1f $share] [format %.1f $area_share] [format %.0f $limit] \
-    [expr {$share < $limit ? "met" : "over"}]]
+    [expr {$share <= $limit ? "met" : "over"}]]
+  if {$label eq "database"} {
+    set database_share $share
+  }
 }
 set flavour_table [format_table $rows]
 set summary_table [format_table [concat [list {source "slvt cells %" "slvt area %" "limit %" verdict}] $summary]]
@@ -119,3 +122,8 @@ puts $file ""
 puts $file $family_table
 close $file
 puts "$report_name: [join [lmap row $summary { format "%s %s%% of cells" [lindex $row 0] [lindex $row 1] }] {, }], written to [report_file]"
+
+# the limit holds for the delivered layout; the netlist's share is shown for comparison
+if {$database_share > $limit} {
+  fail [format "database %.1f%% of cells SLVT, over the limit of %.0f%%" $database_share $limit]
+}
