@@ -22,7 +22,7 @@ Clocks and resets
      - Core reset, active low, asynchronous at the pin, at least 16 ns long.
    * - ``ahb_clk``
      - in
-     - AHB fabric clock, 2.0 ns (500 MHz), asynchronous to ``core_clk``.
+     - AHB fabric clock, 2.0 ns (500 MHz), asynchronous to ``core_clk``. It may stop while the core runs.
    * - ``ahb_rst_n``
      - in
      - AHB reset, active low, asynchronous at the pin, at least 16 ns long.
@@ -45,7 +45,7 @@ All ports other than the AHB slave are sampled and driven on the rising edge of
    * - ``desc_valid``
      - 1
      - in
-     - A descriptor is offered on ``desc_data``.
+     - A descriptor is offered on ``desc_data``. It may fall before the transfer is accepted.
    * - ``desc_data``
      - 64
      - in
@@ -57,7 +57,7 @@ All ports other than the AHB slave are sampled and driven on the rising edge of
    * - ``fb_valid``
      - 1
      - in
-     - A feedback event is offered on ``fb_data``.
+     - A feedback event is offered on ``fb_data``. It may fall before the transfer is accepted.
    * - ``fb_data``
      - 64
      - in
@@ -179,7 +179,8 @@ Effects of each event:
   record's credit, saturating at 65535, if the credit rule below allows it.
 * LOSS. The slot named by ``tag`` is retired as if acknowledged, if it is in flight
   with that lap. ``credit`` is returned under the same rule as an ACK's. The record's
-  loss count and the plane's loss counter each increase by one.
+  loss count, saturating at 15, and the plane's loss counter each increase by one.
+  The record's loss count increases by one also when the credit is refused.
 * ECN. A marked event increases the record's ECN score by one, an unmarked one
   decreases it by one, saturating at 15 and 0.
 * RTT. The record's RTT score becomes ``(score + rtt + 1) / 2``, rounded down.
@@ -189,7 +190,8 @@ Credit rule. An event's credit is discarded when its plane is not up or suspect
 (draining, down or restoring), and while the core is quiescing after a core reset.
 After a plane is restored, credit of an ACK or LOSS whose tag was issued before the
 restore is discarded; this holds until 512 tags have been issued after the restore.
-ECN and RTT events for a plane that is not up or suspect are discarded.
+ECN and RTT events, and the loss counts of a LOSS, for a plane that is not up or
+suspect are discarded.
 
 An ACK or LOSS must arrive before the slot of its packet has been reused twice,
 that is within 512 tags of its packet on its plane. One reuse is told apart by the
@@ -199,8 +201,11 @@ Registers
 ---------
 
 The slave has a 12-bit word-addressed space. Only 32-bit transfers (``ahb_hsize`` = 2)
-are supported; any other size completes with an ERROR response. Reads of unmapped
-addresses return 0, and writes to them are ignored, both with an OKAY response.
+are supported; any other size completes with an ERROR response, at every address.
+Reads of unmapped addresses return 0, and writes to them are ignored, both with an
+OKAY response. Bits outside the fields read 0, and writes to them are ignored.
+Writes to read-only registers are ignored and reads of write-only registers return
+0, with the response of any other access to that register.
 Registers marked *core* reach the core logic through the clock crossing. An access
 to a core register while the core is in reset, waiting for its configuration, or
 initializing its banks completes with an ERROR response.
@@ -222,7 +227,7 @@ initializing its banks completes with an ERROR response.
      - ``INIT_CREDIT``
      - RW
      - 0x00000100
-     - [15:0] initial credit of every record, in credit units.
+     - [15:0] initial credit of every record, in credit units. A change that reaches the core while it fills the banks after a core reset, or while a plane restores, reaches only some of the records being written.
    * - 0x008
      - ``HEALTH_CFG``
      - RW
@@ -267,7 +272,7 @@ initializing its banks completes with an ERROR response.
      - ``RECORD_CMD``
      - WO, core
      - 
-     - [1:0] 1 read, 2 write of the record named by ``RECORD_ADDR``.
+     - [1:0] 1 read, 2 write of the record named by ``RECORD_ADDR``. Other codes are ignored.
 
 Configuration registers (``INIT_CREDIT`` to ``QUIESCE``) are held in the AHB domain and
 copied to the core as one set after every write to any of them and after either
@@ -312,12 +317,19 @@ Outcomes where requests meet
      - One enters per cycle, in the order reissued, then parked, then new.
    * - A new descriptor of a connection that has one parked
      - It is parked behind it and dispatched after it. Each connection keeps its order.
+   * - Descriptors that wait for credit while no park entry is free
+     - After 1,024 cycles in which a descriptor or a reissued word waited for an
+       entry, the oldest parked descriptor is sent without debit (specification,
+       Intake and park queue, Debit waiver).
+   * - ``ahb_rst_n`` alone while the core holds a record command
+     - The command still runs and its result is dropped. The next command waits
+       until it has completed.
    * - The port register when its plane starts draining
      - The word in the port register stays until taken. Words behind it are dropped
        and reissued from the ring.
    * - A configuration write while traffic runs
      - Takes effect in the core as one set, in one cycle, within the bound above.
-   * - A PLANE_CMD up for a plane that is up or suspect
+   * - A PLANE_CMD up for a plane that is up, suspect or restoring
      - Ignored.
    * - A PLANE_CMD drain for a plane that is draining, down or restoring
      - Ignored.

@@ -259,6 +259,24 @@ keeps its entry when it re-enters.
 ``desc_ready`` falls when the skid register is full, which happens when no entry is
 free or the intake is taken by reissued or parked descriptors.
 
+Debit waiver. Descriptors that wait for credit that never returns, such as those of
+a connection with nothing in flight and too little credit on every plane, could
+otherwise hold every entry, and then no new descriptor enters and no reissued word
+is staged. The intake therefore counts the cycles in which a descriptor waits in the
+skid register while the core runs, or a tracker offers a reissued word, and no entry
+is free. The count restarts when a parked descriptor is dispatched after
+re-entering, or when no entry is parked. When it reaches 1,024, every parked entry
+is woken, and the first of them to re-enter (the oldest that no older parked
+descriptor of its connection holds back) goes through the pipeline with a debit of
+0. Its credit term is met on every plane and no credit is taken from its record, so
+it is placed on the cheapest plane that is otherwise eligible, and its ACK or LOSS
+returns credit as usual. Each round frees one entry, so a descriptor that cannot
+be placed is sent without debit after a bounded number of rounds, and every
+accepted descriptor is placed while a plane that it may use is up or suspect and
+has ring and skid space. The count does not advance while an entry is free for
+every descriptor or reissued word that waits, so a connection with a few
+descriptors parked for credit, while others flow, waits for its credit as before.
+
 One descriptor enters the intake register a cycle: the staged reissued one if
 there is one, else the oldest woken parked one none of whose older descriptors of
 the same connection is still parked, else the head of the skid register. The intake
@@ -279,8 +297,8 @@ descriptors alike. The word itself is written into its entry when it enters the
 intake register. Until then, the blocker load and the wake by a credit return read
 the staging register for it.
 
-An entry parked at X records why. It is woken by a credit return on its
-connection, by a plane coming up (which also clears that plane from every
+An entry parked at X records why. It is woken by a credit return or a record
+write on its connection, by a plane coming up (which also clears that plane from every
 entry's reissue mask), by the dispatch of an older descriptor of its connection,
 and, if some plane failed only on ring or skid space, by a slot or entry freed on
 any plane. Wake events that arrive while the descriptor is in the pipeline are
@@ -319,7 +337,7 @@ Feedback
 
 The feedback front decodes one event a cycle. ACK and LOSS mark the tracker of their
 plane in the cycle after acceptance. PLANE_DOWN goes to the health unit, and LOSS
-also counts there. Events that change a record (ACK, LOSS with credit allowed, ECN,
+also counts there. Events that change a record (ACK with credit allowed, LOSS, ECN,
 RTT) and AHB record commands enter an 8-entry queue. ``fb_ready`` is 1 when the queue
 has two free entries.
 
@@ -431,7 +449,11 @@ Health
 ------
 
 Each plane has a state machine and a loss counter that is cleared at the end of
-every window of ``2^window`` cycles.
+every window of ``2^window`` cycles. Windows are counted from the end of the core
+reset, and a ``HEALTH_CFG`` write does not restart them. The counter counts only
+while the plane is up or suspect and is cleared when it leaves them. It reaches a
+threshold when it is at or above it, in any cycle, so a lowered threshold acts at
+once. A threshold of 0 disables its transition.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +513,8 @@ credit runs with the depth set to 2). With every MAC taking words at 200 Gb/s li
 rate, preamble and gap included, and packets of 64 to 127 bytes (bench run
 ``test=line_rate``), the block makes 1,000 selections per kcycle at a depth of 4 and
 999 at a depth of 2 when each connection may use all eight planes, and 996 against
-944 when each connection is confined to one or two planes. The depth therefore stays
+944 when each connection is confined to one or two planes (64 connections spread
+evenly over the planes, half of them on one plane and half on two). The depth therefore stays
 at the planned 4, although 2 would bring the block about 1,500 cells nearer the
 planned 50,000.
 
@@ -527,10 +550,16 @@ handshake is left half done.
        then quiesces for ``QUIESCE`` cycles with ``fb_ready`` at 1, discarding every
        event, and ``desc_ready`` at 0. Feedback from before the reset can therefore
        not act on packets sent after it. AHB registers keep their values. Core
-       registers answer with ERROR until the core is ready.
+       registers answer with ERROR until the banks are initialized. A command in
+       flight is lost: ``CORE_STATUS[2]`` clears, ``RECORD_DATA`` is not updated, and
+       a command write held in wait states completes, with OKAY or ERROR, without
+       effect. ``CORE_STATUS[0]`` shows that the core was reset.
    * - ``ahb_rst_n`` alone
      - The AHB register file returns to its reset values and the crossings are
-       cleared. A command in flight is lost. The core keeps its state, but drops
+       cleared. A command in flight is lost. A record command that the core has
+       already taken still runs, and its result is dropped. A new command waits at
+       the core side of the crossing until that command has completed, so every
+       read returns the record that it names. The core keeps its state, but drops
        ``desc_ready`` and ``fb_ready`` until the configuration copy of the reset values
        arrives, and then runs with it.
    * - Both
