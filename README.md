@@ -56,22 +56,20 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 ## Status
 
-Release 1.2 (below) is **signed off**: `signoff run --release` on run
-signoff-15's final database gives SIGNOFF PASS. Setup meets at SS by 8.5 ps, hold
-at FF by 2.7 ps, every port register lies within 39.2 ps of the mean clock arrival
-(limit 55.55 ps), and no pin misses a slew or capacitance limit at any corner.
-Function, equivalence, LVS, DRC, routing, power (179.5 mW) and drop (1.42%) pass,
-and `signoff/pending` is empty. The database was built from an empty folder by one
-checkout of fb6def6 to the GDS, and its last three stages ran again from ea6bfd6 in
-the same folder (first item of Known misses).
+**Not signed off.** The design is signed off when one `make signoff` run of one
+commit, from a clean checkout into an empty build folder, gives SIGNOFF PASS and
+the own checks pass, and no such run has done so yet. The last one, run
+signoff-16 of release 1.2's files (e8e51a4), fails slew at FF on 3 pins (worst
+`wire9553/A`, 321.7 ps against 320 ps) and passes every other check, with setup
++5.9 ps at SS and hold +2.6 ps at FF. Release 1.2's own database (run signoff-15)
+passes `signoff run --release`, but its last three stages ran again from a second
+commit and its sign-off from a third checkout, so that pass does not count.
 
-The release's files built from an empty folder by one checkout (run signoff-16,
-commit e8e51a4, whose flow and RTL are those of ea6bfd6) give **SIGNOFF FAIL**:
-three pins read up to 321.7 ps of slew at FF against the 320 ps limit, while every
-other check passes, with setup +5.9 ps at SS and hold +2.6 ps at FF. The two builds
-part at detailed routing, so release 1.2's pass rests on a routing outcome that the
-flow does not hold with margin. `signoff/pending` lists the miss, and the first item
-of Known misses gives its cause as far as it is known.
+This commit's RTL and flow (the debit waiver at the intake, the record command
+held over an AHB reset, the fanout limit at the tree stage's and global route's
+repairs, and the SLVT check of the final database) have not been built to the GDS,
+so every layout figure above comes from release 1.2's runs. `signoff/pending` is
+empty for that build; the miss of signoff-16 is the first item of Known misses.
 
 ### Changes in release 1.2
 
@@ -363,9 +361,12 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   hours after make started, own checks included. The Vt ECO (718 s), final (258 s)
   and GDS (22 s) then ran again in the same folder from ea6bfd6, which changes only
   the Vt ECO's script; no stage was copied (runs/signoff_15.rst).
+- **Not signed off.** No clean `make signoff` run of release 1.2's files gives
+  SIGNOFF PASS: run signoff-16 of e8e51a4 fails slew at FF on 3 pins (321.7 ps
+  against 320 ps).
 - **Release sign-off**: `signoff run signoff/torugart_psb.toml --release -j 12` on
   that database, from a checkout of c8ee4cd (ea6bfd6 with the pending list emptied),
-  gives **SIGNOFF PASS**: 29 checks pass, the record check against
+  gives SIGNOFF PASS: 29 checks pass, the record check against
   `runs/signoff.csv` among them, and none fails or is open (2,252 s). `runs/signoff.csv` was recorded by signoff-15's first
   sign-off on the database before the second Vt ECO, and the release run's record
   check compares against it.
