@@ -62,10 +62,10 @@
       "+test=ring +then=drain +then_seed=3",
       "+test=drain +then=planes",
       "+test=reset +then=crossing +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=credit_one_plane",
-      "+test=intake_skip",
-      "+test=port_held",
-      "+test=line_rate"
+      "+test=credit_one_plane +then=park_waiver",
+      "+test=intake_skip +then=park_no_credit",
+      "+test=port_held +then=drain_parked",
+      "+test=line_rate +then=command_ahb_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -156,7 +156,8 @@ module torugart_psb_tb;
   // run control
 
   `define TESTS "workload", "directed", "credit", "rate", "worst", "park", "ring", "drain", "reset", "crossing", \
-    "planes", "models", "credit_one_plane", "intake_skip", "port_held", "line_rate"
+    "planes", "models", "credit_one_plane", "intake_skip", "port_held", "line_rate", "park_waiver", \
+    "park_no_credit", "drain_parked", "command_ahb_reset"
 
   string test_name;
   int unsigned seed;
@@ -338,6 +339,19 @@ module torugart_psb_tb;
   // INIT_CREDIT as the bench last wrote it
   int reg_init_credit;
 
+  // debit waiver accounting, off unless a test calls arm_waiver
+  localparam int WAIVER_ROUND = 1024;
+  bit waiver_mode;
+  int waiver_count;
+  int waived_ids [$];
+  int waiver_from;
+  int waiver_idle;
+  bit waiver_full;
+  int waiver_unplaced;
+
+  // cycle watchdog of a single test
+  int deadline;
+
   // core side monitor state
   int core_phase;
   int core_reset_edges;
@@ -466,6 +480,14 @@ module torugart_psb_tb;
     thru_lat_max = 0;
     thru_checks = 0;
     reg_init_credit = RESET_INIT;
+    waiver_mode = 1'b0;
+    waiver_count = 0;
+    waived_ids.delete();
+    waiver_from = -1;
+    waiver_idle = 0;
+    waiver_full = 1'b0;
+    waiver_unplaced = 0;
+    deadline = NEVER;
     core_phase = PH_RESET;
     core_reset_edges = 0;
     ahb_reset_edges = 0;
@@ -773,6 +795,55 @@ module torugart_psb_tb;
     end
   endfunction
 
+  // waiver legality
+  // a round counts 1,024 cycles in which every park entry is held and a
+  // descriptor or reissued word waits, so 17 are unplaced. nothing leaves the
+  // skid register in those cycles, so the port accepts at most the two that it
+  // holds. the count restarts at the previous waived dispatch, a few cycles
+  // before that word reaches its port, so 8 cycles of the gap may see an
+  // acceptance.
+  function automatic void arm_waiver();
+    waiver_mode = 1'b1;
+    waiver_from = -1;
+    waiver_idle = 0;
+    waiver_full = 1'b0;
+    waiver_unplaced = 0;
+    for (int i = 0; i < next_id; i++) begin
+      if (id_accepted[i] && !id_void[i] && id_appear[i] == 0)
+        waiver_unplaced++;
+    end
+  endfunction
+
+  function automatic void waiver_cycle(bit accepted);
+    if (!waiver_mode || waiver_from < 0)
+      return;
+    if (!accepted)
+      waiver_idle++;
+    if (waiver_unplaced + n_need_reissue >= 17)
+      waiver_full = 1'b1;
+  endfunction
+
+  function automatic void count_waiver(int id, int p, int c, int debit);
+    int gap;
+    gap = (waiver_from < 0) ? 0 : cycle - waiver_from;
+    waiver_count++;
+    waived_ids.push_back(id);
+    note($sformatf("plane %0d: descriptor %0d of connection %0d placed with its debit of %0d waived (model credit %0d, %0d cycles after the last waiver or first descriptor, %0d of them without an acceptance)",
+                   p, id, c, debit, rec_credit[p][c], gap, waiver_idle));
+    if (gap < WAIVER_ROUND)
+      fail($sformatf("plane %0d: descriptor %0d of connection %0d placed beyond its credit %0d cycles after the last waiver or first descriptor, under %0d",
+                     p, id, c, gap, WAIVER_ROUND));
+    if (waiver_idle < WAIVER_ROUND - 8)
+      fail($sformatf("plane %0d: descriptor %0d of connection %0d placed beyond its credit with descriptors accepted in all but %0d cycles since the last waiver",
+                     p, id, c, waiver_idle));
+    if (!waiver_full)
+      fail($sformatf("plane %0d: descriptor %0d of connection %0d placed beyond its credit, and never 17 descriptors unplaced since the last waiver",
+                     p, id, c));
+    waiver_from = cycle;
+    waiver_idle = 0;
+    waiver_full = 1'b0;
+  endfunction
+
   function automatic void on_appear(int p, logic [63:0] word);
     int id;
     int tag;
@@ -854,11 +925,15 @@ module torugart_psb_tb;
                      id, c, debit, p, rec_credit[3][c], rec_credit[5][c]));
 
     // credit
-    rec_credit[p][c] -= debit;
-    if (rec_credit[p][c] < 0) begin
-      fail($sformatf("plane %0d sent connection %0d beyond its credit (debit %0d, model credit left %0d)", p, c, debit, rec_credit[p][c]));
-      rec_credit[p][c] = 0;
-      rec_unsure[p][c] = 1'b1;
+    if (waiver_mode && debit > rec_credit[p][c]) begin
+      count_waiver(id, p, c, debit);
+    end else begin
+      rec_credit[p][c] -= debit;
+      if (rec_credit[p][c] < 0) begin
+        fail($sformatf("plane %0d sent connection %0d beyond its credit (debit %0d, model credit left %0d)", p, c, debit, rec_credit[p][c]));
+        rec_credit[p][c] = 0;
+        rec_unsure[p][c] = 1'b1;
+      end
     end
 
     // order
@@ -885,6 +960,8 @@ module torugart_psb_tb;
       if (cycle - id_accept_cycle[id] > lat_max)
         lat_max = cycle - id_accept_cycle[id];
     end
+    if (first && waiver_mode)
+      waiver_unplaced--;
     id_appear[id]++;
   endfunction
 
@@ -900,6 +977,11 @@ module torugart_psb_tb;
     id_accepted[id] = 1'b1;
     id_accept_cycle[id] = cycle;
     n_accepted++;
+    if (waiver_mode) begin
+      waiver_unplaced++;
+      if (waiver_from < 0)
+        waiver_from = cycle;
+    end
   endfunction
 
   function automatic void on_fb_accept(logic [63:0] event_word);
@@ -1185,6 +1267,7 @@ module torugart_psb_tb;
             on_appear(p, plane_data[p]);
         end
       end
+      waiver_cycle(desc_taken_now);
 
       if (core_phase == PH_RUN && desc_valid && !desc_ready)
         desc_stall_cycles++;
@@ -3698,6 +3781,297 @@ module torugart_psb_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // debit waiver and record commands over an ahb reset
+
+  localparam logic [31:0] HEALTH_NO_LOSS = 32'h000CFFFF;
+
+  task automatic reconfigure(int init_credit, logic [31:0] health);
+    ahb_write(REG_INIT_CREDIT, init_credit);
+    ahb_write(REG_HEALTH_CFG, health);
+    @(negedge core_clk);
+    pulse_core_reset();
+    wait_run(2000, "core reset");
+    wait_core_ready(400, "core reset");
+  endtask
+
+  function automatic int placed_count(int first_id, int conn, bit same);
+    int count;
+    count = 0;
+    for (int id = first_id; id < next_id; id++) begin
+      if (id_appear[id] > 0 && ((int'(id_desc[id][54:46]) == conn) == same))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // 64-byte descriptors of every connection but c, one offered every cycle
+  task automatic serve_others(int c, int budget, int window, int minimum, input string what);
+    int first_id;
+    int placed;
+    first_id = next_id;
+    gen_skip_conn = c;
+    traffic(0, 511, 64, 64, budget);
+    wait_cycles(window);
+    placed = placed_count(first_id, c, 1'b0);
+    note($sformatf("%s: %0d descriptors of other connections placed in %0d cycles", what, placed, window));
+    if (placed < minimum)
+      fail($sformatf("%s: %0d descriptors of other connections placed in %0d cycles, expected at least %0d",
+                     what, placed, window, minimum));
+    wait_quiet(4000, what);
+    stop_traffic();
+    gen_skip_conn = -1;
+  endtask
+
+  function automatic bit was_waived(int id);
+    foreach (waived_ids[i])
+      if (waived_ids[i] == id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_park_waiver();
+    int c;
+    int big;
+    c = 300;
+    bring_up(32, int'(RESET_INIT));
+    reconfigure(16, HEALTH_NO_LOSS);
+    deadline = cycle + 8000;
+    order_conn_on = 1'b1;
+    arm_waiver();
+
+    // a debit of 32 against 16 on every plane, with 20 more of c behind it. the
+    // queue is full of c within 20 cycles and the waiver follows 1,024 cycles
+    // later. the rest of c and then the others go at one a cycle, so about 1,900
+    // of 2,000 are placed in 3,000 cycles.
+    big = push_desc(c, 2000);
+    for (int n = 0; n < runtime(20); n++)
+      void'(push_desc(c, 64));
+    serve_others(c, 2000, 3000, 1800, "debit beyond the credit of every plane");
+    if (id_appear[big] == 0)
+      fail($sformatf("descriptor %0d of connection %0d (debit 32, credit 16) never placed", big, c));
+    else if (!was_waived(big))
+      fail($sformatf("descriptor %0d of connection %0d (debit 32, credit 16) placed without a waiver", big, c));
+    for (int p = 0; p < runtime(8); p++)
+      check_record(p, c, "debit beyond the credit of every plane");
+    waiver_mode = 1'b0;
+    deadline = NEVER;
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // credit 0 written to every record of one connection, and no feedback
+  task automatic test_park_no_credit();
+    int c;
+    int first_id;
+    int others_id;
+    int rounds;
+    int others;
+    c = 301;
+    bring_up(32, int'(RESET_INIT));
+    reconfigure(256, HEALTH_NO_LOSS);
+    deadline = cycle + 16000;
+    order_conn_on = 1'b1;
+    arm_waiver();
+    for (int p = 0; p < runtime(8); p++)
+      record_write(p, c, record_value(0, 0, 0, 0));
+    first_id = next_id;
+    for (int n = 0; n < runtime(18); n++)
+      void'(push_desc(c, 64));
+
+    // c holds every entry for the first three rounds, since the two of c in the
+    // skid register take the entries freed by the first two. after round n the
+    // others have n - 2 entries, each busy for 8 stages, so at most (n - 2) / 8 of
+    // the cycles let one of them in and the rest advance the count. six rounds
+    // then admit at most 1,024 * (1/7 + 2/6 + 3/5) = 1,100 others, so 1,200 keep
+    // the port busy through round 6. with 16 cycles for each waived word to
+    // reach its port, all are placed within 6 * 1,040 + 1,200 = 7,440 cycles,
+    // and the rings hold them without feedback.
+    others_id = next_id;
+    gen_skip_conn = c;
+    traffic(0, 511, 64, 64, 1200);
+    wait_cycles(8000);
+    rounds = waiver_count;
+    others = placed_count(others_id, c, 1'b0);
+    note($sformatf("no credit on any plane: %0d of 18 descriptors of connection %0d placed, %0d waivers, %0d of 1200 others placed",
+                   placed_count(first_id, c, 1'b1), c, rounds, others));
+    if (rounds < 6)
+      fail($sformatf("no credit on any plane: %0d waivers in 8000 cycles, expected 6", rounds));
+    if (others < 1200)
+      fail($sformatf("no credit on any plane: %0d of 1200 descriptors of other connections placed in 8000 cycles", others));
+
+    // with nothing waiting the count stands, and the rest of c waits for credit
+    wait_cycles(2 * WAIVER_ROUND);
+    if (waiver_count != rounds)
+      fail($sformatf("no credit on any plane: %0d waivers while no descriptor waited", waiver_count - rounds));
+    if (placed_count(first_id, c, 1'b1) != rounds)
+      fail($sformatf("no credit on any plane: %0d descriptors of connection %0d placed while no descriptor waited",
+                     placed_count(first_id, c, 1'b1) - rounds, c));
+
+    // each acknowledgement of a word of c returns its credit of 1, so each pass
+    // places as many more of c as were placed before it: 6, 12 and then 18
+    ack_same_conn = 1'b1;
+    for (int n = 0; n < runtime(3) && placed_count(first_id, c, 1'b1) < 18; n++) begin
+      ack_everything("no credit on any plane");
+      wait_cycles(64);
+    end
+    ack_same_conn = 1'b0;
+    wait_quiet(500, "no credit on any plane");
+    stop_traffic();
+    gen_skip_conn = -1;
+    for (int p = 0; p < runtime(8); p++)
+      check_record(p, c, "no credit on any plane");
+    waiver_mode = 1'b0;
+    deadline = NEVER;
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // plane p drains while the park queue is full of a connection that only p could
+  // carry, and p takes words but never acknowledges them
+  task automatic test_drain_parked();
+    int p;
+    int c;
+    int first_id;
+    int stall_before;
+    int ring;
+    int start;
+    int state;
+    int conn;
+    p = 3;
+    c = 123;
+    bring_up(32, int'(RESET_INIT));
+    reconfigure(2000, HEALTH_NO_LOSS);
+    deadline = cycle + 8000;
+    order_conn_on = 1'b1;
+    arm_waiver();
+    for (int q = 0; q < runtime(8); q++)
+      record_write(q, c, record_value(q == p ? 20 : 0, 0, 0, 0));
+
+    // each acknowledgement carries one connection, so that the credit of the
+    // waived words comes back to connection c
+    ack_planes[p] = 1'b0;
+    ack_same_conn = 1'b1;
+    busy_conn = 500;
+    fbgen_mode = 3;
+    for (int n = 0; n < runtime(40); n++) begin
+      conn = rnd_range(0, 499);
+      void'(push_desc(conn == c ? conn + 1 : conn, 64));
+    end
+    first_id = next_id;
+    stall_before = desc_stall_cycles;
+    for (int n = 0; n < runtime(30); n++)
+      void'(push_desc(c, 640));
+    wait_cycles(200);
+    ring = (tag_tail[p] - tag_head[p]) & 511;
+    note($sformatf("drain with a full park queue: %0d of 30 descriptors of connection %0d placed, %0d words unacknowledged on plane %0d",
+                   placed_count(first_id, c, 1'b1), c, ring, p));
+    if (placed_count(first_id, c, 1'b1) != 2)
+      fail($sformatf("drain with a full park queue: %0d descriptors of connection %0d placed before the failure, expected 2",
+                     placed_count(first_id, c, 1'b1), c));
+    if (desc_stall_cycles == stall_before)
+      fail("drain with a full park queue: desc_ready never fell");
+
+    // each reissued word needs a free entry. one round of at most 1,024 cycles
+    // frees the first, since the count has run since the queue filled. the
+    // acknowledgement of the waived word returns 10 to c within about 64 cycles,
+    // and every word of c placed with it returns its own, so the walk of the
+    // plane's words fits in 256 more cycles.
+    push_plane_down(p);
+    start = cycle;
+    wait_plane_state(p, ST_DOWN, WAIVER_ROUND + 256, "drain with a full park queue");
+    read_plane_state(p, state);
+    if (state == ST_DOWN)
+      note($sformatf("drain with a full park queue: plane %0d down %0d cycles after its PLANE_DOWN was offered", p, cycle - start));
+    // no further round is needed, because each placed word of c returns its
+    // credit, so the others go at nearly one a cycle
+    serve_others(c, 1000, 2000, 900, "drain with a full park queue");
+    fbgen_mode = 0;
+    ack_same_conn = 1'b0;
+    for (int q = 0; q < runtime(8); q++)
+      if (q != p)
+        check_record(q, c, "drain with a full park queue");
+    if (waiver_count == 0)
+      fail("drain with a full park queue: no placement was made with a waived debit");
+    waiver_mode = 1'b0;
+    deadline = NEVER;
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // a record read waits in the feedback queue for a restoring plane when an ahb
+  // reset clears the crossing. the records read afterwards must be the ones named.
+  task automatic test_command_ahb_reset();
+    int p;
+    int q;
+    int a;
+    int b;
+    int reads;
+    int wrong;
+    bit same;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bring_up(32, int'(RESET_INIT));
+    deadline = cycle + 40000;
+    order_conn_on = 1'b1;
+    reads = 0;
+    wrong = 0;
+    for (int round = 0; round < runtime(12); round++) begin
+      p = rnd_range(0, 7);
+      q = (p + rnd_range(1, 7)) & 7;
+      a = rnd_range(0, 511);
+      b = (a + rnd_range(1, 510)) & 511;
+      same = (round % 3) == 2;
+      if (same) begin
+        for (int r = 0; r < runtime(8); r++)
+          if (r != p)
+            record_write(r, b, record_value(0, 0, 0, 0));
+      end else begin
+        record_write(q, b, record_value(rnd_range(0, 65535), rnd_range(0, 255), rnd_range(0, 15), rnd_range(0, 15)));
+      end
+
+      drain_plane(p);
+      wait_plane_state(p, ST_DOWN, 600, "command over an ahb reset");
+      plane_restore(p);
+      plane_command(p, CMD_UP);
+
+      // read for the restoring plane, then the ahb reset
+      ahb_write(REG_RECORD_ADDR, (p << 12) | a);
+      ahb_write(REG_RECORD_CMD, 32'd1);
+      wait_cycles(rnd_range(20, 40));
+      pulse_ahb_reset();
+      wait_core_ready(400, "command over an ahb reset");
+
+      // on the restoring plane, a write and then debits on top of it
+      if (same) begin
+        record_write(p, b, record_value(rnd_range(1000, 60000), rnd_range(0, 255), rnd_range(0, 15), rnd_range(0, 15)));
+        for (int n = 0; n < runtime(3); n++)
+          void'(push_desc(b, length_for(rnd_range(1, 8)), 8'h01 << p));
+      end
+
+      for (int n = 0; n < runtime(5); n++) begin
+        record_read(same ? p : q, same ? a : b, value);
+        expected = same ? record_value(rec_credit[p][a], rec_rtt[p][a], rec_ecn[p][a], rec_loss[p][a])
+                        : record_value(rec_credit[q][b], rec_rtt[q][b], rec_ecn[q][b], rec_loss[q][b]);
+        reads++;
+        if (value !== expected) begin
+          wrong++;
+          fail($sformatf("round %0d: read %0d of record (%0d, %0d) after the ahb reset returned %08h, expected %08h",
+                         round, n, same ? p : q, same ? a : b, value, expected));
+        end
+      end
+
+      wait_plane_state(p, ST_UP, 1500, "command over an ahb reset");
+      plane_mode[p] = PM_UP;
+      ack_planes[p] = 1'b1;
+      if (same) begin
+        wait_quiet(1000, "record write over an ahb reset");
+        check_record(p, b, "record write over an ahb reset");
+      end
+      check_record(p, a, "record read over an ahb reset");
+    end
+    note($sformatf("command over an ahb reset: %0d of %0d reads returned another record", wrong, reads));
+    ack_everything("command over an ahb reset");
+    deadline = NEVER;
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   // main
 
   initial begin
@@ -3795,6 +4169,17 @@ module torugart_psb_tb;
   `TEST_PROCESS("intake_skip", test_intake_skip())
   `TEST_PROCESS("port_held", test_port_held())
   `TEST_PROCESS("line_rate", test_line_rate())
+  `TEST_PROCESS("park_waiver", test_park_waiver())
+  `TEST_PROCESS("park_no_credit", test_park_no_credit())
+  `TEST_PROCESS("drain_parked", test_drain_parked())
+  `TEST_PROCESS("command_ahb_reset", test_command_ahb_reset())
+
+  always @(negedge core_clk) begin
+    if (!finished && cycle > deadline) begin
+      fail($sformatf("cycle watchdog: test still running at cycle %0d", cycle));
+      finish_run();
+    end
+  end
 
   task automatic test_done();
     if (then_name != "" && !chained) begin
