@@ -270,12 +270,14 @@ is woken, and the first of them to re-enter (the oldest that no older parked
 descriptor of its connection holds back) goes through the pipeline with a debit of
 0. Its credit term is met on every plane and no credit is taken from its record, so
 it is placed on the cheapest plane that is otherwise eligible, and its ACK or LOSS
-returns credit as usual. Each round frees one entry, so a descriptor that cannot
-be placed is sent without debit after a bounded number of rounds, and every
-accepted descriptor is placed while a plane that it may use is up or suspect and
-has ring and skid space. The count does not advance while an entry is free for
-every descriptor or reissued word that waits, so a connection with a few
-descriptors parked for credit, while others flow, waits for its credit as before.
+returns credit as usual. Each round frees one entry, and rounds go on while
+descriptors or reissued words wait with no entry free, so neither the port nor the
+drain of a failed plane stops for good. The count does not advance while an entry
+is free for every descriptor or word that waits, so descriptors that still wait for
+credit then keep their entries until credit returns, as when a connection with a
+few descriptors parked waits for its credit while others flow. A connection whose
+credit never returns can in this way keep up to about 8 entries, and the others
+then share the rest at a lower rate when fewer than 8 are left.
 
 One descriptor enters the intake register a cycle: the staged reissued one if
 there is one, else the oldest woken parked one none of whose older descriptors of
