@@ -276,8 +276,10 @@ drain of a failed plane stops for good. The count does not advance while an entr
 is free for every descriptor or word that waits, so descriptors that still wait for
 credit then keep their entries until credit returns, as when a connection with a
 few descriptors parked waits for its credit while others flow. A connection whose
-credit never returns can in this way keep up to about 8 entries, and the others
-then share the rest at a lower rate when fewer than 8 are left.
+credit never returns can in this way keep entries for good. While traffic waits,
+rounds go on until the others have about the 8 entries that one selection a cycle
+needs, more slowly as they near it, and until then the others run below one
+selection a cycle.
 
 One descriptor enters the intake register a cycle: the staged reissued one if
 there is one, else the oldest woken parked one none of whose older descriptors of
