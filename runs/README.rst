@@ -538,3 +538,4 @@ Records
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).
 * ``route_estimate_hold.rst``: the global route stage with the SDC read on its global routes and hold repaired again after the last slew repair, on signoff-15's tree database, against signoff-15's stage (gh-1; not routed).
+* ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
