@@ -212,6 +212,20 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ### Known misses and weaknesses
 
+- The debit waiver (specification, Intake and park queue) frees one park entry a
+  round, and rounds only go on while descriptors or reissued words wait with no
+  entry free. Without feedback, a connection whose credit never returns keeps the
+  entries that no round has freed: in bench test `park_no_credit`, 12 of its 18
+  descriptors stay parked after 6 waivers until ACKs return their credit. In a
+  trial beside that test, traffic that resumed with those 12 entries held was
+  placed at 496 in its first 1,000 cycles, and rounds came 1,900 to 4,100 cycles
+  apart (runs/park_waiver.rst). A waived descriptor that parks again for ring or
+  skid space uses up its round.
+- After an AHB reset alone, a record command that the core has taken still runs,
+  and the next command waits for it with AHB wait states, for a restoring plane
+  until the restore ends (about 144 cycles). The bench's `command_ahb_reset` has
+  not shown a record write run twice on the RTL before the fix either, so that
+  case rests on the wrong reads that it did show.
 - Release 1.2's database was built from an empty folder by one clean checkout of
   fb6def6 up to the GDS (runs/signoff_15.rst), and its last three stages (Vt ECO,
   final, GDS) ran again in the same folder from ea6bfd6. Run signoff-16 then built
@@ -486,11 +500,12 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make eco` | timing ECO on the swapped database, off by default (`ECO_ROUNDS=0` passes the database on unchanged, since a round's full reroute does not fit the 5-hour build); with `ECO_ROUNDS=1` it passes the database on at once when nothing misses, or when setup alone misses unless `ECO_FOR_SETUP=1`, and otherwise repairs slew, setup (Vt swaps, then sizing, each call judged on the extraction and undone when it loses) and hold on extracted parasitics, legalizes the new and resized cells, routes the changed nets globally and then every signal net again along the kept guides |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
-| `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
+| `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, which fails when the final database's cells are over 25% SLVT, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
 | `make handoff` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and GDS in `build/handoff` (doc/integration.rst, Hand-off views) |
 | `make handoff-check` | the LEF and Liberty under a small top against the flat block's port timing at SS and FF |
 | `make pin-order` | `doc/thru_pin_order.csv` from the final database, stopping if a through-bus bit leaves at another height than it enters |
 | `make test-pin-order`, `make test-handoff-check` | the two checks above on the bad inputs of `tests/cases`, which they must reject |
+| `make test-slvt-share` | the SLVT share report on a copy of the final database with every cell that has an SLVT twin moved to it (`tests/cases/slvt_over.tcl`), which it must fail |
 | `make test-eco-vt` | the `eco_vt` stage on the routed database with a resized buffer and with a moved pin (`tests/cases/eco_vt_*.tcl`), which it must refuse |
 | `make test-route-markers` | the marker report on an unreadable line, which it must refuse |
 | `make scan-links`, `make test-scan-order` | each scan link's clock arrivals, hold slack and buffers; the scan order on a chain with an open scan input, which it must refuse |
