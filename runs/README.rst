@@ -468,6 +468,14 @@ Records.
      - 0
      - no judged sign-off DRC marker; 3 pins over 320 ps of slew at FF (worst 321.7 ps), none at SS or TT
      - 60.7%
+   * - signoff-17
+     - make signoff of fbfeee5 (debit waiver, record command over an AHB reset, fanout limit at the tree stage's and global route's repairs) on a clean checkout into an empty build folder; stopped by the global route stage's check on 9 slew misses of its estimate, 5,461 s after make started
+     - -90.5 (global route estimate, SS)
+     - -4,320.3
+     - not routed
+     - 0
+     - not routed
+     - 59% at the tree stage
    * - sv-1
      - the Vt ECO of branch study/slew-vt (drivers of data pins over 288 ps moved to the next faster Vt) on signoff-16's routed database, in a folder of its own (study)
      - +5.9 (extraction, SS)
@@ -538,4 +546,5 @@ Records
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).
 * ``route_estimate_hold.rst``: the global route stage with the SDC read on its global routes and hold repaired again after the last slew repair, on signoff-15's tree database, against signoff-15's stage (gh-1; not routed).
+* ``signoff_17.rst``: the fanout limit at the tree stage's repair, which left the latest tap later and stopped the build at global route (signoff-17 against signoff-18's tree stage).
 * ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
