@@ -65,11 +65,13 @@ signoff-16 of release 1.2's files (e8e51a4), fails slew at FF on 3 pins (worst
 passes `signoff run --release`, but its last three stages ran again from a second
 commit and its sign-off from a third checkout, so that pass does not count.
 
-This commit's RTL and flow (the debit waiver at the intake, the record command
-held over an AHB reset, the fanout limit at the tree stage's and global route's
-repairs, and the SLVT check of the final database) have not been built to the GDS,
-so every layout figure above comes from release 1.2's runs. `signoff/pending` is
-empty for that build; the miss of signoff-16 is the first item of Known misses.
+This commit's RTL (the debit waiver at the intake and the record command held
+over an AHB reset) has not been built to the GDS, so every layout figure above
+comes from release 1.2's runs. Its flow is release 1.2's, with the SLVT check of
+the final database. Run signoff-17 built the same RTL with a fanout limit at the
+tree stage's repair, meant for signoff-16's slew miss, and stopped at global route
+(runs/signoff_17.rst), so that miss has no fix at its cause. `signoff/pending` is
+empty for this commit's build; the miss of signoff-16 is an item of Known misses.
 
 ### Changes in release 1.2
 
