@@ -245,7 +245,9 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   of the net's 25.5 fF and hid the miss; it now reads it for each corner and counts
   sign-off's three misses (study sc-1). A Vt step for slew (study sv-1, branch
   study/slew-vt) cannot reach the net, since its driver is already the strongest SL
-  buffer. No fix at the cause has been built.
+  buffer. The fanout limit of global placement set at the tree stage's repair
+  (run signoff-17) delayed the latest tap by 27.6 ps and stopped the build at global
+  route, so it was taken out again, and no fix at the cause is on main.
 - The tap balance runs in a session of its own, and the global route stage then
   routes the balanced database afresh, so the trunk nets take other routes: in
   signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
