@@ -469,9 +469,17 @@ Records.
      - no judged sign-off DRC marker; 3 pins over 320 ps of slew at FF (worst 321.7 ps), none at SS or TT
      - 60.7%
    * - signoff-17
-     - make signoff of fbfeee5 (debit waiver, record command over an AHB reset, fanout limit at the tree stage's and global route's repairs) on a clean checkout into an empty build folder; stopped by the global route stage's check on 9 slew misses of its estimate, 5,461 s after make started
+     - make signoff of fbfeee5 (debit waiver, record command over an AHB reset, fanout limit at the tree stage's and global route's repairs) on a clean checkout into an empty build folder; stopped by the global route stage's check on 9 slew misses of its estimate, 6,287 s after make started
      - -90.5 (global route estimate, SS)
      - -4,320.3
+     - not routed
+     - 0
+     - not routed
+     - 59% at the tree stage
+   * - signoff-18
+     - make signoff of 994ba87 (the same RTL with release 1.2's flow) on a clean checkout into an empty build folder; stopped by the global route stage's check on 28 slew misses of its estimate, 5,625 s after make started
+     - -110.4 (global route estimate, SS)
+     - -6,708.7
      - not routed
      - 0
      - not routed
@@ -546,5 +554,5 @@ Records
 * ``tap_balance_routes.rst``: the taps balanced in the global route stage's own session, kept through its repairs, against signoff-15's two-session stage and signoff-14 (tk-1; the flow change is on branch study/tap-balance-routes, not on main).
 * ``hold_ff.rst``: signoff-14's hold miss at FF traced to the global route stage's last slew repair, which turned hold buffers into BUFx2, the Vt ECO's limit on those paths, and hold repaired again after that repair (hd-1; the global route change is on branch study/hold-fix, not on main, and the launching register's swap that it tried by hand is in the Vt ECO from ea6bfd6).
 * ``route_estimate_hold.rst``: the global route stage with the SDC read on its global routes and hold repaired again after the last slew repair, on signoff-15's tree database, against signoff-15's stage (gh-1; not routed).
-* ``signoff_17.rst``: the fanout limit at the tree stage's repair, which left the latest tap later and stopped the build at global route (signoff-17 against signoff-18's tree stage).
+* ``signoff_17_18.rst``: the RTL of the debit waiver and of the AHB reset command fix built with and without a fanout limit at the tree stage; both stop at global route, where the new netlist reads -110.4 ps against release 1.2's +15.1 ps (signoff-17, signoff-18).
 * ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
