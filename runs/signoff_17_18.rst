@@ -26,7 +26,7 @@ sign-off or own checks.
    :header-rows: 1
 
    * - Figure
-     - release 1.2's RTL (signoff-16; placement of 1b9451a)
+     - release 1.2's RTL (study gp-1: 1b9451a built to placement; global route: signoff-16)
      - signoff-17 (limit)
      - signoff-18 (no limit)
    * - cells after synthesis, SLVT share
@@ -75,6 +75,9 @@ merges every bank's read half select, through two fanout trees to
 ``g_bank[7].u_bank.gather[0]`` (-378.8 ps). Setup at global route had 15 ps to
 spare on one placement outcome, and a small netlist change takes it away. Why the
 synthesized netlist changed as much as it did was not traced.
+
+Study gp-1 built 1b9451a from synthesis to placement in a folder of its own, with the
+same flow, to compare the two netlists at global placement.
 
 Stage times of signoff-18: synthesis 220 s, floorplan 27 s, global placement 94 s,
 placement 85 s, stitch 53 s, tree 451 s, global route 4,695 s to its stop.
