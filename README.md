@@ -23,7 +23,10 @@ Figures come from the runs named in the last column. Run signoff-15 is release
 build folder, to the GDS in one run, then the Vt ECO, final and GDS stages again in
 the same folder from ea6bfd6, whose other stages' inputs are those of fb6def6
 (runs/signoff_15.rst). Figures marked signoff-15 come from the release sign-off of
-that final database, which also ran the bench of its commit.
+that final database, which also ran the bench of its commit. All of them are of
+release 1.2's RTL, which lacks the debit waiver and the AHB reset command fix; this
+commit's RTL has no routed layout (see Status), and its bench, coverage and mutant
+checks pass (16 of 16 bench items, with the four tests of the two fixes).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -58,20 +61,19 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 **Not signed off.** The design is signed off when one `make signoff` run of one
 commit, from a clean checkout into an empty build folder, gives SIGNOFF PASS and
-the own checks pass, and no such run has done so yet. The last one, run
-signoff-16 of release 1.2's files (e8e51a4), fails slew at FF on 3 pins (worst
-`wire9553/A`, 321.7 ps against 320 ps) and passes every other check, with setup
-+5.9 ps at SS and hold +2.6 ps at FF. Release 1.2's own database (run signoff-15)
-passes `signoff run --release`, but its last three stages ran again from a second
-commit and its sign-off from a third checkout, so that pass does not count.
+the own checks pass, and no such run has done so.
 
-This commit's RTL (the debit waiver at the intake and the record command held
-over an AHB reset) has not been built to the GDS, so every layout figure above
-comes from release 1.2's runs. Its flow is release 1.2's, with the SLVT check of
-the final database. Run signoff-17 built the same RTL with a fanout limit at the
-tree stage's repair, meant for signoff-16's slew miss, and stopped at global route
-(runs/signoff_17.rst), so that miss has no fix at its cause. `signoff/pending` is
-empty for this commit's build; the miss of signoff-16 is an item of Known misses.
+This commit's RTL, with the debit waiver at the intake and the record command held
+over an AHB reset, has no routed layout. Its `make signoff` run (signoff-18, 994ba87)
+stops at global route with setup -110.4 ps at SS and 28 slew misses on the
+estimate, where release 1.2's RTL ended that stage at +15.1 ps with none. Every
+layout figure above therefore comes from release 1.2's RTL, which lacks both fixes.
+The last full run of that RTL, signoff-16 of release 1.2's files (e8e51a4), fails
+slew at FF on 3 pins (worst `wire9553/A`, 321.7 ps against 320 ps) and passes every
+other check. Release 1.2's own database (signoff-15) passes `signoff run --release`,
+but its last three stages ran again from a second commit and its sign-off from a
+third checkout, so that pass does not count. `signoff/pending` lists both misses
+with their figures (runs/signoff_17_18.rst, runs/signoff_16.rst).
 
 ### Changes in release 1.2
 
@@ -246,8 +248,9 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   sign-off's three misses (study sc-1). A Vt step for slew (study sv-1, branch
   study/slew-vt) cannot reach the net, since its driver is already the strongest SL
   buffer. The fanout limit of global placement set at the tree stage's repair
-  (run signoff-17) delayed the latest tap by 27.6 ps and stopped the build at global
-  route, so it was taken out again, and no fix at the cause is on main.
+  (run signoff-17, on the RTL of the two fixes) was not judged, since that build and
+  the one without the limit (signoff-18) both stopped at global route, and it is not
+  on main. No fix at the cause is on main.
 - The tap balance runs in a session of its own, and the global route stage then
   routes the balanced database afresh, so the trunk nets take other routes: in
   signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
