@@ -53,15 +53,26 @@ route_report repair_slew
 check_placement -verbose
 estimate_parasitics -global_routing
 set last_route repair_slew
-# once more where the incremental route left a pin over the limit, before the check below stops
-# the stage
-if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+# Setup once more after hold and slew repair, which cost the worst path 66 ps in
+# signoff-18 (-44.4 ps after the first setup repair, -110.4 ps at the end of the stage).
+# Buffers are not removed, so that the hold buffers stay.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffer_removal
+  route_report repair_timing2
+  estimate_parasitics -global_routing
+  set last_route repair_timing2
+}
+# again where the incremental routes left a pin over the limit, up to three rounds, before the
+# check below stops the stage: signoff-18 stopped with 28 pins after one such round
+foreach round {2 3 4} {
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   join_stations
-  route_report repair_slew2
+  route_report repair_slew$round
   check_placement -verbose
   estimate_parasitics -global_routing
-  set last_route repair_slew2
+  set last_route repair_slew$round
 }
 
 report_stage global_route

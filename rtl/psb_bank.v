@@ -50,16 +50,18 @@ module psb_bank (
 
   always @(posedge clk) begin
     d_read_valid <= read_valid;
-    d_read_macro <= read_macro;
-    d_read_half <= read_half;
     d_lane_read <= lane_read;
   end
 
   // Kept so that each bank has its own copies next to its record multiplexers.
   // Unkept, synthesis merges the eight banks' copies into one register that
-  // drives every bank, and the half select also with the selection's ld_conn[0].
+  // drives every bank, the lane half select also with the selection's ld_conn[0]
+  // and the read selects with its d_desc[46] and d_macro, which are then taken
+  // from one bank's copy.
   (* keep *)
   always @(posedge clk) begin
+    d_read_macro <= read_macro;
+    d_read_half <= read_half;
     d_lane_macro <= lane_macro;
     d_lane_half <= lane_half;
   end
