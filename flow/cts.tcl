@@ -169,7 +169,10 @@ read_flow_sdc
 estimate_parasitics -placement
 
 # Each gate's clones share its enable and test enable nets, which then reach gates across the
-# gate's whole spread, so those nets are buffered again before the tree is timed.
+# gate's whole spread, so those nets are buffered again before the tree is timed. The fanout limit
+# of global placement holds here too: without it test_mode reached 67 gate SE pins on one net,
+# whose routed slew was 1.45 times its global route estimate (run signoff-16, 321.7 ps at FF).
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 estimate_parasitics -placement
 

@@ -29,7 +29,8 @@ global_route -congestion_iterations 100 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage routed_estimate
 
-# repair on the global routes, at both corners
+# repair on the global routes, at both corners, with the fanout limit of global placement
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 # fanout buffers sized here without margin ended 238 ps over the slew limit at SS once routed (run signoff-4)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 route_report repair_design
