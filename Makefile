@@ -44,7 +44,7 @@ CTS_SETTINGS := $(PLACE_SETTINGS) FAST_LIBS POST_PLACE_CORNERS CLOCK_RC_LAYER CT
   CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW CLOCK_MAX_WIRE CLOCK_LEAF_SPAN PORT_DELAY_STEP PORT_SKEW_TOLERANCE PORT_RETAP_RADIUS HOLD_SLACK_MARGIN SCAN_HOLD_MARGIN \
   SCAN_CHAINS SCAN_LOCKUP_CELL
 ROUTE_SETTINGS := $(CTS_SETTINGS) CLOCK_TAP_PERCENTILE CLOCK_TAP_MAX_STAGES GRT_LAYER_ADJUSTMENTS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SCAN_HOLD_MARGIN DROUTE_END_ITER DROUTE_SEED
-ECO_VT_SETTINGS := $(ROUTE_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD
+ECO_VT_SETTINGS := $(ROUTE_SETTINGS) VT_ECO_SETUP_MARGIN VT_ECO_SETUP_CALLS VT_ECO_HOLD_MARGIN VT_ECO_SETUP_GUARD VT_ECO_PORT_TOLERANCE
 ECO_SETTINGS := $(ECO_VT_SETTINGS) ECO_ROUNDS ECO_FOR_SETUP ECO_REROUTE_NETS ECO_ROUTE_ATTEMPTS ECO_ROUTE_BUDGET ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS := $(ECO_SETTINGS) FILL_CELLS TAP_CELL
 GDS_SETTINGS := GDS_FILES GDS_ALLOW_EMPTY TECH_LEF STD_LEFS MACRO_LEFS
@@ -82,7 +82,7 @@ detail_route: global_route
 # Vt swaps on the routed database, which keep every wire, ahead of the timing ECO: a setup miss that
 # swaps can mend then costs no routing
 eco_vt: detail_route
-	$(call stage,eco_vt,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
+	$(call stage,eco_vt,$(BUILD_DIR)/routed.odb flow/setup.tcl flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_vt.sh flow/eco_vt.tcl flow/clock_balance.tcl $(SDC_FILES),$(ECO_VT_SETTINGS),$(BUILD_DIR)/eco_vt.odb,FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_OPENROAD="$(OPENROAD)" flow/eco_vt.sh)
 
 # timing ECO on the swapped database: rounds of extraction, repair and routing, which stop at once
 # when nothing misses
@@ -271,7 +271,7 @@ test-eco-vt:
 	  name=$${fault%%:*}; expect=$${fault#*:}; log=$(BUILD_DIR)/cases/eco_vt_$$name.log; \
 	  if FLOW_CORNERS="$(POST_PLACE_CORNERS)" ECO_INPUT=$(BUILD_DIR)/routed.odb ECO_SPEF=$(BUILD_DIR)/eco_vt.spef \
 	    ECO_OUTPUT=$(BUILD_DIR)/cases/eco_vt_$$name.odb VT_ECO_FAULT=tests/cases/eco_vt_$$name.tcl \
-	    VT_ECO_SETUP_MARGIN=-1000 VT_ECO_HOLD_MARGIN=-1000 $(OPENROAD) flow/eco_vt.tcl > $$log 2>&1; then \
+	    VT_ECO_SETUP_MARGIN=-1000 VT_ECO_HOLD_MARGIN=-1000 VT_ECO_PORT_TOLERANCE=1000 $(OPENROAD) flow/eco_vt.tcl > $$log 2>&1; then \
 	    echo "test-eco-vt: $$name passed the stage"; exit 1; fi; \
 	  grep "eco_vt: .*$$expect" $$log || { tail -5 $$log; echo "test-eco-vt: $$name failed for another reason"; exit 1; }; \
 	  echo "test-eco-vt: $$name was refused"; \

@@ -131,6 +131,9 @@ export VT_ECO_SETUP_MARGIN ?= 5
 export VT_ECO_SETUP_CALLS ?= 3
 export VT_ECO_HOLD_MARGIN ?= 3
 export VT_ECO_SETUP_GUARD ?= 50
+# port registers later than this after the mean clock arrival (ps) get faster clock drivers; the
+# sign-off limit is 5% of the period, 55.55 ps
+export VT_ECO_PORT_TOLERANCE ?= 45
 
 # timing ECO on the swapped database, which stops at once when nothing misses
 # A round repairs on the extraction and routes the whole block again (eco_route.tcl), which

@@ -78,6 +78,92 @@ set hold0 [hold_ps]
 set slew0 [sta::max_slew_violation_count]
 puts [format "eco_vt: before, setup %.1f ps, hold %.1f ps, %d slew misses" $setup0 $hold0 $slew0]
 
+# Port registers late on the clock. Sign-off holds each register on a port path within 5% of the
+# period of the mean clock arrival of all registers at every corner. The tree stage places them
+# within PORT_SKEW_TOLERANCE, but the trunk taps balanced at global route move them: in
+# signoff-19, 7 of 2,032 arrived up to 58.1 ps after the mean at SS, against 55.55 ps. A clock pin
+# that arrives more than VT_ECO_PORT_TOLERANCE after the mean has its clock driver swapped to SL,
+# and where that is not enough the driver's own driver, up to three levels up the tree; a swap
+# changes no wire. The setup and hold steps below then see the new clock.
+source $::env(FLOW_DIR)/clock_balance.tcl
+proc port_clock_errors {clock names} {
+  set block [ord::get_db_block]
+  set timing [clock_pin_timing $clock]
+  set sum 0.0
+  dict for {key entry} $timing {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set mean [expr {$sum / [dict size $timing]}]
+  set errors {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set key [clock_pin_key $iterm]
+      if {[dict exists $timing $key]} {
+        lappend errors [list $iterm [expr {[lindex [dict get $timing $key] 0] - $mean}]]
+      }
+    }
+  }
+  return $errors
+}
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} { return [$inst findITerm A] }
+  if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+  return ""
+}
+set port_tolerance $::env(VT_ECO_PORT_TOLERANCE)
+set port_names [port_registers]
+set port_swaps 0
+foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
+  set worst_before -1e9
+  foreach entry [port_clock_errors $clock $port_names] {
+    set worst_before [expr {max($worst_before, [lindex $entry 1])}]
+  }
+  for {set level 1} {$level <= 3} {incr level} {
+    set drivers {}
+    set late 0
+    foreach entry [port_clock_errors $clock $port_names] {
+      lassign $entry iterm error
+      if {$error <= $port_tolerance} continue
+      incr late
+      # the driver this many levels up the tree from the clock pin
+      set net [$iterm getNet]
+      set driver ""
+      for {set step 1} {$step <= $level && $net ne "NULL"} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set input [clock_input $driver]
+        if {$input eq ""} {
+          set driver ""
+          break
+        }
+        set net [$input getNet]
+      }
+      if {$driver ne ""} {
+        dict set drivers [$driver getName] 1
+      }
+    }
+    if {$late == 0} break
+    foreach name [dict keys $drivers] {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[vt_of $master] ne "L"} continue
+      set target "[footprint $master]_ASAP7_75t_SL"
+      if {[$db findMaster $target] eq "NULL"} continue
+      replace_cell $name $target
+      incr port_swaps
+    }
+  }
+  set worst_after -1e9
+  set late 0
+  foreach entry [port_clock_errors $clock $port_names] {
+    set worst_after [expr {max($worst_after, [lindex $entry 1])}]
+    if {[lindex $entry 1] > $port_tolerance} { incr late }
+  }
+  puts [format "eco_vt: port registers of %s, latest %.1f to %.1f ps after the mean, %d over %.0f ps" \
+    $clock $worst_before $worst_after $late $port_tolerance]
+}
+puts "eco_vt: $port_swaps clock drivers of port registers swapped to SL"
+
 # Vt swaps for setup; the resizer works on a routed block only while the block is reported
 # unrouted (RSZ-0074), as in the ECO, and a swap changes no net. While it works it gives the nets of
 # a swapped cell placement estimates, so after each call the extraction is read again, which is
