@@ -484,6 +484,22 @@ Records.
      - 0
      - not routed
      - 59% at the tree stage
+   * - signoff-19
+     - make signoff of 3afcf7f (read selects kept per bank, setup repaired again after hold and slew at global route, fanout limit at the tree stage's and global route's repairs) on a clean checkout into an empty build folder: 8,309 s to the GDS, release sign-off ended 2.82 h after make started; SIGNOFF FAIL on port skew at SS, the pending rows of slack and electrical matching nothing, and the record of release 1.2
+     - +4.7 (release sign-off, SS); +8.8 at the end of global route
+     - 0
+     - +2.3 (release sign-off, FF)
+     - 0
+     - no judged sign-off DRC marker; no slew or capacitance miss (worst 296.4 ps at SS); 7 of 2,032 port registers up to 58.1 ps after the mean clock arrival at SS, against 55.55 ps
+     - 60.9%
+   * - pe-1
+     - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
+     - +4.7 (sign-off, SS)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - port skew met at every corner: 52.3 ps at SS (an early register), 5 clock drivers swapped; no slew miss
+     - 60.9%
    * - sv-1
      - the Vt ECO of branch study/slew-vt (drivers of data pins over 288 ps moved to the next faster Vt) on signoff-16's routed database, in a folder of its own (study)
      - +5.9 (extraction, SS)
@@ -556,3 +572,4 @@ Records
 * ``route_estimate_hold.rst``: the global route stage with the SDC read on its global routes and hold repaired again after the last slew repair, on signoff-15's tree database, against signoff-15's stage (gh-1; not routed).
 * ``signoff_17_18.rst``: the RTL of the debit waiver and of the AHB reset command fix built with and without a fanout limit at the tree stage; both stop at global route, where the new netlist reads -110.4 ps against release 1.2's +15.1 ps (signoff-17, signoff-18).
 * ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
+* ``signoff_19.rst``: the first routed layout of the RTL with the debit waiver and the AHB reset command fix, which fails only port skew at SS, and the Vt ECO's port step tried on its database (signoff-19, pe-1).

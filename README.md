@@ -25,8 +25,9 @@ the same folder from ea6bfd6, whose other stages' inputs are those of fb6def6
 (runs/signoff_15.rst). Figures marked signoff-15 come from the release sign-off of
 that final database, which also ran the bench of its commit. All of them are of
 release 1.2's RTL, which lacks the debit waiver and the AHB reset command fix; this
-commit's RTL has no routed layout (see Status), and its bench, coverage and mutant
-checks pass (16 of 16 bench items, with the four tests of the two fixes).
+commit's RTL has one routed layout, signoff-19, which is not signed off (see Status),
+and its bench, coverage and mutant checks pass (16 of 16 bench items, with the four
+tests of the two fixes).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -63,17 +64,18 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 commit, from a clean checkout into an empty build folder, gives SIGNOFF PASS and
 the own checks pass, and no such run has done so.
 
-This commit's RTL, with the debit waiver at the intake and the record command held
-over an AHB reset, has no routed layout. Its `make signoff` run (signoff-18, 994ba87)
-stops at global route with setup -110.4 ps at SS and 28 slew misses on the
-estimate, where release 1.2's RTL ended that stage at +15.1 ps with none. Every
-layout figure above therefore comes from release 1.2's RTL, which lacks both fixes.
-The last full run of that RTL, signoff-16 of release 1.2's files (e8e51a4), fails
-slew at FF on 3 pins (worst `wire9553/A`, 321.7 ps against 320 ps) and passes every
-other check. Release 1.2's own database (signoff-15) passes `signoff run --release`,
-but its last three stages ran again from a second commit and its sign-off from a
-third checkout, so that pass does not count. `signoff/pending` lists both misses
-with their figures (runs/signoff_17_18.rst, runs/signoff_16.rst).
+This commit's RTL has one routed layout, run signoff-19: `make signoff` of 3afcf7f
+from an empty folder, 2.82 hours to the end of sign-off. It meets setup (+4.7 ps at
+SS), hold (+2.3 ps at FF), slew, capacitance and every other check of the layout but
+one: at SS, 7 of 2,032 port registers arrive up to 58.1 ps after the mean clock
+arrival, against 55.55 ps (5% of the period). Its record check compared with release
+1.2's figures and failed on wire length (+2.9%) and excepted endpoints (8,756 against
+8,736), and the own checks did not run on it. The Vt ECO's port step (028df21)
+took the latest of them to 48.6 ps on the flow's reading of that database, where
+sign-off's clocks check then passed at every corner (study pe-1: 52.3 ps at SS, on an
+early register); it has not been through a build from an empty folder. `signoff/pending` lists the miss with its
+figure (runs/signoff_19.rst). The table above still gives release 1.2's figures,
+whose RTL lacks both fixes; signoff-19's are in its record.
 
 ### Changes in release 1.2
 
@@ -230,27 +232,17 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   until the restore ends (about 144 cycles). The bench's `command_ahb_reset` has
   not shown a record write run twice on the RTL before the fix either, so that
   case rests on the wrong reads that it did show.
-- Release 1.2's database was built from an empty folder by one clean checkout of
-  fb6def6 up to the GDS (runs/signoff_15.rst), and its last three stages (Vt ECO,
-  final, GDS) ran again in the same folder from ea6bfd6. Run signoff-16 then built
-  the same files (e8e51a4) from an empty folder by one checkout in 4.71 hours, sign-off
-  and own checks included, and sign-off failed on slew at FF alone: `wire9553/A`
-  321.7 ps and `_135009__leaf11/SE` 321.6 ps against 320 ps, on a net of scan enable
-  loads driven by `wire9330`, a BUFx24 in SL (runs/signoff_16.rst). signoff-15 read
-  306.6 ps on the same pin. The synthesized netlist and both placements of the two
-  builds are the same byte for byte, the tree databases differ in 3,519 bytes with the
-  same cells, places and nets, the global route stage gives the same figures, and the
-  detailed routes differ. The net carries `test_mode` to 67 clock gate SE pins, and
-  its routed slew is 1.45 times the global route's estimate (222.5 ps at FF), so it lay
-  under the repair's 240 ps target (study sl-2). Up to 793d6db the flow read the
-  extraction once in a session of two corners, which left the fast corner with 18.7
-  of the net's 25.5 fF and hid the miss; it now reads it for each corner and counts
-  sign-off's three misses (study sc-1). A Vt step for slew (study sv-1, branch
-  study/slew-vt) cannot reach the net, since its driver is already the strongest SL
-  buffer. The fanout limit of global placement set at the tree stage's repair
-  (run signoff-17, on the RTL of the two fixes) was not judged, since that build and
-  the one without the limit (signoff-18) both stopped at global route, and it is not
-  on main. No fix at the cause is on main.
+- Release 1.2's files, built from an empty folder by one checkout (signoff-16,
+  e8e51a4), fail slew at FF on 3 pins, worst `wire9553/A` 321.7 ps against 320 ps, on
+  a net that carried `test_mode` to 67 clock gate SE pins; its routed slew was 1.45
+  times the global route's estimate (runs/signoff_16.rst). With the fanout limit of
+  global placement also at the tree stage's and global route's repairs, the worst slew
+  of signoff-19 is 260.9 ps at FF and 296.4 ps at SS; its `test_mode` nets were not
+  traced.
+- The trunk taps are balanced at global route after the tree stage has placed the
+  port registers within 20 ps of the mean clock arrival, and only the Vt ECO's port
+  step looks at them again, by Vt swaps of their clock drivers (signoff-19: 58.1 ps
+  at SS before that step existed).
 - The tap balance runs in a session of its own, and the global route stage then
   routes the balanced database afresh, so the trunk nets take other routes: in
   signoff-15 the taps' mean arrivals spread 36.9 ps on the balance's routes and
