@@ -492,6 +492,14 @@ Records.
      - 0
      - no judged sign-off DRC marker; no slew or capacitance miss (worst 296.4 ps at SS); 7 of 2,032 port registers up to 58.1 ps after the mean clock arrival at SS, against 55.55 ps
      - 60.9%
+   * - signoff-20
+     - make signoff of 13f2721 (signoff-19's files with the Vt ECO's port step, its record and an empty pending list) on a clean checkout into an empty build folder: 9,977 s to the GDS; sign-off fails setup and hold; own checks pass
+     - -8.2 (release sign-off, SS, 19 endpoints); +16.9 at the end of global route
+     - -64.8
+     - -0.7 (release sign-off, FF, 1 endpoint)
+     - 0
+     - no slew or capacitance miss at any corner
+     - 60.9%
    * - pe-1
      - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
      - +4.7 (sign-off, SS)
@@ -573,3 +581,4 @@ Records
 * ``signoff_17_18.rst``: the RTL of the debit waiver and of the AHB reset command fix built with and without a fanout limit at the tree stage; both stop at global route, where the new netlist reads -110.4 ps against release 1.2's +15.1 ps (signoff-17, signoff-18).
 * ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
 * ``signoff_19.rst``: the first routed layout of the RTL with the debit waiver and the AHB reset command fix, which fails only port skew at SS, and the Vt ECO's port step tried on its database (signoff-19, pe-1).
+* ``signoff_20.rst``: signoff-19's files with the Vt ECO's port step, built from an empty folder; the global route stage's repair takes another course from the same tree, and sign-off misses setup by 8.2 ps and hold by 0.7 ps (signoff-20).

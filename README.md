@@ -25,7 +25,7 @@ the same folder from ea6bfd6, whose other stages' inputs are those of fb6def6
 (runs/signoff_15.rst). Figures marked signoff-15 come from the release sign-off of
 that final database, which also ran the bench of its commit. All of them are of
 release 1.2's RTL, which lacks the debit waiver and the AHB reset command fix; this
-commit's RTL has one routed layout, signoff-19, which is not signed off (see Status),
+commit's RTL has two routed layouts, signoff-19 and signoff-20, neither signed off (see Status),
 and its bench, coverage and mutant checks pass (16 of 16 bench items, with the four
 tests of the two fixes).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
@@ -64,18 +64,25 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 commit, from a clean checkout into an empty build folder, gives SIGNOFF PASS and
 the own checks pass, and no such run has done so.
 
-This commit's RTL has one routed layout, run signoff-19: `make signoff` of 3afcf7f
-from an empty folder, 2.82 hours to the end of sign-off. It meets setup (+4.7 ps at
-SS), hold (+2.3 ps at FF), slew, capacitance and every other check of the layout but
-one: at SS, 7 of 2,032 port registers arrive up to 58.1 ps after the mean clock
-arrival, against 55.55 ps (5% of the period). Its record check compared with release
-1.2's figures and failed on wire length (+2.9%) and excepted endpoints (8,756 against
-8,736), and the own checks did not run on it. The Vt ECO's port step (028df21)
-took the latest of them to 48.6 ps on the flow's reading of that database, where
-sign-off's clocks check then passed at every corner (study pe-1: 52.3 ps at SS, on an
-early register); it has not been through a build from an empty folder. `signoff/pending` lists the miss with its
-figure (runs/signoff_19.rst). The table above still gives release 1.2's figures,
-whose RTL lacks both fixes; signoff-19's are in its record.
+This commit's RTL has two routed layouts, each from `make signoff` on a clean
+checkout into an empty folder, and neither is signed off:
+
+- signoff-19 (3afcf7f) meets setup (+4.7 ps at SS), hold (+2.3 ps at FF), slew and
+  every other check of the layout but one: at SS, 7 of 2,032 port registers arrive
+  up to 58.1 ps after the mean clock arrival, against 55.55 ps (5% of the period).
+  Its own checks did not run (runs/signoff_19.rst).
+- signoff-20 (13f2721) adds the Vt ECO's port step, which swaps the clock drivers of
+  late port registers to SL. It misses setup by 8.2 ps at SS on 19 endpoints and hold
+  by 0.7 ps at FF on one, both in the selection; every other check passes, port
+  skew among them (49.2 ps at SS), and its own checks pass (SLVT 7.8% of the final
+  cells). Its global route stage took another
+  course than signoff-19's from the same tree, so the two layouts differ from there
+  on (runs/signoff_20.rst).
+
+`signoff/pending` lists signoff-20's misses with their figures, since this commit's
+flow is 13f2721's. The table above still gives
+release 1.2's figures, whose RTL lacks both fixes; those of the two builds are in
+their records.
 
 ### Changes in release 1.2
 
@@ -239,6 +246,11 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   global placement also at the tree stage's and global route's repairs, the worst slew
   of signoff-19 is 260.9 ps at FF and 296.4 ps at SS; its `test_mode` nets were not
   traced.
+- Two builds of the same files from an empty folder are not the same layout: the
+  tree databases of signoff-19 and signoff-20 differ in some bytes with the same
+  slack, the global route stage's setup repair then takes another course, and setup
+  at SS ends at +4.7 ps in one and -8.2 ps in the other. The source was not traced
+  (signoff-16 showed the same byte difference at the tree stage).
 - The trunk taps are balanced at global route after the tree stage has placed the
   port registers within 20 ps of the mean clock arrival, and only the Vt ECO's port
   step looks at them again, by Vt swaps of their clock drivers (signoff-19: 58.1 ps
