@@ -123,14 +123,14 @@ export DROUTE_END_ITER ?= 64
 export ROUTE_THREADS := 14
 export DROUTE_SEED ?= 42
 
-# Vt ECO on the routed database (flow/eco_vt.tcl), ahead of the timing ECO: setup margin of its Vt
-# swaps, hold margin (ps) to which data paths get slower Vt, and the setup slack (ps) that a cell's
-# output keeps after its swap
+# Vt ECO on the routed database (flow/eco_vt.tcl), ahead of the timing ECO: setup margin (ps) of its
+# Vt swaps, which a cell's output also keeps after a hold swap, hold margin (ps) to which data paths
+# get slower Vt, and the setup slack (ps) at a cell's output under which no hold swap is tried
 export VT_ECO_SETUP_MARGIN ?= 5
 # calls of the Vt swaps for setup, each on the extraction read again, while each gains 1 ps
 export VT_ECO_SETUP_CALLS ?= 3
 export VT_ECO_HOLD_MARGIN ?= 3
-export VT_ECO_SETUP_GUARD ?= 50
+export VT_ECO_SETUP_GUARD ?= 10
 # port registers later than this after the mean clock arrival (ps) get faster clock drivers; the
 # sign-off limit is 5% of the period, 55.55 ps
 export VT_ECO_PORT_TOLERANCE ?= 45

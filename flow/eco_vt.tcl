@@ -1,10 +1,11 @@
 # Vt ECO on the routed database, ahead of the timing ECO: cells change only between Vt flavours, whose
 # layouts differ in their Vt layers alone (every pin shape and obstruction is the same in the L, R
 # and SL LEFs), so every wire stays valid and no net is routed again.
-# Setup: repair_timing with Vt swaps only. Hold: cells on the data path of an endpoint below the
-# margin move to the next slower Vt of the flow's libraries (SL to L, L to R) while the setup slack
-# at their output stays above a guard. A step that leaves setup or hold worse than before it is
-# undone.
+# Setup: repair_timing with Vt swaps only, then cells on the data path of an endpoint below the
+# margin move to the next faster Vt (R to L, L to SL), timed on the extraction. Hold: cells on the
+# data path of an endpoint below the margin move to the next slower Vt of the flow's libraries (SL
+# to L, L to R) where the setup slack at their output is over a guard, and keep the setup margin
+# there after the swap. A step that leaves setup or hold worse than before it is undone.
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(ECO_INPUT)
@@ -220,6 +221,77 @@ for {set call 1} {$call <= $::env(VT_ECO_SETUP_CALLS)} {incr call} {
   if {$setup_after >= $::env(VT_ECO_SETUP_MARGIN) || $setup_after < $setup_before + 1.0} break
 }
 
+# Vt swaps for setup on the extraction itself, one cell at a time along each path below the margin.
+# The resizer's calls above time the nets of what they touch on placement estimates, on which the
+# block can read clean while the extraction misses: in signoff-20 the third call read +6.6 ps on
+# its estimates, over the 5 ps margin, and so swapped nothing, while the extraction read -8.2 ps.
+# Here each cell of a missing path's data path, from its endpoint back to the launching register,
+# moves to the next faster Vt of the flow's libraries (R to L, L to SL) where the hold slack at its
+# output is at least the hold margin; a swap is kept only if the endpoint gains, the hold slack at
+# the cell's output stays at or over the hold margin and the block's worst hold slack does not fall.
+# A swap changes no wire, so the extraction stays exact and the timing is read on it throughout.
+set faster {R L L SL}
+set setup_margin $::env(VT_ECO_SETUP_MARGIN)
+set hold_margin $::env(VT_ECO_HOLD_MARGIN)
+set before_setup [masters]
+set setup_start [setup_ps]
+set hold_start [hold_ps]
+set setup_swaps 0
+set setup_unmet 0
+# the data path's output pins are taken before any swap, as in the hold step below
+set setup_candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set outputs {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin instance] eq "NULL"} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} break
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+    if {[[$inst getMaster] isSequential]} break
+  }
+  lappend setup_candidates [list [$path_end pin] $outputs]
+}
+foreach candidate $setup_candidates {
+  lassign $candidate endpoint outputs
+  foreach pin $outputs {
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $setup_margin} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    set vt [vt_of $master]
+    if {![dict exists $faster $vt]} continue
+    set target "[footprint $master]_ASAP7_75t_[dict get $faster $vt]"
+    if {[$db findMaster $target] eq "NULL"} continue
+    if {[get_property $pin slack_min] < $hold_margin} continue
+    set hold_before [hold_ps]
+    replace_cell [$pin instance] $target
+    if {[get_property $endpoint slack_max] <= $slack || [get_property $pin slack_min] < $hold_margin \
+          || [hold_ps] < $hold_before} {
+      replace_cell [$pin instance] $master
+      continue
+    }
+    incr setup_swaps
+  }
+  if {[get_property $endpoint slack_max] < $setup_margin} {
+    incr setup_unmet
+  }
+}
+puts "eco_vt: [llength $setup_candidates] endpoints under the $setup_margin ps setup margin, $setup_unmet stay under it"
+read_extraction
+set setup_end [setup_ps]
+set hold_end [hold_ps]
+if {$setup_end < $setup_start || $hold_end < min(0.0, $hold_start)} {
+  puts [format "eco_vt: setup swaps on the extraction gave setup %.1f ps and hold %.1f ps, so %d cells are swapped back" \
+    $setup_end $hold_end [restore $before_setup]]
+  read_extraction
+} else {
+  puts [format "eco_vt: setup swaps on the extraction, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d cells" \
+    $setup_start $setup_end $hold_start $hold_end $setup_swaps]
+}
+
 # Vt swaps for hold, one cell at a time along each path below the margin
 set slower {SL L L R}
 set margin $::env(VT_ECO_HOLD_MARGIN)
@@ -269,7 +341,7 @@ foreach candidate $candidates {
     if {[$db findMaster $target] eq "NULL"} continue
     if {[get_property $pin slack_max] < $guard} continue
     replace_cell [$pin instance] $target
-    if {[setup_ps] < $setup2} {
+    if {[setup_ps] < $setup2 || [get_property $pin slack_max] < $::env(VT_ECO_SETUP_MARGIN)} {
       replace_cell [$pin instance] $master
       continue
     }

@@ -507,7 +507,7 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make stitch` | 16 scan chains by location, link repair |
 | `make cts` | the flow's own clock trees (`flow/clock_trunk.tcl`: a trunk and H-tree of 64 taps, 16-sink leaves, a copy of the clock gate on every gated leaf), macro clock pins on the register tree, port registers at the mean arrival (an early one behind the delay buffers that keep it short of the mean), scan chains ordered by leaf buffer, setup repair, and hold repair with the kit's hold buffers at SS and FF |
 | `make global_route`, `make detail_route` | routing in two sessions: the H-tree's taps balanced on a first global route (`flow/tap_balance.tcl`), then the stage's own global route with slew, setup (20 ps margin), hold (5 ps) and a last slew repair (called again if a miss is left) on the global routes estimated with the fitted layer RC of `flow/layer_rc.tcl`; global routing stops the flow on any overflow or any slew or capacitance miss left on its estimate; detailed routing writes its markers after every pass (`make route-markers` sorts them by layer and region) |
-| `make eco_vt` | Vt swaps on the routed database, which keep every wire: setup repair by Vt swaps only (any resize that the swap move makes is put back), up to three calls each judged on the extraction read again, then cells moved to the next slower Vt (SL to L, L to R) on the data paths of hold endpoints under 3 ps; the stage stops if a cell changes layout or a net its pins |
+| `make eco_vt` | Vt swaps on the routed database, which keep every wire: the clock drivers of port registers that arrive over 45 ps after the mean clock arrival moved to SL, up to three levels up the tree; setup repair by Vt swaps only (any resize that the swap move makes is put back), up to three calls each judged on the extraction read again; then cells on the data paths of setup endpoints under 5 ps moved to the next faster Vt (R to L, L to SL), each swap timed on the extraction and kept only where the endpoint gains and hold at the cell's output stays at 3 ps or more; then cells moved to the next slower Vt (SL to L, L to R) on the data paths of hold endpoints under 3 ps, where the setup slack at the cell's output is at least 10 ps before the swap and 5 ps after it; the stage stops if a cell changes layout or a net its pins |
 | `make eco` | timing ECO on the swapped database, off by default (`ECO_ROUNDS=0` passes the database on unchanged, since a round's full reroute does not fit the 5-hour build); with `ECO_ROUNDS=1` it passes the database on at once when nothing misses, or when setup alone misses unless `ECO_FOR_SETUP=1`, and otherwise repairs slew, setup (Vt swaps, then sizing, each call judged on the extraction and undone when it loses) and hold on extracted parasitics, legalizes the new and resized cells, routes the changed nets globally and then every signal net again along the kept guides |
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
