@@ -500,6 +500,22 @@ Records.
      - 0
      - no slew or capacitance miss at any corner
      - 60.9%
+   * - signoff-21
+     - make signoff of 5ebed01 (signoff-20's flow, empty pending list) on a clean checkout into an empty build folder, beside signoff-22; stopped in the final stage once its Vt ECO had ended at -11.4 ps of setup
+     - -11.4 (Vt ECO, extraction, SS); +16.5 at the end of global route
+     - not read
+     - +2.8 (Vt ECO, extraction)
+     - 0
+     - 0 after detailed routing; no slew miss on the extraction
+     - not read
+   * - signoff-22
+     - make signoff of 1f01019 (Vt ECO's setup swaps timed on the extraction, hold swaps from a 10 ps setup guard) on a clean checkout into an empty build folder: 16,184 s to the GDS on a machine shared with signoff-21; SIGNOFF PASS; own checks pass (release 1.3)
+     - +4.9 (release sign-off, SS); +16.5 at the end of global route
+     - 0
+     - +1.7 (release sign-off, FF)
+     - 0
+     - no judged marker; no slew or capacitance miss at any corner
+     - 60.9%
    * - pe-1
      - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
      - +4.7 (sign-off, SS)
@@ -582,3 +598,4 @@ Records
 * ``park_waiver.rst``: the park queue held by descriptors whose credit never returns, and a record command cut by an AHB reset; their fixes and the bench tests on the RTL before and after (no layout run).
 * ``signoff_19.rst``: the first routed layout of the RTL with the debit waiver and the AHB reset command fix, which fails only port skew at SS, and the Vt ECO's port step tried on its database (signoff-19, pe-1).
 * ``signoff_20.rst``: signoff-19's files with the Vt ECO's port step, built from an empty folder; the global route stage's repair takes another course from the same tree, and sign-off misses setup by 8.2 ps and hold by 0.7 ps (signoff-20).
+* ``signoff_21_22.rst``: two builds from empty folders started together, identical to the routed database; the Vt ECO's setup step timed on the extraction takes setup from -11.4 to +4.9 ps with one swap, and signoff-22 gives SIGNOFF PASS with its own checks (signoff-21, signoff-22; release 1.3).

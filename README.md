@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Layout of run signoff-15 (release 1.2) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff15_layout.png)
+![Layout of run signoff-22 (release 1.3) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff22_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,16 +18,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-15 is release
-1.2's build: `make signoff` of commit fb6def6 on a clean checkout into an empty
-build folder, to the GDS in one run, then the Vt ECO, final and GDS stages again in
-the same folder from ea6bfd6, whose other stages' inputs are those of fb6def6
-(runs/signoff_15.rst). Figures marked signoff-15 come from the release sign-off of
-that final database, which also ran the bench of its commit. All of them are of
-release 1.2's RTL, which lacks the debit waiver and the AHB reset command fix; this
-commit's RTL has two routed layouts, signoff-19 and signoff-20, neither signed off (see Status),
-and its bench, coverage and mutant checks pass (16 of 16 bench items, with the four
-tests of the two fixes).
+Figures come from the runs named in the last column. Run signoff-22 is release
+1.3's build: `make signoff` of commit 1f01019 on a clean checkout into an empty
+build folder, which built every stage to the GDS, gave SIGNOFF PASS in its release
+sign-off and ran the own checks (runs/signoff_21_22.rst). Figures marked signoff-22
+come from that sign-off, which also ran the bench of its commit.
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -39,50 +34,64 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-15 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-15 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-15 gatesim |
-| Equivalence and RTL match | proved | all 13,275 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,360 of 13,376 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-15 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 78,027 after synthesis (70,301 without buffers and ties) | signoff-15 size |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.7% in the final database (sign-off's figure) | signoff-15 |
-| SLVT share | at most 25% of the cells | 7.2% of the final database's cells (5.2% of their area; 33 RVT cells), 14.2% of the synthesized netlist's | signoff-15, `make reports` |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 862 to 866 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,275 flops) | signoff-15, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | met: +8.5 ps (`u_health.state[11]` to `u_plane[3].u_tracker.drain_depth[3]`); +161.5 ps at TT and +224.1 ps at FF; signoff-14: -20.8 ps; signoff-10: -67.0 ps | signoff-15 slack |
-| Hold slack, FF, extracted | not negative | met: +2.7 ps (`u_plane[1].u_dispatch.entries[14]` to `port_data[14]`); +14.0 ps at TT and +16.7 ps at SS; signoff-14: -9.2 ps | signoff-15 slack |
-| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 306.6 ps at FF, 287.7 ps at SS) | signoff-15 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 51.1 ps; every port register within 39.2 ps of the mean at SS (35.8 ps at TT and FF); signoff-14: 4 port registers at SS; signoff-10: 40 at SS and 9 clock pins | signoff-15 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-15 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-15 drc |
-| Static IR drop | at most 3% | VDD 1.42%, VSS 1.29% with the workload's activity | signoff-15 ir |
-| Power | measured on the workload | 179.5 mW at TT on `test=workload` | signoff-15 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | 4.84 h from the empty folder to the end of sign-off, own checks included: 14,179 s of stages to the GDS, 892 s of own checks and 2,576 s of sign-off (fb6def6); the Vt ECO, final and GDS stages of ea6bfd6 took 998 s against fb6def6's 876 s. signoff-16, the same files from an empty folder by one checkout: 4.71 h (13,799 s of stages, 2,332 s of release sign-off, 788 s of own checks), with sign-off failing on slew at FF | signoff-15, signoff-16 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-15 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-22 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-22 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-22 gatesim |
+| Equivalence and RTL match | proved | all 13,302 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,387 of 13,403 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-22 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 78,719 after synthesis (71,089 without buffers and ties) | signoff-22 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.9% in the final database (sign-off's figure) | signoff-22 |
+| SLVT share | at most 25% of the cells | 8.0% of the final database's cells (5.8% of their area; 31 RVT cells), 14.6% of the synthesized netlist's | signoff-22, `make own-checks` |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 865 to 868 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,302 flops) | signoff-22, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | met: +4.9 ps (`u_select.ls_plane[0]` to `u_select.lx_alone_choice[17]`); +147.9 ps at TT and +213.6 ps at FF | signoff-22 slack |
+| Hold slack, FF, extracted | not negative | met: +1.7 ps (`fb_data[63]` to `u_feedback.mark_map[0]`); +13.7 ps at TT and +16.2 ps at SS | signoff-22 slack |
+| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 281.7 ps at SS, 264.2 ps at FF) | signoff-22 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 49.1 ps; every port register within 50.9 ps of the mean at SS (44.5 ps at TT, 40.9 ps at FF) | signoff-22 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-22 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-22 drc |
+| Static IR drop | at most 3% | VDD 1.50%, VSS 1.29% with the workload's activity | signoff-22 ir |
+| Power | measured on the workload | 180.2 mW at TT on `test=workload` | signoff-22 power |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown by signoff-22: 5.54 h from the empty folder to the end of `make signoff`, own checks included (16,184 s of stages to the GDS, 2,667 s of sign-off), with a second build sharing the machine through detailed routing (5,718 s, against 1,627 s alone). signoff-19, with the machine to itself: 2.82 h to the end of sign-off, own checks not run | signoff-22, signoff-19 |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-22 `make own-checks` |
 
 ## Status
 
-**Not signed off.** The design is signed off when one `make signoff` run of one
-commit, from a clean checkout into an empty build folder, gives SIGNOFF PASS and
-the own checks pass, and no such run has done so.
+**Signed off: release 1.3, run signoff-22.** `make signoff` of commit 1f01019, on a
+clean checkout into an empty build folder, built every stage to the GDS, gave
+SIGNOFF PASS in its release sign-off (29 checks pass, five not applicable, none open),
+and its own checks pass (runs/signoff_21_22.rst). `signoff/pending` is empty.
+The closest margins are hold at FF (+1.7 ps) and setup at SS (+4.9 ps), and the build
+time target was not shown by this run, since a second build shared the machine.
 
-This commit's RTL has two routed layouts, each from `make signoff` on a clean
-checkout into an empty folder, and neither is signed off:
+### Changes in release 1.3
 
-- signoff-19 (3afcf7f) meets setup (+4.7 ps at SS), hold (+2.3 ps at FF), slew and
-  every other check of the layout but one: at SS, 7 of 2,032 port registers arrive
-  up to 58.1 ps after the mean clock arrival, against 55.55 ps (5% of the period).
-  Its own checks did not run (runs/signoff_19.rst).
-- signoff-20 (13f2721) adds the Vt ECO's port step, which swaps the clock drivers of
-  late port registers to SL. It misses setup by 8.2 ps at SS on 19 endpoints and hold
-  by 0.7 ps at FF on one, both in the selection; every other check passes, port
-  skew among them (49.2 ps at SS), and its own checks pass (SLVT 7.8% of the final
-  cells). Its global route stage took another
-  course than signoff-19's from the same tree, so the two layouts differ from there
-  on (runs/signoff_20.rst).
+Release 1.3 mends two RTL faults and one own check, and changes the flow at the causes
+that runs signoff-16 to signoff-20 showed.
 
-`signoff/pending` lists signoff-20's misses with their figures, since this commit's
-flow is 13f2721's. The table above still gives
-release 1.2's figures, whose RTL lacks both fixes; those of the two builds are in
-their records.
+- Intake (debit waiver): cycles in which a descriptor or a reissued word waits with no park
+  entry free are counted until a parked descriptor is dispatched or none is parked; at 1,024
+  every parked entry is woken and the oldest that no older parked descriptor of its
+  connection holds back re-enters with a debit of 0. Descriptors that wait for credit that
+  never returns no longer take every entry and stop the port and the drain of a failed plane
+  (doc/spec.rst, Intake and park queue; bench tests `park_waiver`, `park_no_credit`,
+  `drain_parked`).
+- Crossing: a record command that the feedback unit has queued is followed under the core
+  reset alone, and a new command waits at the core side until the taken one has returned
+  its completion, so after an AHB reset alone every read returns the record that it names
+  (doc/spec.rst, Clocks, resets and test; bench test `command_ahb_reset`).
+- `make own-checks` fails when the final database's SLVT share is over 25%
+  (`make test-slvt-share` sees it refuse an all-SLVT database).
+- Each bank keeps its read half and macro selects; the fanout limit of global placement (24)
+  holds at the tree stage's and global route's repairs; global route repairs setup again after
+  hold and slew repair, and slew up to three more rounds.
+- The Vt ECO reads the extraction for each corner, swaps the clock drivers of port registers
+  more than 45 ps after the mean clock arrival to SL, moves cells of setup paths under 5 ps to
+  a faster Vt timed on the extraction, and tries hold swaps where the cell's output has 10 ps
+  of setup slack and keeps 5 ps after the swap.
+
+Run signoff-22 (runs/signoff_21_22.rst) built release 1.3 from an empty folder on one
+commit and signed it off in the same `make signoff` run. signoff-21, the same files
+without the Vt ECO's setup step, was byte for byte the same layout up to the routed
+database and ended its Vt ECO at -11.4 ps of setup.
 
 ### Changes in release 1.2
 
@@ -250,7 +259,14 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   tree databases of signoff-19 and signoff-20 differ in some bytes with the same
   slack, the global route stage's setup repair then takes another course, and setup
   at SS ends at +4.7 ps in one and -8.2 ps in the other. The source was not traced
-  (signoff-16 showed the same byte difference at the tree stage).
+  (signoff-16 showed the same byte difference at the tree stage). signoff-21 and
+  signoff-22, started a minute apart, were the same to the byte up to the routed
+  database.
+- Setup at SS in release 1.3 rests on the Vt ECO. The selection's paths from
+  `u_select.ls_plane` to `lx_alone_choice` and `lx_joint_choice` read -13.4 ps on the
+  routed extraction of signoff-22 (-14.6 ps in signoff-20), against +16.5 ps on the
+  global route stage's last estimate, and one swap of the launching register
+  `ls_plane[0]` to SL brought them to +4.9 ps.
 - The trunk taps are balanced at global route after the tree stage has placed the
   port registers within 20 ps of the mean clock arrival, and only the Vt ECO's port
   step looks at them again, by Vt swaps of their clock drivers (signoff-19: 58.1 ps
@@ -263,7 +279,8 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   paths between taps that happened to lie well; study tk-1 kept the balance through
   the stage in one session and read -21.8 ps at its end, with its latest tap under
   the selection loop's launch.
-- Hold at FF is the closest margin of release 1.2 (+2.7 ps at sign-off). The global
+- Hold at FF is the closest margin of release 1.2 (+2.7 ps at sign-off) and of release
+  1.3 (+1.7 ps, from the input `fb_data[63]`). The global
   route stage repairs hold to 5 ps on its estimates, and the routed extraction of
   signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). Study hd-1 found
   the cause on signoff-14's stage: its last slew repair turned hold buffers into
