@@ -159,3 +159,14 @@ database's cells (14.6% of the netlist's, 31 R cells), and the floorplan check p
 make's own ``own-checks`` step then ran them again after the sign-off, with the same
 results, and make ended at 03:37:52 with exit status 0, 5.54 hours (19,928 s) after it
 started.
+
+Hand-off and record
+-------------------
+
+In the second checkout, ``make handoff-views``, ``handoff-check``, ``test-handoff-check``
+and ``pin-order`` ran on signoff-22's database (1,560 s at nice 10). The check passes
+at SS and FF with 1,886 data ports compared and no error, the shifted model is
+rejected (``thru_in[7]``: late slack 726.9 ps flat, 686.8 ps model), and the pin order
+CSV is unchanged. ``signoff run --record -j 6`` on the same database (3,670 s) gave
+SIGNOFF PASS and wrote ``runs/signoff.csv``. ``make reports REPORT_RUN=signoff-22``
+wrote ``doc/bus_plan.rst``.

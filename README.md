@@ -393,6 +393,31 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ## Releases
 
+### 1.3: run signoff-22, flow and RTL of commit 1f01019
+
+- **Database**: the final database, GDS, netlist and SPEF of run signoff-22.
+  `make signoff` of 1f01019 on a clean checkout into an empty build folder built every
+  stage to the GDS (16,184 s), ran the release sign-off (2,667 s) and the own checks,
+  and ended with exit status 0 after 5.54 hours (runs/signoff_21_22.rst).
+- **Signed off**: `signoff run signoff/torugart_psb.toml -j 8 --release` in that run
+  gives SIGNOFF PASS: 29 checks pass, the record check against `runs/signoff.csv`
+  among them, five are not applicable, and none fails or is open.
+- **Timing**: setup +4.9 ps at SS (`u_select.ls_plane[0]` to
+  `u_select.lx_alone_choice[17]`), +147.9 ps at TT and +213.6 ps at FF; hold +1.7 ps
+  at FF (`fb_data[63]` to `u_feedback.mark_map[0]`), +13.7 ps at TT and +16.2 ps at
+  SS; every port register within 50.9 ps of the mean clock arrival at SS; clock pin
+  slew 49.1 ps at TT; no slew or capacitance miss.
+- **SLVT share**: 8.0% of the final database's cells (5.8% of their area; 31 RVT
+  cells), 14.6% of the synthesized netlist's, against the 25% limit (`make own-checks`).
+- **Hand-off**: `make handoff-views` wrote the views from that database, `make
+  handoff-check` passes at SS and FF on all 1,886 data ports, `make
+  test-handoff-check` rejects its shifted model, and `make pin-order` leaves
+  `doc/thru_pin_order.csv` unchanged.
+- **Record**: `runs/signoff.csv` was written by `signoff run --record` on the same
+  database, from a second checkout of 1f01019, which also gave SIGNOFF PASS.
+- Every figure in the table above comes from signoff-22's release sign-off, its own
+  checks or the bench that it ran, except the earlier runs named beside a figure.
+
 ### 1.2: run signoff-15, flow and RTL of commit ea6bfd6
 
 - **Database**: the final database, GDS, netlist and SPEF of run signoff-15.
