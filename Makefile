@@ -281,7 +281,35 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(REPORT_DIR) $(LOG_DIR) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.hash
 
 # verification
-.PHONY: ci ci-function ci-goals bench model test-model
+.PHONY: ci ci-function ci-goals ci-icarus bench model test-model rtl-icarus test-rtl-icarus
+
+# the RTL with the SRAM models, elaborated in Icarus Verilog as Verilog-2005 and as SystemVerilog-2012; Icarus
+# refuses a name that is used before its declaration (IEEE 1800-2017, 6.5)
+ICARUS_RTL ?= $(RTL_FILES)
+ICARUS_DIR ?= $(BUILD_DIR)/icarus
+
+rtl-icarus:
+	@mkdir -p $(ICARUS_DIR)
+	@for std in 2005 2012; do \
+	  log=$(ICARUS_DIR)/elaborate_$$std.log; \
+	  if ! iverilog -g$$std -s $(DESIGN) -o $(ICARUS_DIR)/$(DESIGN)_$$std.vvp $(ICARUS_RTL) sim/*.v > $$log 2>&1 \
+	    || grep -qiE "error|sorry" $$log; then \
+	    cat $$log; echo "rtl-icarus: the RTL does not elaborate in Icarus Verilog with -g$$std"; exit 1; fi; \
+	  echo "rtl-icarus: the RTL elaborates in Icarus Verilog with -g$$std"; \
+	done
+
+# the elaboration of the RTL with the intake's i_waive declared at the end of its module, which it must refuse
+LATE_DIR := $(BUILD_DIR)/cases/declared_late
+test-rtl-icarus:
+	@rm -rf $(LATE_DIR); mkdir -p $(LATE_DIR)
+	python3 tests/cases/declared_late.py rtl/psb_intake.v i_waive $(LATE_DIR)/psb_intake.v
+	@if $(MAKE) --no-print-directory rtl-icarus ICARUS_DIR=$(LATE_DIR) \
+	  ICARUS_RTL="$(filter-out rtl/psb_intake.v,$(RTL_FILES)) $(LATE_DIR)/psb_intake.v" > $(LATE_DIR)/check.log 2>&1; then \
+	  echo "test-rtl-icarus: the late declaration passed"; exit 1; fi
+	@grep "Check for declaration after use" $(LATE_DIR)/check.log || { tail -5 $(LATE_DIR)/check.log; echo "test-rtl-icarus: failed for another reason"; exit 1; }
+	@echo "test-rtl-icarus: the late declaration was refused"
+
+ci-icarus: rtl-icarus test-rtl-icarus
 
 test-model:
 	python3 -m pytest -q model/test_model.py
@@ -305,7 +333,7 @@ ci-goals: place ci-function
 model:
 	formal/run.sh
 
-# continuous integration: the reference model, the bench with coverage and mutants, the flow through placement,
-# and the goals on the bench's figures and the placed outline
-ci: test-model ci-function ci-flow ci-goals
-	@echo "ci: 4 passed, 0 failed"
+# continuous integration: the reference model, the RTL's elaboration in Icarus Verilog, the bench with coverage
+# and mutants, the flow through placement, and the goals on the bench's figures and the placed outline
+ci: test-model ci-icarus ci-function ci-flow ci-goals
+	@echo "ci: 5 passed, 0 failed"

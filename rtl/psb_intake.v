@@ -243,7 +243,9 @@ module psb_intake (
     i_half <= next_desc[46];
   end
 
-  // the debit is first registered at R, so it is added after the intake register
+  // the debit is first registered at R, so it is added after the intake register;
+  // i_waive (debit waiver, below) clears it
+  reg i_waive;
   assign i_debit = ({1'b0, i_desc[45:38]} + {8'd0, |i_desc[37:32]}) & {9{~i_waive}};
 
   // last allocation, for the blocker load
@@ -289,7 +291,6 @@ module psb_intake (
 
   reg [9:0] starved_count;
   reg waive_armed;
-  reg i_waive;
   wire waiting = (run & (skid_count != 2'd0)) | (|offer_open);
   wire starved = ~free_exists & waiting;
   wire parked_progress = w_valid & w_dispatched & (|(retrying & w_onehot));

@@ -528,7 +528,8 @@ The test command, which `.ci/run` calls as `make -j 4 -k --output-sync=target ci
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the reference model's tests, the RTL's elaboration in Icarus Verilog
+(`make rtl-icarus` and `make test-rtl-icarus`), `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, the floorplan check and `signoff run --early` on the
 globally placed database, and then the goals (`signoff run --only design,bench,placement,goals`
 with the placed database as the layout, whose outline is the final one). The function
@@ -554,6 +555,8 @@ passing. The statement of work aims at 20 minutes. Other targets:
 | `make final`, `make gds` | fillers, final database, DEF, netlist, SPEF, and the GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run` in full, then `make own-checks` |
 | `make own-checks` | `scan-sim` (scan shift through all 16 chains), `xcheck` (four-state reset check) and `reports` (utilization, SLVT share, which fails when the final database's cells are over 25% SLVT, clock insertion and skew, and the bus plan, which it also writes to `doc/bus_plan.rst`) on the final netlist and database |
+| `make rtl-icarus` | the RTL with the SRAM simulation models elaborated in Icarus Verilog with `-g2005` and `-g2012`, failing on any error; Icarus refuses a name used before its declaration (IEEE 1800-2017, 6.5) |
+| `make test-rtl-icarus` | `make rtl-icarus` on a copy of the RTL whose intake declares `i_waive` at the end of its module (`tests/cases/declared_late.py`), which it must refuse |
 | `make handoff` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and GDS in `build/handoff` (doc/integration.rst, Hand-off views) |
 | `make handoff-check` | the LEF and Liberty under a small top against the flat block's port timing at SS and FF |
 | `make pin-order` | `doc/thru_pin_order.csv` from the final database, stopping if a through-bus bit leaves at another height than it enters |
