@@ -560,12 +560,12 @@ handshake is left half done.
        effect. ``CORE_STATUS[0]`` shows that the core was reset.
    * - ``ahb_rst_n`` alone
      - The AHB register file returns to its reset values and the crossings are
-       cleared. A command in flight is lost. A record command that the core has
-       already taken still runs, and its result is dropped. A new command waits at
-       the core side of the crossing until that command has completed, so every
-       read returns the record that it names. The core keeps its state, but drops
-       ``desc_ready`` and ``fb_ready`` until the configuration copy of the reset values
-       arrives, and then runs with it.
+       cleared. A command that the core has not yet taken is lost. One that it has
+       taken still runs, and a record command's result is then dropped. A new
+       command waits at the core side of the crossing until that command has
+       completed, so every read returns the record that it names. The core keeps its
+       state, but drops ``desc_ready`` and ``fb_ready`` until the configuration copy
+       of the reset values arrives, and then runs with it.
    * - Both
      - As ``core_rst_n`` alone, with the AHB registers at their reset values.
 

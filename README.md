@@ -245,9 +245,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   skid space uses up its round.
 - After an AHB reset alone, a record command that the core has taken still runs,
   and the next command waits for it with AHB wait states, for a restoring plane
-  until the restore ends (about 144 cycles). The bench's `command_ahb_reset` has
-  not shown a record write run twice on the RTL before the fix either, so that
-  case rests on the wrong reads that it did show.
+  until the restore ends (about 144 cycles).
 - Release 1.2's files, built from an empty folder by one checkout (signoff-16,
   e8e51a4), fail slew at FF on 3 pins, worst `wire9553/A` 321.7 ps against 320 ps, on
   a net that carried `test_mode` to 67 clock gate SE pins; its routed slew was 1.45
