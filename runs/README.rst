@@ -516,6 +516,14 @@ Records.
      - 0
      - no judged marker; no slew or capacitance miss at any corner
      - 60.9%
+   * - signoff-23
+     - signoff run --release on signoff-22's database from a clean checkout of 25e8e33 (1f01019 with the intake's i_waive declared before its use): SIGNOFF PASS, the rtl check proves the netlist against that RTL; own checks pass (release 1.3)
+     - +4.9 (release sign-off, SS)
+     - 0
+     - +1.7 (release sign-off, FF)
+     - 0
+     - no judged marker; no slew or capacitance miss at any corner
+     - 60.9%
    * - pe-1
      - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
      - +4.7 (sign-off, SS)
@@ -599,3 +607,4 @@ Records
 * ``signoff_19.rst``: the first routed layout of the RTL with the debit waiver and the AHB reset command fix, which fails only port skew at SS, and the Vt ECO's port step tried on its database (signoff-19, pe-1).
 * ``signoff_20.rst``: signoff-19's files with the Vt ECO's port step, built from an empty folder; the global route stage's repair takes another course from the same tree, and sign-off misses setup by 8.2 ps and hold by 0.7 ps (signoff-20).
 * ``signoff_21_22.rst``: two builds from empty folders started together, identical to the routed database; the Vt ECO's setup step timed on the extraction takes setup from -11.4 to +4.9 ps with one swap, and signoff-22 gives SIGNOFF PASS with its own checks (signoff-21, signoff-22; release 1.3).
+* ``signoff_23.rst``: the intake's ``i_waive`` declared before its use (25e8e33), the other netlist that its synthesis gives, and the release sign-off of signoff-22's database at that commit (signoff-23; release 1.3).

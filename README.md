@@ -18,11 +18,15 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run signoff-22 is release
-1.3's build: `make signoff` of commit 1f01019 on a clean checkout into an empty
-build folder, which built every stage to the GDS, gave SIGNOFF PASS in its release
-sign-off and ran the own checks (runs/signoff_21_22.rst). Figures marked signoff-22
-come from that sign-off, which also ran the bench of its commit.
+Figures come from the runs named in the last column. Release 1.3 is the database
+of run signoff-22, `make signoff` of commit 1f01019 on a clean checkout into an
+empty build folder, which built every stage to the GDS, gave SIGNOFF PASS in its
+release sign-off and ran the own checks (runs/signoff_21_22.rst). Run signoff-23
+signed that database off at commit 25e8e33, whose RTL is 1f01019's with the
+intake's `i_waive` declared before its first use: `signoff run --release` from a
+clean checkout of 25e8e33 gave SIGNOFF PASS, and its own checks pass
+(runs/signoff_23.rst). Figures marked signoff-23 come from that sign-off, which also
+ran the bench of its commit and proved the netlist against its RTL.
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -34,33 +38,37 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-22 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-22 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-22 gatesim |
-| Equivalence and RTL match | proved | all 13,302 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,387 of 13,403 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-22 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 78,719 after synthesis (71,089 without buffers and ties) | signoff-22 size |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.9% in the final database (sign-off's figure) | signoff-22 |
-| SLVT share | at most 25% of the cells | 8.0% of the final database's cells (5.8% of their area; 31 RVT cells), 14.6% of the synthesized netlist's | signoff-22, `make own-checks` |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 865 to 868 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,302 flops) | signoff-22, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | met: +4.9 ps (`u_select.ls_plane[0]` to `u_select.lx_alone_choice[17]`); +147.9 ps at TT and +213.6 ps at FF | signoff-22 slack |
-| Hold slack, FF, extracted | not negative | met: +1.7 ps (`fb_data[63]` to `u_feedback.mark_map[0]`); +13.7 ps at TT and +16.2 ps at SS | signoff-22 slack |
-| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 281.7 ps at SS, 264.2 ps at FF) | signoff-22 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 49.1 ps; every port register within 50.9 ps of the mean at SS (44.5 ps at TT, 40.9 ps at FF) | signoff-22 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-22 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-22 drc |
-| Static IR drop | at most 3% | VDD 1.50%, VSS 1.29% with the workload's activity | signoff-22 ir |
-| Power | measured on the workload | 180.2 mW at TT on `test=workload` | signoff-22 power |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-23 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-23 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-23 gatesim |
+| Equivalence and RTL match | proved | all 13,302 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,387 of 13,403 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-23 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 78,719 after synthesis (71,089 without buffers and ties) | signoff-23 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.9% in the final database (sign-off's figure) | signoff-23 |
+| SLVT share | at most 25% of the cells | 8.0% of the final database's cells (5.8% of their area; 31 RVT cells), 14.6% of the synthesized netlist's | signoff-23, `make own-checks` |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 865 to 868 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,302 flops) | signoff-23, `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | met: +4.9 ps (`u_select.ls_plane[0]` to `u_select.lx_alone_choice[17]`); +147.9 ps at TT and +213.6 ps at FF | signoff-23 slack |
+| Hold slack, FF, extracted | not negative | met: +1.7 ps (`fb_data[63]` to `u_feedback.mark_map[0]`); +13.7 ps at TT and +16.2 ps at SS | signoff-23 slack |
+| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 281.7 ps at SS, 264.2 ps at FF) | signoff-23 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 49.1 ps; every port register within 50.9 ps of the mean at SS (44.5 ps at TT, 40.9 ps at FF) | signoff-23 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-23 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-23 drc |
+| Static IR drop | at most 3% | VDD 1.50%, VSS 1.29% with the workload's activity | signoff-23 ir |
+| Power | measured on the workload | 180.2 mW at TT on `test=workload` | signoff-23 power |
 | Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown by signoff-22: 5.54 h from the empty folder to the end of `make signoff`, own checks included (16,184 s of stages to the GDS, 2,667 s of sign-off), with a second build sharing the machine through detailed routing (5,718 s, against 1,627 s alone). signoff-19, with the machine to itself: 2.82 h to the end of sign-off, own checks not run | signoff-22, signoff-19 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-22 `make own-checks` |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-23 `make own-checks` |
 
 ## Status
 
-**Signed off: release 1.3, run signoff-22.** `make signoff` of commit 1f01019, on a
-clean checkout into an empty build folder, built every stage to the GDS, gave
-SIGNOFF PASS in its release sign-off (29 checks pass, five not applicable, none open),
-and its own checks pass (runs/signoff_21_22.rst). `signoff/pending` is empty.
-The closest margins are hold at FF (+1.7 ps) and setup at SS (+4.9 ps), and the build
-time target was not shown by this run, since a second build shared the machine.
+**Signed off: release 1.3 at commit 25e8e33, run signoff-23.** `signoff run --release`
+on the database of run signoff-22 (`make signoff` of 1f01019 from an empty folder,
+which gave SIGNOFF PASS itself), from a clean checkout of 25e8e33, gives SIGNOFF PASS
+(29 checks pass, five not applicable, none open); its rtl check proves the final
+netlist against 25e8e33's RTL, and its own checks pass (runs/signoff_23.rst).
+`signoff/pending` is empty. Synthesis of 25e8e33's RTL gives another netlist than the
+release's (78,421 cells against 78,719), so `make signoff` at 25e8e33 builds another
+layout than the release's. The closest margins are hold at FF (+1.7 ps) and setup at
+SS (+4.9 ps), and the build time target was not shown by signoff-22, since a second
+build shared the machine.
 
 ### Changes in release 1.3
 
@@ -78,6 +86,9 @@ that runs signoff-16 to signoff-20 showed.
   reset alone, and a new command waits at the core side until the taken one has returned
   its completion, so after an AHB reset alone every read returns the record that it names
   (doc/spec.rst, Clocks, resets and test; bench test `command_ahb_reset`).
+- The intake declares `i_waive` before its first use (IEEE 1800-2017, 6.5), so the RTL
+  elaborates in Icarus Verilog; CI elaborates it (`make rtl-icarus`) and sees that
+  check refuse a late declaration (`make test-rtl-icarus`).
 - `make own-checks` fails when the final database's SLVT share is over 25%
   (`make test-slvt-share` sees it refuse an all-SLVT database).
 - Each bank keeps its read half and macro selects; the fanout limit of global placement (24)
@@ -88,8 +99,9 @@ that runs signoff-16 to signoff-20 showed.
   a faster Vt timed on the extraction, and tries hold swaps where the cell's output has 10 ps
   of setup slack and keeps 5 ps after the swap.
 
-Run signoff-22 (runs/signoff_21_22.rst) built release 1.3 from an empty folder on one
-commit and signed it off in the same `make signoff` run. signoff-21, the same files
+Run signoff-22 (runs/signoff_21_22.rst) built release 1.3's database from an empty
+folder on 1f01019 and signed it off in the same `make signoff` run; run signoff-23
+signed the same database off at 25e8e33 (runs/signoff_23.rst). signoff-21, the same files
 without the Vt ECO's setup step, was byte for byte the same layout up to the routed
 database and ended its Vt ECO at -11.4 ps of setup.
 
@@ -391,15 +403,25 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ## Releases
 
-### 1.3: run signoff-22, flow and RTL of commit 1f01019
+### 1.3: database of run signoff-22, signed off by run signoff-23 at commit 25e8e33
 
 - **Database**: the final database, GDS, netlist and SPEF of run signoff-22.
   `make signoff` of 1f01019 on a clean checkout into an empty build folder built every
-  stage to the GDS (16,184 s), ran the release sign-off (2,667 s) and the own checks,
-  and ended with exit status 0 after 5.54 hours (runs/signoff_21_22.rst).
-- **Signed off**: `signoff run signoff/torugart_psb.toml -j 8 --release` in that run
-  gives SIGNOFF PASS: 29 checks pass, the record check against `runs/signoff.csv`
-  among them, five are not applicable, and none fails or is open.
+  stage to the GDS (16,184 s), ran the release sign-off (2,667 s), which gave SIGNOFF
+  PASS, and the own checks, and ended with exit status 0 after 5.54 hours
+  (runs/signoff_21_22.rst).
+- **Commit**: 25e8e33 has 1f01019's flow, constraints and bench, and 1f01019's RTL with
+  the intake's `i_waive` declared before its first use. The release netlist was
+  synthesized from 1f01019's RTL; synthesis of 25e8e33's RTL gives another netlist
+  (78,421 cells against 78,719), so `make signoff` at 25e8e33 builds another layout.
+- **Signed off**: `signoff run signoff/torugart_psb.toml --release -j 8` from a clean
+  checkout of 25e8e33 whose build folder is signoff-22's (run signoff-23, 2,398 s) gives
+  SIGNOFF PASS: 29 checks pass, the record check against `runs/signoff.csv` among them,
+  five are not applicable, and none fails or is open. Its rtl check proves the final
+  netlist against 25e8e33's RTL (all 1,132 outputs and 13,387 of 13,403 registers' next
+  states; the other 16 show no difference in 64 random runs of 20,000 cycles), and its
+  figures equal those of signoff-22's release sign-off. `make own-checks` of the same
+  checkout passes (runs/signoff_23.rst).
 - **Timing**: setup +4.9 ps at SS (`u_select.ls_plane[0]` to
   `u_select.lx_alone_choice[17]`), +147.9 ps at TT and +213.6 ps at FF; hold +1.7 ps
   at FF (`fb_data[63]` to `u_feedback.mark_map[0]`), +13.7 ps at TT and +16.2 ps at
@@ -407,13 +429,13 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   slew 49.1 ps at TT; no slew or capacitance miss.
 - **SLVT share**: 8.0% of the final database's cells (5.8% of their area; 31 RVT
   cells), 14.6% of the synthesized netlist's, against the 25% limit (`make own-checks`).
-- **Hand-off**: `make handoff-views` wrote the views from that database, `make
-  handoff-check` passes at SS and FF on all 1,886 data ports, `make
-  test-handoff-check` rejects its shifted model, and `make pin-order` leaves
-  `doc/thru_pin_order.csv` unchanged.
+- **Hand-off**: `make handoff-views` wrote the views from that database in a checkout
+  of 1f01019, whose hand-off scripts and SDC 25e8e33 keeps; `make handoff-check` passes
+  at SS and FF on all 1,886 data ports, `make test-handoff-check` rejects its shifted
+  model, and `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
 - **Record**: `runs/signoff.csv` was written by `signoff run --record` on the same
   database, from a second checkout of 1f01019, which also gave SIGNOFF PASS.
-- Every figure in the table above comes from signoff-22's release sign-off, its own
+- Every figure in the table above comes from signoff-23's release sign-off, its own
   checks or the bench that it ran, except the earlier runs named beside a figure.
 
 ### 1.2: run signoff-15, flow and RTL of commit ea6bfd6
