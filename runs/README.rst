@@ -524,6 +524,14 @@ Records.
      - 0
      - no judged marker; no slew or capacitance miss at any corner
      - 60.9%
+   * - signoff-24
+     - make signoff of 25e8e33 (release 1.3's commit, whose synthesis gives another netlist than the release's) on a clean checkout into an empty build folder: 13,514 s to the GDS; SIGNOFF FAIL on slack, clocks (clock pin slew 67.2 ps on 5 pins) and record, 4.42 h after make started
+     - -11.0 (release sign-off, SS, 1 endpoint); -7.3 at the end of global route
+     - -11.0
+     - -9.3 (release sign-off, FF, 4 endpoints)
+     - 0
+     - no judged marker; no slew or capacitance miss at any corner
+     - 61.0%
    * - pe-1
      - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
      - +4.7 (sign-off, SS)
@@ -608,3 +616,4 @@ Records
 * ``signoff_20.rst``: signoff-19's files with the Vt ECO's port step, built from an empty folder; the global route stage's repair takes another course from the same tree, and sign-off misses setup by 8.2 ps and hold by 0.7 ps (signoff-20).
 * ``signoff_21_22.rst``: two builds from empty folders started together, identical to the routed database; the Vt ECO's setup step timed on the extraction takes setup from -11.4 to +4.9 ps with one swap, and signoff-22 gives SIGNOFF PASS with its own checks (signoff-21, signoff-22; release 1.3).
 * ``signoff_23.rst``: the intake's ``i_waive`` declared before its use (25e8e33), the other netlist that its synthesis gives, and the release sign-off of signoff-22's database at that commit (signoff-23; release 1.3).
+* ``signoff_24.rst``: release 1.3's commit built from an empty folder, whose other netlist fails setup, hold and clock pin slew at sign-off, and the flow's worst paths from ``test_mode`` that sign-off does not time (signoff-24).

@@ -54,7 +54,7 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | DRC | no rule beyond a stock block's | no judged marker | signoff-23 drc |
 | Static IR drop | at most 3% | VDD 1.50%, VSS 1.29% with the workload's activity | signoff-23 ir |
 | Power | measured on the workload | 180.2 mW at TT on `test=workload` | signoff-23 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown by signoff-22: 5.54 h from the empty folder to the end of `make signoff`, own checks included (16,184 s of stages to the GDS, 2,667 s of sign-off), with a second build sharing the machine through detailed routing (5,718 s, against 1,627 s alone). signoff-19, with the machine to itself: 2.82 h to the end of sign-off, own checks not run | signoff-22, signoff-19 |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown: signoff-24 (25e8e33) reached the end of its sign-off 4.42 h after make started (13,514 s of stages to the GDS), with another sign-off and a CI run beside its first two hours, but its sign-off failed, so make stopped before the own checks (runs/signoff_24.rst); signoff-22 (1f01019) took 5.54 h to the end of `make signoff`, own checks included, with a second build beside it through detailed routing | signoff-24, signoff-22 |
 | Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-23 `make own-checks` |
 
 ## Status
@@ -66,9 +66,11 @@ which gave SIGNOFF PASS itself), from a clean checkout of 25e8e33, gives SIGNOFF
 netlist against 25e8e33's RTL, and its own checks pass (runs/signoff_23.rst).
 `signoff/pending` is empty. Synthesis of 25e8e33's RTL gives another netlist than the
 release's (78,421 cells against 78,719), so `make signoff` at 25e8e33 builds another
-layout than the release's. The closest margins are hold at FF (+1.7 ps) and setup at
-SS (+4.9 ps), and the build time target was not shown by signoff-22, since a second
-build shared the machine.
+layout than the release's, and that layout does not pass: run signoff-24, `make signoff`
+of 25e8e33 from an empty folder, gives SIGNOFF FAIL on setup (-11.0 ps at SS), hold
+(-9.3 ps at FF), clock pin slew (67.2 ps at TT on 5 pins) and the record
+(runs/signoff_24.rst). The closest margins of the release are hold at FF (+1.7 ps)
+and setup at SS (+4.9 ps), and the build time target is not shown.
 
 ### Changes in release 1.3
 
@@ -265,6 +267,18 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   global placement also at the tree stage's and global route's repairs, the worst slew
   of signoff-19 is 260.9 ps at FF and 296.4 ps at SS; its `test_mode` nets were not
   traced.
+- `make signoff` at release 1.3's commit does not rebuild a signed-off layout. The
+  release database was synthesized from 1f01019's RTL; 25e8e33's RTL, equal in logic,
+  synthesizes to another netlist, and its build from an empty folder (signoff-24) fails
+  setup at SS by 11.0 ps on one intake path (`u_intake.entry[15].blocked` to
+  `entry[12].blocked`, captured 99.1 ps before its launch), hold at FF by 9.3 ps on 4
+  endpoints behind `plane3_ready`, and clock pin slew at TT on 5 register pins (worst
+  67.2 ps against 60 ps) (runs/signoff_24.rst).
+- The flow SDC leaves `test_mode` free, so the flow times paths from it through the
+  configuration copy's reset logic to `u_cdc.cfg_*` registers, which sign-off's
+  function mode, with `test_mode` at 0, does not time. In signoff-24 those paths were
+  the worst of global route (-7.3 ps) and of the Vt ECO's setup calls, and took their
+  effort.
 - Two builds of the same files from an empty folder are not the same layout: the
   tree databases of signoff-19 and signoff-20 differ in some bytes with the same
   slack, the global route stage's setup repair then takes another course, and setup
@@ -437,6 +451,9 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   database, from a second checkout of 1f01019, which also gave SIGNOFF PASS.
 - Every figure in the table above comes from signoff-23's release sign-off, its own
   checks or the bench that it ran, except the earlier runs named beside a figure.
+- **Rebuild**: `make signoff` of 25e8e33 from an empty folder (run signoff-24) builds
+  another layout and gives SIGNOFF FAIL on slack, clocks and record
+  (runs/signoff_24.rst); no stage of it is in the release.
 
 ### 1.2: run signoff-15, flow and RTL of commit ea6bfd6
 
@@ -559,7 +576,8 @@ took 11 min 35 s beside the clock-tree and global-route stages of a layout run, 
 one of e285100 took 18 min 2 s beside its detailed routing on 14 threads, and one of
 01c8ac9 took 5 min 17 s beside a clock-tree stage, one of b1d362b took 5 min 29 s
 on an otherwise idle machine, and one of d76cb96 took 9 min 34 s on a replaced,
-slower machine beside the synthesis-to-placement stages of run signoff-9, all
+slower machine beside the synthesis-to-placement stages of run signoff-9, and one
+of 72140ea took 10 min 31 s beside the global-route stage of run signoff-24, all
 passing. The statement of work aims at 20 minutes. Other targets:
 
 | Target | What it does |
