@@ -45,7 +45,10 @@ How the build ran
 
 make started at 04:58:19 and its sign-off step ended at 09:23, 15,905 s (4.42 h)
 after make started. Sign-off gave SIGNOFF FAIL, so make stopped there and did not run
-the own checks; ``make own-checks`` was then run by hand in the same checkout.
+the own checks. ``make own-checks REPORT_RUN=signoff-24`` then ran in the same checkout
+(919 s) and passed: all 16 chains shift in the final netlist (13,302 flops), the reset
+X-check passes, the SLVT share is 7.7% of the final database's cells (14.3% of the
+netlist's), utilization is 60.98%, and the floorplan check passes.
 
 Timing through the flow
 -----------------------
