@@ -97,13 +97,21 @@ proc sink_count {net} {
   return $count
 }
 
-# A leaf buffer gets a second buffer of the same size, fed from the same net, which takes the
-# half of the sinks on the far side of the leaf's spread. Returns 1 if the leaf was split.
+# A leaf buffer or clock gate gets a second one of the same size, fed from the same nets, which
+# takes the half of the sinks on the far side of the leaf's spread. Returns 1 if the leaf was split.
 proc split_leaf {net} {
   set block [ord::get_db_block]
   set name [$net getName]
   set buffer [net_driver $net]
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  if {$buffer eq ""} { return 0 }
+  set master [[$buffer getMaster] getName]
+  if {[string match BUF* $master]} {
+    set output Y
+  } elseif {[string match ICG* $master]} {
+    set output GCLK
+  } else {
+    return 0
+  }
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -136,8 +144,12 @@ proc split_leaf {net} {
   set new_buffer [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$index"]
   set new_net [odb::dbNet_create $block "${name}_split$index"]
   $new_net setSigType CLOCK
-  [$new_buffer findITerm A] connect [[$buffer findITerm A] getNet]
-  [$new_buffer findITerm Y] connect $new_net
+  # a gate's clone takes its clock, enable and test enable
+  foreach iterm [$buffer getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$new_buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  [$new_buffer findITerm $output] connect $new_net
   set sum_x 0
   set sum_y 0
   foreach sink $moving {
@@ -162,8 +174,8 @@ proc split_leaf {net} {
 }
 
 # slow leaves
-# A leaf whose slowest clock pin is over the limit gets a second buffer of the same size, fed
-# from the same net, which takes the half of the sinks on the far side of the leaf's spread.
+# A leaf whose slowest clock pin is over the limit is split. A gate's own leaf is split too: in
+# signoff-24 one ICGx5 leaf of 13 registers over 28 um reached 67.2 ps at TT once routed.
 proc split_slow_leaves {clock slew_limit} {
   set block [ord::get_db_block]
   set leaves {}

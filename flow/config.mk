@@ -81,7 +81,10 @@ export CLOCK_TAP_FANOUT ?= 12
 # the cell of every clock gate, each of which drives one leaf of registers
 export CLOCK_LEAF_GATE ?= ICGx5_ASAP7_75t_L
 # a gate's registers on one tap share a leaf up to this span (um), to keep the taps' loads down
-export CLOCK_GATE_LEAF_SPAN ?= 30
+# A gate drives its leaf more weakly than a leaf buffer: in signoff-24 a gate leaf of 13 registers
+# over 29.9 um routed to 77.9 ps of clock pin slew at SS (67.2 ps at TT), while buffer leaves of the
+# same span stayed under 67 ps at SS. 133 of its 650 gate leaves spanned more than 20 um.
+export CLOCK_GATE_LEAF_SPAN ?= 20
 # leaves of 30 sinks over 50 um reached 163 ps of clock slew at TT after routing (run signoff-4), against 60
 export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 25
@@ -134,6 +137,10 @@ export VT_ECO_SETUP_GUARD ?= 10
 # port registers later than this after the mean clock arrival (ps) get faster clock drivers; the
 # sign-off limit is 5% of the period, 55.55 ps
 export VT_ECO_PORT_TOLERANCE ?= 45
+# register clock pin slew at SS (ps) over which a leaf driver moves to SL. The routed clock pins of
+# signoff-24 read 0.863 of their SS slew at TT (67.2 against 77.9 ps), so sign-off's 60 ps at TT is
+# 69.5 ps at SS, less 3.5 ps of margin.
+export VT_ECO_CLOCK_SLEW ?= 66
 
 # timing ECO on the swapped database, which stops at once when nothing misses
 # A round repairs on the extraction and routes the whole block again (eco_route.tcl), which

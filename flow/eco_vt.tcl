@@ -165,6 +165,51 @@ foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
 }
 puts "eco_vt: $port_swaps clock drivers of port registers swapped to SL"
 
+# Slow leaves. Sign-off holds register clock pins to 60 ps of slew at TT, which the flow does not
+# load, and the tree stage splits slow leaves on placement estimates, which the routes can exceed.
+# A leaf driver with a clock pin over VT_ECO_CLOCK_SLEW at SS moves to SL, which drives the same
+# wires harder, and the setup and hold steps below see the new clock.
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach {clock levels} $::env(CLOCK_TRUNK_LEVELS) {
+    dict for {key entry} [clock_pin_timing $clock] {
+      lassign $entry arrival slew net
+      if {$slew > $limit} {
+        lappend pins [list $key $slew $net]
+      }
+    }
+  }
+  return $pins
+}
+set clock_slew_limit $::env(VT_ECO_CLOCK_SLEW)
+set slow_pins [slow_clock_pins $clock_slew_limit]
+set worst_before 0.0
+set leaf_drivers {}
+foreach entry $slow_pins {
+  lassign $entry key slew net
+  set worst_before [expr {max($worst_before, $slew)}]
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    dict set leaf_drivers [$driver getName] 1
+  }
+}
+set leaf_swaps 0
+foreach name [dict keys $leaf_drivers] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[vt_of $master] ne "L"} continue
+  set target "[footprint $master]_ASAP7_75t_SL"
+  if {[$db findMaster $target] eq "NULL"} continue
+  replace_cell $name $target
+  incr leaf_swaps
+}
+set worst_after 0.0
+set slow_after [slow_clock_pins $clock_slew_limit]
+foreach entry $slow_after {
+  set worst_after [expr {max($worst_after, [lindex $entry 1])}]
+}
+puts [format "eco_vt: %d clock pins over %.0f ps at SS (worst %.1f ps), %d leaf drivers swapped to SL, %d pins over after (worst %.1f ps)" \
+  [llength $slow_pins] $clock_slew_limit $worst_before $leaf_swaps [llength $slow_after] $worst_after]
+
 # Vt swaps for setup; the resizer works on a routed block only while the block is reported
 # unrouted (RSZ-0074), as in the ECO, and a swap changes no net. While it works it gives the nets of
 # a swapped cell placement estimates, so after each call the extraction is read again, which is

@@ -64,6 +64,14 @@ if {[sta::worst_slack_cmd max] < 0} {
   estimate_parasitics -global_routing
   set last_route repair_timing2
 }
+# Hold again after that setup repair, which sizes up and swaps the cells that hold repair had
+# slowed: signoff-24 ended the stage 38.8 ps short of hold on the plane3_ready port paths.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ROUTE_HOLD_MARGIN)} {
+  repair_hold $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_SCAN_HOLD_MARGIN)
+  route_report repair_hold2
+  estimate_parasitics -global_routing
+  set last_route repair_hold2
+}
 # again where the incremental routes left a pin over the limit, up to three rounds, before the
 # check below stops the stage: signoff-18 stopped with 28 pins after one such round
 foreach round {2 3 4} {
