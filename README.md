@@ -18,15 +18,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Release 1.3 is the database
-of run signoff-22, `make signoff` of commit 1f01019 on a clean checkout into an
-empty build folder, which built every stage to the GDS, gave SIGNOFF PASS in its
-release sign-off and ran the own checks (runs/signoff_21_22.rst). Run signoff-23
-signed that database off at commit 25e8e33, whose RTL is 1f01019's with the
-intake's `i_waive` declared before its first use: `signoff run --release` from a
-clean checkout of 25e8e33 gave SIGNOFF PASS, and its own checks pass
-(runs/signoff_23.rst). Figures marked signoff-23 come from that sign-off, which also
-ran the bench of its commit and proved the netlist against its RTL.
+Figures come from the runs named in the last column. They are of the database of run
+signoff-22, `make signoff` of commit 1f01019 on a clean checkout into an empty build
+folder (runs/signoff_21_22.rst). Figures marked signoff-23 come from
+`signoff run --release` on that database from a clean checkout of 25e8e33, whose RTL is
+1f01019's with the intake's `i_waive` declared before its first use; that run also ran
+the bench of its commit and proved the netlist against its RTL (runs/signoff_23.rst).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -59,18 +56,12 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 ## Status
 
-**Signed off: release 1.3 at commit 25e8e33, run signoff-23.** `signoff run --release`
-on the database of run signoff-22 (`make signoff` of 1f01019 from an empty folder,
-which gave SIGNOFF PASS itself), from a clean checkout of 25e8e33, gives SIGNOFF PASS
-(29 checks pass, five not applicable, none open); its rtl check proves the final
-netlist against 25e8e33's RTL, and its own checks pass (runs/signoff_23.rst).
-`signoff/pending` is empty. Synthesis of 25e8e33's RTL gives another netlist than the
-release's (78,421 cells against 78,719), so `make signoff` at 25e8e33 builds another
-layout than the release's, and that layout does not pass: run signoff-24, `make signoff`
-of 25e8e33 from an empty folder, gives SIGNOFF FAIL on setup (-11.0 ps at SS), hold
-(-9.3 ps at FF), clock pin slew (67.2 ps at TT on 5 pins) and the record
-(runs/signoff_24.rst). The closest margins of the release are hold at FF (+1.7 ps)
-and setup at SS (+4.9 ps), and the build time target is not shown.
+**Not signed off.** Release 1.3's commit, 25e8e33, fails its own `make signoff`: run
+signoff-24, `make signoff` of 25e8e33 from a clean checkout into an empty folder, gives
+SIGNOFF FAIL, and its misses stand in `signoff/pending` with their figures
+(runs/signoff_24.rst). The hand-off views and the figures in the table come from the
+database of run signoff-22, which `make signoff` of 1f01019 built. The flow of a686c00
+is changed at the causes of signoff-24's misses, and no build of it has ended yet.
 
 ### Changes in release 1.3
 
@@ -274,11 +265,6 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   `entry[12].blocked`, captured 99.1 ps before its launch), hold at FF by 9.3 ps on 4
   endpoints behind `plane3_ready`, and clock pin slew at TT on 5 register pins (worst
   67.2 ps against 60 ps) (runs/signoff_24.rst).
-- The flow SDC leaves `test_mode` free, so the flow times paths from it through the
-  configuration copy's reset logic to `u_cdc.cfg_*` registers, which sign-off's
-  function mode, with `test_mode` at 0, does not time. In signoff-24 those paths were
-  the worst of global route (-7.3 ps) and of the Vt ECO's setup calls, and took their
-  effort.
 - Two builds of the same files from an empty folder are not the same layout: the
   tree databases of signoff-19 and signoff-20 differ in some bytes with the same
   slack, the global route stage's setup repair then takes another course, and setup
@@ -417,7 +403,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ## Releases
 
-### 1.3: database of run signoff-22, signed off by run signoff-23 at commit 25e8e33
+### 1.3: database of run signoff-22 (1f01019), not signed off at commit 25e8e33
 
 - **Database**: the final database, GDS, netlist and SPEF of run signoff-22.
   `make signoff` of 1f01019 on a clean checkout into an empty build folder built every
@@ -428,7 +414,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   the intake's `i_waive` declared before its first use. The release netlist was
   synthesized from 1f01019's RTL; synthesis of 25e8e33's RTL gives another netlist
   (78,421 cells against 78,719), so `make signoff` at 25e8e33 builds another layout.
-- **Signed off**: `signoff run signoff/torugart_psb.toml --release -j 8` from a clean
+- **Sign-off of the database**: `signoff run signoff/torugart_psb.toml --release -j 8` from a clean
   checkout of 25e8e33 whose build folder is signoff-22's (run signoff-23, 2,398 s) gives
   SIGNOFF PASS: 29 checks pass, the record check against `runs/signoff.csv` among them,
   five are not applicable, and none fails or is open. Its rtl check proves the final
