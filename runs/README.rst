@@ -532,6 +532,30 @@ Records.
      - 0
      - no judged marker; no slew or capacitance miss at any corner
      - 61.0%
+   * - vt-7
+     - the Vt ECO with test_mode under a false path (and a clock slew step at 44 ps) on signoff-24's routed database and extraction; no sign-off
+     - +5.4 (flow SDC; -34.7 routed, -26.4 with test_mode timed)
+     - not read
+     - -9.9
+     - not run
+     - not run
+     - not measured
+   * - signoff-25
+     - make signoff of a686c00 on a clean checkout into an empty build folder: 12,793 s to the GDS; its sign-off step refused --record with --release; signoff run --record on the folder then gave SIGNOFF PASS (2,214 s, 4.19 h after make started)
+     - +5.0 (sign-off, SS); -5.2 at the end of global route, -23.8 routed before the Vt ECO
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - no judged marker; no slew or capacitance miss at any corner
+     - 61.1%
+   * - signoff-26
+     - make signoff of ae7f505 in signoff-25's folder: no stage rebuilt; release sign-off SIGNOFF PASS (29 pass, record included), 3,118 s with and own checks (release 1.4)
+     - +5.0 (release sign-off, SS)
+     - 0
+     - +3.1 (release sign-off, FF)
+     - 0
+     - no judged marker
+     - 61.1%
    * - pe-1
      - the Vt ECO, final and GDS stages of 028df21 (port step: clock drivers of port registers over 45 ps late swapped to SL) on a copy of signoff-19's build folder, 4 threads, then sign-off's clocks, slack and electrical checks (study)
      - +4.7 (sign-off, SS)
@@ -617,3 +641,4 @@ Records
 * ``signoff_21_22.rst``: two builds from empty folders started together, identical to the routed database; the Vt ECO's setup step timed on the extraction takes setup from -11.4 to +4.9 ps with one swap, and signoff-22 gives SIGNOFF PASS with its own checks (signoff-21, signoff-22; release 1.3).
 * ``signoff_23.rst``: the intake's ``i_waive`` declared before its use (25e8e33), the other netlist that its synthesis gives, and the release sign-off of signoff-22's database at that commit (signoff-23; release 1.3).
 * ``signoff_24.rst``: release 1.3's commit built from an empty folder, whose other netlist fails setup, hold and clock pin slew at sign-off, and the flow's worst paths from ``test_mode`` that sign-off does not time (signoff-24).
+* ``signoff_25.rst``: the flow changed at signoff-24's causes, built from an empty folder at a686c00, recorded, and signed off at ae7f505 in the same folder (vt-7, signoff-25, signoff-26; release 1.4).

@@ -10,7 +10,7 @@ packets are reissued on the others. It is one flat ASAP7 block at 900 MHz with
 512 connections, 16 two-port state banks and 8 tracker memories, crossed west to
 east by a 576-bit through-bus of a neighbouring block.
 
-![Layout of run signoff-22 (release 1.3) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff22_layout.png)
+![Layout of run signoff-25 (release 1.4) with its M7 wires in grey: the tracker row (orange, upper) and the bank row (red) between the logic bands, and the through-bus stations (green) at the west and east edges](runs/signoff25_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,12 +18,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from the runs named in the last column. They are of the database of run
-signoff-22, `make signoff` of commit 1f01019 on a clean checkout into an empty build
-folder (runs/signoff_21_22.rst). Figures marked signoff-23 come from
-`signoff run --release` on that database from a clean checkout of 25e8e33, whose RTL is
-1f01019's with the intake's `i_waive` declared before its first use; that run also ran
-the bench of its commit and proved the netlist against its RTL (runs/signoff_23.rst).
+Figures come from the runs named in the last column. signoff-25 is `make signoff` of
+commit a686c00 on a clean checkout into an empty build folder, and signoff-26 is
+`make signoff` of commit ae7f505 in that folder, which rebuilt no stage and ran the
+release sign-off and the own checks (runs/signoff_25.rst).
 Timing figures rest on typical-only models of the SRAM macros and are estimates.
 
 | Target | Limit | Result | Run |
@@ -35,33 +33,45 @@ Timing figures rest on typical-only models of the SRAM macros and are estimates.
 | Through-bus latency | exactly 2 cycles | 2 | every bench run |
 | Worst-case rate (feedback on idle rows of the read macro) | the specification's 660 and 330 per kcycle | 667 and 333 | bench `test=worst` |
 | Block rate with MACs at 200 Gb/s line rate | 1000 per kcycle | 1000, and 996 with connections confined to one or two planes | bench `test=line_rate` |
-| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-23 coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-23 mutants |
-| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-23 gatesim |
-| Equivalence and RTL match | proved | all 13,302 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,387 of 13,403 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-23 equiv, rtl |
-| Cells | about 50,000 planned, 100,000 ceiling | 78,719 after synthesis (71,089 without buffers and ties) | signoff-23 size |
-| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 60.9% in the final database (sign-off's figure) | signoff-23 |
-| SLVT share | at most 25% of the cells | 8.0% of the final database's cells (5.8% of their area; 31 RVT cells), 14.6% of the synthesized netlist's | signoff-23, `make own-checks` |
-| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 865 to 868 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,302 flops) | signoff-23, `make own-checks` |
-| Setup slack, SS with 5% OCV, extracted | not negative | met: +4.9 ps (`u_select.ls_plane[0]` to `u_select.lx_alone_choice[17]`); +147.9 ps at TT and +213.6 ps at FF | signoff-23 slack |
-| Hold slack, FF, extracted | not negative | met: +1.7 ps (`fb_data[63]` to `u_feedback.mark_map[0]`); +13.7 ps at TT and +16.2 ps at SS | signoff-23 slack |
-| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 281.7 ps at SS, 264.2 ps at FF) | signoff-23 electrical |
-| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 49.1 ps; every port register within 50.9 ps of the mean at SS (44.5 ps at TT, 40.9 ps at FF) | signoff-23 clocks |
-| Routing and LVS | no short or open | no short or open | signoff-23 routing, lvs |
-| DRC | no rule beyond a stock block's | no judged marker | signoff-23 drc |
-| Static IR drop | at most 3% | VDD 1.50%, VSS 1.29% with the workload's activity | signoff-23 ir |
-| Power | measured on the workload | 180.2 mW at TT on `test=workload` | signoff-23 power |
-| Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown: signoff-24 (25e8e33) reached the end of its sign-off 4.42 h after make started (13,514 s of stages to the GDS), with another sign-off and a CI run beside its first two hours, but its sign-off failed, so make stopped before the own checks (runs/signoff_24.rst); signoff-22 (1f01019) took 5.54 h to the end of `make signoff`, own checks included, with a second build beside it through detailed routing | signoff-24, signoff-22 |
-| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-23 `make own-checks` |
+| RTL line and branch coverage | at least 90% each | 100% and 99.3% | signoff-26 coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 (the others proved equivalent) | signoff-26 mutants |
+| Bench on the synthesized and routed netlists | passes from every start | 12 of 12 runs on each, from every start | signoff-26 gatesim |
+| Equivalence and RTL match | proved | all 13,302 registers and 1,132 outputs proved against the synthesized netlist; against the RTL, 13,387 of 13,403 registers proved and 64 random runs of 20,000 cycles without a difference | signoff-26 equiv, rtl |
+| Cells | about 50,000 planned, 100,000 ceiling | 78,421 after synthesis (70,955 without buffers and ties) | signoff-26 size |
+| Outline and utilization | 271.03 x 150.66 um fixed at the RTL freeze (die at most 40,833 um2) | 271.03 x 150.66 um; 61.1% in the final database (sign-off's figure) | signoff-26 |
+| SLVT share | at most 25% of the cells | 7.1% (6,195 of 87,870) of the final database's cells, 14.3% of the synthesized netlist's | signoff-26 `make own-checks` |
+| Scan | full scan, 16 chains, AHB domain on its own | 16 chains (15 of 865 to 868 core flops, one of 317 AHB flops), no lockup needed; every chain shifts in the final netlist (`make scan-sim`, 13,302 flops) | signoff-26 `make own-checks` |
+| Setup slack, SS with 5% OCV, extracted | not negative | met: +5.0 ps (`u_select.u_fields[1]` to `u_select.x_beats[21]`); +163.1 ps at TT and +232.9 ps at FF | signoff-26 slack |
+| Hold slack, FF, extracted | not negative | met: +3.1 ps (`thru_in[144]` to `u_thru_west.q[144]`); +6.0 ps at TT and +3.5 ps at SS (`scan_in[8]` to `u_select.x_desc[46]`) | signoff-26 slack |
+| Slew and capacitance | Liberty's 320 ps and limits | met at every corner (worst 296.8 ps at SS, 277.8 ps at FF) | signoff-26 electrical |
+| Clock pin slew, port-register skew | 60 ps at TT; 5% of the period | met: pin slew 51.3 ps; every port register within 55.4 ps of the mean at FF (46.5 ps at TT, 35.2 ps at SS) | signoff-26 clocks |
+| Routing and LVS | no short or open | no short or open | signoff-26 routing, lvs |
+| DRC | no rule beyond a stock block's | no judged marker | signoff-26 drc |
+| Static IR drop | at most 3% | VDD 1.41%, VSS 1.70% with the workload's activity | signoff-26 ir |
+| Power | measured on the workload | 182.3 mW at TT on `test=workload` | signoff-26 power |
+| Build time | `make signoff` from an empty folder within 5 hours on this machine | not shown by one command: signoff-25 took 12,793 s of stages to the GDS and its sign-off step stopped at once on its flags; `signoff run --record` on that folder then ended 4.19 h after make started, and signoff-26's release sign-off and own checks took 3,118 s | signoff-25, signoff-26 |
+| Reset X-check, scan shift simulation | no unknown control output; every chain shifts | both pass on the final netlist | signoff-26 `make own-checks` |
 
 ## Status
 
-**Not signed off.** Release 1.3's commit, 25e8e33, fails its own `make signoff`: run
-signoff-24, `make signoff` of 25e8e33 from a clean checkout into an empty folder, gives
-SIGNOFF FAIL, and its misses stand in `signoff/pending` with their figures
-(runs/signoff_24.rst). The hand-off views and the figures in the table come from the
-database of run signoff-22, which `make signoff` of 1f01019 built. The flow of a686c00
-is changed at the causes of signoff-24's misses, and no build of it has ended yet.
+**Signed off: release 1.4 at commit ae7f505, run signoff-26.** `make signoff` of
+a686c00 from a clean checkout into an empty folder (run signoff-25) built every stage
+to the GDS, and `signoff run --record` on it gave SIGNOFF PASS and wrote
+`runs/signoff.csv`, which ae7f505 commits. `make signoff` of ae7f505 in that folder
+(run signoff-26) rebuilt no stage, gave SIGNOFF PASS in its release sign-off and passed
+the own checks. `signoff/pending` is empty.
+
+### Changes in release 1.4
+
+Release 1.4 has the RTL, bench and constraints of 25e8e33, and changes the flow at the
+causes of signoff-24's misses.
+
+- The flow SDC gives `test_mode` a false path. Sign-off holds it by case analysis in
+  both modes, and its paths had taken the setup repairs at global route and in the Vt ECO.
+- Global route repairs hold again after its last setup repair.
+- A clock gate's leaf spans at most 20 um, the tree stage splits a gate's own slow leaf
+  as it does a buffer's, and the Vt ECO swaps a leaf driver to SL where a clock pin reads
+  over 66 ps of slew at SS.
 
 ### Changes in release 1.3
 
@@ -258,13 +268,14 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   global placement also at the tree stage's and global route's repairs, the worst slew
   of signoff-19 is 260.9 ps at FF and 296.4 ps at SS; its `test_mode` nets were not
   traced.
-- `make signoff` at release 1.3's commit does not rebuild a signed-off layout. The
-  release database was synthesized from 1f01019's RTL; 25e8e33's RTL, equal in logic,
-  synthesizes to another netlist, and its build from an empty folder (signoff-24) fails
-  setup at SS by 11.0 ps on one intake path (`u_intake.entry[15].blocked` to
-  `entry[12].blocked`, captured 99.1 ps before its launch), hold at FF by 9.3 ps on 4
-  endpoints behind `plane3_ready`, and clock pin slew at TT on 5 register pins (worst
-  67.2 ps against 60 ps) (runs/signoff_24.rst).
+- `make signoff` of a commit from an empty folder gives SIGNOFF PASS only where
+  `runs/signoff.csv` already holds that build's figures, and sign-off refuses `--record`
+  in a release run. Release 1.4 was therefore built from an empty folder at a686c00,
+  whose record check had signoff-22's figures, and signed off at ae7f505, which adds the
+  new record, in the same folder with no stage rebuilt (runs/signoff_25.rst). No run of
+  ae7f505 from an empty folder was made.
+- Release 1.3's commit, 25e8e33, fails its own `make signoff` (signoff-24: setup -11.0 ps
+  at SS, hold -9.3 ps at FF, clock pin slew 67.2 ps at TT, runs/signoff_24.rst).
 - Two builds of the same files from an empty folder are not the same layout: the
   tree databases of signoff-19 and signoff-20 differ in some bytes with the same
   slack, the global route stage's setup repair then takes another course, and setup
@@ -272,11 +283,15 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   (signoff-16 showed the same byte difference at the tree stage). signoff-21 and
   signoff-22, started a minute apart, were the same to the byte up to the routed
   database.
-- Setup at SS in release 1.3 rests on the Vt ECO. The selection's paths from
-  `u_select.ls_plane` to `lx_alone_choice` and `lx_joint_choice` read -13.4 ps on the
-  routed extraction of signoff-22 (-14.6 ps in signoff-20), against +16.5 ps on the
-  global route stage's last estimate, and one swap of the launching register
-  `ls_plane[0]` to SL brought them to +4.9 ps.
+- Timing in release 1.4 rests on the Vt ECO, and its margins are thin. signoff-25's routed
+  extraction read setup -23.8 ps and hold -11.0 ps, against -5.2 ps and +3.5 ps at the end
+  of global route; the Vt ECO's swaps (68 cells) brought them to +5.0 ps and +3.0 ps.
+  Sign-off reads setup +5.0 ps at SS, hold +3.1 ps at FF, and the latest port register
+  55.4 ps after the mean clock arrival at FF, against the limit of 55.55 ps.
+- The Vt ECO's swap of a leaf driver to SL lowers its clock pins' slew a little only:
+  on signoff-24's worst gate leaf it took 77.9 ps to 73.0 ps at SS. The narrower gate
+  leaves are the fix: signoff-25's worst clock pin read 70.3 ps at SS on the extraction
+  before the swaps, and the worst at sign-off is 51.3 ps at TT.
 - The trunk taps are balanced at global route after the tree stage has placed the
   port registers within 20 ps of the mean clock arrival, and only the Vt ECO's port
   step looks at them again, by Vt swaps of their clock drivers (signoff-19: 58.1 ps
@@ -289,7 +304,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   paths between taps that happened to lie well; study tk-1 kept the balance through
   the stage in one session and read -21.8 ps at its end, with its latest tap under
   the selection loop's launch.
-- Hold at FF is the closest margin of release 1.2 (+2.7 ps at sign-off) and of release
+- Hold at FF was the closest margin of release 1.2 (+2.7 ps at sign-off) and of release
   1.3 (+1.7 ps, from the input `fb_data[63]`). The global
   route stage repairs hold to 5 ps on its estimates, and the routed extraction of
   signoff-15 read -14.4 ps before the Vt ECO (-22.3 ps in signoff-14). Study hd-1 found
@@ -403,6 +418,24 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
 
 ## Releases
 
+### 1.4: database of run signoff-25, signed off by run signoff-26 at commit ae7f505
+
+- **Database**: the final database, GDS, netlist and SPEF of run signoff-25, `make signoff`
+  of a686c00 on a clean checkout into an empty build folder. Its stages took 12,793 s to
+  the GDS (global route 6,319 s, detailed routing 3,549 s, Vt ECO 1,210 s). Its sign-off
+  step stopped at once, since sign-off refuses `--record` with `--release`.
+- **Record**: `signoff run --record` on that folder gave SIGNOFF PASS (28 checks pass, the
+  record not compared, 2,214 s) and wrote `runs/signoff.csv`, which ae7f505 commits with
+  an empty `signoff/pending`. ae7f505 changes no input of any stage.
+- **Signed off**: `make signoff SIGNOFF_FLAGS="--release --out build/signoff/release"` of
+  ae7f505 in the same folder (run signoff-26) rebuilt no stage, gave SIGNOFF PASS
+  (29 checks pass, the record check against the new `runs/signoff.csv` among them, five not applicable, none open) and passed the own checks (runs/signoff_25.rst).
+- **Hand-off**: `make handoff-views` wrote the views from signoff-25's database in its
+  checkout; `make handoff-check` passes at SS and FF on all 1,886 data ports, `make
+  test-handoff-check` rejects its shifted model, and `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
+- Every figure in the table above comes from signoff-26 or its own checks, except where
+  another run is named.
+
 ### 1.3: database of run signoff-22 (1f01019), not signed off at commit 25e8e33
 
 - **Database**: the final database, GDS, netlist and SPEF of run signoff-22.
@@ -435,8 +468,7 @@ The flow changed with it (runs/tree_and_eco.rst, runs/clock_wires.rst):
   model, and `make pin-order` leaves `doc/thru_pin_order.csv` unchanged.
 - **Record**: `runs/signoff.csv` was written by `signoff run --record` on the same
   database, from a second checkout of 1f01019, which also gave SIGNOFF PASS.
-- Every figure in the table above comes from signoff-23's release sign-off, its own
-  checks or the bench that it ran, except the earlier runs named beside a figure.
+- Its figures are in runs/signoff_23.rst.
 - **Rebuild**: `make signoff` of 25e8e33 from an empty folder (run signoff-24) builds
   another layout and gives SIGNOFF FAIL on slack, clocks and record
   (runs/signoff_24.rst); no stage of it is in the release.
